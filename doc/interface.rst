@@ -1,0 +1,213 @@
+.. ---------------------------------------------------------------
+.. interface.rst  Ports, registers and address map
+.. ---------------------------------------------------------------
+
+===========================================
+TT&R monitor interface specification
+===========================================
+
+1. Ports
+========
+
+The ports are grouped by edge in the following table. Every port that
+carries data is registered at the port, with no logic between the pin and
+the register.
+
+======  ==================  ===  =====  ==========  ==============================================
+Edge    Port                Dir  Width  Clock       Function
+======  ==================  ===  =====  ==========  ==============================================
+West    ``core_clk``        in   1                  core clock, 140 MHz
+West    ``core_rst_n``      in   1      async       core reset, active low
+West    ``dc_i``            in   16     core_clk    sample I, two's complement
+West    ``dc_q``            in   16     core_clk    sample Q, two's complement
+West    ``dc_valid``        in   1      core_clk    sample strobe
+East    ``dec_data``        out  8      core_clk    decoded byte
+East    ``dec_valid``       out  1      core_clk    byte valid
+East    ``dec_ready``       in   1      core_clk    byte accepted
+East    ``irq``             out  1      core_clk    interrupt, active high level
+North   ``fab_clk``         in   1                  fabric clock, 50 MHz
+North   ``fab_rst_n``       in   1      fab_clk     AHB HRESETn
+North   ``ahb_hsel``        in   1      fab_clk     AHB-Lite HSEL
+North   ``ahb_haddr``       in   14     fab_clk     HADDR[13:0], byte address
+North   ``ahb_htrans``      in   2      fab_clk     HTRANS
+North   ``ahb_hwrite``      in   1      fab_clk     HWRITE
+North   ``ahb_hsize``       in   3      fab_clk     HSIZE
+North   ``ahb_hwdata``      in   32     fab_clk     HWDATA
+North   ``ahb_hready``      in   1      fab_clk     HREADY
+North   ``ahb_hrdata``      out  32     fab_clk     HRDATA
+North   ``ahb_hreadyout``   out  1      fab_clk     HREADYOUT
+North   ``ahb_hresp``       out  1      fab_clk     HRESP
+South   ``scan_en``         in   1      both        scan enable and clock-gate test enable
+South   ``test_mode``       in   1      both        test mode, bypasses reset synchronizers
+South   ``scan_in``         in   8      both        scan chain inputs
+South   ``scan_out``        out  8      both        scan chain outputs
+======  ==================  ===  =====  ==========  ==============================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+2. Sample input
+===============
+
+The pins ``dc_i``, ``dc_q`` and ``dc_valid`` are registered in every cycle.
+A sample is accepted when its strobe is high, ``FREEZE`` is clear and the
+core is out of reset. The values on ``dc_i`` and ``dc_q`` in cycles without
+a strobe are ignored.
+
+3. Decoded stream
+=================
+
+``dec_data`` carries decoded bytes, the earliest decoded bit in bit 7. A
+byte is transferred at a rising edge of ``core_clk`` with ``dec_valid`` and
+``dec_ready`` both high. ``dec_valid`` does not depend on ``dec_ready`` and
+stays high, with ``dec_data`` unchanged, until the byte is transferred.
+``dec_valid`` is low during a core reset. The stream has no flow control
+back into the decoder: a byte that finds the 16-byte FIFO full is dropped and
+counted.
+
+``irq`` is the OR of every status bit whose enable in ``IRQ_ENABLE`` is set,
+registered once. It falls within two cycles of the status write that clears
+the last enabled bit.
+
+4. Host interface
+=================
+
+The host interface is an AHB-Lite slave on ``fab_clk``. Only 32-bit
+transfers (``HSIZE = 2``) to word-aligned addresses are supported.
+Registers live in the core domain and every access crosses the bridge, so a
+read or write completes with wait states (``HREADYOUT`` low) for a few
+fabric cycles. IDLE and BUSY transfers get a zero-wait OKAY.
+
+An ERROR response takes two cycles, with ``HRESP`` high and ``HREADYOUT`` low
+in the first and high in the second. ERROR answers:
+
+- an address outside the map below, or a register address marked absent,
+- a write to a log bank,
+- a transfer with ``HSIZE`` other than 2, or with ``HADDR[1:0]`` not zero,
+- every access while the fabric side sees the core in reset, and an access
+  in flight when a core reset asserts.
+
+Writes to read-only registers are ignored and answer OKAY. Reads of
+write-only bits return 0.
+
+4.1 Address map
+---------------
+
+The address map is given in the following table.
+
+===============  ====================  ===================================
+Byte address     Region                Access
+===============  ====================  ===================================
+0x0000-0x0FFF    registers             see section 5
+0x1000-0x17FF    Doppler log bank 0    read only, 256 entries of 8 bytes
+0x1800-0x1FFF    Doppler log bank 1    read only
+0x2000-0x27FF    power log bank 0      read only
+0x2800-0x2FFF    power log bank 1      read only
+0x3000-0x3FFF    none                  ERROR
+===============  ====================  ===================================
+
+Log entry e of a bank lies at ``base + 8 * e``, the low word first. A
+Doppler entry holds the carrier loop frequency word (low word) and rate word
+(high word) of one loop update. Power entry ``e = d * TONE_COUNT + j`` holds
+the carrier power (low word) and the power of tone j (high word) of the d-th
+dump in the bank. Entries that the logger has not written since reset read
+as the SRAM's content, which is undefined.
+
+5. Registers
+============
+
+Every register is 32 bits wide. Unused bits read 0 and ignore writes. The
+registers are given in the following table, with their reset values. RW
+registers read back what was written, after the stated limits.
+
+======  ====================  ====  ============  ====================================================================
+Offset  Name                  Type  Reset         Content
+======  ====================  ====  ============  ====================================================================
+0x000   ``ID``                RO    0x54545201    block identifier
+0x004   ``INFO``              RO    TONE_COUNT    [3:0] number of tone correlators
+0x008   ``CONTROL``           RW    0             [0] ``FREEZE``
+0x00C   ``STATUS``            W1C   0             event bits, table below
+0x010   ``IRQ_ENABLE``        RW    0             [6:0] one enable per status bit
+0x014   ``LOOP_LEN``          RW    1024          [15:0] loop period in samples, a write below 32 stores 32
+0x018   ``DUMP_LOOPS``        RW    16            [7:0] dump period in loop periods, a write of 0 stores 1
+0x01C   ``CARRIER_FREQ``      RW    0             [31:0] carrier NCO frequency word
+0x020   ``CARRIER_K1``        RW    0             [15:0] signed proportional gain
+0x024   ``CARRIER_K2``        RW    0             [15:0] signed frequency gain
+0x028   ``CARRIER_K3``        RW    0             [15:0] signed rate gain
+0x02C   ``CARRIER_SHIFT``     RW    0             [4:0] phase detector shift
+0x030   ``SUB_FREQ``          RW    0             [31:0] subcarrier NCO frequency word
+0x034   ``SUB_K1``            RW    0             [15:0] signed
+0x038   ``SUB_K2``            RW    0             [15:0] signed
+0x03C   ``SUB_SHIFT``         RW    0             [4:0] Costas error shift
+0x040   ``SYM_FREQ``          RW    0             [31:0] symbol rate word, a write above 0x40000000 stores 0x40000000
+0x044   ``SYM_K1``            RW    0             [15:0] signed
+0x048   ``SYM_K2``            RW    0             [15:0] signed
+0x04C   ``SYM_SHIFT``         RW    0             [4:0] timing error shift
+0x050   ``SOFT_SHIFT``        RW    0             [4:0] soft symbol shift
+0x054   ``SYNC_WINDOW``       RW    0             [9:0] window in trellis steps, 0 disables the test
+0x058   ``SYNC_THRESHOLD``    RW    0xFFFF        [15:0] metric growth that causes a slip
+0x05C   ``POWER_SHIFT``       RW    0             [4:0] carrier shift PC, [12:8] tone shift PT
+0x060   ``CARRIER_STATE_F``   RO    0             frequency word freq(k) of the last loop update
+0x064   ``CARRIER_STATE_R``   RO    0             rate word rate(k) of the last loop update
+0x068   ``SLIP_COUNT``        RO    0             [15:0] pair slips, saturating
+0x06C   ``STREAM_DROP_COUNT`` RO    0             [15:0] dropped bytes, saturating
+0x070   ``DLOG_STATE``        RO    0             [0] bank 0 full, [1] bank 1 full, [2] current bank, [31:16] dropped updates, saturating
+0x074   ``PLOG_STATE``        RO    0             [0] bank 0 full, [1] bank 1 full, [2] current bank, [31:16] dropped dumps, saturating
+0x078   ``LOG_ENTRIES``       RO    see text      [8:0] entries in a full Doppler bank (256), [24:16] entries in a full power bank
+0x07C   ``LOG_RELEASE``       WO    0             [0] release Doppler bank 0, [1] Doppler bank 1, [2] power bank 0, [3] power bank 1
+0x100   ``TONE_FREQ_j``       RW    0             [31:0] frequency word of tone j, at 0x100 + 0x10 * j
+0x104   ``TONE_AID_j``        RW    0             [15:0] unsigned aiding ratio of tone j, at 0x104 + 0x10 * j
+0x108   ``TONE_CORR_j``       RO    0             correction CT(j) in force, at 0x108 + 0x10 * j
+0x200   ``DUMP_COUNT``        RO    0             [15:0] dump index, [31:16] missed dumps; the read holds the set
+0x204   ``TONE_I_LO_j``       RO    0             AI(j) bits 31:0, at 0x204 + 0x10 * j
+0x208   ``TONE_I_HI_j``       RO    0             AI(j) bits 39:32, sign-extended, at 0x208 + 0x10 * j
+0x20C   ``TONE_Q_LO_j``       RO    0             AQ(j) bits 31:0, at 0x20C + 0x10 * j
+0x210   ``TONE_Q_HI_j``       RO    0             AQ(j) bits 39:32, sign-extended, at 0x210 + 0x10 * j; the read of tone TONE_COUNT-1 releases the set
+======  ====================  ====  ============  ====================================================================
+
+Tone registers for j at or above ``TONE_COUNT``, and every other offset in
+0x000-0xFFF not in the table, are absent and answer ERROR. ``LOG_ENTRIES``
+resets to ``256 | (floor(256 / TONE_COUNT) * TONE_COUNT) << 16``.
+
+The status bits are given in the following table. Each is set by its event
+and cleared by writing 1 to it. An event in the same cycle as the clearing
+write leaves the bit set.
+
+===  ===================  ===========================================
+Bit  Name                 Set by
+===  ===================  ===========================================
+0    ``DUMP_READY``       a dump copied into the shadow set
+1    ``DLOG_FULL``        a Doppler bank becoming full
+2    ``PLOG_FULL``        a power bank becoming full
+3    ``DLOG_OVERFLOW``    a loop update dropped by the Doppler logger
+4    ``PLOG_OVERFLOW``    a dump dropped by the power logger
+5    ``STREAM_OVERFLOW``  a decoded byte dropped at the full FIFO
+6    ``SYMBOL_SLIP``      a pair slip of the Viterbi decoder
+===  ===================  ===========================================
+
+A register write takes effect in the core within a few core cycles of the
+write's acknowledge, and the datapath uses it from the next accepted sample.
+The datapath results are defined for configuration written before samples
+flow. Changing ``LOOP_LEN`` or ``DUMP_LOOPS`` while samples flow moves the
+next boundary but defines no result.
+
+6. Meeting requests
+===================
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table.
+
+=============================================  ===================================================================
+Requests that meet                             Outcome
+=============================================  ===================================================================
+host read of a log SRAM, logger write          the logger writes first, the read waits one cycle
+status event, clearing write of the same bit   the bit stays set
+``LOG_RELEASE`` write, logger update           the release takes effect at the first update after the write cycle
+bank swap, release of the other bank           the release is applied before the update that it precedes is written
+dump, held shadow set                          the dump is missed and counted, the set is unchanged
+dump, count-word or last-word read             the dump falls within the hold and is missed
+survivor port A write, port B read             never the same address, checked by an assertion in the wrapper
+decoded byte, full FIFO                        the byte is dropped and counted
+access in flight, core reset                   ERROR
+access in flight, fabric reset                 the bus is reset; a write already captured by the core completes
+shadow set held, fabric reset                  the hold is released
+=============================================  ===================================================================

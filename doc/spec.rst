@@ -1,0 +1,414 @@
+.. ---------------------------------------------------------------
+.. spec.rst  TT&R monitor block specification
+.. ---------------------------------------------------------------
+
+=======================================
+TT&R monitor block specification
+=======================================
+
+1. Design
+=========
+
+``ttr_monitor`` is the tracking, telemetry and ranging monitor of a
+satellite ground-station receiver. It is one flat hard macro in IHP SG13G2,
+clocked at 140 MHz (7.14 ns), with about 31,000 standard cells and six SRAM
+macros.
+
+The down-converter on the same die delivers at most one complex sample per
+core clock cycle. A carrier NCO and complex mixer remove the residual
+carrier, and a third-order phase-locked loop, updated once per loop period,
+tracks the beacon. The carrier-removed sample, rounded to 12-bit I and Q, is
+broadcast to ``TONE_COUNT`` ranging-tone correlators and to the subcarrier
+demodulator. The demodulator's 3-bit soft symbols feed a Viterbi decoder for
+the CCSDS K=7, rate-1/2 convolutional code, and decoded bytes leave on a
+valid/ready stream. Two loggers keep the Doppler and power histories in
+ping-pong SRAM banks. The host configures the block and reads its logs over
+a 32-bit AHB-Lite slave on the 50 MHz fabric clock.
+
+The ports, registers and address map are given in the TT&R monitor interface
+specification. This document gives the function, number formats, timing in
+samples, resets, floorplan, power grid, clocks and scan.
+
+2. Number formats
+=================
+
+Samples, NCO phases, sine values, products and accumulators are two's
+complement. NCO phases are 32-bit words that wrap modulo 2^32. Frequency
+words are added to phases as 32-bit words.
+
+Every narrowing of a value rounds half up and then saturates. The operators
+used in this document are defined in the following table.
+
+=================  ==============================================================
+Operator           Definition
+=================  ==============================================================
+``rhu(x, s)``      ``floor((x + 2^(s-1)) / 2^s)`` for s >= 1, and x for s = 0
+``sat(x, w)``      x clamped to ``[-2^(w-1), 2^(w-1) - 1]``
+``narrow(x,s,w)``  ``sat(rhu(x, s), w)``
+``sgn(x)``         +1 for x >= 0, and -1 for x < 0
+=================  ==============================================================
+
+Accumulators saturate on every addition (``acc = sat(acc + p, w)``), not only
+at the end. Products are exact. Phase and frequency sums wrap and are the
+only exception to saturation.
+
+3. Function
+===========
+
+3.1 Sample timing
+-----------------
+
+An accepted sample is one whose strobe ``dc_valid`` was high while the
+``FREEZE`` control bit was clear and the core was out of reset. Accepted
+samples are numbered n = 0, 1, 2, ... from the end of a core reset. All
+datapath behaviour is defined per accepted sample, so the cycles between
+strobes change no result. Every register of the datapath advances only in a
+cycle that carries an accepted sample.
+
+3.2 Sine table
+--------------
+
+Every NCO addresses the same 12-bit table with the top ten bits of its
+phase, ``p = phase[31:22]``. With quadrant ``q = p[9:8]`` and index
+``k = p[7:0]``, and with
+
+``T[k] = floor(2047 * sin(2 * pi * (k + 0.5) / 1024) + 0.5)``, k = 0 ... 255,
+
+the sine is T[k], T[255 - k], -T[k] and -T[255 - k] for q = 0, 1, 2 and 3.
+The cosine of p is the sine of ``(p + 256) mod 1024``. T[k] lies in 6 ...
+2047, so the values fit 12 bits and the negation is exact.
+
+3.3 NCO
+-------
+
+Every NCO follows ``phase(n+1) = phase(n) + F + C(n)`` modulo 2^32, with
+``phase(0) = 0``, F the frequency word of its register and C(n) the
+correction in force at sample n. The three-input addition completes in one
+cycle. ``sin(n)`` and ``cos(n)`` are the table values of ``phase(n)``.
+
+3.4 Carrier mixer
+-----------------
+
+With the accepted sample ``x(n) = I + jQ`` (16 bits each) and the carrier NCO
+values c = cos(n), s = sin(n):
+
+- ``yi(n) = narrow(I*c + Q*s, 15, 12)``
+- ``yq(n) = narrow(Q*c - I*s, 15, 12)``
+
+The pair (yi, yq) is the broadcast sample.
+
+3.5 Loop and dump periods
+-------------------------
+
+The loop period is L = ``LOOP_LEN`` samples (32 to 65535) and the dump period
+is D = ``DUMP_LOOPS`` loop periods (1 to 255). Both are counted on accepted
+samples at pipeline stage 1. Loop update k (k = 1, 2, ...) closes the samples
+n in ``[(k-1)L, kL)``. Dump m (m = 1, 2, ...) falls on loop update k = mD and
+closes the samples in ``[(m-1)DL, mDL)``. Because the boundaries are counted
+at stage 1 and not at the accumulators, a change of pipeline latency shows in
+every accumulated value.
+
+3.6 Carrier loop
+----------------
+
+For loop update k the carrier PLL forms
+
+- ``IS(k) = sum of yi(n)`` and ``QS(k) = sum of yq(n)``, 32-bit saturating,
+- ``e(k) = narrow(QS(k), CARRIER_SHIFT, 16)``,
+- ``rate(k) = sat(rate(k-1) + e(k)*CARRIER_K3, 32)``,
+- ``freq(k) = sat(freq(k-1) + e(k)*CARRIER_K2 + rate(k), 32)``,
+- ``C(k) = sat(freq(k) + e(k)*CARRIER_K1, 32)``,
+
+with ``rate(0) = freq(0) = 0``. The gains are 16-bit signed registers, and
+the sums inside each ``sat`` are exact. C(k) is the carrier NCO correction
+for every sample ``n >= kL + 16`` until C(k+1) replaces it. Before the first
+update the correction is 0. IS(k) is computed for the power log but not used
+by the loop.
+
+For each tone j the aided correction is
+``CT(j, k) = narrow(C(k) * TONE_AID_j, 24, 32)``, with ``TONE_AID_j`` a
+16-bit unsigned ratio, and is the correction of tone NCO j for every sample
+``n >= kL + 24`` until CT(j, k+1) replaces it.
+
+Each loop update k writes one Doppler log entry, ``freq(k)`` in its low word
+and ``rate(k)`` in its high word.
+
+3.7 Tone correlators
+--------------------
+
+Tone correlator j (j = 0 ... TONE_COUNT - 1) runs its own NCO with frequency
+word ``TONE_FREQ_j`` and correction CT(j). For dump m it forms
+
+- ``AI(j, m) = sum of yq(n) * cos_j(n)``, 40-bit saturating,
+- ``AQ(j, m) = sum of yq(n) * sin_j(n)``, 40-bit saturating,
+
+over the samples of the dump. At the dump both sums move to the correlator's
+dump registers and the accumulators restart from the next sample.
+
+The latency from the sample input register to every correlator input
+register is 7 samples, the same for every tone and for the demodulator, and
+at most 8 as the station's range calibration requires.
+
+3.8 Dump shadow set
+-------------------
+
+At dump m, unless the shadow set is held, every tone's AI and AQ are copied
+into one shadow set together with the dump index ``m mod 2^16``, and the
+``DUMP_READY`` status bit is set. While the set is held, the dump is not
+copied, ``DUMP_READY`` is not set, and the missed count increments
+(saturating at 65535).
+
+The host reads the count word first and the tone words after it. A read of
+the count word holds the set, and a read of the set's last word (tone
+``TONE_COUNT - 1``, Q high word) releases it, so a read set never mixes two
+dumps. A dump in the same cycle as the count-word read, or in the same cycle
+as the last-word read, falls within the hold and is missed. The hold is also
+released whenever the core domain sees the fabric in reset, so a host
+restarted in the middle of a read set still receives later dumps.
+
+3.9 Carrier and tone power
+--------------------------
+
+For each dump the power unit also uses the carrier sums over the dump,
+``CI(m) = sum of yi(n)`` and ``CQ(m) = sum of yq(n)``, 40-bit saturating. With
+the two 5-bit fields of ``POWER_SHIFT``, PC (carrier) and PT (tone):
+
+- ``Pc(m) = narrow(CI(m), PC, 16)^2 + narrow(CQ(m), PC, 16)^2``,
+- ``Pt(j, m) = narrow(AI(j, m), PT, 16)^2 + narrow(AQ(j, m), PT, 16)^2``.
+
+Both are unsigned 32-bit values, exact (at most 2^31). One 16 x 16
+multiplier forms all squares in turn. Each dump writes ``TONE_COUNT`` power
+log entries in tone order, ``Pc(m)`` in the low word and ``Pt(j, m)`` in the
+high word of entry j.
+
+3.10 Subcarrier demodulator
+---------------------------
+
+The demodulator takes yq(n). Its subcarrier NCO has frequency word
+``SUB_FREQ`` and correction CS(n), and gives sin_s(n) and cos_s(n).
+
+- ``a(n) = narrow(yq(n) * sin_s(n), 11, 12)``
+- ``b(n) = narrow(yq(n) * cos_s(n), 11, 12)``
+
+Symbol timing comes from a symbol phase ``ph(n)`` with ``ph(0) = 0`` and
+``ph(n+1) = ph(n) + inc(n)`` modulo 2^32, where
+``inc(n) = min(max(SYM_FREQ + CY(n), 0), 2^30)`` is computed without
+wrapping. Sample n ends a symbol when ``ph(n)[31] = 1`` and
+``ph(n+1)[31] = 0``, and is a mid-symbol sample when ``ph(n)[31] = 0`` and
+``ph(n+1)[31] = 1``. The limit of 2^30 keeps at least four samples in each
+symbol.
+
+Three 24-bit saturating integrators run over the samples:
+
+- SI sums a(n) and SQ sums b(n), and both restart after each symbol's last
+  sample. At the end of symbol j they give ``Dsym(j)`` and ``DQ(j)``, which
+  include that last sample.
+- SM sums a(n) and restarts after each mid-symbol sample, giving ``M``, the
+  most recent mid-symbol sum, which includes the mid-symbol sample. M and
+  Dsym(0) are 0 until their first dump.
+
+At the end of symbol j (j = 1, 2, ...) the demodulator forms
+
+- the soft symbol ``q(j) = narrow(Dsym(j), SOFT_SHIFT, 3)``, in -4 ... 3,
+- the Costas error ``es(j) = narrow(sgn(Dsym(j)) * DQ(j), SUB_SHIFT, 16)``,
+- the timing error ``ey(j) = narrow(t(j), SYM_SHIFT, 16)``, where
+  ``t(j) = (sgn(Dsym(j)) - sgn(Dsym(j-1))) / 2 * M``,
+
+and updates two second-order loop filters:
+
+- ``fs(j) = sat(fs(j-1) + es(j)*SUB_K2, 32)``, ``CS(j) = sat(fs(j) + es(j)*SUB_K1, 32)``,
+- ``fy(j) = sat(fy(j-1) + ey(j)*SYM_K2, 32)``, ``CY(j) = sat(fy(j) + ey(j)*SYM_K1, 32)``.
+
+CS(j) and CY(j) are in force for every sample ``n >= n_end(j) + 12``, where
+n_end(j) is the last sample of symbol j, until the next update. Before the
+first update both are 0.
+
+3.11 Viterbi decoder
+--------------------
+
+The code is the basic convolutional code of the CCSDS recommendation "TM
+Synchronization and Channel Coding", section 3: K = 7, rate 1/2, generators
+G1 = 1111001 and G2 = 1011011, with the G2 symbol inverted. The soft symbols
+are taken in pairs, the first of a pair being the G1 symbol. A positive soft
+symbol favours a code bit of 0.
+
+The state of trellis step t is the six most recent input bits,
+``s = b(t) b(t-1) ... b(t-5)``, b(t) in bit 5. The two predecessors of state
+s are ``p0 = 2 * (s mod 32)`` and ``p1 = p0 + 1``, and the input bit is
+``b = s >> 5``. For predecessor p the code symbols are
+
+- ``c1 = b ^ p[5] ^ p[4] ^ p[3] ^ p[0]``,
+- ``c2 = not (b ^ p[4] ^ p[3] ^ p[1] ^ p[0])``.
+
+The branch metric of a soft symbol q against a code bit c is ``3 - q`` for
+c = 0 and ``q + 4`` for c = 1, and a branch adds the metrics of its two
+symbols (0 to 14).
+
+Path metrics are 8-bit and start at 0 for every state. For step t,
+``raw(s) = min over p of (PM(t-1, p) + BM(p -> s))``, with ties taken by p0,
+``N(t) = min over s of raw(s)``, and ``PM(t, s) = sat(raw(s) - N(t), 9)``
+stored unsigned in 8 bits. The decision bit of state s is 0 when p0 was
+chosen and 1 for p1. Sixteen add-compare-select units serve the 64 states,
+four cycles per step, and each completes in one cycle.
+
+Every 32 steps, after step t with ``t mod 32 = 31`` and ``t >= 95``, a
+traceback starts from the state with the smallest PM(t, s), ties to the
+lowest state number. Walking from step t down to step t - 95, the bit of
+step u is bit 5 of the current state, and the state of step u - 1 is
+``((s mod 32) << 1) | d(u, s)``. The bits of steps t - 95 ... t - 64 are
+decoded, in time order, and packed into four bytes with the earliest bit in
+bit 7 of the first byte. The last 64 steps of a stream are never decoded.
+
+Pair alignment is held by a window test. Over each window of
+``SYNC_WINDOW`` steps (0 disables it) the decoder sums N(t), saturating at
+16 bits. If the sum at the end of a window exceeds ``SYNC_THRESHOLD``, the
+pairing slips by one symbol: the first soft symbol after the pair of the next
+step is discarded, ``SLIP_COUNT`` increments and the ``SYMBOL_SLIP`` status
+bit is set. The next window starts after the step that closed the last one,
+slip or not. Path metrics are kept through a slip.
+
+Decisions are written once per step to both survivor SRAMs at address
+``t mod 256`` (states 0 to 31 in ``u_surv0``, 32 to 63 in ``u_surv1``). The
+traceback reads port B once per cycle and starts only from a step whose write
+completed at an earlier clock edge, so a port B read never meets the port A
+write of the same address.
+
+3.12 Output stream
+------------------
+
+Decoded bytes enter a 16-byte FIFO and leave on ``dec_data`` with
+``dec_valid`` and ``dec_ready``. A byte is transferred in each cycle with both
+high. A byte that finds the FIFO full is dropped, ``STREAM_DROP_COUNT``
+increments (saturating) and the ``STREAM_OVERFLOW`` status bit is set.
+
+3.13 Loggers
+------------
+
+The Doppler logger takes one entry per loop update and the power logger
+``TONE_COUNT`` entries per dump. A Doppler bank holds 256 entries and a power
+bank holds ``floor(256 / TONE_COUNT)`` whole dumps.
+
+A logger writes its current bank until the bank is full. It then marks the
+bank full, sets its ``*_FULL`` status bit and continues in the other bank.
+An update (or dump) that finds its current bank full is dropped whole, its
+drop count increments and its ``*_OVERFLOW`` status bit is set. The host
+reads a full bank and releases it by a write to ``LOG_RELEASE``. A release
+takes effect at the first update (or dump) after the cycle of the write, and
+before that update is written. Releasing a bank that is not full has no
+effect.
+
+A host read of a log SRAM that meets a logger write in the same cycle waits
+one cycle.
+
+3.14 Freeze
+-----------
+
+While ``FREEZE`` is set, samples are discarded before stage 1 and the whole
+datapath holds its state, so the host can read a consistent snapshot. The
+Viterbi decoder, the loggers, the stream and the host interface go on.
+
+4. Pipeline
+===========
+
+The sample input registers (``dc_i``, ``dc_q``, ``dc_valid``) load in every
+cycle. Every later datapath register, up to the soft symbols, advances only
+when the internal enable is high. The enable is the registered strobe and
+not ``FREEZE``. Every event that leaves the datapath for a unit that runs on
+every cycle (soft symbol, loop update, dump, power result) is a one-cycle
+pulse, the event flag ANDed with the enable, so a gap between strobes never
+repeats it.
+
+The stages from the input register to the correlators are given in the
+following table.
+
+=====  ==============================================================
+Stage  Content
+=====  ==============================================================
+0      sample input register, loads every cycle
+1      NCO lookup aligned with the sample, loop and dump counters
+2      partial products of the complex multiply
+3      products
+4      complex sums
+5      rounded and saturated 12-bit sample
+6      broadcast copy, one per destination
+7      correlator, demodulator and PLL input registers
+=====  ==============================================================
+
+5. Clocks, resets and modes
+===========================
+
+The clocks and resets are given in the following table.
+
+==============  ===========================================  ==========  ==========
+Port            Use                                          func        shift
+==============  ===========================================  ==========  ==========
+``core_clk``    core clock                                   7.14 ns     40 ns
+``fab_clk``     fabric clock, asynchronous to the core       20 ns       40 ns
+``core_rst_n``  core reset, active low, asynchronous         used        held high
+``fab_rst_n``   AHB HRESETn, released synchronously          used        held high
+==============  ===========================================  ==========  ==========
+
+``core_rst_n`` is released in the core domain through a two-flop reset
+synchronizer. ``fab_rst_n`` is released by the fabric synchronously to
+``fab_clk``, as AHB-Lite defines HRESETn, so the fabric side uses it directly
+and its release is timed as recovery and removal. Each reset also reaches the
+other domain through a reset synchronizer of that domain, which asserts at
+once and releases after two edges. In the fabric domain the synchronized
+core reset passes two more ``fab_clk`` flops before the AHB slave uses it as
+a synchronous level. In ``shift`` both clocks come from one tester clock in
+phase, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the
+reset synchronizers.
+
+5.1 Core reset alone
+--------------------
+
+A core reset clears the datapath, the decoder, the stream, the loggers and
+the registers. While the core is in reset, samples are ignored and
+``dec_valid`` is low. In the fabric domain the reset synchronizer clears the
+bridge request, the acknowledge synchronizer and the read-data capture at
+once. The AHB slave itself is not reset by it. It sees the core reset only
+through the two further flops, and it completes no access until that level
+has been sampled. An access that is in flight when the core reset asserts
+ends with ERROR, and every access answers ERROR while the fabric side sees
+the core in reset. The fabric side sees the core out of reset at the fourth
+rising edge of ``fab_clk`` after ``core_rst_n`` rises. An access that starts
+after that edge is accepted and completes normally.
+
+5.2 Fabric reset alone
+----------------------
+
+A fabric reset clears the AHB slave and the bridge request. The held
+address, write data and write flag of the bridge have no reset, and change
+only when a new access is accepted, so a capture already in progress in the
+core sees stable values. A write that the core has already captured
+completes. The core half holds its acknowledge low while it sees the fabric
+in reset, and releases a held dump shadow set. The datapath keeps running.
+Because ``fab_rst_n`` is released synchronously, the first transfer in the
+cycle after it rises is accepted and completes normally.
+
+5.3 Crossings
+-------------
+
+The only crossings are the reset synchronizers, the bridge request and
+acknowledge (two-flop synchronizers), and the address, write data, write
+flag and read data, which the handshake holds stable while they are
+sampled.
+
+6. Memories
+===========
+
+The SRAMs are given in the following table. Each sits behind a wrapper with
+the BIST inputs tied inactive, the bit masks tied to ones and ``A_DLY`` and
+``B_DLY`` tied to 1. Every SRAM output is registered next to its pins.
+
+==========================  ====================================  ================  =======================================
+Instance                    Macro                                 Size (um)         Use
+==========================  ====================================  ================  =======================================
+``u_surv0``, ``u_surv1``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   702.83 x 136.97   survivor bits, states 0-31 and 32-63
+``u_dlog0``, ``u_dlog1``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.48 x 118.78   Doppler log banks
+``u_plog0``, ``u_plog1``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.48 x 118.78   power log banks
+==========================  ====================================  ================  =======================================
+
+The survivor SRAMs' clock-to-output time is 5.34 ns at the slow corner, and
+their input hold reaches 1.4 ns, so each SRAM clock pin is clocked about
+1 ns ahead of its interface registers.
