@@ -1,0 +1,189 @@
+// ---------------------------------------------------------------
+// ttr_ahb_slave.v  AHB-Lite slave on the fabric clock
+// ---------------------------------------------------------------
+
+`default_nettype none
+
+module ttr_ahb_slave (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        core_reset_n,
+
+  input  wire        ahb_hsel,
+  input  wire [13:0] ahb_haddr,
+  input  wire [1:0]  ahb_htrans,
+  input  wire        ahb_hwrite,
+  input  wire [2:0]  ahb_hsize,
+  input  wire [31:0] ahb_hwdata,
+  input  wire        ahb_hready,
+  output reg  [31:0] ahb_hrdata,
+  output reg         ahb_hreadyout,
+  output reg         ahb_hresp,
+
+  output wire        load_address,
+  output wire        load_data,
+  output wire        start,
+  output wire [11:0] address,
+  output wire        write,
+  output wire [31:0] write_data,
+  input  wire        bridge_idle,
+  input  wire        bridge_done,
+  input  wire [31:0] bridge_read_data,
+  input  wire        bridge_error
+);
+
+  localparam [2:0] IDLE    = 3'd0;
+  localparam [2:0] ADDRESS = 3'd1;
+  localparam [2:0] REQUEST = 3'd2;
+  localparam [2:0] WAIT    = 3'd3;
+  localparam [2:0] SETTLE  = 3'd4;
+  localparam [2:0] ERROR1  = 3'd5;
+  localparam [2:0] ERROR2  = 3'd6;
+
+  // ---------------------------------------------------------------
+  // Port registers
+  // ---------------------------------------------------------------
+
+  reg [13:0] haddr_q;
+  reg        hwrite_q;
+  reg [2:0]  hsize_q;
+  reg [31:0] hwdata_q;
+
+  always @(posedge clk) begin
+    haddr_q  <= ahb_haddr;
+    hwrite_q <= ahb_hwrite;
+    hsize_q  <= ahb_hsize;
+    hwdata_q <= ahb_hwdata;
+  end
+
+  // The transfer flag and HREADYOUT must both follow the address phase
+  // sampled at the same edge, so these three pins pass one AND gate.
+  wire transfer_sampled = ahb_hsel & ahb_htrans[1] & ahb_hready;
+
+  // ---------------------------------------------------------------
+  // Core reset level
+  // ---------------------------------------------------------------
+
+  // Two more flops turn the fabric copy of the core reset into a
+  // synchronous level. They have no reset of their own, because a fabric
+  // reset must not make the core look absent.
+  reg core_ready_0;
+  reg core_ready;
+
+  always @(posedge clk) begin
+    core_ready_0 <= core_reset_n;
+    core_ready   <= core_ready_0;
+  end
+
+  // ---------------------------------------------------------------
+  // Transfer state
+  // ---------------------------------------------------------------
+
+  reg [2:0] state;
+  reg [2:0] state_next;
+  reg       transfer_q;
+  reg [1:0] settle_count;
+  reg       response_error;
+
+  wire format_error = (hsize_q != 3'b010) | (haddr_q[1:0] != 2'b00);
+
+  always @(*) begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (transfer_q) begin
+          if (!core_ready || format_error) begin
+            state_next = ERROR1;
+          end else begin
+            state_next = ADDRESS;
+          end
+        end
+      end
+      ADDRESS, REQUEST: begin
+        if (!core_ready) begin
+          state_next = ERROR1;
+        end else if (bridge_idle) begin
+          state_next = WAIT;
+        end else begin
+          state_next = REQUEST;
+        end
+      end
+      WAIT: begin
+        if (!core_ready) begin
+          state_next = ERROR1;
+        end else if (bridge_done) begin
+          state_next = SETTLE;
+        end
+      end
+      SETTLE: begin
+        if (settle_count == 2'd3) begin
+          if (!core_ready || response_error) begin
+            state_next = ERROR1;
+          end else begin
+            state_next = IDLE;
+          end
+        end
+      end
+      ERROR1: begin
+        state_next = ERROR2;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      transfer_q    <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else begin
+      state         <= state_next;
+      transfer_q    <= transfer_sampled;
+      ahb_hreadyout <= (state_next == IDLE) ? ~transfer_sampled : (state_next == ERROR2);
+      ahb_hresp     <= (state_next == ERROR1) | (state_next == ERROR2);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Response
+  // ---------------------------------------------------------------
+
+  // The bridge capture is cleared by a core reset at any time, so the read
+  // data is copied once, one edge after the capture. The response waits
+  // until a core reset asserted before that copy has reached core_ready
+  // through both flops, counting one edge for a metastable first flop.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count   <= 2'd0;
+      response_error <= 1'b0;
+      ahb_hrdata     <= 32'd0;
+    end else begin
+      if (state == SETTLE) begin
+        settle_count <= settle_count + 2'd1;
+      end else begin
+        settle_count <= 2'd0;
+      end
+      if (state == SETTLE && settle_count == 2'd0) begin
+        response_error <= bridge_error;
+        ahb_hrdata     <= bridge_read_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Bridge controls
+  // ---------------------------------------------------------------
+
+  assign load_address = (state == IDLE) & (state_next == ADDRESS);
+  assign load_data    = (state == ADDRESS);
+  assign start        = (state == ADDRESS || state == REQUEST) & (state_next == WAIT);
+  assign address      = haddr_q[13:2];
+  assign write        = hwrite_q;
+  assign write_data   = hwdata_q;
+
+endmodule
+
+`default_nettype wire

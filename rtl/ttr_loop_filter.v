@@ -1,0 +1,123 @@
+// ---------------------------------------------------------------
+// ttr_loop_filter.v  Second- or third-order loop filter
+// ---------------------------------------------------------------
+
+`default_nettype none
+
+module ttr_loop_filter #(
+  parameter RATE = 1
+) (
+  input  wire               clk,
+  input  wire               rst_n,
+  input  wire               update,
+  input  wire signed [15:0] error,
+  input  wire signed [15:0] gain_1,
+  input  wire signed [15:0] gain_2,
+  input  wire signed [15:0] gain_3,
+  output reg  signed [31:0] frequency,
+  output wire signed [31:0] rate,
+  output reg  signed [31:0] correction,
+  output reg                done
+);
+
+  // Error and gains are sampled in the update cycle. Correction and done
+  // follow 3 + RATE edges after it, and rate and frequency are loaded one
+  // and two edges before correction.
+
+  function signed [31:0] saturate;
+    input signed [33:0] value;
+    begin
+      if (value[33:31] == 3'b000 || value[33:31] == 3'b111)
+        saturate = value[31:0];
+      else if (value[33])
+        saturate = 32'sh8000_0000;
+      else
+        saturate = 32'sh7FFF_FFFF;
+    end
+  endfunction
+
+  // Products
+  reg signed [31:0] product_1;
+  reg signed [31:0] product_2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_1 <= 32'sd0;
+      product_2 <= 32'sd0;
+    end else if (update) begin
+      product_1 <= error * gain_1;
+      product_2 <= error * gain_2;
+    end
+  end
+
+  // Rate integrator
+  reg frequency_step;
+
+  generate
+    if (RATE != 0) begin : g_rate
+      reg signed [31:0] product_3;
+      reg signed [31:0] rate_state;
+      reg               rate_step;
+      wire signed [33:0] rate_sum = {{2{rate_state[31]}}, rate_state} + {{2{product_3[31]}}, product_3};
+      wire signed [31:0] rate_next = saturate(rate_sum);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          product_3 <= 32'sd0;
+        end else if (update) begin
+          product_3 <= error * gain_3;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rate_step      <= 1'b0;
+          frequency_step <= 1'b0;
+          rate_state     <= 32'sd0;
+        end else begin
+          rate_step      <= update;
+          frequency_step <= rate_step;
+          if (rate_step)
+            rate_state <= rate_next;
+        end
+      end
+
+      assign rate = rate_state;
+    end else begin : g_no_rate
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          frequency_step <= 1'b0;
+        else
+          frequency_step <= update;
+      end
+
+      assign rate = 32'sd0;
+    end
+  endgenerate
+
+  // Frequency integrator and correction
+  reg                correction_step;
+  wire signed [33:0] frequency_sum  = {{2{frequency[31]}}, frequency} + {{2{product_2[31]}}, product_2} + {{2{rate[31]}}, rate};
+  wire signed [33:0] correction_sum = {{2{frequency[31]}}, frequency} + {{2{product_1[31]}}, product_1};
+  wire signed [31:0] frequency_next  = saturate(frequency_sum);
+  wire signed [31:0] correction_next = saturate(correction_sum);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_step <= 1'b0;
+      done            <= 1'b0;
+      frequency       <= 32'sd0;
+      correction      <= 32'sd0;
+    end else begin
+      correction_step <= frequency_step;
+      done            <= correction_step;
+      if (frequency_step)
+        frequency <= frequency_next;
+      if (correction_step)
+        correction <= correction_next;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

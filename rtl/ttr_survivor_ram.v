@@ -1,0 +1,78 @@
+// ---------------------------------------------------------------
+// ttr_survivor_ram.v  Survivor memory wrapper, 256 x 32 two-port
+// ---------------------------------------------------------------
+
+`default_nettype none
+
+module ttr_survivor_ram (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        write,
+  input  wire [7:0]  write_address,
+  input  wire [31:0] write_data,
+  input  wire        read,
+  input  wire [7:0]  read_address,
+  output reg  [31:0] read_data
+);
+
+  wire [31:0] ram_data;
+
+  // Port A writes, port B reads, BIST off, every bit enabled
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_ram (
+    .A_CLK       (clk),
+    .A_MEN       (write),
+    .A_WEN       (write),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .A_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (read),
+    .B_WEN       (1'b0),
+    .B_REN       (read),
+    .B_ADDR      (read_address),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (ram_data),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // Output register next to the macro pins
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 32'd0;
+    end else begin
+      read_data <= ram_data;
+    end
+  end
+
+  // A read never meets a write of the same address
+  always @(posedge clk) begin
+    if (write & read) begin
+      assert (write_address != read_address);
+    end
+  end
+
+endmodule
+
+`default_nettype wire
