@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------
+# Makefile  Build of ttr_monitor from RTL to hand-off views
+# ---------------------------------------------------------------
+
+DESIGN    := ttr_monitor
+NUM_CORES ?= 6
+FLOW_DIR  ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+include flow/config.mk
+export FLOW_DIR FUNC_SDC
+include tools/flow.mk
+
+# ================================================================
+# Folders
+# ================================================================
+FLOW_ABS      := $(abspath $(FLOW_DIR))
+STAMP_DIR     := $(FLOW_ABS)/stamps
+SYNTH_DIR     := $(FLOW_ABS)/synth
+VIEWS_DIR     := $(FLOW_ABS)/views
+RESULTS_DIR   := $(FLOW_ABS)/results/$(PLATFORM)/$(DESIGN)/base
+LOG_DIR       := $(FLOW_ABS)/logs/$(PLATFORM)/$(DESIGN)/base
+PICTURE       ?= runs/ttr_monitor_layout.png
+PICTURE_STAGE ?= 6_final
+
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ABS) \
+         NUM_CORES=$(NUM_CORES) $(LAYOUT_ARGS)
+
+# ================================================================
+# Content stamps
+# ================================================================
+# A stage runs again only when the hash of its inputs differs from the
+# one stored after its last good run, or its result is missing. The
+# hash covers the previous stage's stamp, the files named and the tool
+# versions, so a build folder brought back from elsewhere is reused.
+#   $(1) stage  $(2) input files  $(3) result  $(4) commands
+#   $(5) stamp of the stage before
+define stage
+@mkdir -p $(STAMP_DIR)
+@hash=$$( { cat $(5) /dev/null; for f in $(2); do sha256sum < $$f; done; $(TOOL_VERSIONS); } 2>&1 | sha256sum | cut -c1-64 ); \
+if [ -f "$(strip $(3))" ] && [ "$$hash" = "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" ]; then \
+  echo "$(1): up to date"; \
+else \
+  echo "$(1): running"; rm -f $(STAMP_DIR)/$(1); \
+  ( $(4) ) && echo $$hash > $(STAMP_DIR)/$(1); \
+fi; \
+test -f $(STAMP_DIR)/$(1)
+endef
+
+FLOW_SETTINGS = flow/config.mk tools/flow.mk
+
+# ================================================================
+# Stages
+# ================================================================
+.PHONY: all synth floorplan place cts route final views picture clean
+
+all: final views picture
+
+synth:
+	$(call stage,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILE) $(FLOW_SETTINGS),$(RESULTS_DIR)/1_synth.odb,\
+	  mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR) && \
+	  $(call synth_command,$(SYNTH_DIR)/$(DESIGN).v,$(SYNTH_DIR)/$(DESIGN).rpt) > $(SYNTH_DIR)/synth.log 2>&1 && \
+	  cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS_DIR)/1_2_yosys.v && \
+	  grep -v -E 'set_case_analysis.*scan_en' $(FUNC_SDC) > $(FLOW_ABS)/flow.sdc && \
+	  cp $(FLOW_ABS)/flow.sdc $(RESULTS_DIR)/1_2_yosys.sdc && \
+	  $(LAYOUT) do-1_synth,)
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl flow/route_layers.tcl flow/macros.tcl flow/pdn.tcl $(FLOW_SETTINGS),\
+	  $(RESULTS_DIR)/2_floorplan.odb,$(LAYOUT) do-floorplan,$(STAMP_DIR)/synth)
+
+place: floorplan
+	$(call stage,place,flow/pins.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS),\
+	  $(RESULTS_DIR)/3_place.odb,$(LAYOUT) do-place,$(STAMP_DIR)/floorplan)
+
+cts: place
+	$(call stage,cts,flow/sram_clock.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_SETTINGS),\
+	  $(RESULTS_DIR)/4_cts.odb,$(LAYOUT) do-cts,$(STAMP_DIR)/place)
+
+route: cts
+	$(call stage,route,flow/route_layers.tcl $(FLOW_SETTINGS),\
+	  $(RESULTS_DIR)/5_route.odb,$(LAYOUT) do-route,$(STAMP_DIR)/cts)
+
+final: route
+	$(call stage,final,$(FLOW_SETTINGS),\
+	  $(RESULTS_DIR)/6_final.gds,$(LAYOUT) do-finish && $(LAYOUT) do-gds,$(STAMP_DIR)/route)
+
+# ================================================================
+# Hand-off views
+# ================================================================
+# Each corner's Liberty comes from a session of its own, since with two
+# corners loaded the fast view takes the slow clock-to-output.
+VIEW_SDC = $(VIEWS_DIR)/$(DESIGN).views.sdc
+
+views: final
+	$(call stage,views,flow/views.tcl $(FUNC_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
+	  mkdir -p $(VIEWS_DIR) && \
+	  grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC) && \
+	  for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS_DIR) \
+	    DESIGN_NAME=$(DESIGN) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
+	      > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	  done && \
+	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds && \
+	  cp $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN).func.sdc && \
+	  cp $(SHIFT_SDC) $(VIEWS_DIR)/$(DESIGN).shift.sdc,$(STAMP_DIR)/final)
+
+# ================================================================
+# Picture
+# ================================================================
+# The layout database is written as DEF first, because the open
+# viewer can't read it. The viewer draws without a display.
+picture:
+	@mkdir -p $(dir $(PICTURE)) $(FLOW_ABS)/picture
+	echo 'read_db $(RESULTS_DIR)/$(PICTURE_STAGE).odb' > $(FLOW_ABS)/picture/write_def.tcl
+	echo 'write_def $(FLOW_ABS)/picture/$(PICTURE_STAGE).def' >> $(FLOW_ABS)/picture/write_def.tcl
+	$(OPENROAD_EXE) -exit -no_init $(FLOW_ABS)/picture/write_def.tcl > $(FLOW_ABS)/picture/write_def.log 2>&1
+	PICTURE_DEF=$(FLOW_ABS)/picture/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(PICTURE)) \
+	PICTURE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_ABS)/picture/picture.log 2>&1
+
+# ================================================================
+# Clean
+# ================================================================
+clean:
+	rm -rf $(FLOW_ABS)

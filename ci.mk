@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------
+# ci.mk  Landing checks and the project's own layout checks
+# ---------------------------------------------------------------
+
+CI_DIR            := build/ci
+SIGNOFF_CONFIG    := signoff/ttr_monitor.toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+CHECK_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)
+CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+
+PLACED_DEF  := $(CI_DIR)/3_place.def
+SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
+
+.PHONY: ci ci-signoff ci-early check-placed placed-def insertion-delay script-faults
+
+# ================================================================
+# Landing
+# ================================================================
+# Sources and bench first, then the flow through placement, the placed
+# layout's own checks, equivalence with the RTL and the early sign-off
+# of the constraints on the placed layout.
+ci:
+	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-placed
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
+
+ci-early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+# ================================================================
+# Placed layout
+# ================================================================
+# The layout database is written as DEF, which every tool reads.
+placed-def:
+	@mkdir -p $(CI_DIR)
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/3_place.odb $(abspath $(PLACED_DEF)) > $(CI_DIR)/write_def.tcl
+	$(OPENROAD_EXE) -exit -no_init $(CI_DIR)/write_def.tcl > $(CI_DIR)/write_def.log 2>&1
+
+# Exit 3 means targets missed without a fault. That passes only while
+# signoff/pending lists check_placed. The shift constraints are checked
+# on the same layout in a session of their own.
+CHECK_ENV = CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)' CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
+            MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+
+check-placed: placed-def
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/check_placed.log 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|MISS|FAULT|check_placed|Error)' $(CI_DIR)/check_placed.log; \
+	if [ $$status -eq 3 ] && grep -q '^check_placed[[:space:]]' signoff/pending; then \
+	  echo "check_placed: targets missed, listed in signoff/pending"; \
+	elif [ $$status -ne 0 ]; then \
+	  exit 1; \
+	fi
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$(SHIFT_SDC) CHECK_CONSTRAINTS_ONLY=1 \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/check_placed_shift.log 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|MISS|FAULT|check_placed|Error)' $(CI_DIR)/check_placed_shift.log; \
+	exit $$status
+
+# ================================================================
+# Routed layout
+# ================================================================
+ROUTED_DEF  ?= $(CI_DIR)/6_final.def
+ROUTED_SPEF ?= $(RESULTS_DIR)/6_final.spef
+
+insertion-delay:
+	@mkdir -p $(CI_DIR)
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/6_final.odb $(abspath $(ROUTED_DEF)) > $(CI_DIR)/write_final_def.tcl
+	$(OPENROAD_EXE) -exit -no_init $(CI_DIR)/write_final_def.tcl > $(CI_DIR)/write_final_def.log 2>&1
+	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' INSERTION_DEF=$(ROUTED_DEF) \
+	INSERTION_SPEF=$(ROUTED_SPEF) INSERTION_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/insertion_delay.log 2>&1; \
+	status=$$?; \
+	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay.log; \
+	exit $$status
+
+# ================================================================
+# Faulty inputs
+# ================================================================
+# Each own check must reject a known bad input. This target passes
+# only when both do.
+script-faults: placed-def
+	@mkdir -p $(CI_DIR)/faults
+	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' \
+	INSERTION_NETLIST=tests/cases/deep_clock_tree.v INSERTION_TOP=deep_clock_tree \
+	INSERTION_SDC=tests/cases/deep_clock_tree.sdc \
+	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/faults/insertion_delay.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL core_clk .* at u_ram/A_CLK' $(CI_DIR)/faults/insertion_delay.log
+	@echo "insertion delay: deep tree rejected"
+	BAD_DEF=$(CI_DIR)/faults/3_place_bad.def PLACED_DEF=$(PLACED_DEF) CHECK_LEFS='$(CHECK_LEFS)' \
+	  openroad -exit -no_init tests/cases/placed_bad.tcl > $(CI_DIR)/faults/placed_bad.log 2>&1
+	$(CHECK_ENV) MAX_ROUTING_LAYER=TopMetal2 CHECK_DEF=$(CI_DIR)/faults/3_place_bad.def \
+	CHECK_SDC=tests/cases/placed_bad.func.sdc \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/faults/check_placed.log 2>&1; \
+	test $$? -eq 1
+	grep -q 'FAULT  func constraints match nothing' $(CI_DIR)/faults/check_placed.log
+	grep -q 'FAULT  func has .* unconstrained endpoints' $(CI_DIR)/faults/check_placed.log
+	grep -q 'FAULT  .* lies outside the core' $(CI_DIR)/faults/check_placed.log
+	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
+	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
+	@echo "check_placed: damaged layout rejected"
