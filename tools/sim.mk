@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------
+# sim.mk  Scan shift and reset simulations
+# ---------------------------------------------------------------
+
+SIM_DIR      := build/sim
+SIM_THREADS  ?= 2
+SIM_EXE      := poppy
+SIM_COMMAND   = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -DFUNCTIONAL
+
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
+                  $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault
+
+# Run bench $(1) on file list $(2) with options $(3) into log $(4).
+# The log is shown, and the run's exit status kept.
+define sim_run
+$(SIM_COMMAND) -f $(2) $(3) --top $(1) > $(4) 2>&1; \
+status=$$?; cat $(4); exit $$status
+endef
+
+# Inverse run for a deliberate bug: it passes only when bench $(1)
+# fails with its own verdict $(5) in log $(4).
+define sim_run_fault
+$(SIM_COMMAND) -f $(2) $(3) --top $(1) > $(4) 2>&1; \
+status=$$?; cat $(4); \
+if [ $$status -ne 0 ] && grep -q '$(5)' $(4); then \
+  echo "$@: the bench failed on the deliberate bug, as it must"; \
+else \
+  echo "$@: the bench did not fail on the deliberate bug"; exit 1; \
+fi
+endef
+
+# ================================================================
+# Scan shift on the routed netlist
+# ================================================================
+# Chain lengths are traced in the routed netlist on every run, so they
+# always belong to the netlist named. The fault run keeps those lengths
+# and shifts through a copy with one chain cut.
+SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+SCAN_SIM_DIR := $(SIM_DIR)/scan
+SCAN_CUT     := $(SCAN_SIM_DIR)/fault/6_final_cut.v
+SCAN_OPTIONS  = +incdir+$(SCAN_SIM_DIR) -nospecify
+
+define scan_chains
+test -f $(SCAN_NETLIST) || { echo "$(SCAN_NETLIST) is missing: run the layout first"; exit 1; }
+mkdir -p $(SCAN_SIM_DIR)/fault
+tclsh tests/scan/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_SIM_DIR)/ttr_scan_chains.svh
+endef
+
+scan-shift:
+	$(scan_chains)
+	printf '%s\n' tests/scan/ttr_scan_shift_tb.sv $(SCAN_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(SCAN_SIM_DIR)/files.f
+	$(call sim_run,ttr_scan_shift_tb,$(SCAN_SIM_DIR)/files.f,$(SCAN_OPTIONS),$(SCAN_SIM_DIR)/scan_shift.log)
+
+scan-shift-fault:
+	$(scan_chains)
+	tclsh tests/faults/scan_cut.tcl $(SCAN_NETLIST) $(SCAN_CUT)
+	printf '%s\n' tests/scan/ttr_scan_shift_tb.sv $(SCAN_CUT) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(SCAN_SIM_DIR)/fault/files.f
+	$(call sim_run_fault,ttr_scan_shift_tb,$(SCAN_SIM_DIR)/fault/files.f,$(SCAN_OPTIONS),$(SCAN_SIM_DIR)/fault/scan_shift.log,SCAN SHIFT FAIL)
+
+# ================================================================
+# Reset from X on the RTL
+# ================================================================
+RESET_SIM_DIR := $(SIM_DIR)/reset
+RESET_PATCH   := tests/faults/dec_valid_no_reset.patch
+
+reset-x:
+	@mkdir -p $(RESET_SIM_DIR)
+	printf '%s\n' tests/reset/ttr_reset_x_tb.sv $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(RESET_SIM_DIR)/files.f
+	$(call sim_run,ttr_reset_x_tb,$(RESET_SIM_DIR)/files.f,,$(RESET_SIM_DIR)/reset_x.log)
+
+reset-x-fault:
+	rm -rf $(RESET_SIM_DIR)/fault
+	mkdir -p $(RESET_SIM_DIR)/fault/rtl
+	cp $(RTL_FILES) $(RESET_SIM_DIR)/fault/rtl/
+	patch -p1 -d $(RESET_SIM_DIR)/fault < $(RESET_PATCH)
+	printf '%s\n' tests/reset/ttr_reset_x_tb.sv $(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)) \
+	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) > $(RESET_SIM_DIR)/fault/files.f
+	$(call sim_run_fault,ttr_reset_x_tb,$(RESET_SIM_DIR)/fault/files.f,,$(RESET_SIM_DIR)/fault/reset_x.log,RESET X FAIL)
