@@ -55,7 +55,7 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 # ================================================================
 # Stages
 # ================================================================
-.PHONY: all synth floorplan place cts route final views picture clean
+.PHONY: all synth floorplan place cts route final views picture clean power-sources signoff own-checks own-check-faults
 
 all: final views picture
 
@@ -124,7 +124,54 @@ picture:
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_ABS)/picture/picture.log 2>&1
 
 # ================================================================
+# IR feed points
+# ================================================================
+# The sign-off configuration feeds the grid only where the chip's
+# TopMetal2 straps cross the block's TopMetal1 pins.
+power-sources: final
+	@mkdir -p $(FLOW_ABS)/power
+	echo 'read_db $(RESULTS_DIR)/6_final.odb' > $(FLOW_ABS)/power/write_def.tcl
+	echo 'write_def $(FLOW_ABS)/power/6_final.def' >> $(FLOW_ABS)/power/write_def.tcl
+	$(OPENROAD_EXE) -exit -no_init $(FLOW_ABS)/power/write_def.tcl > $(FLOW_ABS)/power/write_def.log 2>&1
+	SOURCE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' SOURCE_DEF=$(FLOW_ABS)/power/6_final.def \
+	SOURCE_TOML=signoff/ttr_monitor.power.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl > $(FLOW_ABS)/power/power_sources.log 2>&1
+
+# ================================================================
+# Sign-off
+# ================================================================
+# The whole level from a clean build: layout to GDS, the views, the
+# sign-off command and the project's own checks.
+SIGNOFF_OUT ?= build/signoff/ttr_monitor
+
+signoff: final views picture power-sources
+	signoff run signoff/ttr_monitor.toml --out $(SIGNOFF_OUT); \
+	status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory insertion-delay
+	$(MAKE) --no-print-directory check-placed
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory own-check-faults
+
+# Each own check rejects its known bad input.
+own-check-faults:
+	$(MAKE) --no-print-directory script-faults
+	$(MAKE) --no-print-directory scan-shift-fault
+	$(MAKE) --no-print-directory reset-x-fault
+
+# ================================================================
 # Clean
 # ================================================================
 clean:
 	rm -rf $(FLOW_ABS)
+
+# ================================================================
+# Landing checks and equivalence
+# ================================================================
+include ci.mk
+include tools/eqcheck/eqcheck.mk
+include tools/sim.mk

@@ -49,7 +49,7 @@
     {
       "port": "fab_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -45,6 +45,13 @@ South   ``scan_out``        out  8      both        scan chain outputs
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
+``dec_ready`` is the one input that is not registered at the port. It is
+the stream's flow control and reaches the FIFO's read logic directly, since
+a registered ready would show a transferred byte a second time. The AHB
+transfer request (``HSEL``, ``HTRANS[1]`` and ``HREADY``) passes one AND gate
+before its registers, because ``HREADYOUT`` is registered and an IDLE
+transfer gets a zero-wait response. ``HTRANS[0]`` is not read.
+
 2. Sample input
 ===============
 

@@ -353,7 +353,10 @@ synchronizer. ``fab_rst_n`` is released by the fabric synchronously to
 ``fab_clk``, as AHB-Lite defines HRESETn, so the fabric side uses it directly
 and its release is timed as recovery and removal. Each reset also reaches the
 other domain through a reset synchronizer of that domain, which asserts at
-once and releases after two edges. In the fabric domain the synchronized
+once and releases after two edges. The core domain takes the fabric reset
+from a ``fab_clk`` register of ``fab_rst_n``, not from the pin, so the pin
+keeps its AHB input budget and the core sees a fabric reset from the first
+``fab_clk`` edge after it asserts. In the fabric domain the synchronized
 core reset passes two more ``fab_clk`` flops before the AHB slave uses it as
 a synchronous level. In ``shift`` both clocks come from one tester clock in
 phase, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the
@@ -412,3 +415,91 @@ Instance                    Macro                                 Size (um)     
 The survivor SRAMs' clock-to-output time is 5.34 ns at the slow corner, and
 their input hold reaches 1.4 ns, so each SRAM clock pin is clocked about
 1 ns ahead of its interface registers.
+
+7. Floorplan
+============
+
+The die is a 1.5:1 rectangle, wider than tall. Its starting utilization is
+52%, counted as synthesized standard-cell area plus macro area over the core
+area, so the core area is ``(A_cells + A_macros) / 0.52``. The six macros
+cover 565,255 um2 (two of 96,267 um2 and four of 93,181 um2). The first
+estimate of 580,000 um2 of cells gives a core of 2.20 mm2, about
+1,818 x 1,212 um. The floorplan script derives the outline again from the
+synthesized netlist at every run, so the outline follows the netlist.
+
+The macros are placed from the data flow. The power-log banks stand side by
+side along the north edge with their pins facing south, and the AHB pins and
+``fab_clk`` sit in the gap between them, next to the registers and the
+bridge. The Doppler-log banks stand side by side along the south edge,
+flipped so that their pins face north, with the scan pins in the gap between
+them. The two survivor SRAMs stand in the east half of the middle band, one
+above the other with their pin edges facing each other, and the Viterbi
+decoder fills the channel between them. The sample input and mixer sit at
+the west edge, the carrier PLL next to them, the correlators in the centre,
+the demodulator between the correlators and the decoder, and the output
+stream at the east edge.
+
+Every macro has a keep-out halo of 20 um, wider on the pin edge that faces
+logic. Macros snap to the manufacturing grid and to the row and track grid.
+
+8. Power grid
+=============
+
+Standard-cell rails run on Metal1. Straps run on Metal5 (horizontal) and
+TopMetal1 (vertical), and the block's supply pins are the TopMetal1 straps.
+Metal5 straps also cross the SRAMs' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). TopMetal2 belongs to the chip and carries nothing
+of the block. Signals use Metal1 to Metal5.
+
+The static IR drop limit is 3% on each rail. The drop is analysed with the
+grid fed only where the chip's TopMetal2 straps are expected to cross the
+block's TopMetal1 pins. The integration notes state that pitch. Feeding
+every TopMetal1 pin would hide the drop.
+
+9. Clock trees
+==============
+
+The core tree starts at the ``core_clk`` pin on the west edge, runs a
+buffered trunk to the centre of its sinks and fans out in a balanced tree.
+Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit behind the
+wrapper ``ttr_clock_gate`` and gate every datapath register group with the
+internal enable. The fanout limit of 8 binds the tree. The insertion delay
+from each clock pin to every sink, SRAM clock pins included, is at most
+2.7 ns at the slow corner, so that it matches the down-converter's and the
+fabric's trees. The project's own script measures it at every sink. The
+fabric tree is small and sits near the north pin gap.
+
+10. Scan
+========
+
+Every flop is a scan flop. There are eight chains, and the longest holds at
+most 5% more flops than the shortest. The fabric-domain flops head one chain
+and are followed by a lockup latch, transparent while ``fab_clk`` is low,
+before the core flops. No chain, and no fabric segment ahead of the latch,
+ends on the first stage of a synchronizer. Flops are swapped for scan flops
+after the floorplan and stitched by location after the first global
+placement. ``scan_en`` gets its own buffer tree.
+
+The chain count follows "Design for Testability (DFT): Scan", section
+"Multiple Scan Registers": the test length is set by the longest chain, so
+the chains are balanced. Each chain is flushed with the shift register test
+of "Digital Testing: Scan-Path Design", section "Seq. ATPG model" (the
+sequence 0011... of length n_ff + 4 in scan mode), on the routed netlist.
+
+11. Budgets
+===========
+
+The main timing budgets at the slow corner are given in the following
+table.
+
+=========================================  ===================================================
+Path                                       Available
+=========================================  ===================================================
+register to register, core                 7.14 ns less 0.2 ns uncertainty and 5% OCV, about 6.6 ns
+SRAM clock to output register              5.34 ns access, leaving about 1.0 ns before the early SRAM clock
+``dc_*`` pin to input register             7.14 - 3.2 - 0.2 = 3.74 ns
+output register to ``dec_*``, ``irq``      7.14 - 2.9 - 0.2 = 4.04 ns
+AHB inputs to register                     20 - 10 - 0.5 = 9.5 ns
+register to AHB outputs                    20 - 9 - 0.5 = 10.5 ns
+crossing and reset paths                   ``set_max_delay`` of at most 7.14 ns
+=========================================  ===================================================

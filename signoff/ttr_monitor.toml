@@ -2,7 +2,7 @@
 # ttr_monitor.toml  Sign-off configuration of the block
 # ---------------------------------------------------------------
 
-include = "signoff/ttr_monitor.limits.toml"
+include = ["signoff/ttr_monitor.limits.toml", "signoff/ttr_monitor.power.toml"]
 design  = "design.json"
 
 [files]
@@ -86,13 +86,6 @@ from   = ["fab_rst_q"]
 modes  = ["func"]
 reason = "fab_clk register of the AHB reset; it clears only the core reset synchronizer of the fabric reset"
 
-# Resets in shift mode
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "fab_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
-
 # Bridge handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -141,7 +134,6 @@ reason = "lockup latch between the fabric-domain head and the core flops of one 
 # the block's vertical TopMetal1 supply pins. Its straps alternate VDD
 # and VSS at a 100 um pitch, so each net is fed every 200 um in y, at
 # every TopMetal1 pin of that net. Feeding every pin along its whole
-# length would hide the drop along the pins.
-[power]
-sources.VDD = []
-sources.VSS = []
+# length would hide the drop along the pins. The feed points stand in
+# signoff/ttr_monitor.power.toml, written by scripts/power_sources.tcl
+# from the final layout (make power-sources).
