@@ -133,7 +133,9 @@ def case_short_dumps(tone_count):
 def case_log_overflow(tone_count):
     config = base_config(tone_count, 8)
     short_loop(config)
-    config['DUMP_LOOPS'] = 4
+    # Three loops a dump give 208 dumps, more than two power banks hold
+    # at any tone count from 3 to 5.
+    config['DUMP_LOOPS'] = 3
     return config, beacon(tone_count, 20000, 8, seed=14), 8
 
 
@@ -300,7 +302,7 @@ def write_case(folder, tone_count, config, writes, samples, result, symbol_perio
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--tones', type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument('--tones', type=int, default=3, choices=(3, 4, 5))
     parser.add_argument('--out', default=CASE_ROOT)
     parser.add_argument('--dry-run', action='store_true')
     parser.add_argument('cases', nargs='*', default=list(CASES))
@@ -322,7 +324,7 @@ def main():
                 print(line)
 
         if not args.dry_run:
-            folder = name if args.tones == 4 else '%s_t%d' % (name, args.tones)
+            folder = name if args.tones == 3 else '%s_t%d' % (name, args.tones)
             write_case(os.path.join(args.out, folder), args.tones, config, writes,
                        samples, result, symbol_period)
     return 0

@@ -5,7 +5,7 @@
 `default_nettype none
 
 module ttr_monitor #(
-  parameter TONE_COUNT = 4
+  parameter TONE_COUNT = 3
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
