@@ -81,8 +81,9 @@ the last enabled bit.
 The host interface is an AHB-Lite slave on ``fab_clk``. Only 32-bit
 transfers (``HSIZE = 2``) to word-aligned addresses are supported.
 Registers live in the core domain and every access crosses the bridge, so a
-read or write completes with wait states (``HREADYOUT`` low) for a few
-fabric cycles. IDLE and BUSY transfers get a zero-wait OKAY.
+read or write completes with wait states (``HREADYOUT`` low). At 50 MHz
+against 140 MHz an access takes about 11 fabric cycles (measured in the
+testbench's ``handoff`` run). IDLE and BUSY transfers get a zero-wait OKAY.
 
 An ERROR response takes two cycles, with ``HRESP`` high and ``HREADYOUT`` low
 in the first and high in the second. ERROR answers:

@@ -373,7 +373,11 @@ once. The AHB slave itself is not reset by it. It sees the core reset only
 through the two further flops, and it completes no access until that level
 has been sampled. An access that is in flight when the core reset asserts
 ends with ERROR, and every access answers ERROR while the fabric side sees
-the core in reset. The fabric side sees the core out of reset at the fourth
+the core in reset. The one exception is a core reset that asserts in the
+last three ``fab_clk`` cycles of an access, after its read data or write
+acknowledge has been taken into the fabric domain. That access completes
+OKAY, with the correct read data, because its result no longer depends on
+the core. The fabric side sees the core out of reset at the fourth
 rising edge of ``fab_clk`` after ``core_rst_n`` rises. An access that starts
 after that edge is accepted and completes normally.
 

@@ -1,0 +1,63 @@
+.. ---------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and their cover
+.. ---------------------------------------------------------------
+
+==========================================
+TT&R monitor design review
+==========================================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone.
+Each finding was worked as a concrete failing case. A second set of cases
+came from a later reading of the plan (C1 to C4). The testbench runs named
+below are those of the TT&R monitor testbench (``+test=NAME``), and the
+layout runs are those of the run table in ``runs/``.
+
+2. Findings
+===========
+
+The findings are given in the following table, each with its severity, the
+fix that the specification now carries, and the run or check that covers
+it.
+
+====  =========================================================  ========  ===============================================================  ==============================================
+Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
+====  =========================================================  ========  ===============================================================  ==============================================
+R1    input register loaded one cycle after its strobe, so at    serious   the sample pins load every cycle and the enable gates stage 1    ``handoff`` (one strobe in three, then random
+      one strobe in three the valid samples were never taken               onward                                                           bursts, random pin data between strobes)
+R2    events leaving the gated datapath repeated during strobe   serious   every event is a one-cycle pulse, the flag ANDed with the        ``handoff``: decoded bytes and both logs
+      gaps                                                                 enable                                                           against the model
+R3    a host read set could straddle a dump and mix two dumps    serious   shadow set with a dump count, held from the count-word read to   ``short_dumps``: every read set against one
+                                                                           the last-word read, missed dumps counted                         model dump, and the missed count
+R4    a throughput figure taken at the input could not fail      serious   the figure is computed from dumps between two dump-ready events  ``workload`` (FIGURE samples_per_cycle)
+R5    power log entries lost their tone alignment at a bank      serious   a power bank holds whole dumps only, drops and releases act on   ``log_overflow`` and ``handoff``
+      swap or a release                                                    whole dumps, the bank-full state gives the entry count
+R6    the fabric learned of a core reset too late and could end  serious   the core reset reaches the fabric through a reset synchronizer   ``core_reset`` (reset swept over an access in
+      a read OKAY with cleared data                                        that asserts at once; an incomplete access ends ERROR            flight)
+R7    first transfers after a fabric reset were dropped          serious   ``fab_rst_n`` is released synchronously and used directly        ``fab_reset`` (write and read in the first
+                                                                                                                                            cycle after the reset ends)
+R8    SRAM input hold of up to 1.4 ns at the slow corner         serious   SRAM clock pins are clocked about 1 ns early, hold repair does   sign-off slack, hold in both modes at both
+                                                                           the rest                                                         corners
+R9    the cell limit is looser than the estimate                 none      31,000 cells is an estimate, the limit is a ceiling;             first synthesis in ``runs/``
+                                                                           ``TONE_COUNT`` brings the count nearest to it
+R10   the insertion delay is not in the limits                   none      the project's script measures every sink, SRAM clock pins        ``scripts/insertion_delay.tcl`` in
+                                                                           included, and fails above 2.7 ns                                 ``make signoff``
+R11   saturating NCO phases would stop a carrier NCO             minor     phases wrap modulo 2^32                                          ``handoff`` (carrier and tone phases wrap)
+R12   lockup latch phase and fabric chain ends                   minor     latch transparent while ``fab_clk`` is low, no segment ends on   scan shift simulation and the crossings check
+                                                                           a synchronizer's first stage
+R13   the single clock-gate size cannot drive eight flops        minor     each gate drives a buffer                                        clock slew check and insertion-delay script
+R14   IR drop fed over every TopMetal1 pin hides the drop        minor     power sources only at the chip's expected TopMetal2 crossings    sign-off ir with stated sources
+R15   SRAM read margin taken from the wrong macro                minor     stated from the two-port figure, 5.34 ns                         sign-off slack on the survivor read path
+R16   traceback read meeting the survivor write                  minor     traceback starts only from completed steps                       assertion in ``ttr_survivor_ram``, every run
+R17   hand-off run could exceed 50,000 cycles                    minor     the run has its own watchdog                                     ``handoff``
+C1    nothing finds which soft symbol starts a code pair, so     serious   window test on the metric growth slips the pairing by one        ``slip`` (stream starting on the second symbol
+      about half of acquisitions decode garbage                            symbol                                                           of a pair)
+C2    a fabric reset during a bridge write can corrupt a core    serious   the fabric reset clears only the request; held address, data     ``fab_reset`` (reset swept over a write's core
+      register                                                             and write flag have no reset                                     capture)
+C3    a core reset can change logic that the AHB slave samples   serious   the fabric copy of the core reset passes two more flops and is   ``core_reset`` (offset sweep over a read)
+                                                                           used as a synchronous level, responses wait for it
+C4    a fabric reset during a dump read leaves the set held and  serious   the hold is released while the core sees the fabric in reset     ``short_dumps`` (fabric reset between the
+      dumps stop                                                                                                                            count word and the last word)
+====  =========================================================  ========  ===============================================================  ==============================================
