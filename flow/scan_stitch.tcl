@@ -358,8 +358,8 @@ foreach part $tree_parts {
 puts "Scan enable tree: $sink_count sinks, $tree_buffers buffers in $level levels"
 
 # Balance
-# The shift time follows the longest chain (Digital Testing: Scan-Path
-# Design, Multiple Scan Registers), so the chains differ by one flop at
+# The shift time follows the longest chain (Design for Testability (DFT):
+# Scan, section Multiple Scan Registers), so the chains differ by one flop at
 # most and must stay within 5%.
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -368,3 +368,8 @@ puts [format "Scan chains: %d flops (%d fabric), lengths %s, longest %.2f%% over
 if {$longest > 1.05 * $shortest} {
   utl::error FLW 33 "Scan chains are not balanced within 5%."
 }
+
+# Supplies of the added cells
+# The lockup latch, its tie and the scan enable buffers come after the
+# flow's last global_connect.
+global_connect

@@ -137,3 +137,11 @@ reason = "lockup latch between the fabric-domain head and the core flops of one 
 # length would hide the drop along the pins. The feed points stand in
 # signoff/ttr_monitor.power.toml, written by scripts/power_sources.tcl
 # from the final layout (make power-sources).
+
+# ================================================================
+# Decks
+# ================================================================
+# Above 10,000 cells the kit's extra rules are left out, as at a release,
+# because they run on one core for over an hour on this die.
+[decks]
+extra_rules = false
