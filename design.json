@@ -73,6 +73,7 @@
       "+test=freeze",
       "+test=short_dumps",
       "+test=slip",
+      "+test=sync_margin",
       "+test=host"
     ]
   },

@@ -146,12 +146,32 @@ def case_slip(tone_count):
     return config, beacon(tone_count, 15000, 8, seed=15, drop_symbols=1), 8
 
 
+def case_sync_margin(tone_count):
+    config = base_config(tone_count, 4)
+    config['SOFT_SHIFT'] = 8
+    config['SYNC_WINDOW'] = 128
+    source = beacon(tone_count, 8000, 4, offset=-5e-5, symbol_delay=0.6,
+                    noise=3500.0, seed=16)
+
+    # The threshold sits 8 above the largest window sum of the paired
+    # stream, so it never slips, while a sum grown by 32 or more would.
+    plain = dict(config, SYNC_WINDOW=0)
+    result = TtrMonitor(tone_count, register_writes(plain, tone_count)).run(source.generate())
+    window = config['SYNC_WINDOW']
+    steps = len(result.normalizers) // window * window
+    sums = [min(sum(result.normalizers[t:t + window]), 0xFFFF) for t in range(0, steps, window)]
+    config['SYNC_THRESHOLD'] = max(sums) + 8
+    print('sync_margin: window sums %s, SYNC_THRESHOLD %d' % (sums, config['SYNC_THRESHOLD']))
+    return config, source, 4
+
+
 CASES = {
     'handoff':      case_handoff,
     'workload':     case_workload,
     'short_dumps':  case_short_dumps,
     'log_overflow': case_log_overflow,
     'slip':         case_slip,
+    'sync_margin':  case_sync_margin,
 }
 
 

@@ -46,6 +46,7 @@ module ttr_monitor_tb;
     localparam logic [13:0] REG_LOOP_LEN          = 14'h014;
     localparam logic [13:0] REG_DUMP_LOOPS        = 14'h018;
     localparam logic [13:0] REG_SYM_FREQ          = 14'h040;
+    localparam logic [13:0] REG_SYNC_WINDOW       = 14'h054;
     localparam logic [13:0] REG_SYNC_THRESHOLD    = 14'h058;
     localparam logic [13:0] REG_POWER_SHIFT       = 14'h05C;
     localparam logic [13:0] REG_CARRIER_STATE_F   = 14'h060;
@@ -1696,6 +1697,49 @@ module ttr_monitor_tb;
         begin_traffic(STROBE_RANDOM, pause_point(prefix), 32'h7F);
         strobe_percent = 60;
         finish_traffic(1'b0);
+
+        test_mode_core_pulses();
+    endtask
+
+    // In test mode the core reset reaches the core registers without a
+    // synchronizer, so a pulse that spans no core_clk edge must still
+    // clear them. The pulse lies in the high phase of core_clk and meets
+    // no bus access.
+    task automatic core_reset_pulse();
+        @(posedge core_clk);
+        #(0.1 * core_period);
+        core_rst_n = 1'b0;
+        forget_core_state();
+        #(0.25 * core_period);
+        release_core_reset();
+        wait_fab(4);
+    endtask
+
+    // Each pulse stops the samples one sample later than the one before,
+    // so that the pulses meet every phase of a symbol. Each replay from
+    // sample 0 checks every result against the model.
+    task automatic test_mode_core_pulses();
+        int limit;
+
+        limit = pause_point((sample_count < 2400) ? sample_count : 2400);
+        test_mode = 1'b1;
+        scan_en   = 1'b0;
+        for (int shift = 0; shift < 8; shift++) begin
+            samples_free = 1'b1;
+            start_samples(STROBE_EVERY, next_sample + shift);
+            while (next_sample < sample_limit)
+                wait_core(1);
+            samples_free = 1'b0;
+            wait_core(2);
+            core_reset_pulse();
+
+            begin_traffic(STROBE_RANDOM, limit, 32'h7F);
+            strobe_percent = 70;
+            finish_traffic(1'b0);
+            check(byte_index >= 4, $sformatf("only %0d bytes decoded after a core reset pulse in test mode", byte_index));
+        end
+        test_mode = 1'b0;
+        note("test mode: 8 core reset pulses, each followed by a replay from sample 0");
     endtask
 
     // ---------------------------------------------------------------
@@ -2036,6 +2080,25 @@ module ttr_monitor_tb;
     endtask
 
     // ---------------------------------------------------------------
+    // Run: sync_margin
+    // ---------------------------------------------------------------
+
+    // The case sets SYNC_THRESHOLD a few counts above the largest window
+    // sum of a stream paired from its first symbol, so the stream must
+    // decode without a slip, while any growth of the sum would slip.
+    task automatic test_sync_margin();
+        start_run();
+        time_limit = 3.0e6;
+        check(slip_count == 0, "sync_margin case slips in the model");
+        begin_traffic(STROBE_RANDOM, pause_point(sample_count + FLUSH_SAMPLES), 32'h7F);
+        strobe_percent = 80;
+        check(reg_shadow[REG_SYNC_WINDOW] != 0 && reg_shadow[REG_SYNC_THRESHOLD] != 32'hFFFF,
+              "sync_margin case leaves the window test off");
+        finish_traffic(1'b1);
+        check_status_history(1'b0, 1'b0);
+    endtask
+
+    // ---------------------------------------------------------------
     // Run: host
     // ---------------------------------------------------------------
 
@@ -2185,18 +2248,42 @@ module ttr_monitor_tb;
         check_pipeline();
         irq_quiet = 1'b1;
 
+        // The traffic runs in test mode, where the reset synchronizers are
+        // bypassed and the fabric reset reaches the core directly.
+        wait_fab(2);
+        test_mode = 1'b1;
+        scan_en   = 1'b0;
+        wait_fab(2);
+        expect_reg(REG_ID, ID_VALUE, "ID in test mode");
+
+        // Every later access would wait out its own time-out.
+        if (u_host.failures > 0)
+            finish_run();
+        check_register_rules();
+
         prefix = (sample_count < 4000) ? sample_count : 4000;
         begin_traffic(STROBE_BURSTS, pause_point(prefix), 32'h0);
         check(irq === 1'b0, "irq high with IRQ_ENABLE clear");
         serve_until(prefix / 4);
         irq_quiet = 1'b0;
         set_irq_enable(32'h7F);
+        while (next_sample < prefix / 3) begin
+            service();
+            if ($urandom_range(2) == 0)
+                host_noise();
+        end
+        fab_reset_in_set();
         while (next_sample < prefix) begin
             service();
             if ($urandom_range(2) == 0)
                 host_noise();
         end
         finish_traffic(1'b0);
+
+        wait_fab(2);
+        test_mode = 1'b0;
+        wait_fab(2);
+        check_shadow("registers after test mode");
     endtask
 
     // ---------------------------------------------------------------
@@ -2233,6 +2320,7 @@ module ttr_monitor_tb;
             "freeze":       test_freeze();
             "short_dumps":  test_short_dumps();
             "slip":         test_slip();
+            "sync_margin":  test_sync_margin();
             "host":         test_host();
             default:        check(1'b0, $sformatf("unknown run '%s'", test_name));
         endcase
