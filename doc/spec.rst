@@ -427,9 +427,12 @@ The die is a 1.5:1 rectangle, wider than tall. Its starting utilization is
 52%, counted as synthesized standard-cell area plus macro area over the core
 area, so the core area is ``(A_cells + A_macros) / 0.52``. The six macros
 cover 565,255 um2 (two of 96,267 um2 and four of 93,181 um2). The first
-estimate of 580,000 um2 of cells gives a core of 2.20 mm2, about
+estimate of 580,000 um2 of cells gave a core of 2.20 mm2, about
 1,818 x 1,212 um. The floorplan script derives the outline again from the
-synthesized netlist at every run, so the outline follows the netlist.
+synthesized netlist at every run, so the outline follows the netlist. At
+``TONE_COUNT`` = 3 the netlist holds 675,957 um2 of cells, which gives a
+core of 2.389 mm2, 1,892.6 x 1,262.5 um, inside a die of 1,916.6 x
+1,285.2 um (run 04 of the runs table).
 
 The macros are placed from the data flow. The power-log banks stand side by
 side along the north edge with their pins facing south, and the AHB pins and

@@ -1,0 +1,45 @@
+.. ---------------------------------------------------------------
+.. README.rst  Table of runs of ttr_monitor
+.. ---------------------------------------------------------------
+
+=================
+Runs of the block
+=================
+
+1. Table of runs
+================
+
+Each run that decided something is listed in the following table, with a
+record of its own. Slacks are at the slow corner (1.08 V, 125 C) in the
+functional mode, with 5% OCV and the specification's uncertainties. Hold is
+the worst of the slow and fast corners. Overflow is the count of
+overflowed global-route edges, and DRC the count of markers. Area is the
+standard-cell area without the six SRAMs (565,255 um2).
+
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC        Area (um2)      Record
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+01     c208ea4   synthesis      -4.23 est.  -363.7    n/a         n/a       n/a        724,934         ``01_first_synthesis.rst``
+02     c208ea4   sign-off       -4.02       -8.03     pass        7 to 62   not run    848,170 placed  ``02_trial_pass.rst``
+03     1c9395c   sign-off       +0.458      0         +0.054      22        not ended  800,468         ``03_first_signoff.rst``
+04     9d13161   sign-off pass  +0.458      0         +0.054      22        0          800,468         ``04_recorded_signoff.rst``
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+
+Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
+estimate without wires or repair. Run 02 is the same four-tone design laid
+out, and its worst slack is the recovery of the fabric reset into the core.
+Runs 01 and 02 used the working tree that commit c208ea4 took in, before the
+fabric reset fix. Runs 03 and 04 are at ``TONE_COUNT`` = 3.
+
+2. Recorded figures
+===================
+
+``signoff.csv`` holds the main figures of the last whole sign-off run,
+written by the sign-off command with ``--record``. Later runs are held to
+them within 2%.
+
+3. Pictures
+===========
+
+``ttr_monitor_layout.png`` is the final layout of the last run, drawn by
+``make picture``. ``ttr_monitor_placed.png`` is the placed layout of run 02.

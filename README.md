@@ -1,0 +1,96 @@
+# ttr_monitor
+
+`ttr_monitor` is the tracking, telemetry and ranging monitor of a satellite
+ground-station receiver, built as a flat hard macro in IHP SG13G2 at 140 MHz.
+It removes the residual carrier from the down-converter's samples, tracks the
+beacon with a third-order PLL, correlates three ranging tones, demodulates the
+telemetry subcarrier and decodes the CCSDS K=7 rate-1/2 code, with six SRAMs
+for the survivor memory and the Doppler and power logs. The host reads it over
+a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
+[doc/spec.rst](doc/spec.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst).
+
+![Layout of ttr_monitor](runs/ttr_monitor_layout.png)
+
+## Status
+
+**Signed off: `signoff run signoff/ttr_monitor.toml` gave SIGNOFF PASS** (29
+checks passed, none pending) in run 04, on the design of commit 9d13161. The
+figures below come from that run and are recorded in `runs/signoff.csv`. The
+run was made from the development build folder, not yet from a clean
+checkout with `make signoff`; see the table of runs
+([runs/README.rst](runs/README.rst)) and the record of run 04 for what that
+run did and did not cover.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.458 ns worst (typical +2.54, fast +3.06) | sign-off slack, run 04 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 04 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.054 ns worst (shift, fast); func +0.320 slow, +0.076 fast | sign-off slack, run 04 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.73 ns, fabric 0.58 ns, SRAM clock pins 0.70 ns | `make insertion-delay`, run 04 layout |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 04 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 04 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 04 |
+| Outline | 1.5:1 at 52% starting utilization | 1892.6 x 1262.5 um core (1.499:1), 51.9% | floorplan, run 04 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 04 |
+| Static IR drop | 3% per rail | 0.063% (0.76 mV) at 35.0 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 04 |
+| Scan | 8 chains within 5% | 676 / 675 flops (0.15%), all flush | `make scan-shift`, run 04 layout |
+| Size (estimate) | about 31,000 cells | 45,643 logic cells at `TONE_COUNT` = 3 (49,567 at 4) | synthesis, runs 01 and 04 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 04 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 38,020 cycles, pass | bench `handoff` run |
+| DRC and LVS | clean | 0 markers (main rules; the kit's extra rules left out above 10,000 cells), LVS pass | sign-off, run 04 |
+
+Other figures of run 04: 55,035 placed cells, 800,468 um2 of cell area,
+57.2% final utilization, 2.66 m of signal wire, mutants 28 of 30 and 20 of
+20, coverage 96.9% of lines and 96.6% of branches, clock skew 0.087 ns.
+
+The RTL is frozen at commit 1c9395c, the last change to `rtl/`. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+Open points, none of which fails a check:
+
+- Two mutants survive (a reset left out of `u_demod.mid7` and of the first
+  acknowledge synchronizer flop). The bench README argues that neither can
+  change a port.
+- In test mode, a core reset pulse that spans no `fab_clk` edge during an
+  access leaves that access hanging; functional mode is not affected.
+- The symbol loop cannot follow a beacon faster than four samples per
+  symbol, the limit of `SYM_FREQ`.
+- The kit's extra DRC rules were not run in run 04. In run 03 three of their
+  six parts finished with no marker before the run was stopped.
+
+## Build and test
+
+The test command is `make ci`. It runs the sign-off command's source checks
+(lock, design, bench, mutants, coverage), the flow through placement with the
+project's own layout checks, the equivalence of the placed netlist with the
+RTL and the early sign-off of the constraints. `.ci/run` installs what it
+needs and calls it.
+
+`make signoff` rebuilds the level from a clean checkout to GDS and the
+hand-off views, runs the sign-off command and the project's own checks (scan
+shift, four-state reset, insertion delay, placed-layout targets, each with its
+bad input). `make views` writes GDS, LEF, slow and fast Liberty, netlist,
+SPEF and SDC into `build/flow/views`.
+
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
+the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3. The
+synthesis, layout, simulation and equivalence tools and their versions are
+named in [tools/README.rst](tools/README.rst). `build/` is a scratch folder
+and is never committed.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | Verilog of every unit, one module per file |
+| `model/` | bit-exact reference model, stimulus and case generator |
+| `tb/` | self-checking top-level testbench ([tb/README.rst](tb/README.rst)) |
+| `tests/` | generated cases, scan and reset benches, bad inputs of the own checks |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, macro, pin, power grid, scan, clock and route scripts |
+| `scripts/` | the project's own layout checks and the IR feed points |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | table of runs, run records, layout picture, recorded figures |
+| `tools/` | tool include, synthesis script, simulator and equivalence jobs |
