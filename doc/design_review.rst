@@ -53,7 +53,9 @@ R15   SRAM read margin taken from the wrong macro                minor     state
 R16   traceback read meeting the survivor write                  minor     traceback starts only from completed steps                       assertion in ``ttr_survivor_ram``, every run
 R17   hand-off run could exceed 50,000 cycles                    minor     the run has its own watchdog                                     ``handoff``
 C1    nothing finds which soft symbol starts a code pair, so     serious   window test on the metric growth slips the pairing by one        ``slip`` (stream starting on the second symbol
-      about half of acquisitions decode garbage                            symbol                                                           of a pair)
+      about half of acquisitions decode garbage                            symbol                                                           of a pair, and a symbol lost in mid-stream),
+                                                                                                                                            ``sync_margin`` (paired from the first symbol,
+                                                                                                                                            no slip)
 C2    a fabric reset during a bridge write can corrupt a core    serious   the fabric reset clears only the request; held address, data     ``fab_reset`` (reset swept over a write's core
       register                                                             and write flag have no reset                                     capture)
 C3    a core reset can change logic that the AHB slave samples   serious   the fabric copy of the core reset passes two more flops and is   ``core_reset`` (offset sweep over a read)

@@ -143,7 +143,11 @@ def case_slip(tone_count):
     config = base_config(tone_count, 8)
     config['SYNC_WINDOW'] = 128
     config['SYNC_THRESHOLD'] = 220
-    return config, beacon(tone_count, 15000, 8, seed=15, drop_symbols=1), 8
+
+    # The stream starts on the second symbol of a pair, and a second
+    # symbol is lost at step 350, after the first slip has paired it.
+    return config, beacon(tone_count, 20000, 8, seed=15, drop_symbols=1,
+                          slip_symbols=[700]), 8
 
 
 def case_sync_margin(tone_count):

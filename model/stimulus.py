@@ -51,6 +51,7 @@ class Beacon:
         self.samples_per_symbol = 8.0
         self.symbol_delay = 0.0
         self.drop_symbols = 0
+        self.slip_symbols = []
         self.seed = 1
         for name, value in settings.items():
             if not hasattr(self, name):
@@ -76,8 +77,12 @@ class Beacon:
         symbol_time = (n + self.sub_aid / self.sub_freq * doppler_phase
                        - self.symbol_delay) / self.samples_per_symbol
         symbol_index = np.floor(symbol_time).astype(np.int64)
-        bits = rng.integers(0, 2, int(symbol_index.max()) // 2 + 2 + self.drop_symbols)
+        bits = rng.integers(0, 2, int(symbol_index.max()) // 2 + 2 + self.drop_symbols
+                            + len(self.slip_symbols))
         code = np.array(encode(bits), dtype=np.int64)[self.drop_symbols:]
+
+        # A symbol lost in mid-stream shifts the code pairs by one from there on.
+        code = np.delete(code, self.slip_symbols)
         idle = int(rng.integers(0, 2))
         levels = np.where(symbol_index < 0, 1 - 2 * idle,
                           1 - 2 * code[np.maximum(symbol_index, 0)])
