@@ -5,6 +5,10 @@
 include = ["signoff/ttr_monitor.limits.toml", "signoff/ttr_monitor.power.toml"]
 design  = "design.json"
 
+# Four times the default time-outs, since the deck check with the kit's
+# extra rules took 22 minutes on this die in run 05.
+patience = 4
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/ttr_monitor/base/1_2_yosys.v"
 def   = "build/flow/results/ihp-sg13g2/ttr_monitor/base/6_final.def"
@@ -141,7 +145,7 @@ reason = "lockup latch between the fabric-domain head and the core flops of one 
 # ================================================================
 # Decks
 # ================================================================
-# Above 10,000 cells the kit's extra rules are left out, as at a release,
-# because they run on one core for over an hour on this die.
+# The kit's extra rules run too, although a release leaves them out above
+# 10,000 cells. In run 05 they found no marker.
 [decks]
-extra_rules = false
+extra_rules = true
