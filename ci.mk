@@ -12,7 +12,7 @@ CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-signoff ci-early check-placed placed-def insertion-delay script-faults
+.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults
 
 # ================================================================
 # Landing
@@ -70,10 +70,12 @@ check-placed: placed-def
 ROUTED_DEF  ?= $(CI_DIR)/6_final.def
 ROUTED_SPEF ?= $(RESULTS_DIR)/6_final.spef
 
-insertion-delay:
+routed-def:
 	@mkdir -p $(CI_DIR)
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/6_final.odb $(abspath $(ROUTED_DEF)) > $(CI_DIR)/write_final_def.tcl
 	$(OPENROAD_EXE) -exit -no_init $(CI_DIR)/write_final_def.tcl > $(CI_DIR)/write_final_def.log 2>&1
+
+insertion-delay: routed-def
 	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' INSERTION_DEF=$(ROUTED_DEF) \
 	INSERTION_SPEF=$(ROUTED_SPEF) INSERTION_SDC=$(FUNC_SDC) \
 	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/insertion_delay.log 2>&1; \
