@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# eqcheck.mk  Equivalence of the placed netlist with the RTL
+# eqcheck.mk  Equivalence of the layout netlists with the RTL
 # ---------------------------------------------------------------
 
 # The checker refuses paths through a link and inputs in its working
@@ -11,19 +11,28 @@ EQUIVALENCE_LIBS     = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 equivalence_comma := ,
 equivalence_space := $(subst x, ,x)
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-routed
+
+# $(1) working folder, $(2) layout DEF
+define run_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/ref.log 2>&1
+	EQUIVALENCE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' \
+	EQUIVALENCE_DEF=$(abspath $(2)) EQUIVALENCE_NETLIST=$(1)/in/layout.v \
+	  openroad -exit -no_init tools/eqcheck/netlist.tcl > $(1)/netlist.log 2>&1
+	cp tools/eqcheck/layout.yaml $(1)/job.yaml
+	echo "liberty_files: [$(subst $(equivalence_space),$(equivalence_comma)$(equivalence_space),$(strip $(EQUIVALENCE_LIBS)))]" >> $(1)/job.yaml
+	echo "threads: $(EQUIVALENCE_THREADS)" >> $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -5 run.log; exit $$status
+endef
 
 equivalence: placed-def
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/in
-	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
-	  > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	EQUIVALENCE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' \
-	EQUIVALENCE_DEF=$(abspath $(PLACED_DEF)) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v \
-	  openroad -exit -no_init tools/eqcheck/netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
-	cp tools/eqcheck/placed.yaml $(EQUIVALENCE_DIR)/job.yaml
-	echo "liberty_files: [$(subst $(equivalence_space),$(equivalence_comma)$(equivalence_space),$(strip $(EQUIVALENCE_LIBS)))]" >> $(EQUIVALENCE_DIR)/job.yaml
-	echo "threads: $(EQUIVALENCE_THREADS)" >> $(EQUIVALENCE_DIR)/job.yaml
-	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
-	status=$$?; tail -5 run.log; exit $$status
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(PLACED_DEF))
+
+# The routed netlist adds the clock trees, hold buffers and tie cells.
+equivalence-routed: routed-def
+	$(call run_equivalence,$(EQUIVALENCE_DIR)_routed,$(ROUTED_DEF))

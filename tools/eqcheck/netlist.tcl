@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# netlist.tcl  Placed netlist without the scan outputs
+# netlist.tcl  Layout netlist without the scan outputs
 # ---------------------------------------------------------------
 
 foreach lef $::env(EQUIVALENCE_LEFS) {
