@@ -152,6 +152,7 @@ signoff: final views picture power-sources
 
 own-checks:
 	$(MAKE) --no-print-directory insertion-delay
+	$(MAKE) --no-print-directory equivalence-routed
 	$(MAKE) --no-print-directory check-placed
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory reset-x
