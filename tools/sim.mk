@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# sim.mk  Scan shift and reset simulations
+# sim.mk  Scan shift, reset and tone-count simulations
 # ---------------------------------------------------------------
 
 SIM_DIR      := build/sim
@@ -13,7 +13,7 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault
+.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
@@ -84,3 +84,32 @@ reset-x-fault:
 	printf '%s\n' tests/reset/ttr_reset_x_tb.sv $(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)) \
 	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) > $(RESET_SIM_DIR)/fault/files.f
 	$(call sim_run_fault,ttr_reset_x_tb,$(RESET_SIM_DIR)/fault/files.f,,$(RESET_SIM_DIR)/fault/reset_x.log,RESET X FAIL)
+
+# ================================================================
+# Testbench at four and five tones
+# ================================================================
+# The bench takes the tone count from its case, and the block stands in
+# it with its default parameters. A copy of the bench sets TONE_COUNT;
+# the grep stops the run if the copy missed the instance.
+TONES_SIM_DIR := $(SIM_DIR)/tones
+TONES_COUNTS  := 4 5
+TONES_RUNS    := handoff log_overflow short_dumps
+
+bench-tones:
+	rm -rf $(TONES_SIM_DIR)
+	mkdir -p $(TONES_SIM_DIR)
+	set -e; \
+	for tones in $(TONES_COUNTS); do \
+	  bench=$(TONES_SIM_DIR)/ttr_monitor_tb_t$$tones.sv; \
+	  sed "s/^\( *\)ttr_monitor dut (/\1ttr_monitor #(.TONE_COUNT($$tones)) dut (/" tb/ttr_monitor_tb.sv > $$bench; \
+	  grep -q "ttr_monitor #(.TONE_COUNT($$tones)) dut (" $$bench; \
+	  printf '%s\n' $$bench tb/ttr_ahb_master.sv $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	    > $(TONES_SIM_DIR)/files_t$$tones.f; \
+	  for run in $(TONES_RUNS); do \
+	    log=$(TONES_SIM_DIR)/$${run}_t$$tones.log; \
+	    $(SIM_COMMAND) -f $(TONES_SIM_DIR)/files_t$$tones.f --top ttr_monitor_tb \
+	      +test=$$run +case=$${run}_t$$tones > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log || { tail -20 $$log; exit 1; }; \
+	    echo "$$run at $$tones tones: $$(grep -h 'checks passed' $$log)"; \
+	  done; \
+	done
