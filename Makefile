@@ -156,6 +156,7 @@ own-checks:
 	$(MAKE) --no-print-directory check-placed
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory bench-tones
 	$(MAKE) --no-print-directory own-check-faults
 
 # Each own check rejects its known bad input.

@@ -32,8 +32,9 @@ R2    events leaving the gated datapath repeated during strobe   serious   every
 R3    a host read set could straddle a dump and mix two dumps    serious   shadow set with a dump count, held from the count-word read to   ``short_dumps``: every read set against one
                                                                            the last-word read, missed dumps counted                         model dump, and the missed count
 R4    a throughput figure taken at the input could not fail      serious   the figure is computed from dumps between two dump-ready events  ``workload`` (FIGURE samples_per_cycle)
-R5    power log entries lost their tone alignment at a bank      serious   a power bank holds whole dumps only, drops and releases act on   ``log_overflow`` and ``handoff``
-      swap or a release                                                    whole dumps, the bank-full state gives the entry count
+R5    power log entries lost their tone alignment at a bank      serious   a power bank holds whole dumps only, drops and releases act on   ``log_overflow`` and ``handoff`` at 3 tones,
+      swap or a release                                                    whole dumps, the bank-full state gives the entry count           and with ``short_dumps`` at 4 and 5 tones
+                                                                                                                                            (``make bench-tones``)
 R6    the fabric learned of a core reset too late and could end  serious   the core reset reaches the fabric through a reset synchronizer   ``core_reset`` (reset swept over an access in
       a read OKAY with cleared data                                        that asserts at once; an incomplete access ends ERROR            flight)
 R7    first transfers after a fabric reset were dropped          serious   ``fab_rst_n`` is released synchronously and used directly        ``fab_reset`` (write and read in the first
