@@ -62,7 +62,16 @@ The static IR drop limit of 3% on each rail is the block's own share. The
 chip's drop from its pads to the TopMetal2 straps adds to it, so the chip
 budget must leave room for both.
 
-5. Resets and test
+5. Fill
+=======
+
+The rows are filled with the kit's filler cells, without decap. The block
+carries no metal or active fill, and the kit's density rules were not run on
+it, so the chip's fill step must cover the block's area and its density check
+must include it. The main and extra DRC rules ran on the block's GDS without
+fill and found no marker.
+
+6. Resets and test
 ==================
 
 ``core_rst_n`` may assert asynchronously and is released inside through a
