@@ -175,5 +175,5 @@ clean:
 # Landing checks and equivalence
 # ================================================================
 include ci.mk
-include tools/eqcheck/eqcheck.mk
+include tools/equivalence/equivalence.mk
 include tools/sim.mk
