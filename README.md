@@ -14,35 +14,38 @@ a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
 
 ## Status
 
-**Signed off: `signoff run signoff/ttr_monitor.toml` gave SIGNOFF PASS** (29
-checks passed, none pending) in run 04, on the design of commit 9d13161. The
-figures below come from that run and are recorded in `runs/signoff.csv`. The
-run was made from the development build folder, not yet from a clean
-checkout with `make signoff`; see the table of runs
-([runs/README.rst](runs/README.rst)) and the record of run 04 for what that
-run did and did not cover.
+**Signed off: `make signoff` from a clean checkout of commit eb7b808 gave
+SIGNOFF PASS** (run 09: 29 checks passed, none pending, the kit's main and
+extra DRC rules included), and every one of the project's own checks
+passed. The figures below come from run 09. They equal those of run 04,
+which are recorded in `runs/signoff.csv`. The table of runs and their records are in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.458 ns worst (typical +2.54, fast +3.06) | sign-off slack, run 04 |
-| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 04 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.054 ns worst (shift, fast); func +0.320 slow, +0.076 fast | sign-off slack, run 04 |
-| Insertion delay, every sink | at most 2.7 ns | core 1.73 ns, fabric 0.58 ns, SRAM clock pins 0.70 ns | `make insertion-delay`, run 04 layout |
-| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 04 |
-| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 04 |
-| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 04 |
-| Outline | 1.5:1 at 52% starting utilization | 1892.6 x 1262.5 um core (1.499:1), 51.9% | floorplan, run 04 |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 04 |
-| Static IR drop | 3% per rail | 0.063% (0.76 mV) at 35.0 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 04 |
-| Scan | 8 chains within 5% | 676 / 675 flops (0.15%), all flush | `make scan-shift`, run 04 layout |
-| Size (estimate) | about 31,000 cells | 45,643 logic cells at `TONE_COUNT` = 3 (49,567 at 4) | synthesis, runs 01 and 04 |
-| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 04 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 38,020 cycles, pass | bench `handoff` run |
-| DRC and LVS | clean | 0 markers (main rules; the kit's extra rules left out above 10,000 cells), LVS pass | sign-off, run 04 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.458 ns worst | sign-off slack, run 09 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 09 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.054 ns worst (shift, fast) | sign-off slack, run 09 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.73 ns, fabric 0.58 ns, SRAM clock pins 0.70 ns | `make insertion-delay`, run 09 |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 09 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 09 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 09 |
+| Outline | 1.5:1 at 52% starting utilization | 1892.6 x 1262.5 um core (1.499:1), 51.9% | `make check-placed`, run 09 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 09 |
+| Static IR drop | 3% per rail | 0.063% (0.76 mV) at 35.0 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 09 |
+| Scan | 8 chains within 5% | 676 / 675 flops (0.15%), all flush | `make scan-shift`, run 09 |
+| Size (estimate) | about 31,000 cells | 45,643 logic cells at `TONE_COUNT` = 3 (49,567 at 4) | synthesis, runs 01 and 09 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 09 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 09 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 09 |
 
-Other figures of run 04: 55,035 placed cells, 800,468 um2 of cell area,
-57.2% final utilization, 2.66 m of signal wire, mutants 28 of 30 and 20 of
-20, coverage 96.9% of lines and 96.6% of branches, clock skew 0.087 ns.
+The slacks of each mode and corner, the clock latency and skew, power,
+coverage and the mutant scores of run 09 are given in its record
+(`runs/09_final_signoff.rst`). The routed netlist of run 09 was proved equal to the RTL by the
+equivalence checker (`make equivalence-routed`). The sign-off command's
+own comparison of the RTL with the netlist leaves 463 of 17,997 compare
+points, multiplier outputs of the tone correlators, to 20,000 random
+cycles.
 
 The RTL is frozen at commit 1c9395c, the last change to `rtl/`. Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -56,8 +59,11 @@ Open points, none of which fails a check:
   access leaves that access hanging; functional mode is not affected.
 - The symbol loop cannot follow a beacon faster than four samples per
   symbol, the limit of `SYM_FREQ`.
-- The kit's extra DRC rules were not run in run 04. In run 03 three of their
-  six parts finished with no marker before the run was stopped.
+- The kit's density rules were not run, because the block carries no metal
+  fill; the chip's fill step must cover it (see the integration notes).
+- At 4 and 5 tones only the hand-off, overflow and short-dump runs are
+  simulated (`make bench-tones`), and only the four-tone block was
+  synthesized and placed (runs 01 and 02).
 
 ## Build and test
 
@@ -68,10 +74,12 @@ RTL and the early sign-off of the constraints. `.ci/run` installs what it
 needs and calls it.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
-hand-off views, runs the sign-off command and the project's own checks (scan
-shift, four-state reset, insertion delay, placed-layout targets, each with its
-bad input). `make views` writes GDS, LEF, slow and fast Liberty, netlist,
-SPEF and SDC into `build/flow/views`.
+hand-off views, runs the sign-off command and the project's own checks:
+insertion delay, equivalence of the routed netlist with the RTL, the
+placed-layout targets, scan shift, the four-state reset and the testbench
+at 4 and 5 tones, and shows that each own check rejects its bad input.
+`make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC
+into `build/flow/views`.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3. The
