@@ -196,6 +196,31 @@ module ttr_monitor_tb;
     always @(posedge core_clk)
         core_cycle <= core_cycle + 1;
 
+    // Bridge request of the last write
+    // The request rises at the second fab_clk edge after the edge that
+    // samples the write's address phase, and the core samples it at the
+    // next core_clk edge.
+    realtime write_address_edge = -1.0;
+    realtime write_request_edge = -1.0;
+    realtime write_sample_edge  = -1.0;
+    int      write_edge_count   = 0;
+
+    always @(posedge fab_clk) begin
+        if (write_edge_count > 0) begin
+            write_edge_count = write_edge_count - 1;
+            if (write_edge_count == 0)
+                write_request_edge = $realtime;
+        end
+        if (fab_rst_n && ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite) begin
+            write_address_edge = $realtime;
+            write_edge_count   = 2;
+        end
+    end
+
+    always @(posedge core_clk)
+        if (write_request_edge > 0.0 && write_sample_edge < write_request_edge)
+            write_sample_edge = $realtime;
+
     // Each run sets its own limit, in cycles and in time.
     initial begin
         wait (cycle_limit != 0);
@@ -1758,10 +1783,15 @@ module ttr_monitor_tb;
         int          iteration;
         int          took_new;
         int          kept_old;
+        int          sampled;
+        int          unsent;
+        realtime     reset_time;
 
         iteration = 0;
         took_new  = 0;
         kept_old  = 0;
+        sampled   = 0;
+        unsent    = 0;
         for (offset = 0.3; offset < 175.0; offset += 1.3) begin
             target    = rw_list[$urandom_range(rw_count - 1)];
             value     = $urandom;
@@ -1774,11 +1804,15 @@ module ttr_monitor_tb;
 
             u_host.align();
             u_host.set_entry(0, 1'b1, target, value);
+            write_address_edge = -1.0;
+            write_request_edge = -1.0;
+            write_sample_edge  = -1.0;
             fork
                 u_host.run(1);
                 begin
                     #(offset);
-                    fab_rst_n = 1'b0;
+                    fab_rst_n  = 1'b0;
+                    reset_time = $realtime;
                 end
             join
             completed = u_host.list_done[0] && !u_host.list_error[0];
@@ -1794,6 +1828,21 @@ module ttr_monitor_tb;
             if (completed)
                 check(data == new_value, $sformatf("write completed before a fabric reset but register 0x%04h holds 0x%08h",
                                                    target, data));
+
+            // Once the core has sampled the request, the write must take
+            // effect; before the request rises, it must not.
+            if (write_sample_edge > 0.0 && reset_time > write_sample_edge + 0.5) begin
+                check(data == new_value,
+                      $sformatf("fabric reset %0.1f ns after the core sampled the write's request, but register 0x%04h holds 0x%08h, not 0x%08h",
+                                reset_time - write_sample_edge, target, data, new_value));
+                sampled++;
+            end
+            if (write_address_edge < 0.0 || reset_time < write_address_edge + 4.0 * FAB_HALF - 0.5) begin
+                check(data == old_value,
+                      $sformatf("fabric reset before the write's request rose, but register 0x%04h holds 0x%08h, not 0x%08h",
+                                target, data, old_value));
+                unsent++;
+            end
             if (data == new_value && data != old_value)
                 took_new++;
             else
@@ -1804,8 +1853,10 @@ module ttr_monitor_tb;
             iteration++;
         end
         check_shadow("registers after the fabric reset sweep");
-        note($sformatf("fabric reset sweep: %0d writes, %0d took effect, %0d did not", iteration, took_new, kept_old));
+        note($sformatf("fabric reset sweep: %0d writes, %0d took effect, %0d did not; %0d reset after the request was sampled, %0d before it rose",
+                       iteration, took_new, kept_old, sampled, unsent));
         check(took_new > 0 && kept_old > 0, "fabric reset sweep missed an outcome");
+        check(sampled > 0 && unsent > 0, "fabric reset sweep missed a request window");
     endtask
 
     task automatic fab_reset_in_traffic();
