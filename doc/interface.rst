@@ -85,6 +85,14 @@ read or write completes with wait states (``HREADYOUT`` low). At 50 MHz
 against 140 MHz an access takes about 11 fabric cycles (measured in the
 testbench's ``handoff`` run). IDLE and BUSY transfers get a zero-wait OKAY.
 
+The bridge request of an access rises at the second ``fab_clk`` edge after
+the edge that samples its address phase, and the core samples it at the next
+``core_clk`` edge. A fabric reset that asserts after that ``core_clk`` edge
+does not stop a write in the core, so the write takes effect although its
+transfer on the bus is lost. A fabric reset that asserts before the request
+rises leaves the register unchanged. Between the two edges either outcome is
+allowed.
+
 An ERROR response takes two cycles, with ``HRESP`` high and ``HREADYOUT`` low
 in the first and high in the second. ERROR answers:
 
@@ -127,50 +135,50 @@ Every register is 32 bits wide. Unused bits read 0 and ignore writes. The
 registers are given in the following table, with their reset values. RW
 registers read back what was written, after the stated limits.
 
-======  ====================  ====  ============  ====================================================================
-Offset  Name                  Type  Reset         Content
-======  ====================  ====  ============  ====================================================================
-0x000   ``ID``                RO    0x54545201    block identifier
-0x004   ``INFO``              RO    TONE_COUNT    [3:0] number of tone correlators
-0x008   ``CONTROL``           RW    0             [0] ``FREEZE``
-0x00C   ``STATUS``            W1C   0             event bits, table below
-0x010   ``IRQ_ENABLE``        RW    0             [6:0] one enable per status bit
-0x014   ``LOOP_LEN``          RW    1024          [15:0] loop period in samples, a write below 32 stores 32
-0x018   ``DUMP_LOOPS``        RW    16            [7:0] dump period in loop periods, a write of 0 stores 1
-0x01C   ``CARRIER_FREQ``      RW    0             [31:0] carrier NCO frequency word
-0x020   ``CARRIER_K1``        RW    0             [15:0] signed proportional gain
-0x024   ``CARRIER_K2``        RW    0             [15:0] signed frequency gain
-0x028   ``CARRIER_K3``        RW    0             [15:0] signed rate gain
-0x02C   ``CARRIER_SHIFT``     RW    0             [4:0] phase detector shift
-0x030   ``SUB_FREQ``          RW    0             [31:0] subcarrier NCO frequency word
-0x034   ``SUB_K1``            RW    0             [15:0] signed
-0x038   ``SUB_K2``            RW    0             [15:0] signed
-0x03C   ``SUB_SHIFT``         RW    0             [4:0] Costas error shift
-0x040   ``SYM_FREQ``          RW    0             [31:0] symbol rate word, a write above 0x40000000 stores 0x40000000
-0x044   ``SYM_K1``            RW    0             [15:0] signed
-0x048   ``SYM_K2``            RW    0             [15:0] signed
-0x04C   ``SYM_SHIFT``         RW    0             [4:0] timing error shift
-0x050   ``SOFT_SHIFT``        RW    0             [4:0] soft symbol shift
-0x054   ``SYNC_WINDOW``       RW    0             [9:0] window in trellis steps, 0 disables the test
-0x058   ``SYNC_THRESHOLD``    RW    0xFFFF        [15:0] metric growth that causes a slip
-0x05C   ``POWER_SHIFT``       RW    0             [4:0] carrier shift PC, [12:8] tone shift PT
-0x060   ``CARRIER_STATE_F``   RO    0             frequency word freq(k) of the last loop update
-0x064   ``CARRIER_STATE_R``   RO    0             rate word rate(k) of the last loop update
-0x068   ``SLIP_COUNT``        RO    0             [15:0] pair slips, saturating
-0x06C   ``STREAM_DROP_COUNT`` RO    0             [15:0] dropped bytes, saturating
-0x070   ``DLOG_STATE``        RO    0             [0] bank 0 full, [1] bank 1 full, [2] current bank, [31:16] dropped updates, saturating
-0x074   ``PLOG_STATE``        RO    0             [0] bank 0 full, [1] bank 1 full, [2] current bank, [31:16] dropped dumps, saturating
-0x078   ``LOG_ENTRIES``       RO    see text      [8:0] entries in a full Doppler bank (256), [24:16] entries in a full power bank
-0x07C   ``LOG_RELEASE``       WO    0             [0] release Doppler bank 0, [1] Doppler bank 1, [2] power bank 0, [3] power bank 1
-0x100   ``TONE_FREQ_j``       RW    0             [31:0] frequency word of tone j, at 0x100 + 0x10 * j
-0x104   ``TONE_AID_j``        RW    0             [15:0] unsigned aiding ratio of tone j, at 0x104 + 0x10 * j
-0x108   ``TONE_CORR_j``       RO    0             correction CT(j) in force, at 0x108 + 0x10 * j
-0x200   ``DUMP_COUNT``        RO    0             [15:0] dump index, [31:16] missed dumps; the read holds the set
-0x204   ``TONE_I_LO_j``       RO    0             AI(j) bits 31:0, at 0x204 + 0x10 * j
-0x208   ``TONE_I_HI_j``       RO    0             AI(j) bits 39:32, sign-extended, at 0x208 + 0x10 * j
-0x20C   ``TONE_Q_LO_j``       RO    0             AQ(j) bits 31:0, at 0x20C + 0x10 * j
-0x210   ``TONE_Q_HI_j``       RO    0             AQ(j) bits 39:32, sign-extended, at 0x210 + 0x10 * j; the read of tone TONE_COUNT-1 releases the set
-======  ====================  ====  ============  ====================================================================
+======  ======================  ====  ============  ====================================================================
+Offset  Name                    Type  Reset         Content
+======  ======================  ====  ============  ====================================================================
+0x000   ``ID``                  RO    0x54545201    block identifier
+0x004   ``INFO``                RO    TONE_COUNT    [3:0] number of tone correlators
+0x008   ``CONTROL``             RW    0             [0] ``FREEZE``
+0x00C   ``STATUS``              W1C   0             event bits, table below
+0x010   ``IRQ_ENABLE``          RW    0             [6:0] one enable per status bit
+0x014   ``LOOP_LEN``            RW    1024          [15:0] loop period in samples, a write below 32 stores 32
+0x018   ``DUMP_LOOPS``          RW    16            [7:0] dump period in loop periods, a write of 0 stores 1
+0x01C   ``CARRIER_FREQ``        RW    0             [31:0] carrier NCO frequency word
+0x020   ``CARRIER_K1``          RW    0             [15:0] signed proportional gain
+0x024   ``CARRIER_K2``          RW    0             [15:0] signed frequency gain
+0x028   ``CARRIER_K3``          RW    0             [15:0] signed rate gain
+0x02C   ``CARRIER_SHIFT``       RW    0             [4:0] phase detector shift
+0x030   ``SUB_FREQ``            RW    0             [31:0] subcarrier NCO frequency word
+0x034   ``SUB_K1``              RW    0             [15:0] signed
+0x038   ``SUB_K2``              RW    0             [15:0] signed
+0x03C   ``SUB_SHIFT``           RW    0             [4:0] Costas error shift
+0x040   ``SYM_FREQ``            RW    0             [31:0] symbol rate word, a write above 0x40000000 stores 0x40000000
+0x044   ``SYM_K1``              RW    0             [15:0] signed
+0x048   ``SYM_K2``              RW    0             [15:0] signed
+0x04C   ``SYM_SHIFT``           RW    0             [4:0] timing error shift
+0x050   ``SOFT_SHIFT``          RW    0             [4:0] soft symbol shift
+0x054   ``SYNC_WINDOW``         RW    0             [9:0] window in trellis steps, 0 disables the test
+0x058   ``SYNC_THRESHOLD``      RW    0xFFFF        [15:0] metric growth that causes a slip
+0x05C   ``POWER_SHIFT``         RW    0             [4:0] carrier shift PC, [12:8] tone shift PT
+0x060   ``CARRIER_STATE_F``     RO    0             frequency word freq(k) of the last loop update
+0x064   ``CARRIER_STATE_R``     RO    0             rate word rate(k) of the last loop update
+0x068   ``SLIP_COUNT``          RO    0             [15:0] pair slips, saturating
+0x06C   ``STREAM_DROP_COUNT``   RO    0             [15:0] dropped bytes, saturating
+0x070   ``DLOG_STATE``          RO    0             [0] bank 0 full, [1] bank 1 full, [2] current bank, [31:16] dropped updates, saturating
+0x074   ``PLOG_STATE``          RO    0             [0] bank 0 full, [1] bank 1 full, [2] current bank, [31:16] dropped dumps, saturating
+0x078   ``LOG_ENTRIES``         RO    see text      [8:0] entries in a full Doppler bank (256), [24:16] entries in a full power bank
+0x07C   ``LOG_RELEASE``         WO    0             [0] release Doppler bank 0, [1] Doppler bank 1, [2] power bank 0, [3] power bank 1
+0x100   ``TONE_FREQ_j``         RW    0             [31:0] frequency word of tone j, at 0x100 + 0x10 * j
+0x104   ``TONE_AID_j``          RW    0             [15:0] unsigned aiding ratio of tone j, at 0x104 + 0x10 * j
+0x108   ``TONE_CORR_j``         RO    0             correction CT(j) in force, at 0x108 + 0x10 * j
+0x200   ``DUMP_COUNT``          RO    0             [15:0] dump index, [31:16] missed dumps; the read holds the set
+0x204   ``TONE_I_LO_j``         RO    0             AI(j) bits 31:0, at 0x204 + 0x10 * j
+0x208   ``TONE_I_HI_j``         RO    0             AI(j) bits 39:32, sign-extended, at 0x208 + 0x10 * j
+0x20C   ``TONE_Q_LO_j``         RO    0             AQ(j) bits 31:0, at 0x20C + 0x10 * j
+0x210   ``TONE_Q_HI_j``         RO    0             AQ(j) bits 39:32, sign-extended, at 0x210 + 0x10 * j; the read of tone TONE_COUNT-1 releases the set
+======  ======================  ====  ============  ====================================================================
 
 Tone registers for j at or above ``TONE_COUNT``, and every other offset in
 0x000-0xFFF not in the table, are absent and answer ERROR. ``LOG_ENTRIES``
@@ -216,6 +224,6 @@ dump, count-word or last-word read             the dump falls within the hold an
 survivor port A write, port B read             never the same address, checked by an assertion in the wrapper
 decoded byte, full FIFO                        the byte is dropped and counted
 access in flight, core reset                   ERROR
-access in flight, fabric reset                 the bus is reset; a write already captured by the core completes
+access in flight, fabric reset                 the bus is reset; a write whose request the core has sampled takes effect
 shadow set held, fabric reset                  the hold is released
 =============================================  ===================================================================

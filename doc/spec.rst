@@ -387,8 +387,12 @@ after that edge is accepted and completes normally.
 A fabric reset clears the AHB slave and the bridge request. The held
 address, write data and write flag of the bridge have no reset, and change
 only when a new access is accepted, so a capture already in progress in the
-core sees stable values. A write that the core has already captured
-completes. The core half holds its acknowledge low while it sees the fabric
+core sees stable values. The request of an access rises at the second
+``fab_clk`` edge after the edge that samples its address phase, and the
+core's synchronizer samples it at the next ``core_clk`` edge. A write whose
+request the core has sampled takes effect, because the capture then follows
+from the synchronizer alone. A write whose request has not risen when the
+fabric reset asserts has no effect. The core half holds its acknowledge low while it sees the fabric
 in reset, and releases a held dump shadow set. The datapath keeps running.
 Because ``fab_rst_n`` is released synchronously, the first transfer in the
 cycle after it rises is accepted and completes normally.

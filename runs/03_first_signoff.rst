@@ -2,9 +2,9 @@
 .. 03_first_signoff.rst  First full sign-off at three tones
 .. ---------------------------------------------------------------
 
-=========================================
+==========================================
 Run 03: first full sign-off at three tones
-=========================================
+==========================================
 
 The RTL at ``TONE_COUNT`` = 3 (commit 1c9395c) was taken through the flow to
 GDS and signed off with every check, in both modes and at the three
