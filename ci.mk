@@ -4,7 +4,7 @@
 
 CI_DIR            := build/ci
 SIGNOFF_CONFIG    := signoff/ttr_monitor.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage,faults
 
 CHECK_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)
 CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)

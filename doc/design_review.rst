@@ -57,10 +57,15 @@ C1    nothing finds which soft symbol starts a code pair, so     serious   windo
       about half of acquisitions decode garbage                            symbol                                                           of a pair, and a symbol lost in mid-stream),
                                                                                                                                             ``sync_margin`` (paired from the first symbol,
                                                                                                                                             no slip)
-C2    a fabric reset during a bridge write can corrupt a core    serious   the fabric reset clears only the request; held address, data     ``fab_reset`` (reset swept over a write's core
-      register                                                             and write flag have no reset                                     capture)
+C2    a fabric reset during a bridge write can corrupt a core    serious   the fabric reset clears only the request; held address, data     ``fab_reset`` (reset swept over a write; the
+      register                                                             and write flag have no reset                                     write takes effect once the core has sampled
+                                                                                                                                            its request)
 C3    a core reset can change logic that the AHB slave samples   serious   the fabric copy of the core reset passes two more flops and is   ``core_reset`` (offset sweep over a read)
                                                                            used as a synchronous level, responses wait for it
 C4    a fabric reset during a dump read leaves the set held and  serious   the hold is released while the core sees the fabric in reset     ``short_dumps`` (fabric reset between the
       dumps stop                                                                                                                            count word and the last word)
 ====  =========================================================  ========  ===============================================================  ==============================================
+
+The fixes of C1, C2 and C4 are each undone in turn by a fault of the
+sign-off configuration, and the bench fails on each (``slip`` for C1,
+``fab_reset`` for C2 and C4).

@@ -132,6 +132,23 @@ names  = ["scan_lockup"]
 reason = "lockup latch between the fabric-domain head and the core flops of one scan chain, transparent while fab_clk is low"
 
 # ================================================================
+# Faults
+# ================================================================
+# Each patch undoes the fix of one design review finding, C2, C4 and C1
+# in turn, and the bench must fail on it.
+[[fault]]
+patch = "tests/faults/held_access_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_kept_on_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_pair_slip.patch"
+fails = "bench"
+
+# ================================================================
 # Power
 # ================================================================
 # The chip feeds the block where its horizontal TopMetal2 straps cross
