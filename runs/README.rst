@@ -24,22 +24,23 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 03     1c9395c   sign-off       +0.458      0         +0.054      22        not ended  800,468         ``03_first_signoff.rst``
 04     9d13161   sign-off pass  +0.458      0         +0.054      22        0          800,468         ``04_recorded_signoff.rst``
 05     6fc6902   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``05_clean_rebuild.rst``
-06     c1fedf1   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``09_final_signoff.rst``
-07     935b2ce   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``09_final_signoff.rst``
-08     a0278ab   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``09_final_signoff.rst``
-09     eb7b808   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``09_final_signoff.rst``
+06     c1fedf1   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
+07     935b2ce   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
+08     a0278ab   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
+09     eb7b808   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
+10     50bb8a3   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
 estimate without wires or repair. Run 02 is the same four-tone design laid
 out, and its worst slack is the recovery of the fabric reset into the core.
 Runs 01 and 02 used the working tree that commit c208ea4 took in, before the
-fabric reset fix. Runs 03 to 09 are at ``TONE_COUNT`` = 3. Runs 05 to 09
+fabric reset fix. Runs 03 to 10 are at ``TONE_COUNT`` = 3. Runs 05 to 10
 rebuilt the block from a new clone of their commit with ``make signoff``.
 Their final DEF files are equal byte for byte, and every recorded figure
 equals that of run 04. Run 05 also ran the kit's extra DRC
-rules on its GDS, and runs 07 to 09 include them. The area of runs 05 to
-09 is printed with fewer digits.
+rules on its GDS, and runs 07 to 10 include them. The area of runs 05 to
+10 is printed with fewer digits.
 
 2. Recorded figures
 ===================
@@ -51,5 +52,5 @@ them within 2%.
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of run 09, drawn by
+``ttr_monitor_layout.png`` is the final layout of run 10, drawn by
 ``make picture``. ``ttr_monitor_placed.png`` is the placed layout of run 02.

@@ -1,15 +1,15 @@
 .. ---------------------------------------------------------------
-.. 09_final_signoff.rst  Sign-off of the clean rebuild
+.. 10_final_signoff.rst  Sign-off of the clean rebuild
 .. ---------------------------------------------------------------
 
-=============================================
-Runs 06 to 09: sign-off of the clean rebuild
-=============================================
+==============================================
+Runs 06 to 10: sign-off of the clean rebuild
+==============================================
 
-Runs 06 to 09 each took a new clone of their commit into an empty build
-folder and ran ``make signoff``. Each gave SIGNOFF PASS with 29 checks
-passed and nothing pending, and each wrote the same final DEF, byte for
-byte, as run 05. They differ in what the commits added around the layout,
+Runs 06 to 10 each took a new clone of their commit into an empty build
+folder and ran ``make signoff``. Each gave SIGNOFF PASS with nothing
+pending, 29 checks passed in runs 06 to 09 and 30 in run 10, which adds
+the faults, and each wrote the same final DEF, byte for byte, as run 05. They differ in what the commits added around the layout,
 as the following table shows.
 
 =====  ========  ==========================================================
@@ -20,6 +20,8 @@ Run    Commit    Change
 08     a0278ab   routed equivalence and the bench at 4 and 5 tones join
                  the own checks of ``make signoff``
 09     eb7b808   the equivalence jobs moved to a folder of their own
+10     50bb8a3   the fabric reset sweep checks the request timing, and the
+                 undone fixes of C1, C2 and C4 are sign-off faults
 =====  ========  ==========================================================
 
 In run 06 the ``slip`` run decoded a stream that starts on the second
@@ -27,14 +29,14 @@ symbol of a pair and loses symbol 700. The model slips at steps 127 and
 511. The block's SLIP_COUNT read 2, every decoded byte matched the model,
 and all 1,762 checks passed.
 
-1. Figures of run 09
+1. Figures of run 10
 ====================
 
 The verdict line was:
 
 ::
 
-    SIGNOFF PASS ttr_monitor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ttr_monitor: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
 The main figures of the sign-off report are given in the following table.
 
@@ -55,10 +57,11 @@ power, typical corner           35.0 mW (8.97 mW in the clock)
 IR drop                         0.063% (0.76 mV)
 DRC markers, router markers     0 (main and extra rules), 0
 mutants                         28 of 30 (all), 20 of 20 (control)
+faults                          3 of 3 caught by the bench
 coverage                        96.9% lines, 96.6% branches
 ==============================  =========================================
 
-The project's own checks gave the lines in ``09_signoff_excerpt.txt``.
+The project's own checks gave the lines in ``10_signoff_excerpt.txt``.
 Insertion delay was 1.729 ns on ``core_clk`` (SRAM clock pins 0.697 to
 0.723 ns) and 0.577 ns on ``fab_clk``. The routed netlist was proved equal
 to the RTL, the placed layout met every floorplan and scan target, the

@@ -14,38 +14,38 @@ a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
 
 ## Status
 
-**Signed off: `make signoff` from a clean checkout of commit eb7b808 gave
-SIGNOFF PASS** (run 09: 29 checks passed, none pending, the kit's main and
+**Signed off: `make signoff` from a clean checkout of commit 50bb8a3 gave
+SIGNOFF PASS** (run 10: 30 checks passed, none pending, the kit's main and
 extra DRC rules included), and every one of the project's own checks
-passed. The figures below come from run 09. They equal those of run 04,
+passed. The figures below come from run 10. They equal those of run 04,
 which are recorded in `runs/signoff.csv`. The table of runs and their records are in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.458 ns worst | sign-off slack, run 09 |
-| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 09 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.054 ns worst (shift, fast) | sign-off slack, run 09 |
-| Insertion delay, every sink | at most 2.7 ns | core 1.73 ns, fabric 0.58 ns, SRAM clock pins 0.70 ns | `make insertion-delay`, run 09 |
-| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 09 |
-| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 09 |
-| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 09 |
-| Outline | 1.5:1 at 52% starting utilization | 1892.6 x 1262.5 um core (1.499:1), 51.9% | `make check-placed`, run 09 |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 09 |
-| Static IR drop | 3% per rail | 0.063% (0.76 mV) at 35.0 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 09 |
-| Scan | 8 chains within 5% | 676 / 675 flops (0.15%), all flush | `make scan-shift`, run 09 |
-| Size (estimate) | about 31,000 cells | 45,643 logic cells at `TONE_COUNT` = 3 (49,567 at 4) | synthesis, runs 01 and 09 |
-| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 09 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 09 |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 09 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.458 ns worst | sign-off slack, run 10 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 10 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.054 ns worst (shift, fast) | sign-off slack, run 10 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.73 ns, fabric 0.58 ns, SRAM clock pins 0.70 ns | `make insertion-delay`, run 10 |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 10 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 10 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 10 |
+| Outline | 1.5:1 at 52% starting utilization | 1892.6 x 1262.5 um core (1.499:1), 51.9% | `make check-placed`, run 10 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 10 |
+| Static IR drop | 3% per rail | 0.063% (0.76 mV) at 35.0 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 10 |
+| Scan | 8 chains within 5% | 676 / 675 flops (0.15%), all flush | `make scan-shift`, run 10 |
+| Size (estimate) | about 31,000 cells | 45,643 logic cells at `TONE_COUNT` = 3 (49,567 at 4) | synthesis, runs 01 and 10 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 10 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 10 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 10 |
 
 The slacks of each mode and corner, the clock latency and skew, power,
-coverage and the mutant scores of run 09 are given in its record
-(`runs/09_final_signoff.rst`). The routed netlist of run 09 was proved equal to the RTL by the
-equivalence checker (`make equivalence-routed`). The sign-off command's
-own comparison of the RTL with the netlist leaves 463 of 17,997 compare
-points, multiplier outputs of the tone correlators, to 20,000 random
-cycles.
+coverage and the mutant scores of run 10 are given in its record
+(`runs/10_final_signoff.rst`). The routed netlist of run 10 was proved
+equal to the RTL by the equivalence checker (`make equivalence-routed`).
+The sign-off command's own comparison of the RTL with the netlist leaves
+463 of 17,997 compare points, multiplier outputs of the tone correlators,
+to 20,000 random cycles.
 
 The RTL is frozen at commit 1c9395c, the last change to `rtl/`. Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -68,9 +68,10 @@ Open points, none of which fails a check:
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command's source checks
-(lock, design, bench, mutants, coverage), the flow through placement with the
-project's own layout checks, the equivalence of the placed netlist with the
-RTL and the early sign-off of the constraints. `.ci/run` installs what it
+(lock, design, bench, mutants, coverage, and the planted faults that undo
+three review fixes), the flow through placement with the project's own
+layout checks, the equivalence of the placed netlist with the RTL and the
+early sign-off of the constraints. `.ci/run` installs what it
 needs and calls it.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
