@@ -79,3 +79,10 @@ input_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline frozen at RTL freeze: 1.5:1 core at 52% starting utilization
+# of the frozen netlist (675,957 um2 cells + 565,255 um2 SRAMs), inside
+# a 12 um pin ring; 1,916.6 x 1,285.2 um die
+[[goal]]
+figure = "die_area_um2"
+max = 2465000
