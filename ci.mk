@@ -46,7 +46,8 @@ placed-def:
 # signoff/pending lists check_placed. The shift constraints are checked
 # on the same layout in a session of their own.
 CHECK_ENV = CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)' CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
-            MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+            MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+            CHECK_DIE_AREA='$(DIE_AREA)' CHECK_CORE_AREA='$(CORE_AREA)'
 
 check-placed: placed-def
 	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$(FUNC_SDC) \
@@ -107,4 +108,5 @@ script-faults: placed-def
 	grep -q 'FAULT  .* lies outside the core' $(CI_DIR)/faults/check_placed.log
 	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
+	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"

@@ -432,11 +432,29 @@ The die is a 1.5:1 rectangle, wider than tall. Its starting utilization is
 area, so the core area is ``(A_cells + A_macros) / 0.52``. The six macros
 cover 565,255 um2 (two of 96,267 um2 and four of 93,181 um2). The first
 estimate of 580,000 um2 of cells gave a core of 2.20 mm2, about
-1,818 x 1,212 um. The floorplan script derives the outline again from the
-synthesized netlist at every run, so the outline follows the netlist. At
-``TONE_COUNT`` = 3 the netlist holds 675,957 um2 of cells, which gives a
-core of 2.389 mm2, 1,892.6 x 1,262.5 um, inside a die of 1,916.6 x
-1,285.2 um (run 04 of the runs table).
+1,818 x 1,212 um.
+
+The outline was frozen with the RTL. The frozen netlist at ``TONE_COUNT`` = 3
+holds 675,957 um2 of cells, so the core needs
+(675,957 + 565,255) / 0.52 = 2,386,946 um2. At 1.5:1 that is 1,892.2 x
+1,261.4 um, which is rounded up to whole sites (0.48 um) and rows (3.78 um):
+3,943 sites and 334 rows, or 1,892.64 x 1,262.52 um (1.499:1, 51.9%). A
+ring of 25 sites (12.0 um) and 3 rows (11.34 um) on each side holds the pins
+and keeps the core on the grid, so the die is 1,916.64 x 1,285.20 um,
+2,463,266 um2. The outline is set in the flow settings and no longer follows
+the netlist, as a chip floorplan expects. The following table gives it.
+
+=======  ====================================  ===================
+Outline  Corners (um)                          Size (um)
+=======  ====================================  ===================
+Die      (0, 0) to (1916.64, 1285.20)          1,916.64 x 1,285.20
+Core     (12.00, 11.34) to (1904.64, 1273.86)  1,892.64 x 1,262.52
+=======  ====================================  ===================
+
+The die area is held to at most 2,465,000 um2 by the sign-off limits. A
+later netlist must keep the starting utilization within one point of 52%
+in this core. The placed-layout check reports it for every run, and a run
+record states any netlist that moves it further, while the outline stays.
 
 The macros are placed from the data flow. The power-log banks stand side by
 side along the north edge with their pins facing south, and the AHB pins and

@@ -68,8 +68,14 @@ export SYNTH_NETLIST_FILES = $(abspath $(FLOW_DIR))/synth/$(DESIGN_NAME).v
 # ================================================================
 # Floorplan
 # ================================================================
-# The outline is derived from the netlist in the floorplan hook, which
-# sets DIE_AREA and CORE_AREA before the floorplan is made.
+# The outline was frozen with the RTL: a 1.5:1 core that holds the
+# frozen netlist's cells and the macros at 52% utilization, on the site
+# and row grid, with a pin ring of 25 sites and 3 rows on each side.
+# The floorplan hook reports the utilization of the current netlist
+# inside it.
+export DIE_AREA             = 0 0 1916.640 1285.200
+export CORE_AREA            = 12.000 11.340 1904.640 1273.860
+
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MAKE_TRACKS          = $(PROJECT_DIR)/flow/tracks.tcl
@@ -81,8 +87,6 @@ export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
 # to rebuild, so they are taken out before placement.
 export REMOVE_ABC_BUFFERS   = 1
 
-export CORE_UTILIZATION_PCT = 52
-export CORE_ASPECT          = 1.5
 export MACRO_HALO_UM        = 20
 export MACRO_PIN_HALO_UM    = 40
 export MACRO_PLACE_HALO     = 20 20

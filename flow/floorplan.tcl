@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------
-# floorplan.tcl  Die and core outline from the netlist
+# floorplan.tcl  Utilization of the netlist in the frozen outline
 # ---------------------------------------------------------------
-# Sourced ahead of the floorplan. The outline is a rectangle of
-# CORE_ASPECT (width over height) whose core holds the synthesized
-# standard cells and the macros at CORE_UTILIZATION_PCT.
+# Sourced ahead of the floorplan. DIE_AREA and CORE_AREA are fixed in
+# the flow settings, so this only reports how full the current netlist
+# makes the core. A netlist that moves it more than one point from 52%
+# is reported here and in its run record, and the outline stays.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -21,41 +22,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Row and site grid
-set site "NULL"
-foreach lib [[ord::get_db] getLibs] {
-  if {$site == "NULL"} {
-    set site [$lib findSite $::env(PLACE_SITE)]
-  }
+# Core of the frozen outline
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts [format "Outline: cells %.0f um2, macros %.0f um2, utilization %.1f%%, core %.2f x %.2f um, die %s" \
+        $cell_area $macro_area $utilization $core_width $core_height $::env(DIE_AREA)]
+if {abs($utilization - 52.0) > 1.0} {
+  utl::warn FLW 4 [format "Starting utilization %.1f%% is more than one point from 52%%." $utilization]
 }
-if {$site == "NULL"} {
-  utl::error FLW 3 "Site $::env(PLACE_SITE) not found."
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-# Core size
-set utilization [expr {$::env(CORE_UTILIZATION_PCT) / 100.0}]
-set aspect      $::env(CORE_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width  [expr {$aspect * $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-
-# Die margin
-# The margin leaves room between the pins on the die edge and the first
-# row, and keeps the core on the site and row grid.
-set margin_x [expr {25 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-                        [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
-puts [format "Outline: cells %.0f um2, macros %.0f um2, utilization %.1f%%, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $macro_area \
-        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-        $core_width $core_height $die_width $die_height]

@@ -151,8 +151,26 @@ if {abs($aspect - 1.5) > 0.03} {
   pass [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height $aspect]
 }
 
-# Utilization at the floorplan counts the synthesized cells and the
-# macros over the core.
+# The outline is frozen in the flow settings, so the layout must carry
+# exactly that die and core.
+set outline [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set frozen  [eval format {"%.3f %.3f %.3f %.3f"} $::env(CHECK_DIE_AREA)]
+if {$outline ne $frozen} {
+  miss "die $outline against the frozen $frozen"
+} else {
+  pass "die $outline as frozen"
+}
+set outline [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set frozen  [eval format {"%.3f %.3f %.3f %.3f"} $::env(CHECK_CORE_AREA)]
+if {$outline ne $frozen} {
+  miss "core $outline against the frozen $frozen"
+} else {
+  pass "core $outline as frozen"
+}
+
+# Starting utilization counts the current netlist's synthesized cells
+# and the macros over the frozen core. It must stay within one point
+# of 52%.
 set cell_area  0.0
 set macro_area 0.0
 set netlist [open $::env(CHECK_SYNTH_NETLIST)]
@@ -173,10 +191,10 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - 52.0) > 2.0} {
-  miss [format "utilization at floorplan %.1f%% against 52%%" $utilization]
+if {abs($utilization - 52.0) > 1.0} {
+  miss [format "starting utilization %.1f%% against 52%% +- 1 (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 } else {
-  pass [format "utilization at floorplan %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+  pass [format "starting utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 }
 
 # ================================================================

@@ -33,4 +33,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Die grown by one site to the east, off the frozen outline
+$die set_xhi [expr {[$die xMax] + 480}]
+$block setDieArea $die
+
 write_def $::env(BAD_DEF)
