@@ -76,12 +76,22 @@ routed-def:
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/6_final.odb $(abspath $(ROUTED_DEF)) > $(CI_DIR)/write_final_def.tcl
 	$(OPENROAD_EXE) -exit -no_init $(CI_DIR)/write_final_def.tcl > $(CI_DIR)/write_final_def.log 2>&1
 
+# The limit binds at the slow corner. The fast corner is measured too,
+# for the integration notes, in a session of its own.
+FAST_CHECK_LIBS = $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
+
 insertion-delay: routed-def
 	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' INSERTION_DEF=$(ROUTED_DEF) \
 	INSERTION_SPEF=$(ROUTED_SPEF) INSERTION_SDC=$(FUNC_SDC) \
 	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/insertion_delay.log 2>&1; \
 	status=$$?; \
+	echo "slow corner:"; \
 	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay.log; \
+	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(FAST_CHECK_LIBS)' INSERTION_DEF=$(ROUTED_DEF) \
+	INSERTION_SPEF=$(ROUTED_SPEF) INSERTION_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/insertion_delay_fast.log 2>&1 || status=1; \
+	echo "fast corner:"; \
+	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay_fast.log; \
 	exit $$status
 
 # ================================================================
