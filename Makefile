@@ -150,6 +150,8 @@ signoff: final views picture power-sources
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The gating report runs last, so that a free register without a
+# reason stops no other check.
 own-checks:
 	$(MAKE) --no-print-directory insertion-delay
 	$(MAKE) --no-print-directory equivalence-routed
@@ -158,12 +160,14 @@ own-checks:
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory bench-tones
 	$(MAKE) --no-print-directory own-check-faults
+	$(MAKE) --no-print-directory clock-gating
 
 # Each own check rejects its known bad input.
 own-check-faults:
 	$(MAKE) --no-print-directory script-faults
 	$(MAKE) --no-print-directory scan-shift-fault
 	$(MAKE) --no-print-directory reset-x-fault
+	$(MAKE) --no-print-directory clock-gating-fault
 
 # ================================================================
 # Clean

@@ -12,7 +12,8 @@ CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults
+.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
+        clock-gating clock-gating-fault
 
 # ================================================================
 # Landing
@@ -83,6 +84,19 @@ insertion-delay: routed-def
 	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay.log; \
 	exit $$status
 
+GATING_ENV = GATING_LEFS='$(CHECK_LEFS)'
+
+# The report is shown from its first gate or failure on, below the
+# messages of the LEF and DEF readers. A run that stopped before its
+# result shows the end of its log.
+clock-gating: routed-def
+	$(GATING_ENV) GATING_DEF=$(ROUTED_DEF) \
+	  openroad -exit -no_init scripts/clock_gating.tcl > $(CI_DIR)/clock_gating.log 2>&1; \
+	status=$$?; \
+	sed -n '/^\(gate\|FAIL\) /,$$p' $(CI_DIR)/clock_gating.log; \
+	grep -q '^clock gating:' $(CI_DIR)/clock_gating.log || tail -5 $(CI_DIR)/clock_gating.log; \
+	exit $$status
+
 # ================================================================
 # Faulty inputs
 # ================================================================
@@ -108,3 +122,26 @@ script-faults: placed-def
 	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
+
+# The first clock gate by name is bypassed in a copy of the routed
+# layout: its loads go onto the free clock at its input. The report must
+# fail on the idle gate and on the registers it used to drive.
+GATING_BAD_DEF := $(CI_DIR)/faults/6_final_bypass.def
+
+clock-gating-fault: routed-def
+	@mkdir -p $(CI_DIR)/faults
+	$(GATING_ENV) GATING_DEF=$(ROUTED_DEF) BYPASS_DEF=$(GATING_BAD_DEF) \
+	  openroad -exit -no_init tests/faults/gate_bypass.tcl > $(CI_DIR)/faults/gate_bypass.log 2>&1
+	@gate=$$(sed -n 's/^bypassed //p' $(CI_DIR)/faults/gate_bypass.log); \
+	test -n "$$gate" || { echo "clock-gating-fault: no gate bypassed"; exit 1; }; \
+	echo "clock-gating-fault: bypassed $$gate"; \
+	$(GATING_ENV) GATING_DEF=$(GATING_BAD_DEF) \
+	  openroad -exit -no_init scripts/clock_gating.tcl > $(CI_DIR)/faults/clock_gating.log 2>&1; \
+	status=$$?; \
+	grep -F -e "FAIL gate $$gate " -e "FAIL  $${gate%%.*}." -e "clock gating:" $(CI_DIR)/faults/clock_gating.log; \
+	if [ $$status -eq 1 ] && grep -qF "FAIL gate $$gate drives no flop" $(CI_DIR)/faults/clock_gating.log \
+	   && grep -qF "FAIL  $${gate%%.*}." $(CI_DIR)/faults/clock_gating.log; then \
+	  echo "clock-gating-fault: the bypassed gate was rejected, as it must"; \
+	else \
+	  echo "clock-gating-fault: the bypassed gate was not rejected"; exit 1; \
+	fi
