@@ -77,8 +77,10 @@ needs and calls it.
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the sign-off command and the project's own checks:
 insertion delay, equivalence of the routed netlist with the RTL, the
-placed-layout targets, scan shift, the four-state reset and the testbench
-at 4 and 5 tones, and shows that each own check rejects its bad input.
+placed-layout targets, scan shift, the four-state reset, the testbench
+at 4 and 5 tones and the clock gating report (`make clock-gating`, which
+fails on a free register that has no reason to stay free), and shows that
+each own check rejects its bad input.
 `make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC
 into `build/flow/views`.
 
