@@ -156,6 +156,9 @@ foreach name [lsort [dict keys $gate_sources]] {
   if {!$sinks} {
     fail "gate $name drives no flop and no memory clock pin"
   }
+  if {[lindex [dict get $gate_sources $name] 0] eq "none"} {
+    fail "gate $name clocked from [lindex [dict get $gate_sources $name] 1]"
+  }
 }
 foreach key [lsort [dict keys $memory_counts]] {
   puts [format "memory clock pins on %-8s %-5s %3d" {*}$key [dict get $memory_counts $key]]
