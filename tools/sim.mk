@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# sim.mk  Scan shift, reset and tone-count simulations
+# sim.mk  Scan shift, reset, tone-count and hand-off simulations
 # ---------------------------------------------------------------
 
 SIM_DIR      := build/sim
@@ -13,7 +13,7 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones
+.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones handoff-sim
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
@@ -113,3 +113,25 @@ bench-tones:
 	    echo "$$run at $$tones tones: $$(grep -h 'checks passed' $$log)"; \
 	  done; \
 	done
+
+# ================================================================
+# Hand-off run on the routed netlist
+# ================================================================
+# The bench's hand-off run on the netlist view, with the kit's cell and
+# SRAM models and without their specify blocks. The command is kept
+# beside the log, so that the package can say how to run it again.
+HANDOFF_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
+HANDOFF_SIM_DIR := $(SIM_DIR)/handoff
+HANDOFF_OPTIONS  = -nospecify +test=handoff
+
+handoff-sim:
+	test -f $(HANDOFF_NETLIST) || { echo "$(HANDOFF_NETLIST) is missing: run the layout first"; exit 1; }
+	rm -rf $(HANDOFF_SIM_DIR)
+	mkdir -p $(HANDOFF_SIM_DIR)
+	printf '%s\n' tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv $(HANDOFF_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(HANDOFF_SIM_DIR)/files.f
+	echo '$(SIM_COMMAND) -f files.f $(HANDOFF_OPTIONS) --top ttr_monitor_tb' > $(HANDOFF_SIM_DIR)/command.txt
+	$(SIM_COMMAND) -f $(HANDOFF_SIM_DIR)/files.f $(HANDOFF_OPTIONS) --top ttr_monitor_tb \
+	  > $(HANDOFF_SIM_DIR)/handoff.log 2>&1 || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
+	grep -q '^BENCH PASS' $(HANDOFF_SIM_DIR)/handoff.log || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
+	grep -h -E '^FIGURE cycles|checks passed' $(HANDOFF_SIM_DIR)/handoff.log
