@@ -92,22 +92,33 @@ final: route
 # Hand-off views
 # ================================================================
 # Each corner's Liberty comes from a session of its own, since with two
-# corners loaded the fast view takes the slow clock-to-output.
-VIEW_SDC = $(VIEWS_DIR)/$(DESIGN).views.sdc
+# corners loaded the fast view takes the slow clock-to-output. Each
+# mode's constraints are written again for each corner with every value
+# resolved, because a port delay counted from the clock pin holds that
+# corner's clock arrival.
+VIEW_SDC       = $(VIEWS_DIR)/$(DESIGN).views.sdc
+VIEW_MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+VIEW_CORNERS   = slow fast
+HANDOFF_SDCS   = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(mode).$(corner).sdc))
 
 views: final
-	$(call stage,views,flow/views.tcl $(FUNC_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
+	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
 	  mkdir -p $(VIEWS_DIR) && \
 	  grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC) && \
-	  for corner in slow fast; do \
+	  for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS_DIR) \
 	    DESIGN_NAME=$(DESIGN) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
 	      > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	    for mode_sdc in $(VIEW_MODE_SDCS); do \
+	      mode=$${mode_sdc%%:*}; \
+	      VIEW_CORNER=$$corner RESULTS_DIR=$(RESULTS_DIR) HANDOFF_SOURCE_SDC=$${mode_sdc#*:} \
+	      HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN).$$mode.$$corner.sdc \
+	      $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/handoff_sdc.tcl \
+	        > $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
 	  done && \
-	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds && \
-	  cp $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN).func.sdc && \
-	  cp $(SHIFT_SDC) $(VIEWS_DIR)/$(DESIGN).shift.sdc,$(STAMP_DIR)/final)
+	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds,$(STAMP_DIR)/final)
 
 # ================================================================
 # Picture
