@@ -12,7 +12,8 @@ CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults
+.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
+        view-timing view-timing-fault
 
 # ================================================================
 # Landing
@@ -84,6 +85,43 @@ insertion-delay: routed-def
 	exit $$status
 
 # ================================================================
+# Hand-off views
+# ================================================================
+# The Liberty view stands as the one instance of a small top at each
+# corner, with the corner's hand-off constraints, and each budgeted
+# port's setup and hold slack must lie within VIEW_LIMIT_PS of the
+# routed layout's.
+VIEW_CHECK_DIR := $(CI_DIR)/views
+VIEW_LIMIT_PS  := 20
+
+# Corner $(1) (SLOW or FAST, $(2) in lower case) with Liberty view $(3),
+# into folder $(4). view_layout writes the layout's slacks, and
+# view_model compares the view's with them and leaves its exit status
+# in status.
+define view_layout
+mkdir -p $(4)
+test -f $(3) && test -f $(VIEWS_DIR)/$(DESIGN).func.$(2).sdc && test -f $(VIEWS_DIR)/$(DESIGN).lef
+VIEW_LEFS='$(CHECK_LEFS)' VIEW_CELL_LIBS='$($(1)_LIB_FILES)' VIEW_DEF=$(ROUTED_DEF) VIEW_SPEF=$(ROUTED_SPEF) \
+VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.$(2).sdc VIEW_SLACKS=$(4)/layout_$(2).txt VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \
+  openroad -exit -no_init -threads 4 scripts/view_timing.tcl > $(4)/layout_$(2).log 2>&1
+endef
+
+define view_model
+VIEW_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(VIEWS_DIR)/$(DESIGN).lef' VIEW_CELL_LIBS='$(STDCELL_$(1)_LIB)' \
+VIEW_LIB=$(3) VIEW_DESIGN=$(DESIGN) VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.$(2).sdc \
+VIEW_SLACKS=$(4)/view_$(2).txt VIEW_LAYOUT_SLACKS=$(4)/layout_$(2).txt VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \
+  openroad -exit -no_init -threads 4 scripts/view_timing.tcl > $(4)/view_$(2).log 2>&1; \
+status=$$?; \
+grep -v -E '^(\[|OpenROAD|Features|This program|Components)' $(4)/view_$(2).log
+endef
+
+view-timing: routed-def
+	$(call view_layout,SLOW,slow,$(VIEWS_DIR)/$(DESIGN)_slow.lib,$(VIEW_CHECK_DIR))
+	$(call view_model,SLOW,slow,$(VIEWS_DIR)/$(DESIGN)_slow.lib,$(VIEW_CHECK_DIR)); exit $$status
+	$(call view_layout,FAST,fast,$(VIEWS_DIR)/$(DESIGN)_fast.lib,$(VIEW_CHECK_DIR))
+	$(call view_model,FAST,fast,$(VIEWS_DIR)/$(DESIGN)_fast.lib,$(VIEW_CHECK_DIR)); exit $$status
+
+# ================================================================
 # Faulty inputs
 # ================================================================
 # Each own check must reject a known bad input. This target passes
@@ -108,3 +146,12 @@ script-faults: placed-def
 	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
+
+# The slow Liberty view without the setup arc of dc_valid
+view-timing-fault: routed-def
+	@mkdir -p $(CI_DIR)/faults/views
+	tclsh tests/faults/liberty_drop_arc.tcl $(VIEWS_DIR)/$(DESIGN)_slow.lib $(CI_DIR)/faults/views/$(DESIGN)_slow.lib dc_valid
+	$(call view_layout,SLOW,slow,$(CI_DIR)/faults/views/$(DESIGN)_slow.lib,$(CI_DIR)/faults/views)
+	$(call view_model,SLOW,slow,$(CI_DIR)/faults/views/$(DESIGN)_slow.lib,$(CI_DIR)/faults/views); test $$status -eq 1
+	grep -q '^FAIL dc_valid setup: .* ps on the layout, - ps on the view' $(CI_DIR)/faults/views/view_slow.log
+	@echo "view timing: Liberty view without an arc rejected"
