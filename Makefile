@@ -169,6 +169,7 @@ own-checks:
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory bench-tones
 	$(MAKE) --no-print-directory view-timing
+	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory own-check-faults
 
 # Each own check rejects its known bad input.
@@ -177,6 +178,7 @@ own-check-faults:
 	$(MAKE) --no-print-directory scan-shift-fault
 	$(MAKE) --no-print-directory reset-x-fault
 	$(MAKE) --no-print-directory view-timing-fault
+	$(MAKE) --no-print-directory check-abstract-fault
 
 # ================================================================
 # Clean

@@ -13,7 +13,7 @@ PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
 .PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
-        view-timing view-timing-fault
+        view-timing view-timing-fault check-abstract check-abstract-fault
 
 # ================================================================
 # Landing
@@ -121,6 +121,18 @@ view-timing: routed-def
 	$(call view_layout,FAST,fast,$(VIEWS_DIR)/$(DESIGN)_fast.lib,$(VIEW_CHECK_DIR))
 	$(call view_model,FAST,fast,$(VIEWS_DIR)/$(DESIGN)_fast.lib,$(VIEW_CHECK_DIR)); exit $$status
 
+# The abstract LEF: pins on their edges and layers, obstructions over
+# Metal1 to Metal5 and nothing on TopMetal2.
+check-abstract:
+	@mkdir -p $(CI_DIR)
+	test -f $(VIEWS_DIR)/$(DESIGN).lef
+	CHECK_LEFS=$(TECH_LEF_FILE) CHECK_ABSTRACT=$(VIEWS_DIR)/$(DESIGN).lef \
+	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/check_abstract.log 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|MISS|FAULT|check_placed|Error)' $(CI_DIR)/check_abstract.log; \
+	exit $$status
+
 # ================================================================
 # Faulty inputs
 # ================================================================
@@ -155,3 +167,18 @@ view-timing-fault: routed-def
 	$(call view_model,SLOW,slow,$(CI_DIR)/faults/views/$(DESIGN)_slow.lib,$(CI_DIR)/faults/views); test $$status -eq 1
 	grep -q '^FAIL dc_valid setup: .* ps on the layout, - ps on the view' $(CI_DIR)/faults/views/view_slow.log
 	@echo "view timing: Liberty view without an arc rejected"
+
+# An abstract with core_clk on the east edge, irq on TopMetal2 and no
+# Metal4 obstruction
+check-abstract-fault:
+	@mkdir -p $(CI_DIR)/faults
+	tclsh tests/faults/abstract_bad.tcl $(VIEWS_DIR)/$(DESIGN).lef $(CI_DIR)/faults/abstract_bad.lef
+	CHECK_LEFS=$(TECH_LEF_FILE) CHECK_ABSTRACT=$(CI_DIR)/faults/abstract_bad.lef \
+	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/faults/check_abstract.log 2>&1; \
+	test $$? -eq 1
+	grep -q 'FAULT  pin core_clk on the east edge, west expected' $(CI_DIR)/faults/check_abstract.log
+	grep -q 'FAULT  pin irq on TopMetal2' $(CI_DIR)/faults/check_abstract.log
+	grep -q 'FAULT  abstract: Metal4 obstruction leaves' $(CI_DIR)/faults/check_abstract.log
+	grep -q 'FAULT  abstract: 1 shapes on TopMetal2' $(CI_DIR)/faults/check_abstract.log
+	@echo "check_placed: damaged abstract rejected"

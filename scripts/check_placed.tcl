@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------
 # Exit 1 on a fault that stops the flow (unconstrained endpoint,
 # unmatched constraint, illegal macro, unconnected supply, a check that
-# can't run), 3 when only floorplan or scan targets are missed.
+# can't run), 3 when only floorplan or scan targets are missed. Given
+# CHECK_ABSTRACT, it checks the pins, obstructions and layers of the
+# abstract LEF instead, where every miss is a fault.
 
 set faults 0
 set misses 0
@@ -22,12 +24,186 @@ proc pass {message} {
   puts "ok     $message"
 }
 
+proc finish {} {
+  puts "check_placed: $::faults faults, $::misses targets missed"
+  if {$::faults} {
+    exit 1
+  }
+  if {$::misses} {
+    exit 3
+  }
+  exit 0
+}
+
 # ================================================================
-# Design
+# Pin edges and layers
 # ================================================================
+set sides {
+  core_clk west  core_rst_n west  dc_* west
+  dec_* east  irq east
+  fab_clk north  fab_rst_n north  ahb_* north
+  scan_* south  test_mode south
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+proc expected_side {name} {
+  foreach {pattern side} $::sides {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return ""
+}
+
+# Edge of the outline {x0 y0 x1 y1} that a pin box touches
+proc edge_of {box outline} {
+  lassign $box x0 y0 x1 y1
+  lassign $outline left bottom right top
+  if {$y1 >= $top} {
+    return north
+  } elseif {$y0 <= $bottom} {
+    return south
+  } elseif {$x0 <= $left} {
+    return west
+  } elseif {$x1 >= $right} {
+    return east
+  }
+  return inside
+}
+
+proc corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
+
+# ================================================================
+# Abstract view
+# ================================================================
+if {[info exists ::env(CHECK_ABSTRACT)]} {
+  read_lef $::env(CHECK_ABSTRACT)
+  set tech [[ord::get_db] getTech]
+  set blocks {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks $master
+      }
+    }
+  }
+  if {[llength $blocks] != 1} {
+    fault "[llength $blocks] blocks in $::env(CHECK_ABSTRACT), one expected"
+    finish
+  }
+  set master [lindex $blocks 0]
+  set outline [list 0 0 [$master getWidth] [$master getHeight]]
+
+  # Pins on their edges and layers
+  set wrong 0
+  set supply_layers {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set type [$mterm getSigType]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$type in {POWER GROUND}} {
+          dict set supply_layers $type $layer 1
+          continue
+        }
+        set side [edge_of [corners $box] $outline]
+        if {$side ne [expected_side $name]} {
+          fault "pin $name on the $side edge, [expected_side $name] expected"
+          incr wrong
+        }
+        if {$layer ni $signal_layers} {
+          fault "pin $name on $layer"
+          incr wrong
+        }
+      }
+    }
+  }
+  if {!$wrong} {
+    pass "abstract: every signal pin on its edge and on Metal1 to Metal5"
+  }
+  foreach type {POWER GROUND} {
+    set layers [expr {[dict exists $supply_layers $type] ? [dict keys [dict get $supply_layers $type]] : {}}]
+    if {$layers ne "TopMetal1"} {
+      fault "abstract: [string tolower $type] pins on [expr {[llength $layers] ? [join $layers {, }] : {no layer}}], TopMetal1 expected"
+    } else {
+      pass "abstract: [string tolower $type] pins on TopMetal1"
+    }
+  }
+
+  # Obstructions over every routing layer that the block uses. A grid of
+  # points over the outline must each lie in an obstruction.
+  set lowest  [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [corners $box]
+  }
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $lowest || $level > $highest} {
+      continue
+    }
+    set name [$layer getName]
+    set boxes [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+    set open 0
+    for {set i 0} {$i <= 40} {incr i} {
+      for {set j 0} {$j <= 40} {incr j} {
+        set x [expr {[$master getWidth] * $i / 40}]
+        set y [expr {[$master getHeight] * $j / 40}]
+        set covered 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          incr open
+        }
+      }
+    }
+    if {$open} {
+      fault "abstract: $name obstruction leaves $open of 1681 points of the outline open"
+    } else {
+      pass "abstract: $name obstructed over the outline"
+    }
+  }
+
+  # TopMetal2 belongs to the chip
+  set chip_shapes 0
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] in {TopMetal2 TopVia2}} {
+      incr chip_shapes
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] in {TopMetal2 TopVia2}} {
+          incr chip_shapes
+        }
+      }
+    }
+  }
+  if {$chip_shapes} {
+    fault "abstract: $chip_shapes shapes on TopMetal2 or TopVia2"
+  } else {
+    pass "abstract: nothing on TopMetal2"
+  }
+  finish
+}
+
+# ================================================================
+# Design
+# ================================================================
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
@@ -123,16 +299,6 @@ if {$stopped} {
 }
 
 # Each further mode checks its constraints alone, on the same layout.
-proc finish {} {
-  puts "check_placed: $::faults faults, $::misses targets missed"
-  if {$::faults} {
-    exit 1
-  }
-  if {$::misses} {
-    exit 3
-  }
-  exit 0
-}
 if {[info exists ::env(CHECK_CONSTRAINTS_ONLY)]} {
   finish
 }
@@ -378,12 +544,6 @@ foreach net [$block getNets] {
 # ================================================================
 # Pins
 # ================================================================
-set sides {
-  core_clk west  core_rst_n west  dc_* west
-  dec_* east  irq east
-  fab_clk north  fab_rst_n north  ahb_* north
-  scan_* south  test_mode south
-}
 set wrong_side 0
 set north_span {}
 set south_span {}
@@ -392,25 +552,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set expected ""
-  foreach {pattern side} $sides {
-    if {[string match $pattern $name]} {
-      set expected $side
-      break
-    }
-  }
+  set expected [expected_side $name]
   set box [$bterm getBBox]
-  if {[$box yMax] >= [$die yMax]} {
-    set side north
-  } elseif {[$box yMin] <= [$die yMin]} {
-    set side south
-  } elseif {[$box xMin] <= [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set side east
-  } else {
-    set side inside
-  }
+  set side [edge_of [corners $box] [corners $die]]
   if {$side ne $expected} {
     if {$wrong_side < 10} {
       miss "$name on the $side edge, $expected expected"
@@ -451,7 +595,6 @@ foreach {span first second edge} [list $north_span u_plog0 u_plog1 north $south_
 # Layers
 # ================================================================
 set tech [[ord::get_db] getTech]
-set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($variable)] || $::env($variable) ni $signal_layers} {
     miss "$variable is [expr {[info exists ::env($variable)] ? $::env($variable) : {unset}}], not one of Metal1 to Metal5"
