@@ -55,7 +55,7 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 # ================================================================
 # Stages
 # ================================================================
-.PHONY: all synth floorplan place cts route final views picture clean power-sources signoff own-checks own-check-faults
+.PHONY: all synth floorplan place cts route final views handoff handoff-package picture clean power-sources signoff own-checks own-check-faults
 
 all: final views picture
 
@@ -119,6 +119,45 @@ views: final
 	    done; \
 	  done && \
 	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds,$(STAMP_DIR)/final)
+
+# ================================================================
+# Hand-off package
+# ================================================================
+# The views, the hand-off simulation of the netlist view, the record
+# and sign-off excerpt of the signing run, the documents and a manifest
+# of checksums. The signing run is named here.
+HANDOFF_DIR     ?= build/handoff
+SIGNOFF_RECORD  ?= runs/10_final_signoff.rst
+SIGNOFF_EXCERPT ?= runs/10_signoff_excerpt.txt
+HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
+                   $(HANDOFF_SDCS)
+
+handoff: views
+	$(MAKE) --no-print-directory handoff-sim
+	$(MAKE) --no-print-directory handoff-package
+
+handoff-package:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/simulation/cases $(HANDOFF_DIR)/signoff
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
+	cp $(HANDOFF_SIM_DIR)/handoff.log $(HANDOFF_SIM_DIR)/files.f $(HANDOFF_SIM_DIR)/command.txt $(HANDOFF_DIR)/simulation/
+	cp -r tests/cases/handoff $(HANDOFF_DIR)/simulation/cases/
+	grep -q '^BENCH PASS' $(HANDOFF_DIR)/simulation/handoff.log
+	{ echo "Hand-off simulation of $(DESIGN), commit $$(git describe --always --dirty)"; \
+	  echo; \
+	  grep -h -E '^FIGURE cycles|checks passed|^BENCH' $(HANDOFF_DIR)/simulation/handoff.log; \
+	  echo "netlist sha256 $$(sha256sum < $(HANDOFF_NETLIST) | cut -c1-64)"; \
+	  echo; \
+	  echo "The testbench ran its hand-off case on views/$(DESIGN).v with the kit's"; \
+	  echo "cell and SRAM models. To run it again, check out the commit and run"; \
+	  echo "'make handoff-sim' in the project's root, which writes build/sim/handoff."; \
+	  echo "The simulator's command is in command.txt, the files it read in"; \
+	  echo "files.f, and cases/handoff holds the case that the bench reads."; \
+	} > $(HANDOFF_DIR)/simulation/README.txt
+	cp $(SIGNOFF_RECORD) $(SIGNOFF_EXCERPT) $(HANDOFF_DIR)/signoff/
+	cp -r doc $(HANDOFF_DIR)/doc
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
 
 # ================================================================
 # Picture

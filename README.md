@@ -77,10 +77,20 @@ needs and calls it.
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the sign-off command and the project's own checks:
 insertion delay, equivalence of the routed netlist with the RTL, the
-placed-layout targets, scan shift, the four-state reset and the testbench
-at 4 and 5 tones, and shows that each own check rejects its bad input.
-`make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC
-into `build/flow/views`.
+placed-layout targets, scan shift, the four-state reset, the testbench
+at 4 and 5 tones, the Liberty views against the routed layout and the
+abstract LEF, and shows that each own check rejects its bad input.
+`make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and,
+for each mode and corner, an SDC with every value resolved into
+`build/flow/views`.
+
+`make handoff` builds the views and collects the package for the chip's
+top-level owner in `build/handoff`: the views, the testbench's hand-off
+run on the netlist view (log, cycle and check counts, case files and how
+to run it again), the record and sign-off excerpt of the signing run
+(`SIGNOFF_RECORD` and `SIGNOFF_EXCERPT`), the documents in `doc/`, and
+`MANIFEST.sha256` with the checksum of each file. The integration notes
+describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3. The
@@ -98,7 +108,7 @@ and is never committed.
 | `tests/` | generated cases, scan and reset benches, bad inputs of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, scan, clock and route scripts |
-| `scripts/` | the project's own layout checks and the IR feed points |
+| `scripts/` | the project's own layout and view checks and the IR feed points |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, layout picture, recorded figures |
