@@ -22,11 +22,83 @@ Liberty, slow corner     ``ttr_monitor_slow.lib``                      slow_1p08
 Liberty, fast corner     ``ttr_monitor_fast.lib``                      fast_1p32V_m40C, written in its own session
 Netlist                  ``ttr_monitor.v``                             final netlist with scan chains
 Parasitics               ``ttr_monitor.spef``                          extracted from the routed database
-Constraints              ``ttr_monitor.func.sdc``, ``.shift.sdc``      the block's own modes
+Constraints              ``ttr_monitor.MODE.CORNER.sdc``               ``func`` and ``shift``, ``slow`` and ``fast``
 =======================  ============================================  ==========================================
 
 The Liberty views are written from a copy of the functional SDC without
 ``set_driving_cell``, so the port driver is not counted into every arc.
+
+1.1 Constraints
+---------------
+
+Each mode has one constraint file for each corner of the Liberty views.
+The files are generated from the routed database and hold every value
+resolved: clocks, uncertainties, derates, case analysis, loads, drivers,
+port delays and the bounds of the crossings, object by object. They read
+no other file.
+
+Port delays count from the clock edge at the block's own clock pin
+(``core_clk`` or ``fab_clk``). The budgets of the TT&R monitor block
+specification, section 11, count from the mean clock arrival at the
+block's registers. Each delay in the files is therefore the budget plus
+the clock arrival, at that corner, of the register nearest the mean:
+the late arrival for ``-max`` and the early arrival for ``-min``. Because
+that arrival differs by about 0.9 ns between the corners, each corner has
+its own file, to be used with the Liberty view of the same corner. The
+arrivals of run 10 are given in the following table, and each file lists
+its own in its header.
+
+==============  ==========  =====================  =====================
+Clock           Corner      Early, ``-min`` (ns)   Late, ``-max`` (ns)
+==============  ==========  =====================  =====================
+``core_clk``    slow        1.530                  1.692
+``core_clk``    fast        0.677                  0.748
+``fab_clk``     slow        0.519                  0.573
+``fab_clk``     fast        0.235                  0.260
+==============  ==========  =====================  =====================
+
+On the routed layout of run 10 the files give every port the slack that
+the project's own constraints give it, within 12 ps at the slow corner
+and 1.4 ps at the fast one. The difference comes from the choice of the
+reference register, whose arrival lies 11 ps from that of the register
+that sign-off picks.
+
+1.2 Timing views
+----------------
+
+``make view-timing`` places each Liberty view as the one instance of a
+small top, times it with the functional constraints of its corner, and
+compares the setup and hold slack of every budgeted port with that of
+the routed layout with its SPEF. The check fails on a difference above
+20 ps or on a check that only one side times. The largest differences
+of run 10 are given in the following table, in ps. None is above 20 ps.
+They will be measured again on the release run.
+
+=========================================  ======  ==========  ==========  ==========  ==========
+Ports                                      Timed   Setup slow  Hold slow   Setup fast  Hold fast
+=========================================  ======  ==========  ==========  ==========  ==========
+``dc_i``, ``dc_q``, ``dc_valid``           33      1.5         1.6         0.6         0.6
+``dec_ready``                              1       2.4         2.3         2.3         2.1
+``dec_data``, ``dec_valid``, ``irq``       10      2.0         1.3         1.0         0.5
+AHB inputs                                 53      5.2         4.1         4.0         3.2
+AHB outputs                                34      2.8         2.4         2.2         1.8
+``fab_rst_n``                              1       1.4         1.8         1.7         1.8
+=========================================  ======  ==========  ==========  ==========  ==========
+
+``ahb_htrans[0]`` is read by no register and is timed on neither side.
+The views hold no arc for ``core_rst_n`` and the scan pins, which only a
+``set_max_delay`` bounds in the functional mode, and the model leaves
+such exceptions out. The views model the functional mode only, so the
+shift mode is timed on the netlist with its SPEF.
+
+1.3 Abstract
+------------
+
+``make check-abstract`` checks the LEF against the pin edges of section
+2 and the layers of section 4. In run 10 every signal pin lies on its
+edge on Metal2 or Metal3, the supply pins lie on TopMetal1 only, an
+obstruction covers the whole outline on each of Metal1 to Metal5 (and on
+TopMetal1), and nothing lies on TopMetal2.
 
 2. Pins
 =======
@@ -79,3 +151,14 @@ two-flop synchronizer. ``fab_rst_n`` is AHB HRESETn and must be released
 synchronously to ``fab_clk``. In scan shift ``scan_en`` and ``test_mode``
 are 1 and both resets are held high. There are eight scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%.
+
+7. Hand-off package
+===================
+
+``make handoff`` builds the views and collects in ``build/handoff`` the
+views of section 1, the testbench's hand-off run on the netlist view
+with its log, case and a note on how to run it again, the record and
+sign-off excerpt of the signing run, the documents, and
+``MANIFEST.sha256`` with the checksum of every file. In run 10 the
+hand-off run passed on the routed netlist in 35,900 core cycles with
+2,048 checks.
