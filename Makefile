@@ -55,7 +55,7 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 # ================================================================
 # Stages
 # ================================================================
-.PHONY: all synth floorplan place cts route final views picture clean power-sources signoff own-checks own-check-faults
+.PHONY: all synth floorplan place cts route final views handoff handoff-package picture clean power-sources signoff own-checks own-check-faults
 
 all: final views picture
 
@@ -92,22 +92,72 @@ final: route
 # Hand-off views
 # ================================================================
 # Each corner's Liberty comes from a session of its own, since with two
-# corners loaded the fast view takes the slow clock-to-output.
-VIEW_SDC = $(VIEWS_DIR)/$(DESIGN).views.sdc
+# corners loaded the fast view takes the slow clock-to-output. Each
+# mode's constraints are written again for each corner with every value
+# resolved, because a port delay counted from the clock pin holds that
+# corner's clock arrival.
+VIEW_SDC       = $(VIEWS_DIR)/$(DESIGN).views.sdc
+VIEW_MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+VIEW_CORNERS   = slow fast
+HANDOFF_SDCS   = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(mode).$(corner).sdc))
 
 views: final
-	$(call stage,views,flow/views.tcl $(FUNC_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
+	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
 	  mkdir -p $(VIEWS_DIR) && \
 	  grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC) && \
-	  for corner in slow fast; do \
+	  for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) RESULTS_DIR=$(RESULTS_DIR) \
 	    DESIGN_NAME=$(DESIGN) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
 	      > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	    for mode_sdc in $(VIEW_MODE_SDCS); do \
+	      mode=$${mode_sdc%%:*}; \
+	      VIEW_CORNER=$$corner RESULTS_DIR=$(RESULTS_DIR) HANDOFF_SOURCE_SDC=$${mode_sdc#*:} \
+	      HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN).$$mode.$$corner.sdc \
+	      $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/handoff_sdc.tcl \
+	        > $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
 	  done && \
-	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds && \
-	  cp $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN).func.sdc && \
-	  cp $(SHIFT_SDC) $(VIEWS_DIR)/$(DESIGN).shift.sdc,$(STAMP_DIR)/final)
+	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds,$(STAMP_DIR)/final)
+
+# ================================================================
+# Hand-off package
+# ================================================================
+# The views, the hand-off simulation of the netlist view, the record
+# and sign-off excerpt of the signing run, the documents and a manifest
+# of checksums. The signing run is named here.
+HANDOFF_DIR     ?= build/handoff
+SIGNOFF_RECORD  ?= runs/10_final_signoff.rst
+SIGNOFF_EXCERPT ?= runs/10_signoff_excerpt.txt
+HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
+                   $(HANDOFF_SDCS)
+
+handoff: views
+	$(MAKE) --no-print-directory handoff-sim
+	$(MAKE) --no-print-directory handoff-package
+
+handoff-package:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/simulation/cases $(HANDOFF_DIR)/signoff
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
+	cp $(HANDOFF_SIM_DIR)/handoff.log $(HANDOFF_SIM_DIR)/files.f $(HANDOFF_SIM_DIR)/command.txt $(HANDOFF_DIR)/simulation/
+	cp -r tests/cases/handoff $(HANDOFF_DIR)/simulation/cases/
+	grep -q '^BENCH PASS' $(HANDOFF_DIR)/simulation/handoff.log
+	{ echo "Hand-off simulation of $(DESIGN), commit $$(git describe --always --dirty)"; \
+	  echo; \
+	  grep -h -E '^FIGURE cycles|checks passed|^BENCH' $(HANDOFF_DIR)/simulation/handoff.log; \
+	  echo "netlist sha256 $$(sha256sum < $(HANDOFF_NETLIST) | cut -c1-64)"; \
+	  echo; \
+	  echo "The testbench ran its hand-off case on views/$(DESIGN).v with the kit's"; \
+	  echo "cell and SRAM models. To run it again, check out the commit and run"; \
+	  echo "'make handoff-sim' in the project's root, which writes build/sim/handoff."; \
+	  echo "The simulator's command is in command.txt, the files it read in"; \
+	  echo "files.f, and cases/handoff holds the case that the bench reads."; \
+	} > $(HANDOFF_DIR)/simulation/README.txt
+	cp $(SIGNOFF_RECORD) $(SIGNOFF_EXCERPT) $(HANDOFF_DIR)/signoff/
+	cp -r doc $(HANDOFF_DIR)/doc
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
 
 # ================================================================
 # Picture
@@ -159,6 +209,8 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory bench-tones
+	$(MAKE) --no-print-directory view-timing
+	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory own-check-faults
 	$(MAKE) --no-print-directory clock-gating
 
@@ -168,6 +220,8 @@ own-check-faults:
 	$(MAKE) --no-print-directory scan-shift-fault
 	$(MAKE) --no-print-directory reset-x-fault
 	$(MAKE) --no-print-directory clock-gating-fault
+	$(MAKE) --no-print-directory view-timing-fault
+	$(MAKE) --no-print-directory check-abstract-fault
 
 # ================================================================
 # Clean

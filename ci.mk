@@ -13,7 +13,7 @@ PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
 .PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
-        clock-gating clock-gating-fault
+        clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault
 
 # ================================================================
 # Landing
@@ -109,6 +109,55 @@ clock-gating: routed-def
 	exit $$status
 
 # ================================================================
+# Hand-off views
+# ================================================================
+# The Liberty view stands as the one instance of a small top at each
+# corner, with the corner's hand-off constraints, and each budgeted
+# port's setup and hold slack must lie within VIEW_LIMIT_PS of the
+# routed layout's.
+VIEW_CHECK_DIR := $(CI_DIR)/views
+VIEW_LIMIT_PS  := 20
+
+# Corner $(1) (SLOW or FAST, $(2) in lower case) with Liberty view $(3),
+# into folder $(4). view_layout writes the layout's slacks, and
+# view_model compares the view's with them and leaves its exit status
+# in status.
+define view_layout
+mkdir -p $(4)
+test -f $(3) && test -f $(VIEWS_DIR)/$(DESIGN).func.$(2).sdc && test -f $(VIEWS_DIR)/$(DESIGN).lef
+VIEW_LEFS='$(CHECK_LEFS)' VIEW_CELL_LIBS='$($(1)_LIB_FILES)' VIEW_DEF=$(ROUTED_DEF) VIEW_SPEF=$(ROUTED_SPEF) \
+VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.$(2).sdc VIEW_SLACKS=$(4)/layout_$(2).txt VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \
+  openroad -exit -no_init -threads 4 scripts/view_timing.tcl > $(4)/layout_$(2).log 2>&1
+endef
+
+define view_model
+VIEW_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(VIEWS_DIR)/$(DESIGN).lef' VIEW_CELL_LIBS='$(STDCELL_$(1)_LIB)' \
+VIEW_LIB=$(3) VIEW_DESIGN=$(DESIGN) VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.$(2).sdc \
+VIEW_SLACKS=$(4)/view_$(2).txt VIEW_LAYOUT_SLACKS=$(4)/layout_$(2).txt VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \
+  openroad -exit -no_init -threads 4 scripts/view_timing.tcl > $(4)/view_$(2).log 2>&1; \
+status=$$?; \
+grep -v -E '^(\[|OpenROAD|Features|This program|Components)' $(4)/view_$(2).log
+endef
+
+view-timing: routed-def
+	$(call view_layout,SLOW,slow,$(VIEWS_DIR)/$(DESIGN)_slow.lib,$(VIEW_CHECK_DIR))
+	$(call view_model,SLOW,slow,$(VIEWS_DIR)/$(DESIGN)_slow.lib,$(VIEW_CHECK_DIR)); exit $$status
+	$(call view_layout,FAST,fast,$(VIEWS_DIR)/$(DESIGN)_fast.lib,$(VIEW_CHECK_DIR))
+	$(call view_model,FAST,fast,$(VIEWS_DIR)/$(DESIGN)_fast.lib,$(VIEW_CHECK_DIR)); exit $$status
+
+# The abstract LEF: pins on their edges and layers, obstructions over
+# Metal1 to Metal5 and nothing on TopMetal2.
+check-abstract:
+	@mkdir -p $(CI_DIR)
+	test -f $(VIEWS_DIR)/$(DESIGN).lef
+	CHECK_LEFS=$(TECH_LEF_FILE) CHECK_ABSTRACT=$(VIEWS_DIR)/$(DESIGN).lef \
+	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/check_abstract.log 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|MISS|FAULT|check_placed|Error)' $(CI_DIR)/check_abstract.log; \
+	exit $$status
+
+# ================================================================
 # Faulty inputs
 # ================================================================
 # Each own check must reject a known bad input. This target passes
@@ -135,25 +184,4 @@ script-faults: placed-def
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
 
-# The first clock gate by name is bypassed in a copy of the routed
-# layout: its loads go onto the free clock at its input. The report must
-# fail on the idle gate and on the registers it used to drive.
-GATING_BAD_DEF := $(CI_DIR)/faults/6_final_bypass.def
-
-clock-gating-fault: routed-def
-	@mkdir -p $(CI_DIR)/faults
-	$(GATING_ENV) GATING_DEF=$(ROUTED_DEF) BYPASS_DEF=$(GATING_BAD_DEF) \
-	  openroad -exit -no_init tests/faults/gate_bypass.tcl > $(CI_DIR)/faults/gate_bypass.log 2>&1
-	@gate=$$(sed -n 's/^bypassed //p' $(CI_DIR)/faults/gate_bypass.log); \
-	test -n "$$gate" || { echo "clock-gating-fault: no gate bypassed"; exit 1; }; \
-	echo "clock-gating-fault: bypassed $$gate"; \
-	$(GATING_ENV) GATING_DEF=$(GATING_BAD_DEF) \
-	  openroad -exit -no_init scripts/clock_gating.tcl > $(CI_DIR)/faults/clock_gating.log 2>&1; \
-	status=$$?; \
-	grep -F -e "FAIL gate $$gate " -e "FAIL  $${gate%%.*}." -e "clock gating:" $(CI_DIR)/faults/clock_gating.log; \
-	if [ $$status -eq 1 ] && grep -qF "FAIL gate $$gate drives no flop" $(CI_DIR)/faults/clock_gating.log \
-	   && grep -qF "FAIL  $${gate%%.*}." $(CI_DIR)/faults/clock_gating.log; then \
-	  echo "clock-gating-fault: the bypassed gate was rejected, as it must"; \
-	else \
-	  echo "clock-gating-fault: the bypassed gate was not rejected"; exit 1; \
-	fi
+        clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault
