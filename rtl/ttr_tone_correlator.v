@@ -132,16 +132,32 @@ module ttr_tone_correlator (
     if (!rst_n) begin
       accumulator_i <= 40'sd0;
       accumulator_q <= 40'sd0;
-      dump_i        <= 40'sd0;
-      dump_q        <= 40'sd0;
     end else if (stage8_last) begin
       accumulator_i <= 40'sd0;
       accumulator_q <= 40'sd0;
-      dump_i        <= next_i;
-      dump_q        <= next_q;
     end else begin
       accumulator_i <= next_i;
       accumulator_q <= next_q;
+    end
+  end
+
+  wire dump_clk;
+
+  ttr_clock_gate u_dump_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & stage8_last),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_i <= 40'sd0;
+      dump_q <= 40'sd0;
+    end else begin
+      dump_i <= next_i;
+      dump_q <= next_q;
     end
   end
 
