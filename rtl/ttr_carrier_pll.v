@@ -217,8 +217,11 @@ module ttr_carrier_pll #(
   ttr_loop_filter #(
     .RATE (1)
   ) u_loop_filter (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .sample_clk (gated_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (enable),
     .update     (update_step == 5'd12),
     .error      (loop_error),
     .gain_1     (gain_1),

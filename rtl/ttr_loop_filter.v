@@ -8,7 +8,10 @@ module ttr_loop_filter #(
   parameter RATE = 1
 ) (
   input  wire               clk,
+  input  wire               sample_clk,
   input  wire               rst_n,
+  input  wire               scan_en,
+  input  wire               enable,
   input  wire               update,
   input  wire signed [15:0] error,
   input  wire signed [15:0] gain_1,
@@ -24,6 +27,10 @@ module ttr_loop_filter #(
   // follow 3 + RATE edges after it, and rate and frequency are loaded one
   // and two edges before correction.
 
+  // The step flags run on sample_clk, the gated clock of the unit. Each
+  // word has a gate of its own on clk, opened by the sample enable and
+  // its step.
+
   function signed [31:0] saturate;
     input signed [33:0] value;
     begin
@@ -37,14 +44,24 @@ module ttr_loop_filter #(
   endfunction
 
   // Products
+  wire product_clk;
+
+  ttr_clock_gate u_product_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & update),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
   reg signed [31:0] product_1;
   reg signed [31:0] product_2;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_1 <= 32'sd0;
       product_2 <= 32'sd0;
-    end else if (update) begin
+    end else begin
       product_1 <= error * gain_1;
       product_2 <= error * gain_2;
     end
@@ -61,30 +78,43 @@ module ttr_loop_filter #(
       wire signed [33:0] rate_sum = {{2{rate_state[31]}}, rate_state} + {{2{product_3[31]}}, product_3};
       wire signed [31:0] rate_next = saturate(rate_sum);
 
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n)
           product_3 <= 32'sd0;
-        end else if (update) begin
+        else
           product_3 <= error * gain_3;
-        end
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
           rate_step      <= 1'b0;
           frequency_step <= 1'b0;
-          rate_state     <= 32'sd0;
         end else begin
           rate_step      <= update;
           frequency_step <= rate_step;
-          if (rate_step)
-            rate_state <= rate_next;
         end
+      end
+
+      wire rate_clk;
+
+      ttr_clock_gate u_rate_clock_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (enable & rate_step),
+        .scan_en   (scan_en),
+        .gated_clk (rate_clk)
+      );
+
+      always @(posedge rate_clk or negedge rst_n) begin
+        if (!rst_n)
+          rate_state <= 32'sd0;
+        else
+          rate_state <= rate_next;
       end
 
       assign rate = rate_state;
     end else begin : g_no_rate
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n)
           frequency_step <= 1'b0;
         else
@@ -102,20 +132,47 @@ module ttr_loop_filter #(
   wire signed [31:0] frequency_next  = saturate(frequency_sum);
   wire signed [31:0] correction_next = saturate(correction_sum);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_step <= 1'b0;
       done            <= 1'b0;
-      frequency       <= 32'sd0;
-      correction      <= 32'sd0;
     end else begin
       correction_step <= frequency_step;
       done            <= correction_step;
-      if (frequency_step)
-        frequency <= frequency_next;
-      if (correction_step)
-        correction <= correction_next;
     end
+  end
+
+  wire frequency_clk;
+  wire correction_clk;
+
+  ttr_clock_gate u_frequency_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & frequency_step),
+    .scan_en   (scan_en),
+    .gated_clk (frequency_clk)
+  );
+
+  ttr_clock_gate u_correction_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & correction_step),
+    .scan_en   (scan_en),
+    .gated_clk (correction_clk)
+  );
+
+  always @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n)
+      frequency <= 32'sd0;
+    else
+      frequency <= frequency_next;
+  end
+
+  always @(posedge correction_clk or negedge rst_n) begin
+    if (!rst_n)
+      correction <= 32'sd0;
+    else
+      correction <= correction_next;
   end
 
 endmodule

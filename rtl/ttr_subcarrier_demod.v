@@ -382,8 +382,11 @@ module ttr_subcarrier_demod (
   ttr_loop_filter #(
     .RATE (0)
   ) u_sub_loop (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .sample_clk (gated_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (enable),
     .update     (update_delay[2]),
     .error      (costas_error),
     .gain_1     (sub_gain_1),
@@ -398,8 +401,11 @@ module ttr_subcarrier_demod (
   ttr_loop_filter #(
     .RATE (0)
   ) u_symbol_loop (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .sample_clk (gated_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (enable),
     .update     (update_delay[1]),
     .error      (timing_error),
     .gain_1     (symbol_gain_1),
