@@ -53,15 +53,12 @@ module ttr_carrier_pll #(
   wire        dump_end = (loop_index >= dump_loops - 8'd1);
 
   always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      position   <= 16'd0;
-      loop_index <= 8'd0;
-    end else if (loop_end) begin
-      position   <= 16'd0;
-      loop_index <= dump_end ? 8'd0 : loop_index + 8'd1;
-    end else begin
-      position   <= position + 16'd1;
-    end
+    if (!rst_n)
+      position <= 16'd0;
+    else if (loop_end)
+      position <= 16'd0;
+    else
+      position <= position + 16'd1;
   end
 
   // Last-sample flags, bit s travels with the sample at stage s
@@ -79,6 +76,30 @@ module ttr_carrier_pll #(
   end
 
   assign dump_last = dump_flag[6];
+
+  // Loop index
+  // The index steps at the enabled edge after a loop end, from the flags
+  // of that end, because loop_end itself is too deep for a gate enable.
+  // Only a loop end reads the index, and a loop period of 32 samples or
+  // more keeps the next one clear of the step.
+  wire loop_clk;
+
+  ttr_clock_gate u_loop_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & loop_flag[1]),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
+
+  always @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n)
+      loop_index <= 8'd0;
+    else if (dump_flag[1])
+      loop_index <= 8'd0;
+    else
+      loop_index <= loop_index + 8'd1;
+  end
 
   // ---------------------------------------------------------------
   // Stage 7: input register
