@@ -146,18 +146,34 @@ module ttr_carrier_pll #(
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_sum_i   <= 36'sd0;
-      dump_sum_q   <= 36'sd0;
+      dump_sum_i <= 36'sd0;
+      dump_sum_q <= 36'sd0;
+    end else if (dump_flag[7]) begin
+      dump_sum_i <= 36'sd0;
+      dump_sum_q <= 36'sd0;
+    end else begin
+      dump_sum_i <= dump_next_i;
+      dump_sum_q <= dump_next_q;
+    end
+  end
+
+  wire dump_clk;
+
+  ttr_clock_gate u_dump_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & dump_flag[7]),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dump_total_i <= 36'sd0;
       dump_total_q <= 36'sd0;
-    end else if (dump_flag[7]) begin
-      dump_sum_i   <= 36'sd0;
-      dump_sum_q   <= 36'sd0;
+    end else begin
       dump_total_i <= dump_next_i;
       dump_total_q <= dump_next_q;
-    end else begin
-      dump_sum_i   <= dump_next_i;
-      dump_sum_q   <= dump_next_q;
     end
   end
 
@@ -216,14 +232,27 @@ module ttr_carrier_pll #(
   wire signed [15:0] error_next = saturate_error(error_wide);
 
   always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       shifted_sum <= 29'sd0;
-      loop_error  <= 16'sd0;
-    end else begin
+    else
       shifted_sum <= doubled_sum >>> error_shift;
-      if (update_step == 5'd7)
-        loop_error <= error_next;
-    end
+  end
+
+  wire error_clk;
+
+  ttr_clock_gate u_error_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & (update_step == 5'd7)),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n)
+      loop_error <= 16'sd0;
+    else
+      loop_error <= error_next;
   end
 
   // ---------------------------------------------------------------
@@ -331,13 +360,33 @@ module ttr_carrier_pll #(
 
   reg  signed [31:0] aid_low;
   wire signed [39:0] aid_total = {{8{aid_low[31]}}, aid_low} + aid_product;
+  wire               aid_low_clk;
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  ttr_clock_gate u_aid_low_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & product_valid & ~product_high),
+    .scan_en   (scan_en),
+    .gated_clk (aid_low_clk)
+  );
+
+  always @(posedge aid_low_clk or negedge rst_n) begin
     if (!rst_n)
       aid_low <= 32'sd0;
-    else if (product_valid && !product_high)
+    else
       aid_low <= aid_product[39:8] + AID_HALF;
   end
+
+  // Aided corrections, put in force together
+  wire in_force_clk;
+
+  ttr_clock_gate u_in_force_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & (update_step == 5'd29)),
+    .scan_en   (scan_en),
+    .gated_clk (in_force_clk)
+  );
 
   genvar j;
 
@@ -345,17 +394,28 @@ module ttr_carrier_pll #(
     for (j = 0; j < TONE_COUNT; j = j + 1) begin : g_tone
       reg signed [23:0] aided;
       reg signed [23:0] in_force;
+      wire              aided_clk;
 
-      always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          aided    <= 24'sd0;
+      ttr_clock_gate u_aided_clock_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (enable & product_valid & product_high & (product_tone == j)),
+        .scan_en   (scan_en),
+        .gated_clk (aided_clk)
+      );
+
+      always @(posedge aided_clk or negedge rst_n) begin
+        if (!rst_n)
+          aided <= 24'sd0;
+        else
+          aided <= aid_total[39:16];
+      end
+
+      always @(posedge in_force_clk or negedge rst_n) begin
+        if (!rst_n)
           in_force <= 24'sd0;
-        end else begin
-          if (product_valid && product_high && product_tone == j)
-            aided <= aid_total[39:16];
-          if (update_step == 5'd29)
-            in_force <= aided;
-        end
+        else
+          in_force <= aided;
       end
 
       assign tone_correction[j*32 +: 32] = {{8{in_force[23]}}, in_force};
