@@ -229,21 +229,35 @@ module ttr_subcarrier_demod (
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_i  <= 24'sd0;
-      symbol_q  <= 24'sd0;
-      mid_sum   <= 24'sd0;
-      mid_value <= 24'sd0;
-      end10     <= 1'b0;
-      mid10     <= 1'b0;
+      symbol_i <= 24'sd0;
+      symbol_q <= 24'sd0;
+      mid_sum  <= 24'sd0;
+      end10    <= 1'b0;
+      mid10    <= 1'b0;
     end else begin
       symbol_i <= saturate24(symbol_i_sum);
       symbol_q <= saturate24(symbol_q_sum);
       mid_sum  <= saturate24(mid_sum_sum);
       end10    <= end9;
       mid10    <= mid9;
-      if (mid10) begin
-        mid_value <= mid_sum;
-      end
+    end
+  end
+
+  wire mid_clk;
+
+  ttr_clock_gate u_mid_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & mid10),
+    .scan_en   (scan_en),
+    .gated_clk (mid_clk)
+  );
+
+  always @(posedge mid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_value <= 24'sd0;
+    end else begin
+      mid_value <= mid_sum;
     end
   end
 
@@ -283,19 +297,33 @@ module ttr_subcarrier_demod (
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      error_ready <= 1'b0;
+    end else begin
+      error_ready <= end10;
+    end
+  end
+
+  wire round_clk;
+
+  ttr_clock_gate u_round_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & end10),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  always @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
       previous_negative <= 1'b0;
       soft_round        <= 25'd0;
       costas_round      <= 26'd0;
       timing_round      <= 26'd0;
-      error_ready       <= 1'b0;
     end else begin
-      error_ready <= end10;
-      if (end10) begin
-        previous_negative <= symbol_negative;
-        soft_round        <= {symbol_i[23], symbol_i} + soft_half;
-        costas_round      <= costas_term + {1'b0, costas_half} + {25'd0, symbol_negative};
-        timing_round      <= timing_term + {1'b0, timing_half} + {25'd0, timing_fall};
-      end
+      previous_negative <= symbol_negative;
+      soft_round        <= {symbol_i[23], symbol_i} + soft_half;
+      costas_round      <= costas_term + {1'b0, costas_half} + {25'd0, symbol_negative};
+      timing_round      <= timing_term + {1'b0, timing_half} + {25'd0, timing_fall};
     end
   end
 
@@ -324,40 +352,54 @@ module ttr_subcarrier_demod (
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_symbol  <= 3'sd0;
-      costas_error <= 16'sd0;
-      timing_error <= 16'sd0;
       symbol_ready <= 1'b0;
     end else begin
       symbol_ready <= error_ready;
-      if (error_ready) begin
-        if (soft_zero) begin
-          soft_symbol <= 3'sd0;
-        end else if (soft_high) begin
-          soft_symbol <= 3'sd3;
-        end else if (soft_low) begin
-          soft_symbol <= -3'sd4;
-        end else begin
-          soft_symbol <= soft_shifted[2:0];
-        end
-        if (costas_zero) begin
-          costas_error <= 16'sd0;
-        end else if (costas_high) begin
-          costas_error <= 16'sh7FFF;
-        end else if (costas_low) begin
-          costas_error <= 16'sh8000;
-        end else begin
-          costas_error <= costas_shifted[15:0];
-        end
-        if (timing_zero) begin
-          timing_error <= 16'sd0;
-        end else if (timing_high) begin
-          timing_error <= 16'sh7FFF;
-        end else if (timing_low) begin
-          timing_error <= 16'sh8000;
-        end else begin
-          timing_error <= timing_shifted[15:0];
-        end
+    end
+  end
+
+  wire error_clk;
+
+  ttr_clock_gate u_error_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & error_ready),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_symbol  <= 3'sd0;
+      costas_error <= 16'sd0;
+      timing_error <= 16'sd0;
+    end else begin
+      if (soft_zero) begin
+        soft_symbol <= 3'sd0;
+      end else if (soft_high) begin
+        soft_symbol <= 3'sd3;
+      end else if (soft_low) begin
+        soft_symbol <= -3'sd4;
+      end else begin
+        soft_symbol <= soft_shifted[2:0];
+      end
+      if (costas_zero) begin
+        costas_error <= 16'sd0;
+      end else if (costas_high) begin
+        costas_error <= 16'sh7FFF;
+      end else if (costas_low) begin
+        costas_error <= 16'sh8000;
+      end else begin
+        costas_error <= costas_shifted[15:0];
+      end
+      if (timing_zero) begin
+        timing_error <= 16'sd0;
+      end else if (timing_high) begin
+        timing_error <= 16'sh7FFF;
+      end else if (timing_low) begin
+        timing_error <= 16'sh8000;
+      end else begin
+        timing_error <= timing_shifted[15:0];
       end
     end
   end
