@@ -148,19 +148,47 @@ module ttr_power #(
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_power <= 32'd0;
-      tone_power    <= 32'd0;
-      result_event  <= 1'b0;
-      dump_done     <= 1'b0;
+      result_event <= 1'b0;
+      dump_done    <= 1'b0;
     end else begin
       result_event <= valid_3 & second & ~flags_3[0];
       dump_done    <= valid_3 & last;
-      if (valid_3 & flags_3[0]) begin
-        carrier_power <= second ? carrier_power + {1'b0, square} : {1'b0, square};
-      end
-      if (valid_3 & ~flags_3[0]) begin
-        tone_power <= second ? tone_power + {1'b0, square} : {1'b0, square};
-      end
+    end
+  end
+
+  // Pair sums, one gate each
+  wire carrier_clk;
+  wire tone_clk;
+
+  ttr_clock_gate u_carrier_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (valid_3 & flags_3[0]),
+    .scan_en   (scan_en),
+    .gated_clk (carrier_clk)
+  );
+
+  ttr_clock_gate u_tone_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (valid_3 & ~flags_3[0]),
+    .scan_en   (scan_en),
+    .gated_clk (tone_clk)
+  );
+
+  always @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_power <= 32'd0;
+    end else begin
+      carrier_power <= second ? carrier_power + {1'b0, square} : {1'b0, square};
+    end
+  end
+
+  always @(posedge tone_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_power <= 32'd0;
+    end else begin
+      tone_power <= second ? tone_power + {1'b0, square} : {1'b0, square};
     end
   end
 
