@@ -53,15 +53,12 @@ module ttr_carrier_pll #(
   wire        dump_end = (loop_index >= dump_loops - 8'd1);
 
   always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      position   <= 16'd0;
-      loop_index <= 8'd0;
-    end else if (loop_end) begin
-      position   <= 16'd0;
-      loop_index <= dump_end ? 8'd0 : loop_index + 8'd1;
-    end else begin
-      position   <= position + 16'd1;
-    end
+    if (!rst_n)
+      position <= 16'd0;
+    else if (loop_end)
+      position <= 16'd0;
+    else
+      position <= position + 16'd1;
   end
 
   // Last-sample flags, bit s travels with the sample at stage s
@@ -79,6 +76,30 @@ module ttr_carrier_pll #(
   end
 
   assign dump_last = dump_flag[6];
+
+  // Loop index
+  // The index steps at the enabled edge after a loop end, from the flags
+  // of that end, because loop_end itself is too deep for a gate enable.
+  // Only a loop end reads the index, and a loop period of 32 samples or
+  // more keeps the next one clear of the step.
+  wire loop_clk;
+
+  ttr_clock_gate u_loop_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & loop_flag[1]),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
+
+  always @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n)
+      loop_index <= 8'd0;
+    else if (dump_flag[1])
+      loop_index <= 8'd0;
+    else
+      loop_index <= loop_index + 8'd1;
+  end
 
   // ---------------------------------------------------------------
   // Stage 7: input register
@@ -125,18 +146,34 @@ module ttr_carrier_pll #(
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_sum_i   <= 36'sd0;
-      dump_sum_q   <= 36'sd0;
+      dump_sum_i <= 36'sd0;
+      dump_sum_q <= 36'sd0;
+    end else if (dump_flag[7]) begin
+      dump_sum_i <= 36'sd0;
+      dump_sum_q <= 36'sd0;
+    end else begin
+      dump_sum_i <= dump_next_i;
+      dump_sum_q <= dump_next_q;
+    end
+  end
+
+  wire dump_clk;
+
+  ttr_clock_gate u_dump_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & dump_flag[7]),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dump_total_i <= 36'sd0;
       dump_total_q <= 36'sd0;
-    end else if (dump_flag[7]) begin
-      dump_sum_i   <= 36'sd0;
-      dump_sum_q   <= 36'sd0;
+    end else begin
       dump_total_i <= dump_next_i;
       dump_total_q <= dump_next_q;
-    end else begin
-      dump_sum_i   <= dump_next_i;
-      dump_sum_q   <= dump_next_q;
     end
   end
 
@@ -195,14 +232,27 @@ module ttr_carrier_pll #(
   wire signed [15:0] error_next = saturate_error(error_wide);
 
   always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       shifted_sum <= 29'sd0;
-      loop_error  <= 16'sd0;
-    end else begin
+    else
       shifted_sum <= doubled_sum >>> error_shift;
-      if (update_step == 5'd7)
-        loop_error <= error_next;
-    end
+  end
+
+  wire error_clk;
+
+  ttr_clock_gate u_error_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & (update_step == 5'd7)),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n)
+      loop_error <= 16'sd0;
+    else
+      loop_error <= error_next;
   end
 
   // ---------------------------------------------------------------
@@ -217,8 +267,11 @@ module ttr_carrier_pll #(
   ttr_loop_filter #(
     .RATE (1)
   ) u_loop_filter (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .sample_clk (gated_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (enable),
     .update     (update_step == 5'd12),
     .error      (loop_error),
     .gain_1     (gain_1),
@@ -307,13 +360,33 @@ module ttr_carrier_pll #(
 
   reg  signed [31:0] aid_low;
   wire signed [39:0] aid_total = {{8{aid_low[31]}}, aid_low} + aid_product;
+  wire               aid_low_clk;
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  ttr_clock_gate u_aid_low_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & product_valid & ~product_high),
+    .scan_en   (scan_en),
+    .gated_clk (aid_low_clk)
+  );
+
+  always @(posedge aid_low_clk or negedge rst_n) begin
     if (!rst_n)
       aid_low <= 32'sd0;
-    else if (product_valid && !product_high)
+    else
       aid_low <= aid_product[39:8] + AID_HALF;
   end
+
+  // Aided corrections, put in force together
+  wire in_force_clk;
+
+  ttr_clock_gate u_in_force_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & (update_step == 5'd29)),
+    .scan_en   (scan_en),
+    .gated_clk (in_force_clk)
+  );
 
   genvar j;
 
@@ -321,17 +394,28 @@ module ttr_carrier_pll #(
     for (j = 0; j < TONE_COUNT; j = j + 1) begin : g_tone
       reg signed [23:0] aided;
       reg signed [23:0] in_force;
+      wire              aided_clk;
 
-      always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          aided    <= 24'sd0;
+      ttr_clock_gate u_aided_clock_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (enable & product_valid & product_high & (product_tone == j)),
+        .scan_en   (scan_en),
+        .gated_clk (aided_clk)
+      );
+
+      always @(posedge aided_clk or negedge rst_n) begin
+        if (!rst_n)
+          aided <= 24'sd0;
+        else
+          aided <= aid_total[39:16];
+      end
+
+      always @(posedge in_force_clk or negedge rst_n) begin
+        if (!rst_n)
           in_force <= 24'sd0;
-        end else begin
-          if (product_valid && product_high && product_tone == j)
-            aided <= aid_total[39:16];
-          if (update_step == 5'd29)
-            in_force <= aided;
-        end
+        else
+          in_force <= aided;
       end
 
       assign tone_correction[j*32 +: 32] = {{8{in_force[23]}}, in_force};
