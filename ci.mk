@@ -184,4 +184,49 @@ script-faults: placed-def
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
 
-        clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault
+# The first clock gate by name is bypassed in a copy of the routed
+# layout: its loads go onto the free clock at its input. The report must
+# fail on the idle gate and on the registers it used to drive.
+GATING_BAD_DEF := $(CI_DIR)/faults/6_final_bypass.def
+
+clock-gating-fault: routed-def
+	@mkdir -p $(CI_DIR)/faults
+	$(GATING_ENV) GATING_DEF=$(ROUTED_DEF) BYPASS_DEF=$(GATING_BAD_DEF) \
+	  openroad -exit -no_init tests/faults/gate_bypass.tcl > $(CI_DIR)/faults/gate_bypass.log 2>&1
+	@gate=$$(sed -n 's/^bypassed //p' $(CI_DIR)/faults/gate_bypass.log); \
+	test -n "$$gate" || { echo "clock-gating-fault: no gate bypassed"; exit 1; }; \
+	echo "clock-gating-fault: bypassed $$gate"; \
+	$(GATING_ENV) GATING_DEF=$(GATING_BAD_DEF) \
+	  openroad -exit -no_init scripts/clock_gating.tcl > $(CI_DIR)/faults/clock_gating.log 2>&1; \
+	status=$$?; \
+	grep -F -e "FAIL gate $$gate " -e "FAIL  $${gate%%.*}." -e "clock gating:" $(CI_DIR)/faults/clock_gating.log; \
+	if [ $$status -eq 1 ] && grep -qF "FAIL gate $$gate drives no flop" $(CI_DIR)/faults/clock_gating.log \
+	   && grep -qF "FAIL  $${gate%%.*}." $(CI_DIR)/faults/clock_gating.log; then \
+	  echo "clock-gating-fault: the bypassed gate was rejected, as it must"; \
+	else \
+	  echo "clock-gating-fault: the bypassed gate was not rejected"; exit 1; \
+	fi
+
+# The slow Liberty view without the setup arc of dc_valid
+view-timing-fault: routed-def
+	@mkdir -p $(CI_DIR)/faults/views
+	tclsh tests/faults/liberty_drop_arc.tcl $(VIEWS_DIR)/$(DESIGN)_slow.lib $(CI_DIR)/faults/views/$(DESIGN)_slow.lib dc_valid
+	$(call view_layout,SLOW,slow,$(CI_DIR)/faults/views/$(DESIGN)_slow.lib,$(CI_DIR)/faults/views)
+	$(call view_model,SLOW,slow,$(CI_DIR)/faults/views/$(DESIGN)_slow.lib,$(CI_DIR)/faults/views); test $$status -eq 1
+	grep -q '^FAIL dc_valid setup: .* ps on the layout, - ps on the view' $(CI_DIR)/faults/views/view_slow.log
+	@echo "view timing: Liberty view without an arc rejected"
+
+# An abstract with core_clk on the east edge, irq on TopMetal2 and no
+# Metal4 obstruction
+check-abstract-fault:
+	@mkdir -p $(CI_DIR)/faults
+	tclsh tests/faults/abstract_bad.tcl $(VIEWS_DIR)/$(DESIGN).lef $(CI_DIR)/faults/abstract_bad.lef
+	CHECK_LEFS=$(TECH_LEF_FILE) CHECK_ABSTRACT=$(CI_DIR)/faults/abstract_bad.lef \
+	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/faults/check_abstract.log 2>&1; \
+	test $$? -eq 1
+	grep -q 'FAULT  pin core_clk on the east edge, west expected' $(CI_DIR)/faults/check_abstract.log
+	grep -q 'FAULT  pin irq on TopMetal2' $(CI_DIR)/faults/check_abstract.log
+	grep -q 'FAULT  abstract: Metal4 obstruction leaves' $(CI_DIR)/faults/check_abstract.log
+	grep -q 'FAULT  abstract: 1 shapes on TopMetal2' $(CI_DIR)/faults/check_abstract.log
+	@echo "check_placed: damaged abstract rejected"
