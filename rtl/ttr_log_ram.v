@@ -7,6 +7,7 @@
 module ttr_log_ram (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        enable,
   input  wire        write,
   input  wire [7:0]  address,
@@ -37,7 +38,30 @@ module ttr_log_ram (
   );
 
   // Output register beside the macro pins
+  // The macro output changes only at a read, so the register is clocked
+  // in the cycle after a read alone. A flop gives the gate its enable,
+  // which keeps that path short and leaves the macro output path bare.
+  reg read_done;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= enable & ~write;
+    end
+  end
+
+  wire read_clk;
+
+  ttr_clock_gate u_read_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read_done),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 64'd0;
     end else begin

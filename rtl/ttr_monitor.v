@@ -451,6 +451,7 @@ module ttr_monitor #(
   ttr_log_ram u_dlog0 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (dlog_enable[0]),
     .write      (dlog_write[0]),
     .address    (dlog_address_0),
@@ -461,6 +462,7 @@ module ttr_monitor #(
   ttr_log_ram u_dlog1 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (dlog_enable[1]),
     .write      (dlog_write[1]),
     .address    (dlog_address_1),
@@ -471,6 +473,7 @@ module ttr_monitor #(
   ttr_log_ram u_plog0 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (plog_enable[0]),
     .write      (plog_write[0]),
     .address    (plog_address_0),
@@ -481,6 +484,7 @@ module ttr_monitor #(
   ttr_log_ram u_plog1 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (plog_enable[1]),
     .write      (plog_write[1]),
     .address    (plog_address_1),
