@@ -9,6 +9,7 @@ module ttr_logger #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        entry_valid,
   input  wire [63:0] entry,
@@ -61,11 +62,9 @@ module ttr_logger #(
     if (!rst_n) begin
       event_first     <= 1'b1;
       dropping        <= 1'b0;
-      write_address   <= 8'd0;
       current_bank    <= 1'b0;
       full            <= 2'b00;
       release_pending <= 2'b00;
-      drop_count      <= 16'd0;
       full_event      <= 1'b0;
       overflow_event  <= 1'b0;
     end else begin
@@ -89,15 +88,49 @@ module ttr_logger #(
       end
 
       if (bank_filled) begin
-        current_bank  <= ~current_bank;
-        write_address <= 8'd0;
-      end else if (write_entry) begin
-        write_address <= write_address + 8'd1;
+        current_bank <= ~current_bank;
       end
+    end
+  end
 
-      if (entry_valid & event_first & drop & (drop_count != 16'hFFFF)) begin
-        drop_count <= drop_count + 16'd1;
-      end
+  // Write address
+  wire address_clk;
+
+  ttr_clock_gate u_address_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (write_entry),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= 8'd0;
+    end else if (write_address == LAST_ENTRY) begin
+      write_address <= 8'd0;
+    end else begin
+      write_address <= write_address + 8'd1;
+    end
+  end
+
+  // Drop count, saturating
+  wire count_drop = entry_valid & event_first & drop & (drop_count != 16'hFFFF);
+  wire drop_clk;
+
+  ttr_clock_gate u_drop_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (count_drop),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  always @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= 16'd0;
+    end else begin
+      drop_count <= drop_count + 16'd1;
     end
   end
 

@@ -397,6 +397,7 @@ module ttr_monitor #(
   ) u_dlogger (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_valid     (loop_event),
     .entry           ({loop_rate, loop_frequency}),
     .event_end       (1'b1),
@@ -425,6 +426,7 @@ module ttr_monitor #(
   ) u_plogger (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_valid     (power_event),
     .entry           (power_entry),
     .event_end       (power_done),
