@@ -323,6 +323,7 @@ module ttr_monitor #(
   ttr_stream_out u_stream_out (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .byte_event (byte_event),
     .byte_data  (byte_data),
     .dec_data   (dec_data),

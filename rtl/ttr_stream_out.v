@@ -7,6 +7,7 @@
 module ttr_stream_out (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       byte_event,
   input  wire [7:0] byte_data,
   output reg  [7:0] dec_data,
@@ -36,12 +37,21 @@ module ttr_stream_out (
   genvar k;
   generate
     for (k = 0; k < 15; k = k + 1) begin : g_place
+      wire      place_clk;
       reg [7:0] place;
 
-      always @(posedge clk or negedge rst_n) begin
+      ttr_clock_gate u_place_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (push & (write_pointer == k)),
+        .scan_en   (scan_en),
+        .gated_clk (place_clk)
+      );
+
+      always @(posedge place_clk or negedge rst_n) begin
         if (!rst_n) begin
           place <= 8'd0;
-        end else if (push & (write_pointer == k)) begin
+        end else begin
           place <= byte_data;
         end
       end
@@ -70,15 +80,31 @@ module ttr_stream_out (
   end
 
   // Port register
-  // dec_ready reaches the load enable directly. A transfer changes the port
+  // dec_ready reaches the gate enable directly. A transfer changes the port
   // register at the same edge, which a registered copy of dec_ready would
   // only show one cycle later.
+  wire data_clk;
+
+  ttr_clock_gate u_data_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (move),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_data <= 8'd0;
+    end else begin
+      dec_data <= head;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_data  <= 8'd0;
       dec_valid <= 1'b0;
     end else if (move) begin
-      dec_data  <= head;
       dec_valid <= 1'b1;
     end else if (pop) begin
       dec_valid <= 1'b0;
