@@ -513,6 +513,7 @@ module ttr_monitor #(
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .fab_reset_n         (fab_reset_core_n),
+    .scan_en             (scan_en),
     .access              (access),
     .address             (access_address),
     .write               (access_write),

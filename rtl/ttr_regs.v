@@ -10,6 +10,7 @@ module ttr_regs #(
   input  wire                     clk,
   input  wire                     rst_n,
   input  wire                     fab_reset_n,
+  input  wire                     scan_en,
 
   // Bridge access
   input  wire                     access,
@@ -129,54 +130,168 @@ module ttr_regs #(
   reg [6:0] status;
   reg [6:0] irq_enable;
 
+  // Registers of five or seven bits and the freeze bit keep their load
+  // enable. Every wider register has a gate of its own.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freeze            <= 1'b0;
-      irq_enable        <= 7'd0;
-      loop_length       <= 16'd1024;
-      dump_loops        <= 8'd16;
-      carrier_frequency <= 32'd0;
-      carrier_gain_1    <= 16'd0;
-      carrier_gain_2    <= 16'd0;
-      carrier_gain_3    <= 16'd0;
-      carrier_shift     <= 5'd0;
-      sub_frequency     <= 32'd0;
-      sub_gain_1        <= 16'd0;
-      sub_gain_2        <= 16'd0;
-      sub_shift         <= 5'd0;
-      symbol_frequency  <= 32'd0;
-      symbol_gain_1     <= 16'd0;
-      symbol_gain_2     <= 16'd0;
-      symbol_shift      <= 5'd0;
-      soft_shift        <= 5'd0;
-      sync_window       <= 10'd0;
-      sync_threshold    <= 16'hFFFF;
-      power_shift       <= 10'd0;
+      freeze        <= 1'b0;
+      irq_enable    <= 7'd0;
+      carrier_shift <= 5'd0;
+      sub_shift     <= 5'd0;
+      symbol_shift  <= 5'd0;
+      soft_shift    <= 5'd0;
     end else if (main_write) begin
       case (main_index)
-        5'h02: freeze            <= write_data[0];
-        5'h04: irq_enable        <= write_data[6:0];
-        5'h05: loop_length       <= loop_length_write;
-        5'h06: dump_loops        <= dump_loops_write;
-        5'h07: carrier_frequency <= write_data;
-        5'h08: carrier_gain_1    <= write_data[15:0];
-        5'h09: carrier_gain_2    <= write_data[15:0];
-        5'h0A: carrier_gain_3    <= write_data[15:0];
-        5'h0B: carrier_shift     <= write_data[4:0];
-        5'h0C: sub_frequency     <= write_data;
-        5'h0D: sub_gain_1        <= write_data[15:0];
-        5'h0E: sub_gain_2        <= write_data[15:0];
-        5'h0F: sub_shift         <= write_data[4:0];
-        5'h10: symbol_frequency  <= symbol_write;
-        5'h11: symbol_gain_1     <= write_data[15:0];
-        5'h12: symbol_gain_2     <= write_data[15:0];
-        5'h13: symbol_shift      <= write_data[4:0];
-        5'h14: soft_shift        <= write_data[4:0];
-        5'h15: sync_window       <= write_data[9:0];
-        5'h16: sync_threshold    <= write_data[15:0];
-        5'h17: power_shift       <= {write_data[12:8], write_data[4:0]};
+        5'h02: freeze        <= write_data[0];
+        5'h04: irq_enable    <= write_data[6:0];
+        5'h0B: carrier_shift <= write_data[4:0];
+        5'h0F: sub_shift     <= write_data[4:0];
+        5'h13: symbol_shift  <= write_data[4:0];
+        5'h14: soft_shift    <= write_data[4:0];
         default: ;
       endcase
+    end
+  end
+
+  // Gates of the wide registers, by word index
+  localparam [31:0] MAIN_GATED = 32'h00E7_77E0;
+
+  wire [31:0] main_clk;
+
+  genvar r;
+  generate
+    for (r = 0; r < 32; r = r + 1) begin : g_main
+      if (MAIN_GATED[r]) begin : g_gate
+        ttr_clock_gate u_clock_gate (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .enable    (main_write & (main_index == r)),
+          .scan_en   (scan_en),
+          .gated_clk (main_clk[r])
+        );
+      end else begin : g_none
+        assign main_clk[r] = 1'b0;
+      end
+    end
+  endgenerate
+
+  always @(posedge main_clk[5'h05] or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_length <= 16'd1024;
+    end else begin
+      loop_length <= loop_length_write;
+    end
+  end
+
+  always @(posedge main_clk[5'h06] or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_loops <= 8'd16;
+    end else begin
+      dump_loops <= dump_loops_write;
+    end
+  end
+
+  always @(posedge main_clk[5'h07] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_frequency <= 32'd0;
+    end else begin
+      carrier_frequency <= write_data;
+    end
+  end
+
+  always @(posedge main_clk[5'h08] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_gain_1 <= 16'd0;
+    end else begin
+      carrier_gain_1 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h09] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_gain_2 <= 16'd0;
+    end else begin
+      carrier_gain_2 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h0A] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_gain_3 <= 16'd0;
+    end else begin
+      carrier_gain_3 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h0C] or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_frequency <= 32'd0;
+    end else begin
+      sub_frequency <= write_data;
+    end
+  end
+
+  always @(posedge main_clk[5'h0D] or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_gain_1 <= 16'd0;
+    end else begin
+      sub_gain_1 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h0E] or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_gain_2 <= 16'd0;
+    end else begin
+      sub_gain_2 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h10] or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_frequency <= 32'd0;
+    end else begin
+      symbol_frequency <= symbol_write;
+    end
+  end
+
+  always @(posedge main_clk[5'h11] or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_gain_1 <= 16'd0;
+    end else begin
+      symbol_gain_1 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h12] or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_gain_2 <= 16'd0;
+    end else begin
+      symbol_gain_2 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h15] or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_window <= 10'd0;
+    end else begin
+      sync_window <= write_data[9:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h16] or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_threshold <= 16'hFFFF;
+    end else begin
+      sync_threshold <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h17] or negedge rst_n) begin
+    if (!rst_n) begin
+      power_shift <= 10'd0;
+    end else begin
+      power_shift <= {write_data[12:8], write_data[4:0]};
     end
   end
 
@@ -187,20 +302,40 @@ module ttr_regs #(
       localparam [3:0] INDEX = t;
 
       wire tone_write = register_write & group_tone & (tone_index == INDEX);
+      wire frequency_clk;
+      wire aid_clk;
       reg [31:0] frequency;
       reg [15:0] aid;
 
-      always @(posedge clk or negedge rst_n) begin
+      ttr_clock_gate u_frequency_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (tone_write & (tone_field == 2'd0)),
+        .scan_en   (scan_en),
+        .gated_clk (frequency_clk)
+      );
+
+      ttr_clock_gate u_aid_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (tone_write & (tone_field == 2'd1)),
+        .scan_en   (scan_en),
+        .gated_clk (aid_clk)
+      );
+
+      always @(posedge frequency_clk or negedge rst_n) begin
         if (!rst_n) begin
           frequency <= 32'd0;
-          aid       <= 16'd0;
         end else begin
-          if (tone_write & (tone_field == 2'd0)) begin
-            frequency <= write_data;
-          end
-          if (tone_write & (tone_field == 2'd1)) begin
-            aid <= write_data[15:0];
-          end
+          frequency <= write_data;
+        end
+      end
+
+      always @(posedge aid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          aid <= 16'd0;
+        end else begin
+          aid <= write_data[15:0];
         end
       end
 
@@ -218,18 +353,38 @@ module ttr_regs #(
 
   reg [15:0] slip_count;
   reg [15:0] stream_drop_count;
+  wire       slip_clk;
+  wire       stream_drop_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  ttr_clock_gate u_slip_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (slip_event & (slip_count != 16'hFFFF)),
+    .scan_en   (scan_en),
+    .gated_clk (slip_clk)
+  );
+
+  ttr_clock_gate u_stream_drop_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stream_drop_event & (stream_drop_count != 16'hFFFF)),
+    .scan_en   (scan_en),
+    .gated_clk (stream_drop_clk)
+  );
+
+  always @(posedge slip_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slip_count        <= 16'd0;
+      slip_count <= 16'd0;
+    end else begin
+      slip_count <= slip_count + 16'd1;
+    end
+  end
+
+  always @(posedge stream_drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_drop_count <= 16'd0;
     end else begin
-      if (slip_event & (slip_count != 16'hFFFF)) begin
-        slip_count <= slip_count + 16'd1;
-      end
-      if (stream_drop_event & (stream_drop_count != 16'hFFFF)) begin
-        stream_drop_count <= stream_drop_count + 16'd1;
-      end
+      stream_drop_count <= stream_drop_count + 16'd1;
     end
   end
 
@@ -259,25 +414,62 @@ module ttr_regs #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire dump_clk;
+  wire copy_clk;
+  wire missed_clk;
+
+  ttr_clock_gate u_dump_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (dump_event),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  ttr_clock_gate u_copy_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (dump_copy),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  ttr_clock_gate u_missed_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (dump_missed & (missed_count != 16'hFFFF)),
+    .scan_en   (scan_en),
+    .gated_clk (missed_clk)
+  );
+
+  // Dump index
+  always @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_number  <= 16'd0;
+      dump_number <= 16'd0;
+    end else begin
+      dump_number <= dump_number + 16'd1;
+    end
+  end
+
+  // Shadow copy
+  always @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_index <= 16'd0;
-      missed_count <= 16'd0;
       shadow_i     <= {TONE_COUNT*40{1'b0}};
       shadow_q     <= {TONE_COUNT*40{1'b0}};
     end else begin
-      if (dump_event) begin
-        dump_number <= dump_number + 16'd1;
-      end
-      if (dump_copy) begin
-        shadow_index <= dump_number + 16'd1;
-        shadow_i     <= tone_dump_i;
-        shadow_q     <= tone_dump_q;
-      end
-      if (dump_missed & (missed_count != 16'hFFFF)) begin
-        missed_count <= missed_count + 16'd1;
-      end
+      shadow_index <= dump_number + 16'd1;
+      shadow_i     <= tone_dump_i;
+      shadow_q     <= tone_dump_q;
+    end
+  end
+
+  // Missed dumps, saturating
+  always @(posedge missed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missed_count <= 16'd0;
+    end else begin
+      missed_count <= missed_count + 16'd1;
     end
   end
 
