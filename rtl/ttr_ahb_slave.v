@@ -8,6 +8,7 @@ module ttr_ahb_slave (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        core_reset_n,
+  input  wire        scan_en,
 
   input  wire        ahb_hsel,
   input  wire [13:0] ahb_haddr,
@@ -44,21 +45,46 @@ module ttr_ahb_slave (
   // Port registers
   // ---------------------------------------------------------------
 
+  // The transfer flag and HREADYOUT must both follow the address phase
+  // sampled at the same edge, so these three pins pass one AND gate.
+  wire transfer_sampled = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  reg  transfer_q;
+
+  // The address phase is read only with the transfer flag sampled at the
+  // same edge, and the write data only at the edge after it, so both are
+  // clocked only for a transfer of this slave.
   reg [13:0] haddr_q;
   reg        hwrite_q;
   reg [2:0]  hsize_q;
   reg [31:0] hwdata_q;
+  wire       address_clk;
+  wire       data_clk;
 
-  always @(posedge clk) begin
+  ttr_clock_gate u_address_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (transfer_sampled),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  ttr_clock_gate u_data_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (transfer_q),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always @(posedge address_clk) begin
     haddr_q  <= ahb_haddr;
     hwrite_q <= ahb_hwrite;
     hsize_q  <= ahb_hsize;
-    hwdata_q <= ahb_hwdata;
   end
 
-  // The transfer flag and HREADYOUT must both follow the address phase
-  // sampled at the same edge, so these three pins pass one AND gate.
-  wire transfer_sampled = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  always @(posedge data_clk) begin
+    hwdata_q <= ahb_hwdata;
+  end
 
   // ---------------------------------------------------------------
   // Core reset level
@@ -81,7 +107,6 @@ module ttr_ahb_slave (
 
   reg [2:0] state;
   reg [2:0] state_next;
-  reg       transfer_q;
   reg [1:0] settle_count;
   reg       response_error;
 
@@ -157,19 +182,31 @@ module ttr_ahb_slave (
   // through both flops, counting one edge for a metastable first flop.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count   <= 2'd0;
+      settle_count <= 2'd0;
+    end else if (state == SETTLE) begin
+      settle_count <= settle_count + 2'd1;
+    end else begin
+      settle_count <= 2'd0;
+    end
+  end
+
+  wire response_clk;
+
+  ttr_clock_gate u_response_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    ((state == SETTLE) & (settle_count == 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
       response_error <= 1'b0;
       ahb_hrdata     <= 32'd0;
     end else begin
-      if (state == SETTLE) begin
-        settle_count <= settle_count + 2'd1;
-      end else begin
-        settle_count <= 2'd0;
-      end
-      if (state == SETTLE && settle_count == 2'd0) begin
-        response_error <= bridge_error;
-        ahb_hrdata     <= bridge_read_data;
-      end
+      response_error <= bridge_error;
+      ahb_hrdata     <= bridge_read_data;
     end
   end
 

@@ -9,6 +9,7 @@ module ttr_bridge (
   input  wire        fab_clk,
   input  wire        fab_rst_n,
   input  wire        core_reset_fab_n,
+  input  wire        scan_en,
   input  wire        load_address,
   input  wire        load_data,
   input  wire        start,
@@ -50,18 +51,37 @@ module ttr_bridge (
   // sees stable values. The write data loads at the edge that raises the
   // request, and the core reads it two synchronizer stages later, which the
   // maximum delay on the crossing covers.
+  // Their gates are tied out of reset, because a gate opened by the fabric
+  // reset would load them while a capture may be in progress.
   reg [11:0] held_address;
   reg        held_write;
   reg [31:0] held_write_data;
+  wire       address_clk;
+  wire       data_clk;
 
-  always @(posedge fab_clk) begin
-    if (load_address) begin
-      held_address <= fab_address;
-      held_write   <= fab_write;
-    end
-    if (load_data) begin
-      held_write_data <= fab_write_data;
-    end
+  ttr_clock_gate u_address_gate (
+    .clk       (fab_clk),
+    .rst_n     (1'b1),
+    .enable    (load_address),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  ttr_clock_gate u_data_gate (
+    .clk       (fab_clk),
+    .rst_n     (1'b1),
+    .enable    (load_data),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always @(posedge address_clk) begin
+    held_address <= fab_address;
+    held_write   <= fab_write;
+  end
+
+  always @(posedge data_clk) begin
+    held_write_data <= fab_write_data;
   end
 
   wire request_reset_n = fab_rst_n & core_reset_fab_n;
@@ -87,11 +107,21 @@ module ttr_bridge (
   assign fab_done = request & acknowledge_fab;
 
   // Read-data capture
-  always @(posedge fab_clk or negedge core_reset_fab_n) begin
+  wire capture_clk;
+
+  ttr_clock_gate u_capture_gate (
+    .clk       (fab_clk),
+    .rst_n     (core_reset_fab_n),
+    .enable    (fab_done),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always @(posedge capture_clk or negedge core_reset_fab_n) begin
     if (!core_reset_fab_n) begin
       fab_read_data <= 32'd0;
       fab_error     <= 1'b0;
-    end else if (fab_done) begin
+    end else begin
       fab_read_data <= held_read_data;
       fab_error     <= held_error;
     end
@@ -115,15 +145,46 @@ module ttr_bridge (
   wire complete = (state == BUSY) & access_done;
 
   // Capture
-  always @(posedge clk or negedge rst_n) begin
+  wire access_clk;
+
+  ttr_clock_gate u_access_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_address    <= 12'd0;
       access_write      <= 1'b0;
       access_write_data <= 32'd0;
-    end else if (capture) begin
+    end else begin
       access_address    <= held_address;
       access_write      <= held_write;
       access_write_data <= held_write_data;
+    end
+  end
+
+  // Read data, held for the fabric
+  wire result_clk;
+
+  ttr_clock_gate u_result_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (complete),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_read_data <= 32'd0;
+      held_error     <= 1'b0;
+    end else begin
+      held_read_data <= access_read_data;
+      held_error     <= access_error;
     end
   end
 
@@ -131,10 +192,8 @@ module ttr_bridge (
   // than the slowest access, so the core sees it low before a new one rises.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      access         <= 1'b0;
-      held_read_data <= 32'd0;
-      held_error     <= 1'b0;
+      state  <= IDLE;
+      access <= 1'b0;
     end else begin
       access <= capture;
       case (state)
@@ -154,10 +213,6 @@ module ttr_bridge (
           end
         end
       endcase
-      if (complete) begin
-        held_read_data <= access_read_data;
-        held_error     <= access_error;
-      end
     end
   end
 
