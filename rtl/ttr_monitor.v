@@ -323,6 +323,7 @@ module ttr_monitor #(
   ttr_stream_out u_stream_out (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .byte_event (byte_event),
     .byte_data  (byte_data),
     .dec_data   (dec_data),
@@ -397,6 +398,7 @@ module ttr_monitor #(
   ) u_dlogger (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_valid     (loop_event),
     .entry           ({loop_rate, loop_frequency}),
     .event_end       (1'b1),
@@ -425,6 +427,7 @@ module ttr_monitor #(
   ) u_plogger (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_valid     (power_event),
     .entry           (power_entry),
     .event_end       (power_done),
@@ -451,6 +454,7 @@ module ttr_monitor #(
   ttr_log_ram u_dlog0 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (dlog_enable[0]),
     .write      (dlog_write[0]),
     .address    (dlog_address_0),
@@ -461,6 +465,7 @@ module ttr_monitor #(
   ttr_log_ram u_dlog1 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (dlog_enable[1]),
     .write      (dlog_write[1]),
     .address    (dlog_address_1),
@@ -471,6 +476,7 @@ module ttr_monitor #(
   ttr_log_ram u_plog0 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (plog_enable[0]),
     .write      (plog_write[0]),
     .address    (plog_address_0),
@@ -481,6 +487,7 @@ module ttr_monitor #(
   ttr_log_ram u_plog1 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (plog_enable[1]),
     .write      (plog_write[1]),
     .address    (plog_address_1),
@@ -506,6 +513,7 @@ module ttr_monitor #(
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .fab_reset_n         (fab_reset_core_n),
+    .scan_en             (scan_en),
     .access              (access),
     .address             (access_address),
     .write               (access_write),
@@ -585,6 +593,7 @@ module ttr_monitor #(
     .clk              (fab_clk),
     .rst_n            (fab_rst_n),
     .core_reset_n     (core_reset_fab_n),
+    .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -611,6 +620,7 @@ module ttr_monitor #(
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_n),
     .core_reset_fab_n  (core_reset_fab_n),
+    .scan_en           (scan_en),
     .load_address      (load_address),
     .load_data         (load_data),
     .start             (start),
