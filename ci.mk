@@ -12,7 +12,8 @@ CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults
+.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay worst-paths overflow-map \
+        script-faults worst-paths-faults
 
 # ================================================================
 # Landing
@@ -84,6 +85,30 @@ insertion-delay: routed-def
 	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay.log; \
 	exit $$status
 
+# Worst paths
+# Each corner is timed on the sign-off command's own extraction of it,
+# whose capacitance is scaled by corner, so the slacks are those of
+# the sign-off report. The flow's SPEF is a nominal extraction, which
+# can be given as SLOW_SPEF or FAST_SPEF to compare.
+SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+FAST_LIBS  = $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
+
+#   $(1) mode  $(2) corner  $(3) check  $(4) constraints  $(5) Liberty  $(6) SPEF
+define worst_paths
+WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(5)' WORST_DEF=$(ROUTED_DEF) WORST_SPEF=$(6) WORST_SDC=$(4) \
+WORST_MODE=$(1) WORST_CORNER=$(2) WORST_CHECK=$(3) \
+  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log 2>&1; \
+status=$$?; \
+grep -E -A5 '^(SUMMARY|FAIL|Error)' $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log; \
+exit $$status
+endef
+
+worst-paths: routed-def
+	$(call worst_paths,func,slow,setup,$(FUNC_SDC),$(CHECK_LIBS),$(SLOW_SPEF))
+	$(call worst_paths,func,fast,hold,$(FUNC_SDC),$(FAST_LIBS),$(FAST_SPEF))
+	$(call worst_paths,shift,fast,hold,$(SHIFT_SDC),$(FAST_LIBS),$(FAST_SPEF))
+
 # ================================================================
 # Faulty inputs
 # ================================================================
@@ -110,3 +135,20 @@ script-faults: placed-def
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
+
+# The worst-path script rejects parasitics of another layout and
+# constraints that leave no path. Each case loads the routed layout.
+worst-paths-faults: routed-def
+	@mkdir -p $(CI_DIR)/faults
+	WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(CHECK_LIBS)' WORST_DEF=$(ROUTED_DEF) \
+	WORST_SPEF=tests/cases/worst_paths_other.spef WORST_SDC=$(FUNC_SDC) \
+	WORST_MODE=func WORST_CORNER=slow WORST_CHECK=setup \
+	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_spef.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL .* nets have no parasitics' $(CI_DIR)/faults/worst_paths_spef.log
+	@echo "worst paths: parasitics of another layout rejected"
+	WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(CHECK_LIBS)' WORST_DEF=$(ROUTED_DEF) \
+	WORST_SPEF=$(SLOW_SPEF) WORST_SDC=tests/cases/worst_paths_unclocked.sdc \
+	WORST_MODE=func WORST_CORNER=slow WORST_CHECK=setup \
+	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_sdc.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL .* no path found' $(CI_DIR)/faults/worst_paths_sdc.log
+	@echo "worst paths: constraints without a path rejected"
