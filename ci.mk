@@ -13,7 +13,7 @@ PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
 .PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay worst-paths overflow-map \
-        script-faults worst-paths-faults
+        script-faults worst-paths-faults overflow-map-faults
 
 # ================================================================
 # Landing
@@ -109,6 +109,19 @@ worst-paths: routed-def
 	$(call worst_paths,func,fast,hold,$(FUNC_SDC),$(FAST_LIBS),$(FAST_SPEF))
 	$(call worst_paths,shift,fast,hold,$(SHIFT_SDC),$(FAST_LIBS),$(FAST_SPEF))
 
+# Overflow map
+# The guides hold the last global route, after repair, and give each
+# overflowed edge its layer, which the report leaves out.
+REPORT_DIR := $(FLOW_ABS)/reports/$(PLATFORM)/$(DESIGN)/base
+
+overflow-map: routed-def
+	python3 scripts/overflow_map.py --report $(REPORT_DIR)/congestion.rpt --def $(ROUTED_DEF) \
+	  --log $(LOG_DIR)/5_1_grt.log --guides $(RESULTS_DIR)/route.guide --lef $(CHECK_LEFS) \
+	  --core $(CORE_AREA) > $(CI_DIR)/overflow_map.log 2>&1; \
+	status=$$?; \
+	grep -E '^(overflow_map|layers|PLACE|FAIL)' $(CI_DIR)/overflow_map.log; \
+	exit $$status
+
 # ================================================================
 # Faulty inputs
 # ================================================================
@@ -152,3 +165,16 @@ worst-paths-faults: routed-def
 	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_sdc.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL .* no path found' $(CI_DIR)/faults/worst_paths_sdc.log
 	@echo "worst paths: constraints without a path rejected"
+
+# The overflow map rejects a damaged congestion report and one whose
+# count differs from the log's.
+overflow-map-faults: routed-def
+	@mkdir -p $(CI_DIR)/faults
+	python3 scripts/overflow_map.py --report tests/cases/overflow_bad.rpt --def $(ROUTED_DEF) \
+	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_box.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL unreadable bbox' $(CI_DIR)/faults/overflow_box.log
+	@echo "overflow map: damaged report rejected"
+	python3 scripts/overflow_map.py --report $(REPORT_DIR)/congestion_post_recover_power.rpt --def $(ROUTED_DEF) \
+	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_count.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL .* overflowed edges and' $(CI_DIR)/faults/overflow_count.log
+	@echo "overflow map: report of another route rejected"
