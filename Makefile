@@ -211,6 +211,8 @@ own-checks:
 	$(MAKE) --no-print-directory bench-tones
 	$(MAKE) --no-print-directory view-timing
 	$(MAKE) --no-print-directory check-abstract
+	$(MAKE) --no-print-directory worst-paths
+	$(MAKE) --no-print-directory overflow-map
 	$(MAKE) --no-print-directory own-check-faults
 	$(MAKE) --no-print-directory clock-gating
 
@@ -222,6 +224,8 @@ own-check-faults:
 	$(MAKE) --no-print-directory clock-gating-fault
 	$(MAKE) --no-print-directory view-timing-fault
 	$(MAKE) --no-print-directory check-abstract-fault
+	$(MAKE) --no-print-directory worst-paths-faults
+	$(MAKE) --no-print-directory overflow-map-faults
 
 # ================================================================
 # Clean

@@ -13,7 +13,8 @@ PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
 .PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
-        clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault
+        clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault \
+        worst-paths overflow-map worst-paths-faults overflow-map-faults
 
 # ================================================================
 # Landing
@@ -157,6 +158,43 @@ check-abstract:
 	grep -E '^(ok|MISS|FAULT|check_placed|Error)' $(CI_DIR)/check_abstract.log; \
 	exit $$status
 
+# Worst paths
+# Each corner is timed on the sign-off command's own extraction of it,
+# whose capacitance is scaled by corner, so the slacks are those of
+# the sign-off report. The flow's SPEF is a nominal extraction, which
+# can be given as SLOW_SPEF or FAST_SPEF to compare.
+SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+FAST_LIBS  = $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
+
+#   $(1) mode  $(2) corner  $(3) check  $(4) constraints  $(5) Liberty  $(6) SPEF
+define worst_paths
+WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(5)' WORST_DEF=$(ROUTED_DEF) WORST_SPEF=$(6) WORST_SDC=$(4) \
+WORST_MODE=$(1) WORST_CORNER=$(2) WORST_CHECK=$(3) \
+  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log 2>&1; \
+status=$$?; \
+grep -E -A5 '^(SUMMARY|FAIL|Error)' $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log; \
+exit $$status
+endef
+
+worst-paths: routed-def
+	$(call worst_paths,func,slow,setup,$(FUNC_SDC),$(CHECK_LIBS),$(SLOW_SPEF))
+	$(call worst_paths,func,fast,hold,$(FUNC_SDC),$(FAST_LIBS),$(FAST_SPEF))
+	$(call worst_paths,shift,fast,hold,$(SHIFT_SDC),$(FAST_LIBS),$(FAST_SPEF))
+
+# Overflow map
+# The guides hold the last global route, after repair, and give each
+# overflowed edge its layer, which the report leaves out.
+REPORT_DIR := $(FLOW_ABS)/reports/$(PLATFORM)/$(DESIGN)/base
+
+overflow-map: routed-def
+	python3 scripts/overflow_map.py --report $(REPORT_DIR)/congestion.rpt --def $(ROUTED_DEF) \
+	  --log $(LOG_DIR)/5_1_grt.log --guides $(RESULTS_DIR)/route.guide --lef $(CHECK_LEFS) \
+	  --core $(CORE_AREA) > $(CI_DIR)/overflow_map.log 2>&1; \
+	status=$$?; \
+	grep -E '^(overflow_map|layers|PLACE|FAIL)' $(CI_DIR)/overflow_map.log; \
+	exit $$status
+
 # ================================================================
 # Faulty inputs
 # ================================================================
@@ -230,3 +268,33 @@ check-abstract-fault:
 	grep -q 'FAULT  abstract: Metal4 obstruction leaves' $(CI_DIR)/faults/check_abstract.log
 	grep -q 'FAULT  abstract: 1 shapes on TopMetal2' $(CI_DIR)/faults/check_abstract.log
 	@echo "check_placed: damaged abstract rejected"
+
+# The worst-path script rejects parasitics of another layout and
+# constraints that leave no path. Each case loads the routed layout.
+worst-paths-faults: routed-def
+	@mkdir -p $(CI_DIR)/faults
+	WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(CHECK_LIBS)' WORST_DEF=$(ROUTED_DEF) \
+	WORST_SPEF=tests/cases/worst_paths_other.spef WORST_SDC=$(FUNC_SDC) \
+	WORST_MODE=func WORST_CORNER=slow WORST_CHECK=setup \
+	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_spef.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL .* nets have no parasitics' $(CI_DIR)/faults/worst_paths_spef.log
+	@echo "worst paths: parasitics of another layout rejected"
+	WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(CHECK_LIBS)' WORST_DEF=$(ROUTED_DEF) \
+	WORST_SPEF=$(SLOW_SPEF) WORST_SDC=tests/cases/worst_paths_unclocked.sdc \
+	WORST_MODE=func WORST_CORNER=slow WORST_CHECK=setup \
+	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_sdc.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL .* no path found' $(CI_DIR)/faults/worst_paths_sdc.log
+	@echo "worst paths: constraints without a path rejected"
+
+# The overflow map rejects a damaged congestion report and one whose
+# count differs from the log's.
+overflow-map-faults: routed-def
+	@mkdir -p $(CI_DIR)/faults
+	python3 scripts/overflow_map.py --report tests/cases/overflow_bad.rpt --def $(ROUTED_DEF) \
+	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_box.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL unreadable bbox' $(CI_DIR)/faults/overflow_box.log
+	@echo "overflow map: damaged report rejected"
+	python3 scripts/overflow_map.py --report $(REPORT_DIR)/congestion_post_recover_power.rpt --def $(ROUTED_DEF) \
+	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_count.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL .* overflowed edges and' $(CI_DIR)/faults/overflow_count.log
+	@echo "overflow map: report of another route rejected"
