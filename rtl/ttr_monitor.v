@@ -283,6 +283,7 @@ module ttr_monitor #(
   ttr_viterbi u_viterbi (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .symbol_event       (symbol_event),
     .soft_symbol        (soft_symbol),
     .sync_window        (sync_window),

@@ -7,6 +7,7 @@
 module ttr_viterbi (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               scan_en,
   input  wire               symbol_event,
   input  wire signed [2:0]  soft_symbol,
   input  wire        [9:0]  sync_window,
@@ -39,6 +40,7 @@ module ttr_viterbi (
   reg  [2:0] step_cycle;
   reg  [7:0] step_count;
   reg        traceback_on;
+  reg        select;
 
   wire normalize = step_busy & ~step_cycle[2];
   wire store     = step_busy & (step_cycle[2] ^ step_cycle[1]);
@@ -55,8 +57,8 @@ module ttr_viterbi (
     if (!rst_n) begin
       step_busy    <= 1'b0;
       step_cycle   <= 3'd0;
-      step_count   <= 8'd0;
       traceback_on <= 1'b0;
+      select       <= 1'b0;
       surv_write   <= 1'b0;
     end else begin
       if (step_request) begin
@@ -66,13 +68,30 @@ module ttr_viterbi (
         step_busy  <= ~step_done;
         step_cycle <= step_cycle + 3'd1;
       end
-      if (step_done) begin
-        step_count <= step_count + 8'd1;
-      end
       if (step_done & traceback_due) begin
         traceback_on <= 1'b1;
       end
+      select     <= normalize;
       surv_write <= step_busy & (step_cycle == 3'd5);
+    end
+  end
+
+  // Step counter
+  wire count_clk;
+
+  ttr_clock_gate u_count_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (step_done),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_count <= 8'd0;
+    end else begin
+      step_count <= step_count + 8'd1;
     end
   end
 
@@ -151,11 +170,20 @@ module ttr_viterbi (
   wire [2:0] second_v1 = code_second ? second_zero : second_one;
 
   reg  [15:0] branch;
+  wire        normalize_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  ttr_clock_gate u_normalize_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (normalize),
+    .scan_en   (scan_en),
+    .gated_clk (normalize_clk)
+  );
+
+  always @(posedge normalize_clk or negedge rst_n) begin
     if (!rst_n) begin
       branch <= 16'd0;
-    end else if (normalize) begin
+    end else begin
       branch[3:0]   <= {1'b0, first_u0} + {1'b0, second_v0};
       branch[7:4]   <= {1'b0, first_u0} + {1'b0, second_v1};
       branch[11:8]  <= {1'b0, first_u1} + {1'b0, second_v0};
@@ -168,10 +196,10 @@ module ttr_viterbi (
     for (j = 0; j < 16; j = j + 1) begin : g_normalize
       reg [6:0] metric;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge normalize_clk or negedge rst_n) begin
         if (!rst_n) begin
           metric <= 7'd0;
-        end else if (normalize) begin
+        end else begin
           metric <= slot_metric[7*j +: 7] - {4'd0, normalizer};
         end
       end
@@ -222,7 +250,21 @@ module ttr_viterbi (
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  // Result registers
+  // The ACS inputs change only at the edge that ends a normalize cycle, so
+  // the results are loaded one cycle later, when select is set. Their reset
+  // value is also what the ACS gives from the reset inputs.
+  wire select_clk;
+
+  ttr_clock_gate u_select_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (select),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_metric   <= 112'd0;
       result_decision <= 16'd0;
@@ -237,6 +279,23 @@ module ttr_viterbi (
   // ---------------------------------------------------------------
 
   wire [63:0] decision;
+  wire [3:0]  store_clk;
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_store_gate
+      localparam [31:0] INDEX = k;
+      localparam [1:0]  SLOT  = INDEX[1:0];
+
+      ttr_clock_gate u_clock_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (store & (store_slot == SLOT)),
+        .scan_en   (scan_en),
+        .gated_clk (store_clk[k])
+      );
+    end
+  endgenerate
 
   genvar g;
   generate
@@ -244,15 +303,14 @@ module ttr_viterbi (
       localparam [31:0] GROUP = g;
       localparam [1:0]  SLOT  = GROUP[1:0];
 
-      reg  [55:0] group_metric;
-      reg  [7:0]  group_decision;
-      wire        load = store & (store_slot == SLOT);
+      reg [55:0] group_metric;
+      reg [7:0]  group_decision;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge store_clk[SLOT] or negedge rst_n) begin
         if (!rst_n) begin
           group_metric   <= 56'd0;
           group_decision <= 8'd0;
-        end else if (load) begin
+        end else begin
           group_metric   <= result_metric[56*(g/4) +: 56];
           group_decision <= result_decision[8*(g/4) +: 8];
         end
@@ -311,19 +369,43 @@ module ttr_viterbi (
   assign tree_level4 = (tree_level3[15:12] < tree_level3[7:4]) ? tree_level3[15:8] : tree_level3[7:0];
 
   // Result entry r of slot k is state {r[3], k, r[2:0]}
-  reg [9:0] slot_key;
+  reg  [9:0] slot_key;
+  wire       slot_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  ttr_clock_gate u_slot_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (store),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_key <= 10'd0;
+    end else begin
+      slot_key <= {tree_level4[7:3], store_slot, tree_level4[2:0]};
+    end
+  end
+
+  // Best key
+  // The compare reads only the two key registers, so the gate enable
+  // settles well inside its setup window.
+  wire best_clk;
+
+  ttr_clock_gate u_best_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (fold_init | (fold & (slot_key < best_key))),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
+
+  always @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
       best_key <= 10'd0;
     end else begin
-      if (store) begin
-        slot_key <= {tree_level4[7:3], store_slot, tree_level4[2:0]};
-      end
-      if (fold_init | (fold & (slot_key < best_key))) begin
-        best_key <= slot_key;
-      end
+      best_key <= slot_key;
     end
   end
 
