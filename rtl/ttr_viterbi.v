@@ -117,6 +117,7 @@ module ttr_viterbi (
   ttr_viterbi_sync u_sync (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .symbol_event   (symbol_event),
     .soft_symbol    (soft_symbol),
     .sync_window    (sync_window),

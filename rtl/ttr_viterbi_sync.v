@@ -7,6 +7,7 @@
 module ttr_viterbi_sync (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        symbol_event,
   input  wire [2:0]  soft_symbol,
   input  wire [9:0]  sync_window,
@@ -62,20 +63,33 @@ module ttr_viterbi_sync (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_count <= 10'd0;
-      window_sum   <= 16'd0;
-      slip_event   <= 1'b0;
+      slip_event <= 1'b0;
     end else begin
       slip_event <= slip_now;
-      if (step_done & window_on) begin
-        if (window_end) begin
-          window_count <= 10'd0;
-          window_sum   <= 16'd0;
-        end else begin
-          window_count <= count_next;
-          window_sum   <= sum_next;
-        end
-      end
+    end
+  end
+
+  // Window count and sum
+  wire window_clk;
+
+  ttr_clock_gate u_window_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (step_done & window_on),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= 10'd0;
+      window_sum   <= 16'd0;
+    end else if (window_end) begin
+      window_count <= 10'd0;
+      window_sum   <= 16'd0;
+    end else begin
+      window_count <= count_next;
+      window_sum   <= sum_next;
     end
   end
 
