@@ -417,6 +417,7 @@ module ttr_viterbi (
   ttr_viterbi_traceback u_traceback (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (step_done & traceback_due),
     .start_address (step_count),
     .start_state   (best_state),

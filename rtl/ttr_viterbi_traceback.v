@@ -7,6 +7,7 @@
 module ttr_viterbi_traceback (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        start,
   input  wire [7:0]  start_address,
   input  wire [5:0]  start_state,
@@ -28,7 +29,17 @@ module ttr_viterbi_traceback (
   reg  [1:0]  byte_count;
 
   // Read addresses
-  always @(posedge clk or negedge rst_n) begin
+  wire read_clk;
+
+  ttr_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (start | read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read         <= 1'b0;
       read_address <= 8'd0;
@@ -37,7 +48,7 @@ module ttr_viterbi_traceback (
       read         <= 1'b1;
       read_address <= start_address;
       read_count   <= 7'd0;
-    end else if (read) begin
+    end else begin
       read         <= (read_count != LAST_READ);
       read_address <= read_address - 8'd1;
       read_count   <= read_count + 7'd1;
@@ -69,18 +80,33 @@ module ttr_viterbi_traceback (
     end
   end
 
+  // Decoded bits
+  wire decoded_clk;
+
+  ttr_clock_gate u_decoded_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (fetch[1] | byte_event),
+    .scan_en   (scan_en),
+    .gated_clk (decoded_clk)
+  );
+
+  always @(posedge decoded_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded <= 32'd0;
+    end else if (fetch[1]) begin
+      decoded <= {state[4], decoded[31:1]};
+    end else begin
+      decoded <= {decoded[23:0], 8'd0};
+    end
+  end
+
   // Byte output
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoded    <= 32'd0;
       byte_event <= 1'b0;
       byte_count <= 2'd0;
     end else begin
-      if (fetch[1]) begin
-        decoded <= {state[4], decoded[31:1]};
-      end else if (byte_event) begin
-        decoded <= {decoded[23:0], 8'd0};
-      end
       if (fetch_last[1]) begin
         byte_event <= 1'b1;
         byte_count <= 2'd0;
