@@ -302,6 +302,7 @@ module ttr_monitor #(
   ttr_survivor_ram u_surv0 (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write         (surv_write),
     .write_address (surv_write_address),
     .write_data    (surv_write_data[31:0]),
@@ -313,6 +314,7 @@ module ttr_monitor #(
   ttr_survivor_ram u_surv1 (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write         (surv_write),
     .write_address (surv_write_address),
     .write_data    (surv_write_data[63:32]),

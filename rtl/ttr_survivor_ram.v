@@ -7,6 +7,7 @@
 module ttr_survivor_ram (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        write,
   input  wire [7:0]  write_address,
   input  wire [31:0] write_data,
@@ -58,7 +59,29 @@ module ttr_survivor_ram (
   );
 
   // Output register next to the macro pins
+  // The macro output changes only after an edge that reads, so the register
+  // is clocked only in the cycle after a read. The gate sits in the clock
+  // path, which keeps the data path from the pins free of logic.
+  reg  read_issued;
+  wire read_clk;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= read;
+    end
+  end
+
+  ttr_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 32'd0;
     end else begin
