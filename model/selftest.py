@@ -163,6 +163,44 @@ log.release(0)
 check('release before the update', (log.update(['g']), log.banks[0]), ('written', ['g']))
 check('drop count', log.dropped, 2)
 
+# A release in the cycle of an update counts from the next update
+log = model.Logger(1, 2)
+for entry in 'abcd':
+    log.update([entry])
+check('release in the update cycle', log.update(['e'], release_in_cycle=[0]), 'dropped')
+check('release after the update cycle', (log.update(['f']), log.read(0, 0)), ('written', 'f'))
+check('state after a late release', log.state(), 0x00010002)
+
+# A release of the other bank in the cycle of the swap
+log = model.Logger(1, 2)
+log.update(['a'])
+log.update(['b'])
+log.update(['c'])
+check('release at the swap', log.update(['d'], release_in_cycle=[0]), 'full')
+check('update after the swap', (log.update(['e']), log.read(0, 0), log.dropped), ('written', 'e', 0))
+
+# A read in the cycle of the write of its entry
+log = model.Logger(1, 2)
+check('entry before its write', log.read(0, 1), None)
+log.update(['a'])
+log.update(['b'])
+check('read in the write cycle', log.read(0, 1), 'b')
+
+# ---------------------------------------------------------------
+# Status and interrupt
+# ---------------------------------------------------------------
+
+status = model.StatusRegister()
+status.enable = 0x01
+irq = [status.cycle(events=1), status.cycle(), status.cycle(clears=1), status.cycle(), status.cycle()]
+check('irq one cycle behind STATUS', irq, [0, 1, 1, 0, 0])
+status.cycle(events=1)
+status.cycle(events=1, clears=1)
+check('event in the clearing cycle', (status.status, status.cycle(), status.cycle()), (1, 1, 1))
+status.cycle(clears=1)
+status.cycle(events=1, clears=1)
+check('event and clear of a clear bit', (status.status, status.cycle()), (1, 1))
+
 # ---------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------

@@ -297,6 +297,7 @@ class Logger:
         self.group_size = group_size
         self.bank_groups = bank_groups
         self.banks = [[], []]
+        self.memory = [[None] * (group_size * bank_groups) for _ in range(2)]
         self.full = [False, False]
         self.current = 0
         self.dropped = 0
@@ -305,21 +306,57 @@ class Logger:
     def release(self, bank):
         self.pending_release.add(bank)
 
-    def update(self, entries):
+    def update(self, entries, release_in_cycle=()):
         for bank in self.pending_release:
             if self.full[bank]:
                 self.full[bank] = False
                 self.banks[bank] = []
         self.pending_release = set()
+
+        # A release written in the cycle of the update waits for the next one.
+        for bank in release_in_cycle:
+            self.release(bank)
+
         if self.full[self.current]:
             self.dropped = min(self.dropped + 1, 0xFFFF)
             return 'dropped'
+        slot = len(self.banks[self.current])
         self.banks[self.current].extend(entries)
+        self.memory[self.current][slot:slot + len(entries)] = entries
         if len(self.banks[self.current]) == self.group_size * self.bank_groups:
             self.full[self.current] = True
             self.current ^= 1
             return 'full'
         return 'written'
+
+    # A read in the cycle of a write to the same bank waits one cycle, so
+    # it returns what the update has written. None stands for an entry
+    # never written since reset.
+    def read(self, bank, entry):
+        return self.memory[bank][entry]
+
+    def state(self):
+        return (min(self.dropped, 0xFFFF) << 16 | self.current << 2
+                | int(self.full[1]) << 1 | int(self.full[0]))
+
+
+# ---------------------------------------------------------------
+# Status and interrupt
+# ---------------------------------------------------------------
+
+class StatusRegister:
+
+    def __init__(self):
+        self.status = 0
+        self.enable = 0
+        self.irq = 0
+
+    # One core cycle: an event and a clearing write of the same bit in
+    # one cycle leave it set, and irq follows STATUS one cycle later.
+    def cycle(self, events=0, clears=0):
+        self.irq = int(self.status & self.enable != 0)
+        self.status = (self.status & ~clears | events) & 0x7F
+        return self.irq
 
 
 # ---------------------------------------------------------------
