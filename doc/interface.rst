@@ -72,8 +72,10 @@ back into the decoder: a byte that finds the 16-byte FIFO full is dropped and
 counted.
 
 ``irq`` is the OR of every status bit whose enable in ``IRQ_ENABLE`` is set,
-registered once. It falls within two cycles of the status write that clears
-the last enabled bit.
+registered once, so it follows STATUS by one core cycle. It falls at the
+first ``core_clk`` edge after the one at which the write that clears the
+last enabled bit takes effect (section 4), unless an event sets an enabled
+bit in that cycle.
 
 4. Host interface
 =================
@@ -92,6 +94,10 @@ does not stop a write in the core, so the write takes effect although its
 transfer on the bus is lost. A fabric reset that asserts before the request
 rises leaves the register unchanged. Between the two edges either outcome is
 allowed.
+
+The core performs the access in the cycle that ends at the third
+``core_clk`` edge after the one that samples the request. A write takes
+effect at that edge, and a read of a log SRAM is issued in that cycle.
 
 An ERROR response takes two cycles, with ``HRESP`` high and ``HREADYOUT`` low
 in the first and high in the second. ERROR answers:
@@ -200,8 +206,16 @@ Bit  Name                 Set by
 6    ``SYMBOL_SLIP``      a pair slip of the Viterbi decoder
 ===  ===================  ===========================================
 
-A register write takes effect in the core within a few core cycles of the
-write's acknowledge, and the datapath uses it from the next accepted sample.
+A bit is set at the ``core_clk`` edge that ends the cycle of its event.
+``DUMP_READY`` is set in the cycle of the dump. The logger bits come one
+cycle after the logger's own cycle: ``*_FULL`` is set at the edge after the
+cycle in which the logger writes the last entry of a bank, and
+``*_OVERFLOW`` at the edge after the cycle in which it drops an update,
+which is the cycle of the update's first entry.
+
+A register write takes effect in the core at the edge given in section 4,
+before the write is acknowledged, and the datapath uses it from the next
+accepted sample.
 The datapath results are defined for configuration written before samples
 flow. Changing ``LOOP_LEN`` or ``DUMP_LOOPS`` while samples flow moves the
 next boundary but defines no result.
@@ -212,12 +226,12 @@ next boundary but defines no result.
 The outcome wherever two requests can meet on one address or resource is
 given in the following table.
 
-=============================================  ===================================================================
+=============================================  ======================================================================================
 Requests that meet                             Outcome
-=============================================  ===================================================================
-host read of a log SRAM, logger write          the logger writes first, the read waits one cycle
-status event, clearing write of the same bit   the bit stays set
-``LOG_RELEASE`` write, logger update           the release takes effect at the first update after the write cycle
+=============================================  ======================================================================================
+host read of a log SRAM, logger write          the logger writes first, the read waits one cycle and returns the entry as written
+status event, clearing write of the same bit   the bit stays set, and ``irq`` stays high while the bit is enabled
+``LOG_RELEASE`` write, logger update           the release takes effect at the first update after the write cycle, not at this one
 bank swap, release of the other bank           the release is applied before the update that it precedes is written
 dump, held shadow set                          the dump is missed and counted, the set is unchanged
 dump, count-word or last-word read             the dump falls within the hold and is missed
@@ -226,4 +240,4 @@ decoded byte, full FIFO                        the byte is dropped and counted
 access in flight, core reset                   ERROR
 access in flight, fabric reset                 the bus is reset; a write whose request the core has sampled takes effect
 shadow set held, fabric reset                  the hold is released
-=============================================  ===================================================================
+=============================================  ======================================================================================
