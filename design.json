@@ -74,7 +74,8 @@
       "+test=short_dumps",
       "+test=slip",
       "+test=sync_margin",
-      "+test=host"
+      "+test=host",
+      "+test=collisions"
     ]
   },
   "spec": "doc/spec.rst",

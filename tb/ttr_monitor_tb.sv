@@ -221,6 +221,50 @@ module ttr_monitor_tb;
         if (write_request_edge > 0.0 && write_sample_edge < write_request_edge)
             write_sample_edge = $realtime;
 
+    // Core cycle of the last access
+    // The core performs an access in the cycle that ends at the third
+    // core_clk edge after the one that samples its request. Cycle k ends
+    // at the edge after which core_cycle is k.
+    int     access_edge_count = 0;
+    bit     access_requested  = 1'b0;
+    longint access_cycle      = -1;
+
+    always @(posedge fab_clk) begin
+        if (access_edge_count > 0) begin
+            access_edge_count = access_edge_count - 1;
+            if (access_edge_count == 0)
+                access_requested = 1'b1;
+        end
+        if (fab_rst_n && ahb_hsel && ahb_htrans[1] && ahb_hready)
+            access_edge_count = 2;
+    end
+
+    always @(posedge core_clk)
+        if (access_requested) begin
+            access_cycle     = core_cycle + 1 + 3;
+            access_requested = 1'b0;
+        end
+
+    // irq after each core_clk edge, by cycle
+    localparam int HISTORY = 8192;
+
+    logic irq_after [HISTORY];
+
+    always @(posedge core_clk)
+        irq_after[int'(core_cycle % HISTORY)] <= irq;
+
+    function automatic logic irq_at(input longint cycle);
+        return irq_after[int'(cycle % HISTORY)];
+    endfunction
+
+    // First cycle in (from, to] after which irq is high, having been low
+    function automatic longint irq_rise(input longint from, input longint to);
+        for (longint k = from + 1; k <= to; k++)
+            if (irq_at(k) === 1'b1 && irq_at(k - 1) === 1'b0)
+                return k;
+        return -1;
+    endfunction
+
     // Each run sets its own limit, in cycles and in time.
     initial begin
         wait (cycle_limit != 0);
@@ -498,6 +542,10 @@ module ttr_monitor_tb;
     int  burst_left  = 0;
     int  gap_left    = 0;
 
+    // Sample gate_sample waits for core cycle gate_cycle.
+    int     gate_sample = -1;
+    longint gate_cycle  = 0;
+
     function automatic bit strobe_pattern();
         bit strobe;
         strobe = 1'b0;
@@ -542,7 +590,8 @@ module ttr_monitor_tb;
                 if (junk_strobes) begin
                     dc_valid = 1'b1;
                     junk_sent++;
-                end else if (!paused && !held_by_logs() && next_sample < sample_limit) begin
+                end else if (!paused && !held_by_logs() && next_sample < sample_limit
+                             && !(next_sample == gate_sample && core_cycle < gate_cycle)) begin
                     dc_valid                  = 1'b1;
                     {dc_i, dc_q}              = sample_word(next_sample);
                     sample_cycle[next_sample] = int'(core_cycle);
@@ -980,6 +1029,7 @@ module ttr_monitor_tb;
     int lm_unchecked [2][2];
     bit auto_release [2];
     bit log_reading  = 1'b1;
+    bit log_model_on = 1'b1;
     bit log_drops_expected = 1'b0;
     int vq_unit      [2][QUEUE_SIZE];
     int vq_bank      [2][QUEUE_SIZE];
@@ -1049,6 +1099,8 @@ module ttr_monitor_tb;
         int     cur;
         longint event_low;
 
+        if (!log_model_on)
+            return;
         target = units_done(log_period(log));
         while (lm_done[log] < target) begin
             cur = lm_cur[log];
@@ -2338,6 +2390,314 @@ module ttr_monitor_tb;
     endtask
 
     // ---------------------------------------------------------------
+    // Run: collisions
+    // ---------------------------------------------------------------
+
+    localparam int MEET_LEAD   = 64;
+    localparam int MEET_SETTLE = 80;
+
+    logic [31:0] plan [32];
+
+    // Core edge n, after which core_cycle is n, lies at (n - 0.5) periods.
+    function automatic longint core_edge_after(input realtime t);
+        longint n;
+        n = longint'($floor(t / core_period + 0.5)) + 1;
+        while (n > 1 && (real'(n) - 1.5) * core_period > t)
+            n--;
+        while ((real'(n) - 0.5) * core_period <= t)
+            n++;
+        return n;
+    endfunction
+
+    // Drive time of a single access that the core performs at least
+    // "lead" cycles from now, and its core cycle. Request edges closer
+    // than 0.5 ns to a core_clk edge are skipped, so the plan never
+    // rests on the order of two edges in one time step.
+    task automatic plan_access(input int lead, output realtime drive, output longint cycle);
+        realtime address_edge;
+        realtime request_edge;
+        longint  sample;
+
+        address_edge = fab_edge_after($realtime + lead * core_period, 1);
+        forever begin
+            request_edge = address_edge + 4.0 * FAB_HALF;
+            sample       = core_edge_after(request_edge);
+            if ((real'(sample) - 0.5) * core_period - request_edge >= 0.5
+                && request_edge - (real'(sample) - 1.5) * core_period >= 0.5)
+                break;
+            address_edge += 2.0 * FAB_HALF;
+        end
+        drive = address_edge - 2.0 * FAB_HALF + TICK_DELAY;
+        cycle = sample + 3;
+    endtask
+
+    // Runs one access at its planned drive time and checks the core cycle
+    // in which the core performed it.
+    task automatic timed_access(input bit write, input logic [13:0] addr, input logic [31:0] data,
+                                input realtime drive, input longint cycle, output logic [31:0] read_data);
+        check(drive > $realtime, "access planned in the past");
+        wait_until(drive);
+        u_host.set_entry(0, write, addr, data);
+        access_cycle = -1;
+        u_host.run(1);
+        check(u_host.list_done[0] && !u_host.list_error[0],
+              $sformatf("timed %s of 0x%04h failed", write ? "write" : "read", addr));
+        read_data = u_host.list_rdata[0];
+        check(access_cycle == cycle, $sformatf("access to 0x%04h performed in core cycle %0d, planned for %0d",
+                                               addr, access_cycle, cycle));
+    endtask
+
+    // Sends the samples up to a pause point and lets them settle.
+    task automatic send_until(input int index);
+        gate_sample  = -1;
+        sample_limit = index;
+        while (next_sample < index)
+            wait_core(1);
+        wait_core(MEET_SETTLE);
+    endtask
+
+    // Sends dump m from the pause point before its last sample, which
+    // leaves in core cycle "first" + 1, with a strobe in every cycle up to
+    // the next pause point.
+    task automatic send_dump(input int m, input longint first);
+        check(first > core_cycle, $sformatf("dump %0d planned to start in core cycle %0d, now %0d",
+                                            m, first, core_cycle));
+        check(next_sample == m * loop_len - 2, $sformatf("dump %0d not sent from its pause point", m));
+        gate_sample  = m * loop_len - 2;
+        gate_cycle   = first;
+        sample_limit = (m + 1) * loop_len - 2;
+    endtask
+
+    task automatic finish_dump();
+        while (next_sample < sample_limit)
+            wait_core(1);
+        wait_core(MEET_SETTLE);
+        gate_sample = -1;
+    endtask
+
+    function automatic longint last_sample_cycle(input int m);
+        return longint'(sample_cycle[m * loop_len - 1]);
+    endfunction
+
+    // Core cycle of the event of dump m from the rise of irq, which comes
+    // one edge after its status bit and "lag" more after the event.
+    function automatic longint event_from_irq(input int m, input longint from, input int lag);
+        longint rise;
+        rise = irq_rise(from, core_cycle);
+        if (rise < 0)
+            return -1;
+        return rise - 1 - lag;
+    endfunction
+
+    // Sends dump m alone and returns its event cycle less the cycle of its
+    // last sample.
+    task automatic measure_event(input int m, input int lag, input string text, output longint offset);
+        longint start;
+        longint event_cycle;
+
+        start = core_cycle + 8;
+        send_dump(m, start);
+        finish_dump();
+        event_cycle = event_from_irq(m, start, lag);
+        check(event_cycle >= 0, $sformatf("%s of dump %0d raised no irq", text, m));
+        offset = event_cycle - last_sample_cycle(m);
+        note($sformatf("%s of dump %0d in core cycle %0d, %0d cycles after its last sample",
+                       text, m, event_cycle, offset));
+    endtask
+
+    // Clears STATUS bits with the samples stopped. irq must fall at the
+    // first edge after the write takes effect, and not before.
+    task automatic clear_with_irq(input logic [31:0] bits);
+        logic [31:0] status;
+        longint      cycle;
+        longint      fall;
+
+        bus_read(REG_STATUS, status);
+        check((status & bits & irq_enable) != 0 && irq === 1'b1,
+              $sformatf("STATUS 0x%02h and irq %b before a clearing write of 0x%02h", status, irq, bits));
+        access_cycle = -1;
+        bus_write(REG_STATUS, bits);
+        cycle = access_cycle;
+        fall  = -1;
+        for (longint k = cycle - 8; k <= core_cycle && fall < 0; k++)
+            if (irq_at(k) === 1'b0 && irq_at(k - 1) === 1'b1)
+                fall = k;
+        note($sformatf("STATUS clear of 0x%02h takes effect in core cycle %0d, irq falls after cycle %0d",
+                       bits, cycle, fall));
+        check(cycle > 0 && fall == cycle + 1,
+              $sformatf("irq fell after cycle %0d, expected one cycle after the clearing write in cycle %0d",
+                        fall, cycle));
+        bus_read(REG_STATUS, status);
+        check((status & bits) == 0, $sformatf("STATUS 0x%02h after clearing 0x%02h", status, bits));
+    endtask
+
+    // A clearing write of DUMP_READY in the cycle of dump m. With the bit
+    // clear, irq rises one cycle after the meeting. With it set, irq stays
+    // high, where a dump one cycle late would show a one-cycle gap and a
+    // dump one cycle early would be cleared.
+    task automatic meet_status(input int m, input longint offset, input bit set_before);
+        realtime     drive;
+        longint      cycle;
+        longint      first;
+        longint      event_cycle;
+        logic [31:0] status;
+        logic [31:0] unused;
+        bit          steady;
+
+        bus_read(REG_STATUS, status);
+        check(status[BIT_DUMP_READY] == set_before && irq === set_before,
+              $sformatf("DUMP_READY %b and irq %b before dump %0d, expected %b", status[BIT_DUMP_READY], irq,
+                        m, set_before));
+        plan_access(MEET_LEAD, drive, cycle);
+        first = cycle - offset - 1;
+        send_dump(m, first);
+        timed_access(1'b1, REG_STATUS, 1 << BIT_DUMP_READY, drive, cycle, unused);
+        finish_dump();
+
+        if (set_before) begin
+            event_cycle = last_sample_cycle(m) + offset;
+            steady = 1'b1;
+            for (longint k = cycle - 4; k <= cycle + 6; k++)
+                if (irq_at(k) !== 1'b1)
+                    steady = 1'b0;
+            check(steady, $sformatf("irq not high throughout core cycles %0d to %0d", cycle - 4, cycle + 6));
+        end else begin
+            event_cycle = event_from_irq(m, first, 0);
+            check(irq_at(cycle) === 1'b0, "irq high before the dump");
+        end
+        note($sformatf("status meet at dump %0d (DUMP_READY %0s): clear takes effect in core cycle %0d, dump in cycle %0d",
+                       m, set_before ? "set" : "clear", cycle, event_cycle));
+        check(event_cycle == cycle, $sformatf("dump %0d in core cycle %0d missed the clearing write in cycle %0d",
+                                              m, event_cycle, cycle));
+        bus_read(REG_STATUS, status);
+        check(status[BIT_DUMP_READY] === 1'b1 && irq === 1'b1,
+              $sformatf("STATUS 0x%02h and irq %b after dump %0d met the clearing write", status, irq, m));
+    endtask
+
+    // A host access in the cycle of a power logger event of dump m: the
+    // write of a bank's last entry (lag 1, PLOG_FULL) or the drop of the
+    // dump (PLOG_OVERFLOW). Returns the read data.
+    task automatic meet_logger(input int m, input longint offset, input bit write, input logic [13:0] addr,
+                               input logic [31:0] data, input string text, output logic [31:0] read_data);
+        realtime drive;
+        longint  cycle;
+        longint  first;
+        longint  event_cycle;
+
+        check(irq === 1'b0, $sformatf("irq high before dump %0d", m));
+        plan_access(MEET_LEAD, drive, cycle);
+        first = cycle - offset - 1;
+        send_dump(m, first);
+        timed_access(write, addr, data, drive, cycle, read_data);
+        finish_dump();
+        event_cycle = event_from_irq(m, first, 1);
+        note($sformatf("%s at dump %0d: access in core cycle %0d, logger in cycle %0d",
+                       text, m, cycle, event_cycle));
+        check(event_cycle == cycle, $sformatf("%s: logger cycle %0d of dump %0d missed the access in cycle %0d",
+                                              text, event_cycle, m, cycle));
+    endtask
+
+    // Checks the power log entries of dump m in a bank and slot
+    task automatic expect_power_slot(input int m, input int bank, input int slot, input string text);
+        logic [31:0] data;
+        for (int e = 0; e < tone_count; e++)
+            for (int half = 0; half < 2; half++) begin
+                bus_read(log_address(POWER, bank, slot * tone_count + e) + 4 * half, data);
+                check(data === log_model_word(POWER, m - 1, e, half),
+                      $sformatf("%s: power bank %0d slot %0d entry %0d word %0d is 0x%08h, dump %0d has 0x%08h",
+                                text, bank, slot, e, half, data, m, log_model_word(POWER, m - 1, e, half)));
+            end
+    endtask
+
+    task automatic test_collisions();
+        longint      offset_a;
+        longint      offset_b;
+        longint      dump_offset;
+        longint      full_offset;
+        longint      drop_offset;
+        logic [31:0] data;
+
+        start_run();
+        cycle_limit = 40000;
+        for (int i = 0; i < 32; i++)
+            plan[i] = 'x;
+        $readmemh({case_root, "/", case_name, "/plan.hex"}, plan);
+        if ($isunknown(plan[20])) begin
+            check(1'b0, "collision plan missing or incomplete");
+            finish_run();
+        end
+
+        configure();
+
+        // The run releases power banks in chosen cycles and checks them
+        // itself, which the bench's log model does not follow.
+        log_model_on          = 1'b0;
+        log_reading           = 1'b0;
+        log_drops_expected    = 1'b1;
+        auto_release[DOPPLER] = 1'b0;
+        auto_release[POWER]   = 1'b0;
+        ready_mode            = READY_HIGH;
+        start_samples(STROBE_EVERY, 0);
+
+        // DUMP_READY against its clearing write
+        set_irq_enable(1 << BIT_DUMP_READY);
+        send_until(2 * loop_len - 2);
+        clear_with_irq(1 << BIT_DUMP_READY);
+        measure_event(2, 0, "DUMP_READY", offset_a);
+        clear_with_irq(1 << BIT_DUMP_READY);
+        measure_event(3, 0, "DUMP_READY", offset_b);
+        check(offset_a == offset_b, "dump offset differs between two dumps with the same strobes");
+        dump_offset = offset_b;
+        clear_with_irq(1 << BIT_DUMP_READY);
+        send_until(plan[0] * loop_len - 2);
+        meet_status(plan[0], dump_offset, 1'b0);
+        send_until(plan[1] * loop_len - 2);
+        meet_status(plan[1], dump_offset, 1'b1);
+        expect_reg(REG_STATUS, plan[2], "STATUS after the clearing writes met dumps");
+        read_dump_set();
+        check(set_dump == plan[1], $sformatf("dump set %0d after the meetings, expected %0d", set_dump, plan[1]));
+        clear_with_irq(1 << BIT_DUMP_READY);
+
+        // First fill of the power log, to time the bank swaps
+        set_irq_enable(1 << BIT_PLOG_FULL);
+        send_until(plan[3] * loop_len - 2);
+        measure_event(plan[3], 1, "power bank fill", full_offset);
+        clear_with_irq(1 << BIT_PLOG_FULL);
+
+        // Release of the full bank 0 in the cycle that fills bank 1
+        send_until(plan[4] * loop_len - 2);
+        meet_logger(plan[4], full_offset, 1'b1, REG_LOG_RELEASE, 1 << (2 + plan[5]), "release at the swap", data);
+        send_until((plan[6] + 1) * loop_len - 2);
+        expect_reg(REG_PLOG_STATE, plan[9], "PLOG_STATE after a release at the swap");
+        expect_power_slot(plan[6], plan[7], plan[8], "dump after the swap");
+        clear_with_irq(1 << BIT_PLOG_FULL);
+
+        // Read of the last entry of bank 0 in the cycle that writes it
+        send_until(plan[10] * loop_len - 2);
+        meet_logger(plan[10], full_offset, 1'b0, plan[11], '0, "read of the entry written", data);
+        check(data === plan[12], $sformatf("read in the cycle of the write gave 0x%08h, new entry 0x%08h, old 0x%08h",
+                                           data, plan[12], plan[13]));
+        clear_with_irq(1 << BIT_PLOG_FULL);
+
+        // Release of the full current bank in the cycle of a dropped dump
+        set_irq_enable(1 << BIT_PLOG_OVERFLOW);
+        send_until(plan[14] * loop_len - 2);
+        measure_event(plan[14], 1, "power dump drop", drop_offset);
+        clear_with_irq(1 << BIT_PLOG_OVERFLOW);
+        send_until(plan[15] * loop_len - 2);
+        meet_logger(plan[15], drop_offset, 1'b1, REG_LOG_RELEASE, 1 << (2 + plan[16]), "release at a dropped dump", data);
+        send_until((plan[17] + 1) * loop_len - 2);
+        expect_reg(REG_PLOG_STATE, plan[20], "PLOG_STATE after a release at a dropped dump");
+        expect_power_slot(plan[17], plan[18], plan[19], "dump after the release");
+        clear_with_irq(1 << BIT_PLOG_OVERFLOW);
+
+        // The rest of the samples, with every byte checked
+        set_irq_enable(32'h0);
+        start_samples(STROBE_EVERY, pause_point(sample_count + FLUSH_SAMPLES));
+        finish_traffic(1'b0);
+    endtask
+
+    // ---------------------------------------------------------------
     // Main
     // ---------------------------------------------------------------
 
@@ -2373,6 +2733,7 @@ module ttr_monitor_tb;
             "slip":         test_slip();
             "sync_margin":  test_sync_margin();
             "host":         test_host();
+            "collisions":   test_collisions();
             default:        check(1'b0, $sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
