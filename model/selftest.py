@@ -179,6 +179,13 @@ log.update(['c'])
 check('release at the swap', log.update(['d'], release_in_cycle=[0]), 'full')
 check('update after the swap', (log.update(['e']), log.read(0, 0), log.dropped), ('written', 'e', 0))
 
+# A release of a bank in the cycle that fills it
+log = model.Logger(1, 2)
+log.update(['a'])
+log.update(['b'], release_in_cycle=[0])
+log.update(['c'])
+check('release in the filling cycle', (log.update(['d']), log.update(['e'])), ('full', 'dropped'))
+
 # A read in the cycle of the write of its entry
 log = model.Logger(1, 2)
 check('entry before its write', log.read(0, 1), None)

@@ -313,9 +313,12 @@ class Logger:
                 self.banks[bank] = []
         self.pending_release = set()
 
-        # A release written in the cycle of the update waits for the next one.
+        # A release written in the cycle of the update waits for the next
+        # one. It counts only for a bank that is full before this update,
+        # because releasing a bank that is not full has no effect.
         for bank in release_in_cycle:
-            self.release(bank)
+            if self.full[bank]:
+                self.release(bank)
 
         if self.full[self.current]:
             self.dropped = min(self.dropped + 1, 0xFFFF)
