@@ -246,6 +246,8 @@ module ttr_monitor_tb;
         end
 
     // irq after each core_clk edge, by cycle
+    // The entry of cycle k is written at the edge that ends cycle k + 1,
+    // so the last valid one is that of core_cycle - 1.
     localparam int HISTORY = 8192;
 
     logic irq_after [HISTORY];
@@ -2483,7 +2485,7 @@ module ttr_monitor_tb;
     // one edge after its status bit and "lag" more after the event.
     function automatic longint event_from_irq(input int m, input longint from, input int lag);
         longint rise;
-        rise = irq_rise(from, core_cycle);
+        rise = irq_rise(from, core_cycle - 1);
         if (rise < 0)
             return -1;
         return rise - 1 - lag;
@@ -2519,7 +2521,7 @@ module ttr_monitor_tb;
         bus_write(REG_STATUS, bits);
         cycle = access_cycle;
         fall  = -1;
-        for (longint k = cycle - 8; k <= core_cycle && fall < 0; k++)
+        for (longint k = cycle - 8; k < core_cycle && fall < 0; k++)
             if (irq_at(k) === 1'b0 && irq_at(k - 1) === 1'b1)
                 fall = k;
         note($sformatf("STATUS clear of 0x%02h takes effect in core cycle %0d, irq falls after cycle %0d",
@@ -2619,10 +2621,12 @@ module ttr_monitor_tb;
 
         start_run();
         cycle_limit = 40000;
+        // A missing file leaves the fill, which no plan word can hold,
+        // also in a two-state simulator.
         for (int i = 0; i < 32; i++)
-            plan[i] = 'x;
+            plan[i] = 32'hFFFF_FFFF;
         $readmemh({case_root, "/", case_name, "/plan.hex"}, plan);
-        if ($isunknown(plan[20])) begin
+        if (plan[0] == 32'hFFFF_FFFF || plan[20] == 32'hFFFF_FFFF) begin
             check(1'b0, "collision plan missing or incomplete");
             finish_run();
         end
