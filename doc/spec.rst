@@ -491,8 +491,32 @@ every TopMetal1 pin would hide the drop.
 The core tree starts at the ``core_clk`` pin on the west edge, runs a
 buffered trunk to the centre of its sinks and fans out in a balanced tree.
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit behind the
-wrapper ``ttr_clock_gate`` and gate every datapath register group with the
-internal enable. The fanout limit of 8 binds the tree. The insertion delay
+wrapper ``ttr_clock_gate``. Every register group of eight or more flops
+that shares an enable has a gate of its own, fed from the root clock of
+its domain and opened by exactly the condition under which the group may
+change. The group then carries no load enable. The datapath units are
+gated by the internal enable, and their groups that change only at a dump,
+a loop update or a symbol by that enable ANDed with the event. The
+decoder's metric, decision and result registers are gated by its step
+enables, the register file by each register's write or event, the
+loggers, stream FIFO and SRAM read-data registers by their write or read,
+and the bridge and AHB slave by their capture conditions, the fabric-side
+ones on ``fab_clk``. At ``TONE_COUNT`` = 3 the netlist holds 110 gates.
+
+A gate's enable must be settled before its clock pin rises, and that pin
+sits earlier in the tree than the flops, so every enable is taken from
+registers through a few gates. Where a compare was too deep, the group
+steps one enabled edge later from registered flags. The carrier loop
+index is such a group, and it is exact because the loop length register
+stores no value below 32 (section 3).
+
+Groups that stay on the free clock are the sample input registers, which
+load in every core cycle, the strobe and freeze copies that form the
+enable, the synchronizers and reset synchronizers, and control registers
+of fewer than eight flops. The project's clock gating report lists, per
+unit, the flops behind a gate and those on the free clock with the reason
+for each, and fails on a free register without one. The fanout limit of 8
+binds the tree. The insertion delay
 from each clock pin to every sink, SRAM clock pins included, is at most
 2.7 ns at the slow corner, so that it matches the down-converter's and the
 fabric's trees. The project's own script measures it at every sink. The
