@@ -69,3 +69,33 @@ C4    a fabric reset during a dump read leaves the set held and  serious   the h
 The fixes of C1, C2 and C4 are each undone in turn by a fault of the
 sign-off configuration, and the bench fails on each (``slip`` for C1,
 ``fab_reset`` for C2 and C4).
+
+3. Review of the implementation
+===============================
+
+The signed-off block of run 10 was reviewed once more by reading its RTL,
+constraints, flow scripts, run records and layout picture, with no flow
+run. Its findings are given in the following table with their fixes and
+the runs that cover them.
+
+====  =========================================================  ========  ===============================================================  ==============================================
+Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
+====  =========================================================  ========  ===============================================================  ==============================================
+I1    the outline was derived again from every netlist, so a     serious   die and core fixed in the flow settings at the frozen            placed-layout check (die and core as frozen,
+      netlist change moved the die that the chip plans around              netlist's 1,892.64 x 1,262.52 um core; the locked limits hold    starting utilization), sign-off goal
+                                                                           the die area to 2,465,000 um2                                    ``die_area_um2``, runs 11 and 12
+I2    only six datapath units were gated; the decoder, register  serious   every group of eight or more flops that shares an enable has a   clock gating report of the routed layout,
+      file, loggers, stream and host interface ran on the free             gate (110 gates, 5,223 of 5,410 flops), the decoder results on   sign-off power (35.0 to 17.5 mW), insertion
+      clock, and 128 decoder result flops loaded every cycle               the step enable                                                  and hold at both corners, runs 11 and 12
+I3    the run records gave slacks without paths, and the         minor     worst setup and hold paths, the ten worst endpoints by unit      ``make worst-paths`` and ``make overflow-map``
+      overflowed global-route edges were not located                       and the overflow places are reported by own scripts in every     in ``make signoff``, record of run 12
+                                                                           sign-off run
+I4    the block had to return to SIGNOFF PASS after I1 and I2,   serious   clean rebuild with the locked limits beside the checkout         run 12
+      with the lock compared
+I5    the delivered SDC sourced the sign-off command's helper    serious   each mode and corner gets an SDC with every value resolved,      ``make views``, Liberty views against the
+      by a path of this machine                                            written from the routed database                                 routed layout (``make view-timing``)
+====  =========================================================  ========  ===============================================================  ==============================================
+
+The gated netlist holds 628,544 um2 of cells, so its starting utilization
+in the frozen core is 50.0%, two points under 52%. The outline stays
+frozen, and the miss is listed with the placed-layout check.
