@@ -1812,6 +1812,12 @@ module ttr_monitor_tb;
             wait_core(2);
             core_reset_pulse();
 
+            // A pulse between two edges opens no clock gate, so a register
+            // without its asynchronous reset keeps the configuration here,
+            // where a functional reset would load it with the cleared write
+            // data.
+            check_reset_values($sformatf("after core reset pulse %0d in test mode", shift + 1));
+
             begin_traffic(STROBE_RANDOM, limit, 32'h7F);
             strobe_percent = 70;
             finish_traffic(1'b0);
