@@ -39,29 +39,29 @@ no other file.
 
 Port delays count from the clock edge at the block's own clock pin
 (``core_clk`` or ``fab_clk``). The budgets of the TT&R monitor block
-specification, section 11, count from the mean clock arrival at the
-block's registers. Each delay in the files is therefore the budget plus
-the clock arrival, at that corner, of the register nearest the mean:
-the late arrival for ``-max`` and the early arrival for ``-min``. Because
-that arrival differs by about 0.9 ns between the corners, each corner has
-its own file, to be used with the Liberty view of the same corner. The
-arrivals of run 10 are given in the following table, and each file lists
-its own in its header.
+specification, section 11, count from the
+mean clock arrival at the block's registers. Each delay in the files is
+therefore the budget plus the clock arrival, at that corner, of the
+register nearest the mean: the late arrival for ``-max`` and the early
+arrival for ``-min``. Because that arrival differs by up to 1.25 ns
+between the corners, each corner has its own file, to be used with the
+Liberty view of the same corner. The arrivals of run 11 are given in the
+following table, and each file lists its own in its header.
 
 ==============  ==========  =====================  =====================
 Clock           Corner      Early, ``-min`` (ns)   Late, ``-max`` (ns)
 ==============  ==========  =====================  =====================
-``core_clk``    slow        1.530                  1.692
-``core_clk``    fast        0.677                  0.748
-``fab_clk``     slow        0.519                  0.573
-``fab_clk``     fast        0.235                  0.260
+``core_clk``    slow        1.953                  2.158
+``core_clk``    fast        0.819                  0.905
+``fab_clk``     slow        0.875                  0.967
+``fab_clk``     fast        0.381                  0.421
 ==============  ==========  =====================  =====================
 
-On the routed layout of run 10 the files give every port the slack that
+On the routed layout of run 10 the files gave every port the slack that
 the project's own constraints give it, within 12 ps at the slow corner
 and 1.4 ps at the fast one. The difference comes from the choice of the
-reference register, whose arrival lies 11 ps from that of the register
-that sign-off picks.
+reference register, whose arrival lay 11 ps from that of the register
+that sign-off picks. This comparison was not repeated on run 11.
 
 1.2 Timing views
 ----------------
@@ -71,18 +71,18 @@ small top, times it with the functional constraints of its corner, and
 compares the setup and hold slack of every budgeted port with that of
 the routed layout with its SPEF. The check fails on a difference above
 20 ps or on a check that only one side times. The largest differences
-of run 10 are given in the following table, in ps. None is above 20 ps.
-They will be measured again on the release run.
+of run 11 are given in the following table, in ps. None is above 20 ps,
+and all 264 checks of each corner agree.
 
 =========================================  ======  ==========  ==========  ==========  ==========
 Ports                                      Timed   Setup slow  Hold slow   Setup fast  Hold fast
 =========================================  ======  ==========  ==========  ==========  ==========
-``dc_i``, ``dc_q``, ``dc_valid``           33      1.5         1.6         0.6         0.6
-``dec_ready``                              1       2.4         2.3         2.3         2.1
-``dec_data``, ``dec_valid``, ``irq``       10      2.0         1.3         1.0         0.5
-AHB inputs                                 53      5.2         4.1         4.0         3.2
-AHB outputs                                34      2.8         2.4         2.2         1.8
-``fab_rst_n``                              1       1.4         1.8         1.7         1.8
+``dc_i``, ``dc_q``, ``dc_valid``           33      2.4         2.6         1.5         1.5
+``dec_ready``                              1       0.5         0.3         0.1         0.1
+``dec_data``, ``dec_valid``, ``irq``       10      3.7         0.9         2.0         1.4
+AHB inputs                                 53      5.9         4.8         5.2         4.7
+AHB outputs                                34      2.2         1.4         1.0         0.5
+``fab_rst_n``                              1       0.8         1.0         0.3         0.4
 =========================================  ======  ==========  ==========  ==========  ==========
 
 ``ahb_htrans[0]`` is read by no register and is timed on neither side.
@@ -95,10 +95,10 @@ shift mode is timed on the netlist with its SPEF.
 ------------
 
 ``make check-abstract`` checks the LEF against the pin edges of section
-2 and the layers of section 4. In run 10 every signal pin lies on its
-edge on Metal2 or Metal3, the supply pins lie on TopMetal1 only, an
-obstruction covers the whole outline on each of Metal1 to Metal5 (and on
-TopMetal1), and nothing lies on TopMetal2.
+2 and the layers of section 4. In run 11 every signal
+pin lies on its edge on Metal2 or Metal3, the supply pins lie on
+TopMetal1 only, an obstruction covers the whole outline on each of
+Metal1 to Metal5 (and on TopMetal1), and nothing lies on TopMetal2.
 
 2. Pins
 =======
@@ -159,6 +159,6 @@ are 1 and both resets are held high. There are eight scan chains from
 views of section 1, the testbench's hand-off run on the netlist view
 with its log, case and a note on how to run it again, the record and
 sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. In run 10 the
-hand-off run passed on the routed netlist in 35,900 core cycles with
-2,048 checks.
+``MANIFEST.sha256`` with the checksum of every file. In run 11 the
+hand-off run (``make handoff-sim``) passed on the netlist view in 35,838
+core cycles with 2,047 checks.
