@@ -6,6 +6,17 @@
 TT&R monitor integration notes
 ======================================
 
+``ttr_monitor`` is a flat hard macro in IHP SG13G2 with a die of
+1,916.64 x 1,285.20 um and six SRAMs. Its core runs on ``core_clk`` at
+140 MHz and its AHB-Lite slave on ``fab_clk`` at 50 MHz, and the two
+clocks are asynchronous. The block has a functional mode (``func``) and a
+scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
+are TopMetal1 straps, and TopMetal2 belongs to the chip.
+
+The figures below are those of run 11, the layout with clock gates, and
+each names its run. The release run rebuilds the same commit and is
+expected to give the same figures.
+
 1. Views
 ========
 
@@ -38,8 +49,7 @@ port delays and the bounds of the crossings, object by object. They read
 no other file.
 
 Port delays count from the clock edge at the block's own clock pin
-(``core_clk`` or ``fab_clk``). The budgets of the TT&R monitor block
-specification, section 11, count from the
+(``core_clk`` or ``fab_clk``). The budgets of section 2 count from the
 mean clock arrival at the block's registers. Each delay in the files is
 therefore the budget plus the clock arrival, at that corner, of the
 register nearest the mean: the late arrival for ``-max`` and the early
@@ -94,8 +104,8 @@ shift mode is timed on the netlist with its SPEF.
 1.3 Abstract
 ------------
 
-``make check-abstract`` checks the LEF against the pin edges of section
-2 and the layers of section 4. In run 11 every signal
+``make check-abstract`` checks the LEF against the pin edges and layers
+of section 2 and the supply layer of section 6. In run 11 every signal
 pin lies on its edge on Metal2 or Metal3, the supply pins lie on
 TopMetal1 only, an obstruction covers the whole outline on each of
 Metal1 to Metal5 (and on TopMetal1), and nothing lies on TopMetal2.
@@ -106,10 +116,61 @@ Metal1 to Metal5 (and on TopMetal1), and nothing lies on TopMetal2.
 The sample input enters on the west edge, the decoded stream and the
 interrupt leave on the east edge, the AHB-Lite slave and ``fab_clk`` sit in
 the gap between the power-log banks on the north edge, and the scan pins
-sit in the gap between the Doppler-log banks on the south edge. The external
-budgets that the block was closed against are those of the TT&R monitor
-block specification, section 11. The top level must meet the complement of
-each budget on its side.
+sit in the gap between the Doppler-log banks on the south edge. The
+signal pins are Metal3 pins on the west and east edges and Metal2 pins on
+the north and south edges. The position is the pin's centre along its
+edge, in um from the die's lower left corner, as placed in the routed DEF
+of run 11.
+
+Each budget is the delay outside the block, counted from the clock edge
+at the block's registers, that is from the mean arrival of section 3. It
+is the maximum input delay of an input or the maximum output delay of an
+output, and every minimum is 0 ns. The block was closed against these
+budgets (TT&R monitor block specification, section 11), so the top level
+must meet the complement of each budget on its side. The pins are given
+in the following table.
+
+======================  ===  =====  =========  ===================  ============  ============
+Pin                     Dir  Edge   Layer      Position (um)        Budget (ns)   Clock
+======================  ===  =====  =========  ===================  ============  ============
+``core_clk``            in   west   Metal3     y 527.94             clock         7.14 ns
+``core_rst_n``          in   west   Metal3     y 150.78             see below     async
+``dc_i[15:0]``          in   west   Metal3     y 757.26 to 1002.54  3.2           ``core_clk``
+``dc_q[15:0]``          in   west   Metal3     y 727.02 to 1004.22  3.2           ``core_clk``
+``dc_valid``            in   west   Metal3     y 764.82             3.2           ``core_clk``
+``dec_data[7:0]``       out  east   Metal3     y 512.82 to 518.70   2.9           ``core_clk``
+``dec_ready``           in   east   Metal3     y 519.54             2.9           ``core_clk``
+``dec_valid``           out  east   Metal3     y 520.38             2.9           ``core_clk``
+``irq``                 out  east   Metal3     y 521.22             2.9           ``core_clk``
+``fab_clk``             in   north  Metal2     x 901.92             clock         20 ns
+``fab_rst_n``           in   north  Metal2     x 876.96             10.0          ``fab_clk``
+``ahb_hsel``            in   north  Metal2     x 882.72             10.0          ``fab_clk``
+``ahb_haddr[13:0]``     in   north  Metal2     x 846.24 to 879.84   10.0          ``fab_clk``
+``ahb_htrans[1]``       in   north  Metal2     x 881.76             10.0          ``fab_clk``
+``ahb_htrans[0]``       in   north  Metal2     x 1098.72            not read      none
+``ahb_hwrite``          in   north  Metal2     x 876.00             10.0          ``fab_clk``
+``ahb_hsize[2:0]``      in   north  Metal2     x 884.64 to 887.52   10.0          ``fab_clk``
+``ahb_hwdata[31:0]``    in   north  Metal2     x 837.60 to 929.76   10.0          ``fab_clk``
+``ahb_hready``          in   north  Metal2     x 883.68             10.0          ``fab_clk``
+``ahb_hrdata[31:0]``    out  north  Metal2     x 817.44 to 869.28   9.0           ``fab_clk``
+``ahb_hreadyout``       out  north  Metal2     x 920.16             9.0           ``fab_clk``
+``ahb_hresp``           out  north  Metal2     x 897.12             9.0           ``fab_clk``
+``scan_en``             in   south  Metal2     x 1095.84            static        none
+``test_mode``           in   south  Metal2     x 914.40             static        none
+``scan_in[7:0]``        in   south  Metal2     x 816.48 to 1097.76  10.0 (shift)  tester clock
+``scan_out[7:0]``       out  south  Metal2     x 818.40 to 1099.68  10.0 (shift)  tester clock
+``VDD``                 io   none   TopMetal1  25 straps            supply        none
+``VSS``                 io   none   TopMetal1  25 straps            ground        none
+======================  ===  =====  =========  ===================  ============  ============
+
+``core_rst_n`` has no budget. It is asynchronous, and its path to the
+reset synchronizers is bounded to 7.14 ns by ``set_max_delay``. In the
+functional mode ``scan_en`` and ``test_mode`` must be 0, and the scan
+pins are bounded to 7.14 ns in the same way, since nothing uses them.
+In the shift mode the scan pins have a budget of 10 ns against the 40 ns
+tester clock, and the functional pins keep their functional budgets.
+Every input is driven by ``sg13g2_buf_2`` and every output sees 20 fF in
+the constraints. The supply straps are described in section 6.
 
 3. Clocks
 =========
@@ -117,33 +178,142 @@ each budget on its side.
 ``core_clk`` and ``fab_clk`` are asynchronous in functional mode. In scan
 shift both must come from one tester clock in phase, at 25 MHz. The
 insertion delay of each clock, SRAM clock pins included, is at most 2.7 ns
-at the slow corner, to match the down-converter's and fabric's trees. The
-SRAM clock pins are clocked about 1 ns ahead of their interface registers
-on purpose.
+at the slow corner, to match the down-converter's and fabric's trees.
+The clock gates (``sg13g2_slgcp_1``) are part of the ``core_clk`` tree,
+not sinks.
 
-4. Power
+``make insertion-delay`` times the routed layout with its SPEF and the
+functional constraints, and measures the late arrival of every sink at
+the slow and at the fast corner. The results of run 11 are given in the
+following table, in ns, with the late arrival of the register nearest
+the mean (section 1.1) for comparison.
+
+=============  ======  =====  ==============  ==============  ==============  ==================
+Clock          Corner  Sinks  Latest sink     Earliest sink   Mean register   SRAM clock pins
+=============  ======  =====  ==============  ==============  ==============  ==================
+``core_clk``   slow    5,241  2.202           1.059           2.158           1.059 to 1.129
+``core_clk``   fast    5,241  0.945           0.463           0.905           0.463 to 0.494
+``fab_clk``    slow    178    0.984           0.958           0.967           none
+``fab_clk``    fast    178    0.432           0.419           0.421           none
+=============  ======  =====  ==============  ==============  ==============  ==================
+
+Every sink lies within 2.7 ns in run 11, the latest 0.50 ns below the
+limit. The latest ``fab_clk`` sink at the slow corner is the scan lockup
+latch.
+
+The eight SRAM clock pins are clocked ahead of the registers on purpose,
+because the survivor SRAMs' clock-to-output time is 5.34 ns at the slow
+corner. Against the register nearest the mean, the advance in run 11 is
+1.03 to 1.10 ns at the slow corner and 0.41 to 0.44 ns at the fast one.
+A top-level tree that is balanced at the block's clock pins must count
+the arrivals of this table as the block's own insertion delay.
+
+4. Sample latency
+=================
+
+The station calibrates its range measurement against a constant latency
+from the sample pins to the correlators. A sample on ``dc_i``, ``dc_q``
+and ``dc_valid`` is captured in the input register (stage 0) at a rising
+edge of ``core_clk``. It reaches the input registers of every tone
+correlator, of the subcarrier demodulator and of the carrier loop
+(stage 7) exactly 7 accepted samples later, the same for every tone. With
+a strobe in every cycle that is 7 core cycles, or 50.0 ns, after the
+capturing edge.
+
+The latency is counted in accepted samples, not in cycles, because every
+register after stage 0 advances only with an accepted sample. Gaps in
+the strobe delay a sample in time but never change the count. The count
+is set by the stage table of the TT&R monitor block specification,
+section 4, and is within the limit of 8 that the station's calibration
+requires. Because the dump boundaries are counted at stage 1, a change of
+this latency would show in every accumulated value, and every dump of
+every bench run matched the reference model bit for bit on the routed
+netlist of run 11.
+
+5. Power
 ========
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS).
-TopMetal2 belongs to the chip, and the block has nothing on it. The block
-was analysed with the chip's horizontal TopMetal2 straps alternating VDD
-and VSS at a 100 um pitch, so that each net is fed every 200 um along every
-TopMetal1 strap of that net. A coarser chip grid raises the block's drop.
+The sign-off power is computed at the typical corner (typ_1p20V_25C,
+1.2 V), because the power configuration names no corner. The power check
+simulates the workload run of the testbench on the routed netlist, takes
+the toggle count and high time of every net (100% of the 176,328 pins
+annotated), and times the routed layout with the typical SPEF of the
+sign-off extraction. Glitches are not counted, because the simulation has
+no cell delays. The workload lasts 382.04 us. Its samples stream at one
+per core cycle from about 21 us to about 150 us, and after them the host
+reads the logs while the datapath clocks are gated off.
 
-The static IR drop limit of 3% on each rail is the block's own share. The
-chip's drop from its pads to the TopMetal2 straps adds to it, so the chip
-budget must leave room for both.
+The power of the whole workload and of shorter windows of it is given in
+the following table. Each window was computed by the sign-off command's
+own power and IR checks, on a copy of the configuration with
+``power.from_ns`` and ``power.to_ns`` set to the window, so every figure
+comes from the same simulation, layout and corner. The current is the
+power over 1.2 V, and it flows in VDD and back in VSS alike.
 
-5. Fill
+=================================  ===================  ==========  ==========  ==========  ============
+Window (run 11)                    Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
+=================================  ===================  ==========  ==========  ==========  ============
+whole workload, sign-off figure    0 to 382.04          17.45       4.56        0.17        14.5
+samples streaming                  30.00 to 145.00      42.31       7.61        1.29        35.3
+around dump 40                     94.15 to 94.55       42.82       7.67        1.39        35.7
+between dumps 40 and 41            95.02 to 95.42       41.05       7.55        0.41        34.2
+host reading the logs              160.00 to 380.00     4.47        2.99        0.01        3.7
+=================================  ===================  ==========  ==========  ==========  ============
+
+The sign-off figure is an average that includes the long idle tail of
+the workload. While samples stream, the block draws 42.3 mW. The highest
+window found is the 400 ns around a dump, at 42.8 mW, so the peak current
+of each rail is taken as 35.7 mA. This figure is an estimate in three
+ways. It is the mean over a window of 56 core cycles, so the current
+within a cycle, which peaks at the clock edges, is higher and was not
+computed. Only the five windows of the table were computed, and windows
+around other events (loop updates, tracebacks, log writes) were not
+searched. Glitch power is left out. The leakage is 0.01 mW at this
+corner, and the power at the slow and fast corners was not computed.
+
+6. Power grid
+=============
+
+The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide,
+25 for VDD and 25 for VSS, alternating at 37.8 um over the full core
+height. The VSS straps are centred at x = 30.9 + 75.6 k um and the VDD
+straps at x = 68.7 + 75.6 k um (k = 0 to 24). TopMetal2 belongs to the
+chip, and the block has nothing on it.
+
+The block was analysed with the chip's horizontal TopMetal2 straps
+alternating VDD and VSS at a 100 um pitch, so that each net is fed every
+200 um along every TopMetal1 strap of that net (175 feed points for VDD
+and 150 for VSS). The sign-off command's IR check computed the static
+drop of each rail with only these points as ideal supplies. To show what
+a coarser chip grid does, the same check ran on a copy of the
+configuration with the feed points of a 200 um strap pitch (75 points on
+each net). The results of run 11 are given in the following table.
+
+=====================  ==========  ======================  ======================
+Power (run 11)         Pitch (um)  Worst drop, VDD         Worst drop, VSS
+=====================  ==========  ======================  ======================
+17.45 mW, workload     100         0.040% (0.48 mV)        0.045% (0.55 mV)
+17.45 mW, workload     200         0.045% (0.54 mV)        0.050% (0.60 mV)
+42.31 mW, streaming    100         0.077% (0.92 mV)        0.061% (0.73 mV)
+42.31 mW, streaming    200         0.089% (1.07 mV)        0.076% (0.92 mV)
+=====================  ==========  ======================  ======================
+
+Doubling the pitch raises the worst drop by 10% to 16%, and at 200 um it
+stays below 0.1%, because the TopMetal1 straps carry the current along
+the block. The static drop limit of 3% on each rail is the block's own
+share. The chip's drop from its pads to the TopMetal2 straps adds to it,
+so the chip budget must leave room for both.
+
+7. Fill
 =======
 
 The rows are filled with the kit's filler cells, without decap. The block
 carries no metal or active fill, and the kit's density rules were not run on
 it, so the chip's fill step must cover the block's area and its density check
 must include it. The main and extra DRC rules ran on the block's GDS without
-fill and found no marker.
+fill and found no marker in run 11.
 
-6. Resets and test
+8. Resets and test
 ==================
 
 ``core_rst_n`` may assert asynchronously and is released inside through a
@@ -152,7 +322,7 @@ synchronously to ``fab_clk``. In scan shift ``scan_en`` and ``test_mode``
 are 1 and both resets are held high. There are eight scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%.
 
-7. Hand-off package
+9. Hand-off package
 ===================
 
 ``make handoff`` builds the views and collects in ``build/handoff`` the
