@@ -313,17 +313,120 @@ it, so the chip's fill step must cover the block's area and its density check
 must include it. The main and extra DRC rules ran on the block's GDS without
 fill and found no marker in run 11.
 
-8. Resets and test
-==================
+8. Resets
+=========
 
-``core_rst_n`` may assert asynchronously and is released inside through a
-two-flop synchronizer. ``fab_rst_n`` is AHB HRESETn and must be released
-synchronously to ``fab_clk``. In scan shift ``scan_en`` and ``test_mode``
-are 1 and both resets are held high. There are eight scan chains from
-``scan_in[i]`` to ``scan_out[i]``, balanced within 5%.
+Each domain has its own reset, and each reset reaches the other domain
+through a reset synchronizer of that domain, which asserts at once and
+releases after two edges. The behaviour of each domain is given in the
+following table.
 
-9. Hand-off package
-===================
+=====================  ===========================================  ===========================================
+Event                  Core domain (``core_clk``)                   Fabric domain (``fab_clk``)
+=====================  ===========================================  ===========================================
+``core_rst_n`` falls   the datapath, decoder, stream, loggers and   the bridge request, acknowledge synchronizer
+                       registers are cleared at once,               and read-data capture are cleared at once,
+                       ``dec_valid`` is low and samples are         every access answers ERROR, and an access
+                       ignored                                      in flight ends with ERROR
+``core_rst_n`` rises   leaves reset at the second ``core_clk``      sees the core out of reset at the fourth
+                       edge, and samples are numbered from 0        ``fab_clk`` edge, and an access that starts
+                       again                                        after it completes normally
+``fab_rst_n`` falls    the bridge acknowledge is held low, a held   the AHB slave and the bridge request are
+                       dump shadow set is released, and the         cleared
+                       datapath keeps running
+``fab_rst_n`` rises    sees the fabric out of reset two             the first transfer in the cycle after the
+                       ``core_clk`` edges after the next            rise is accepted
+                       ``fab_clk`` edge
+=====================  ===========================================  ===========================================
+
+``core_rst_n`` may assert at any time and is released inside the block,
+so it needs no timing at the top level beyond its 7.14 ns bound.
+``fab_rst_n`` is the AHB HRESETn and must be released synchronously to
+``fab_clk``, within the 10 ns input budget of section 2. The core domain
+takes the fabric reset from a ``fab_clk`` register of the pin, so it sees
+a fabric reset from the first ``fab_clk`` edge after the pin falls. A
+write whose request the core has already sampled when the fabric reset
+asserts still takes effect. The TT&R monitor interface specification,
+section 4, gives the exact edges of an access.
+
+In test mode (``test_mode`` 1) the reset synchronizers are bypassed, so
+each reset acts on the other domain without delay. In scan shift both
+resets must be held high.
+
+9. Scan
+=======
+
+Every flop is a scan flop, stitched into eight chains from
+``scan_in[i]`` to ``scan_out[i]``. The chains of run 11, as traced in the
+routed netlist by ``make scan-shift``, are given in the following table.
+
+=======  ======  ============  =================================================
+Chain    Flops   Lockup latch  Content
+=======  ======  ============  =================================================
+0        677     1             the fabric-domain flops, then core flops
+1        677     0             core flops
+2 to 7   676     0             core flops
+=======  ======  ============  =================================================
+
+The chains hold all 5,410 flops, and the longest holds 0.1% more than the
+shortest. In chain 0 the fabric-domain flops are followed by a lockup
+latch, transparent while ``fab_clk`` is low, and then by the core flops.
+No chain inverts, so ``scan_out[i]`` gives back the data shifted into
+``scan_in[i]``.
+
+The tester applies the following shift protocol.
+
+- ``scan_en`` and ``test_mode`` are 1 for the whole shift.
+- ``core_rst_n`` and ``fab_rst_n`` are held high.
+- ``core_clk`` and ``fab_clk`` both carry the one tester clock, in phase,
+  with a 40 ns period.
+- The scan inputs change and the scan outputs are strobed away from the
+  rising edge, within the 10 ns budgets of section 2. The block's shift
+  test changes the inputs and reads the outputs at the falling edge.
+- A full load or unload takes 677 shift cycles.
+
+``scan_en`` is also the test enable of every clock gate, so every gate
+passes the clock during shift. In run 11 every chain passed the flush
+test on the routed netlist, the sequence 0011... of 681 or 680 bits at
+25 MHz.
+
+10. Known limitations
+=====================
+
+None of the following fails a check of run 11. Each is given with the
+figure that bounds it.
+
+- Three of the 30 mutants of the full set survive (27 caught, 90%), and
+  one of the 20 of the control set (19 caught, 95%). The survivors leave
+  out the reset of ``u_demod.mid7``, of the first acknowledge
+  synchronizer flop and of ``u_regs.g_tone[2].aid``, and hold the
+  decoder's ``pair_done`` at 1 in the logic of ``first_symbol``. The bench
+  README argues that neither of the first two can change a port. The
+  other two are not argued.
+- In test mode, a core reset pulse that spans no ``fab_clk`` edge during
+  an access leaves that access hanging. A pulse shorter than one
+  ``fab_clk`` period (20 ns) can do so, so in test mode ``core_rst_n``
+  must stay low for at least 20 ns. The functional mode is not affected.
+- The symbol loop cannot follow a beacon with fewer than four samples per
+  symbol, the limit of ``SYM_FREQ`` (0x40000000). At one sample per core
+  cycle that is at most 35 Msymbol/s.
+- The kit's density rules were not run and the block carries no metal
+  fill. The chip's fill step must cover the whole die of 2.46 mm2.
+- At 4 and 5 tones only three bench runs are simulated (hand-off,
+  overflow and short dumps), against twelve at 3 tones, and only the
+  3-tone block is signed off. The 4-tone design was synthesized to 49,567
+  logic cells in run 01 and laid out in the trial run 02, both before the
+  clock gates.
+- The block holds 41,074 logic cells and 5,410 registers after synthesis
+  in run 11, 32% more than the estimate of about 31,000 cells. Placed,
+  without fill, it holds 49,660 cells of 761,467 um2.
+- The starting utilization of the gated netlist is 50.0% (628,544 um2 of
+  cells and 565,255 um2 of SRAMs in the frozen core of 2,389,496 um2),
+  against the 52% of the frozen outline. The outline stays, and the
+  placed-layout check reports the target as missed.
+
+11. Hand-off package
+====================
 
 ``make handoff`` builds the views and collects in ``build/handoff`` the
 views of section 1, the testbench's hand-off run on the netlist view
