@@ -13,9 +13,13 @@ clocks are asynchronous. The block has a functional mode (``func``) and a
 scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
 are TopMetal1 straps, and TopMetal2 belongs to the chip.
 
-The figures below are those of run 11, the layout with clock gates, and
-each names its run. The release run rebuilds the same commit and is
-expected to give the same figures.
+The figures below are those of run 11, the first layout with clock gates,
+and each names its run. Runs 12 and 13 rebuilt the block from new clones
+of later commits, which changed only the testbench and the documents.
+Their final DEF equals run 11's byte for byte, and every figure of their
+sign-off reports equals run 11's but the bench's cycle count and mutant
+score. Run 13 is the release run, and its own checks gave the same
+insertion delays, chains and view comparisons as run 11.
 
 1. Views
 ========
@@ -393,16 +397,15 @@ test on the routed netlist, the sequence 0011... of 681 or 680 bits at
 10. Known limitations
 =====================
 
-None of the following fails a check of run 11. Each is given with the
+None of the following fails a check of run 13. Each is given with the
 figure that bounds it.
 
-- Three of the 30 mutants of the full set survive (27 caught, 90%), and
-  one of the 20 of the control set (19 caught, 95%). The survivors leave
-  out the reset of ``u_demod.mid7``, of the first acknowledge
-  synchronizer flop and of ``u_regs.g_tone[2].aid``, and hold the
-  decoder's ``pair_done`` at 1 in the logic of ``first_symbol``. The bench
-  README argues that neither of the first two can change a port. The
-  other two are not argued.
+- Two of the 30 mutants of the full set survive in run 13 (28 caught,
+  93%), and one of the 20 of the control set (19 caught, 95%). The
+  survivors leave out the reset of ``u_demod.mid7`` and of the first
+  acknowledge synchronizer flop, and load the decoder's symbol pair in
+  every cycle. The bench README argues that none of them can change a
+  port within the specification.
 - In test mode, a core reset pulse that spans no ``fab_clk`` edge during
   an access leaves that access hanging. A pulse shorter than one
   ``fab_clk`` period (20 ns) can do so, so in test mode ``core_rst_n``
@@ -432,6 +435,10 @@ figure that bounds it.
 views of section 1, the testbench's hand-off run on the netlist view
 with its log, case and a note on how to run it again, the record and
 sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. In run 11 the
+``MANIFEST.sha256`` with the checksum of every file. In run 13 the
 hand-off run (``make handoff-sim``) passed on the netlist view in 35,838
-core cycles with 2,047 checks.
+core cycles with 2,047 checks, in the four-state simulator with the kit's
+cell models. The sign-off command's two-state runs of the same case on
+the RTL and on both netlists passed in 35,807 cycles with 2,043 checks.
+The traffic and outputs are the same, and the four-state run ends 220 ns
+later. The cause of that difference was not traced.

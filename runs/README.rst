@@ -29,6 +29,9 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 08     a0278ab   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
 09     eb7b808   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
 10     50bb8a3   sign-off pass  +0.458      0         +0.054      22        0          800,470         ``10_final_signoff.rst``
+11     44b9e16   sign-off       +0.729      0         +0.036      4         0          761,467         ``11_clock_gating.rst``
+12     9da9a41   sign-off pass  +0.729      0         +0.036      4         0          761,467         ``12_closure_signoff.rst``
+13     48ee621   sign-off pass  +0.729      0         +0.036      4         0          761,467         ``13_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -42,15 +45,23 @@ equals that of run 04. Run 05 also ran the kit's extra DRC
 rules on its GDS, and runs 07 to 10 include them. The area of runs 05 to
 10 is printed with fewer digits.
 
+Runs 11 to 13 carry clock gating throughout and the frozen outline. Run 11
+failed only the comparison with the figures recorded before the gates,
+which were then recorded from it. Runs 12 and 13 rebuilt the block from
+new clones with the locked limits beside them, so the lock was compared,
+and their final DEF files equal run 11's byte for byte. Run 13 is the
+release run.
+
 2. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by the sign-off command with ``--record``. Later runs are held to
+``signoff.csv`` holds the main figures of run 11, written by the sign-off
+command with ``--record`` from the checks that had moved, and met again by
+runs 12 and 13. Later runs are held to
 them within 2%.
 
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of run 10, drawn by
+``ttr_monitor_layout.png`` is the final layout of run 13, drawn by
 ``make picture``. ``ttr_monitor_placed.png`` is the placed layout of run 02.

@@ -14,56 +14,74 @@ a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
 
 ## Status
 
-**Signed off: `make signoff` from a clean checkout of commit 50bb8a3 gave
-SIGNOFF PASS** (run 10: 30 checks passed, none pending, the kit's main and
-extra DRC rules included), and every one of the project's own checks
-passed. The figures below come from run 10. They equal those of run 04,
-which are recorded in `runs/signoff.csv`. The table of runs and their records are in
-[runs/README.rst](runs/README.rst).
+**Release 1.0: `make signoff` from a clean checkout of commit 48ee621,
+with the locked limits beside it, gave SIGNOFF PASS** (run 13: 31 checks
+passed, the lock compared, the kit's main and extra DRC rules included).
+The project's own checks passed, except that the placed-layout check
+reports one target missed, the starting utilization, which is listed in
+`signoff/pending` and is open (below). The release bars of the sign-off
+command (`--release`) were run on the same build, and their verdict is in
+the run 13 record. All figures below come from run 13. Its final layout
+equals that of runs 11 and 12 byte for byte, and its figures equal those
+recorded in `runs/signoff.csv` from run 11. The table of runs and their
+records are in [runs/README.rst](runs/README.rst), and the release notes
+in [doc/release_notes.rst](doc/release_notes.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.458 ns worst | sign-off slack, run 10 |
-| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 10 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.054 ns worst (shift, fast) | sign-off slack, run 10 |
-| Insertion delay, every sink | at most 2.7 ns | core 1.73 ns, fabric 0.58 ns, SRAM clock pins 0.70 ns | `make insertion-delay`, run 10 |
-| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 10 |
-| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 10 |
-| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 10 |
-| Outline | 1.5:1 at 52% starting utilization | 1892.6 x 1262.5 um core (1.499:1), 51.9% | `make check-placed`, run 10 |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 10 |
-| Static IR drop | 3% per rail | 0.063% (0.76 mV) at 35.0 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 10 |
-| Scan | 8 chains within 5% | 676 / 675 flops (0.15%), all flush | `make scan-shift`, run 10 |
-| Size (estimate) | about 31,000 cells | 45,643 logic cells at `TONE_COUNT` = 3 (49,567 at 4) | synthesis, runs 01 and 10 |
-| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 10 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 10 |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 10 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.729 ns worst | sign-off slack, run 13 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 13 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.036 ns worst (shift, fast) | sign-off slack, run 13 |
+| Insertion delay, every sink | at most 2.7 ns | core 2.20 ns slow, 0.95 ns fast; fabric 0.98 ns slow; SRAM clock pins 1.06 to 1.13 ns slow | `make insertion-delay`, run 13 |
+| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason | `make clock-gating`, run 13 |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 13 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 13 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 13 |
+| Outline | 1.5:1 at 52% starting utilization | frozen 1892.64 x 1262.52 um core (1.499:1), die 2,463,266 um2 (goal at most 2,465,000); gated netlist at 50.0%, **missed by 1 point** | `make check-placed` and sign-off goals, run 13 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 13 |
+| Static IR drop | 3% per rail | 0.045% (0.55 mV) at 17.5 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 13 |
+| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 13 |
+| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3 | synthesis, run 13 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 13 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 13 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 13 |
 
-The slacks of each mode and corner, the clock latency and skew, power,
-coverage and the mutant scores of run 10 are given in its record
-(`runs/10_final_signoff.rst`). The routed netlist of run 10 was proved
-equal to the RTL by the equivalence checker (`make equivalence-routed`).
-The sign-off command's own comparison of the RTL with the netlist leaves
-463 of 17,997 compare points, multiplier outputs of the tone correlators,
-to 20,000 random cycles.
+Power at the typical corner with the bench's workload is 17.5 mW, of which
+4.56 mW is in the clock; before the clock gating (run 10) it was 35.0 mW
+and 8.97 mW. The slacks of each mode and corner, the worst paths, the
+global-route overflow, coverage and the mutant scores are in the records
+of runs 11 to 13. The routed netlist was proved equal to the RTL by the
+equivalence checker (`make equivalence-routed`). The sign-off command's
+own comparison of the RTL with the netlist leaves 470 of 18,018 compare
+points, multiplier outputs of the tone correlators, to 20,000 random
+cycles.
 
-The RTL is frozen at commit 1c9395c, the last change to `rtl/`. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit a958966, the last change to `rtl/`, which
+added the clock gates that the implementation review asked for. Later
+RTL changes need a reason from a report, a review or a failing test.
 
-Open points, none of which fails a check:
+Open points, none of which fails a sign-off check:
 
-- Two mutants survive (a reset left out of `u_demod.mid7` and of the first
-  acknowledge synchronizer flop). The bench README argues that neither can
-  change a port.
+- The starting utilization of the gated netlist in the frozen core is
+  50.0%, two points under 52% against a tolerance of one. The clock gates
+  took the load-enable logic out of the netlist, and the outline stays
+  frozen. The placed-layout check reports the miss, which is listed in
+  `signoff/pending`.
+- Two mutants of the full draw and one of the control draw survive (a
+  reset left out of `u_demod.mid7` and of the first acknowledge
+  synchronizer flop, and the decoder's symbol pair loaded in every cycle).
+  The bench README argues that none can change a port.
 - In test mode, a core reset pulse that spans no `fab_clk` edge during an
   access leaves that access hanging; functional mode is not affected.
 - The symbol loop cannot follow a beacon faster than four samples per
   symbol, the limit of `SYM_FREQ`.
 - The kit's density rules were not run, because the block carries no metal
   fill; the chip's fill step must cover it (see the integration notes).
+- The block holds 41,074 logic cells against the estimate of about 31,000;
+  three tones is the count nearest the estimate.
 - At 4 and 5 tones only the hand-off, overflow and short-dump runs are
   simulated (`make bench-tones`), and only the four-tone block was
-  synthesized and placed (runs 01 and 02).
+  synthesized and placed (runs 01 and 02, before the clock gates).
 
 ## Build and test
 
