@@ -43,11 +43,13 @@ Documents                  specification, interface, integration notes,
 3. Sign-off
 ===========
 
-The signing run gave SIGNOFF PASS with the lock compared, and every own
-check of the project passed. The release bars of the sign-off command
-were run on the same build (``signoff run ... --release``). Their verdict
-and the figures are in the run record of run 13. The integration notes
-give the figures that the top level needs.
+The signing run gave SIGNOFF PASS with the lock compared and the kit's
+main and extra DRC rules. The project's own checks passed, and the
+placed-layout check reported one target missed, the starting utilization
+(section 4). The release bars of the sign-off command, run on the same
+build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
+record of run 13 gives the figures, and the integration notes those that
+the top level needs.
 
 4. Open points
 ==============
