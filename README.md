@@ -20,8 +20,7 @@ passed, the lock compared, the kit's main and extra DRC rules included).
 The project's own checks passed, except that the placed-layout check
 reports one target missed, the starting utilization, which is listed in
 `signoff/pending` and is open (below). The release bars of the sign-off
-command (`--release`) were run on the same build, and their verdict is in
-the run 13 record. All figures below come from run 13. Its final layout
+command (`--release`), run on the same build, also gave SIGNOFF PASS. All figures below come from run 13. Its final layout
 equals that of runs 11 and 12 byte for byte, and its figures equal those
 recorded in `runs/signoff.csv` from run 11. The table of runs and their
 records are in [runs/README.rst](runs/README.rst), and the release notes
