@@ -86,7 +86,29 @@ main rules:
 The extra rules passed in the signing run itself (``make signoff``, which
 runs them).
 
-3. Not covered
+3. Hand-off package
+===================
+
+The clone was then brought to commit 107d350, which changes only
+documents and records, and ``make handoff`` was run in it. Every layout
+stage and the views were found up to date by their input hashes, so the
+package holds run 13's views. It holds 30 files, and ``sha256sum -c`` on
+its manifest passed. The four hand-off constraint files read no other
+file and name no path of this machine. The hand-off simulation on the
+netlist view passed:
+
+::
+
+    FIGURE cycles 35838
+    handoff: 2047 checks passed
+    BENCH PASS
+
+The four-state run ends 31 cycles later and makes four more checks than
+the sign-off command's two-state runs of the same case (35,807 cycles,
+2,043 checks), with the same traffic and outputs. The cause of that
+difference was not traced.
+
+4. Not covered
 ==============
 
 The kit's density rules were not run, because the block carries no metal
