@@ -97,8 +97,10 @@ insertion delay, equivalence of the routed netlist with the RTL, the
 placed-layout targets, scan shift, the four-state reset, the testbench
 at 4 and 5 tones, the clock gating report (`make clock-gating`, which
 fails on a free register that has no reason to stay free), the Liberty
-views against the routed layout and the abstract LEF, and shows that each
-own check rejects its bad input.
+views against the routed layout, the abstract LEF, the worst paths
+(`make worst-paths`) and the places of the global-route overflow
+(`make overflow-map`), and shows that each own check rejects its bad
+input.
 `make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and,
 for each mode and corner, an SDC with every value resolved into
 `build/flow/views`.
