@@ -80,9 +80,9 @@ input_ns = [0.0, 10.0]
 figure = "bench_samples_per_cycle"
 min = 1.0
 
-# outline frozen at RTL freeze: 1.5:1 core at 52% starting utilization
-# of the frozen netlist (675,957 um2 cells + 565,255 um2 SRAMs), inside
-# a 12 um pin ring; 1,916.6 x 1,285.2 um die
+# outline fixed at RTL freeze: 1.5:1 core at 52% starting utilization
+# of the frozen gated netlist (628,544 um2 cells + 565,255 um2 SRAMs),
+# 1,856.16 x 1,239.84 um inside a 12 um pin ring; 1,880.16 x 1,262.52 um die
 [[goal]]
 figure = "die_area_um2"
-max = 2465000
+max = 2375000
