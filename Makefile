@@ -60,11 +60,13 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 all: final views picture
 
 synth:
-	$(call stage,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILE) $(FLOW_SETTINGS),$(RESULTS_DIR)/1_synth.odb,\
+	$(call stage,synth,$(RTL_FILES) $(FUNC_SDC) $(LAYOUT_SDC) $(SYNTH_SCRIPT_FILE) $(FLOW_SETTINGS),$(RESULTS_DIR)/1_synth.odb,\
 	  mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR) && \
 	  $(call synth_command,$(SYNTH_DIR)/$(DESIGN).v,$(SYNTH_DIR)/$(DESIGN).rpt) > $(SYNTH_DIR)/synth.log 2>&1 && \
 	  cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS_DIR)/1_2_yosys.v && \
-	  grep -v -E 'set_case_analysis.*scan_en' $(FUNC_SDC) > $(FLOW_ABS)/flow.sdc && \
+	  grep -v -E 'set_case_analysis.*scan_en|set_false_path -hold +-from \[get_ports scan_in\*\]' $(FUNC_SDC) \
+	    > $(FLOW_ABS)/flow.sdc && \
+	  cat $(LAYOUT_SDC) >> $(FLOW_ABS)/flow.sdc && \
 	  cp $(FLOW_ABS)/flow.sdc $(RESULTS_DIR)/1_2_yosys.sdc && \
 	  $(LAYOUT) do-1_synth,)
 

@@ -14,12 +14,14 @@ export PLATFORM        = ihp-sg13g2
 FLOW_DIR  ?= $(PROJECT_DIR)/build/flow
 FUNC_SDC  ?= $(PROJECT_DIR)/constraints/ttr_monitor.func.sdc
 SHIFT_SDC ?= $(PROJECT_DIR)/constraints/ttr_monitor.shift.sdc
+LAYOUT_SDC = $(PROJECT_DIR)/constraints/ttr_monitor.layout.sdc
 
 # The layout reads a copy of the functional constraints without the
 # case analysis on scan_en, so that the shift paths through the scan
-# data pins get hold repair as well. test_mode stays at 0, because the
-# reset bypass it selects is static while the tester shifts. The
-# Makefile writes the copy at synthesis.
+# data pins get hold repair as well, and with the shift hold budget of
+# the scan inputs added. test_mode stays at 0, because the reset bypass
+# it selects is static while the tester shifts. The Makefile writes the
+# copy at synthesis.
 export SDC_FILE      = $(abspath $(FLOW_DIR))/flow.sdc
 export FUNC_SDC_FILE = $(abspath $(FLOW_DIR))/flow.sdc
 
@@ -68,13 +70,13 @@ export SYNTH_NETLIST_FILES = $(abspath $(FLOW_DIR))/synth/$(DESIGN_NAME).v
 # ================================================================
 # Floorplan
 # ================================================================
-# The outline was frozen with the RTL: a 1.5:1 core that holds the
-# frozen netlist's cells and the macros at 52% utilization, on the site
-# and row grid, with a pin ring of 25 sites and 3 rows on each side.
+# The outline is fixed for the frozen gated RTL: a 1.5:1 core of 3,867
+# sites by 328 rows that holds its cells and the macros at 52%
+# utilization, with a pin ring of 25 sites and 3 rows on each side.
 # The floorplan hook reports the utilization of the current netlist
 # inside it.
-export DIE_AREA             = 0 0 1916.640 1285.200
-export CORE_AREA            = 12.000 11.340 1904.640 1273.860
+export DIE_AREA             = 0 0 1880.160 1262.520
+export CORE_AREA            = 12.000 11.340 1868.160 1251.180
 
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
