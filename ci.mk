@@ -168,19 +168,20 @@ FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 FAST_LIBS  = $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
 
 #   $(1) mode  $(2) corner  $(3) check  $(4) constraints  $(5) Liberty  $(6) SPEF
+#   $(7) input ports whose own worst path is reported, if any
 define worst_paths
 WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(5)' WORST_DEF=$(ROUTED_DEF) WORST_SPEF=$(6) WORST_SDC=$(4) \
-WORST_MODE=$(1) WORST_CORNER=$(2) WORST_CHECK=$(3) \
+WORST_MODE=$(1) WORST_CORNER=$(2) WORST_CHECK=$(3) WORST_FROM='$(7)' \
   openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log 2>&1; \
 status=$$?; \
-grep -E -A5 '^(SUMMARY|FAIL|Error)' $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log; \
+grep -E -A5 '^(SUMMARY|FROM|FAIL|Error)' $(CI_DIR)/worst_paths_$(1)_$(2)_$(3).log; \
 exit $$status
 endef
 
 worst-paths: routed-def
 	$(call worst_paths,func,slow,setup,$(FUNC_SDC),$(CHECK_LIBS),$(SLOW_SPEF))
 	$(call worst_paths,func,fast,hold,$(FUNC_SDC),$(FAST_LIBS),$(FAST_SPEF))
-	$(call worst_paths,shift,fast,hold,$(SHIFT_SDC),$(FAST_LIBS),$(FAST_SPEF))
+	$(call worst_paths,shift,fast,hold,$(SHIFT_SDC),$(FAST_LIBS),$(FAST_SPEF),scan_in*)
 
 # Overflow map
 # The guides hold the last global route, after repair, and give each
@@ -285,6 +286,12 @@ worst-paths-faults: routed-def
 	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_sdc.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL .* no path found' $(CI_DIR)/faults/worst_paths_sdc.log
 	@echo "worst paths: constraints without a path rejected"
+	WORST_LEFS='$(CHECK_LEFS)' WORST_LIBS='$(FAST_LIBS)' WORST_DEF=$(ROUTED_DEF) \
+	WORST_SPEF=$(FAST_SPEF) WORST_SDC=$(SHIFT_SDC) WORST_FROM='scan_input*' \
+	WORST_MODE=shift WORST_CORNER=fast WORST_CHECK=hold \
+	  openroad -exit -no_init scripts/worst_paths.tcl > $(CI_DIR)/faults/worst_paths_from.log 2>&1; \
+	test $$? -eq 1 && grep -q '^FAIL no port matches scan_input\*' $(CI_DIR)/faults/worst_paths_from.log
+	@echo "worst paths: ports that match nothing rejected"
 
 # The overflow map rejects a damaged congestion report and one whose
 # count differs from the log's.

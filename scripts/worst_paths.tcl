@@ -182,4 +182,35 @@ foreach end [lrange $ends 0 [expr {$listed - 1}]] {
   }
   puts [format "  %+8.3f  %-16s  %s" [sta::time_sta_ui [$end slack]] $unit [get_full_name $pin]]
 }
+
+# ================================================================
+# Worst path from given ports
+# ================================================================
+# WORST_FROM names input ports whose own worst path is reported, such
+# as the scan inputs, whose shift hold the layout repairs against its
+# budget.
+if {[info exists ::env(WORST_FROM)] && $::env(WORST_FROM) ne ""} {
+  set pattern $::env(WORST_FROM)
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} {
+    puts "FAIL no port matches $pattern"
+    exit 1
+  }
+  set ends [sta::find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+              -sort_by_slack]
+  if {![llength $ends]} {
+    puts "FAIL $mode $corner $check: no path found from $pattern"
+    exit 1
+  }
+  set worst [lindex $ends 0]
+  set end_pin [[$worst path] pin]
+  set slack [sta::time_sta_ui [$worst slack]]
+  with_output_to_variable text [list report_checks -path_delay $delay -from $ports -to $end_pin -format full]
+  regexp {Startpoint: (\S+)} $text -> startpoint
+  puts ""
+  puts [format "FROM %s %s %s %s slack %+.3f ns" $pattern $mode $corner $check $slack]
+  puts "  startpoint       $startpoint"
+  puts "  endpoint         [get_full_name $end_pin]"
+  puts "  ports            [llength $ports]"
+}
 exit 0
