@@ -434,27 +434,34 @@ cover 565,255 um2 (two of 96,267 um2 and four of 93,181 um2). The first
 estimate of 580,000 um2 of cells gave a core of 2.20 mm2, about
 1,818 x 1,212 um.
 
-The outline was frozen with the RTL. The frozen netlist at ``TONE_COUNT`` = 3
-holds 675,957 um2 of cells, so the core needs
-(675,957 + 565,255) / 0.52 = 2,386,946 um2. At 1.5:1 that is 1,892.2 x
-1,261.4 um, which is rounded up to whole sites (0.48 um) and rows (3.78 um):
-3,943 sites and 334 rows, or 1,892.64 x 1,262.52 um (1.499:1, 51.9%). A
+The outline is derived from the synthesis of the frozen RTL, which
+includes the clock gates. That netlist at ``TONE_COUNT`` = 3 holds
+628,544 um2 of cells, so the core needs
+(628,544 + 565,255) / 0.52 = 2,295,767 um2. At 1.5:1 that is 1,855.7 x
+1,237.1 um, which is rounded up to whole sites (0.48 um) and rows (3.78 um):
+3,867 sites and 328 rows, or 1,856.16 x 1,239.84 um (1.497:1, 51.9%). A
 ring of 25 sites (12.0 um) and 3 rows (11.34 um) on each side holds the pins
-and keeps the core on the grid, so the die is 1,916.64 x 1,285.20 um,
-2,463,266 um2. The outline is set in the flow settings and no longer follows
+and keeps the core on the grid, so the die is 1,880.16 x 1,262.52 um,
+2,373,740 um2. The outline is set in the flow settings and does not follow
 the netlist, as a chip floorplan expects. The following table gives it.
 
 =======  ====================================  ===================
 Outline  Corners (um)                          Size (um)
 =======  ====================================  ===================
-Die      (0, 0) to (1916.64, 1285.20)          1,916.64 x 1,285.20
-Core     (12.00, 11.34) to (1904.64, 1273.86)  1,892.64 x 1,262.52
+Die      (0, 0) to (1880.16, 1262.52)          1,880.16 x 1,262.52
+Core     (12.00, 11.34) to (1868.16, 1251.18)  1,856.16 x 1,239.84
 =======  ====================================  ===================
 
-The die area is held to at most 2,465,000 um2 by the sign-off limits. A
+The die area is held to at most 2,375,000 um2 by the sign-off limits. A
 later netlist must keep the starting utilization within one point of 52%
-in this core. The placed-layout check reports it for every run, and a run
-record states any netlist that moves it further, while the outline stays.
+in this core. The placed-layout check reports it for every run and fails
+outside that tolerance.
+
+Release 1.0 used a core of 1,892.64 x 1,262.52 um (die 1,916.64 x
+1,285.20 um), derived from the netlist before the clock gates
+(675,957 um2 of cells). The gates removed 47,413 um2 of load-enable logic,
+which left that core at 50.0%, so the outline was derived again for
+release 1.1.
 
 The macros are placed from the data flow. The power-log banks stand side by
 side along the north edge with their pins facing south, and the AHB pins and
@@ -470,6 +477,11 @@ stream at the east edge.
 
 Every macro has a keep-out halo of 20 um, wider on the pin edge that faces
 logic. Macros snap to the manufacturing grid and to the row and track grid.
+In this core the two banks of each log stand 287.2 um apart, which holds
+the AHB pins on the north edge and the scan pins on the south edge. The
+core height left over by the two logs and the two survivor SRAMs is
+728 um, of which the Viterbi channel takes 40% and the logic channels
+below the power log and above the Doppler log 30% each.
 
 8. Power grid
 =============
@@ -479,6 +491,14 @@ TopMetal1 (vertical), and the block's supply pins are the TopMetal1 straps.
 Metal5 straps also cross the SRAMs' Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``). TopMetal2 belongs to the chip and carries nothing
 of the block. Signals use Metal1 to Metal5.
+
+Straps come in VSS and VDD pairs, 75.6 um apart on TopMetal1 and 60.48 um
+on Metal5. Each layer carries as many whole pairs as fit with at least
+half a pitch to the core edge, centred in the core, so both nets get the
+same count: 24 pairs of 4.0 um straps on TopMetal1 and 20 pairs of 1.8 um
+straps on Metal5. Metal5 straps lie midway between two Metal1 rails, so
+that they leave every rail's via stack to TopMetal1 free. The grid is
+sized for the streaming load of the integration notes, 35.7 mA per rail.
 
 The static IR drop limit is 3% on each rail. The drop is analysed with the
 grid fed only where the chip's TopMetal2 straps are expected to cross the
