@@ -32,6 +32,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 11     44b9e16   sign-off       +0.729      0         +0.036      4         0          761,467         ``11_clock_gating.rst``
 12     9da9a41   sign-off pass  +0.729      0         +0.036      4         0          761,467         ``12_closure_signoff.rst``
 13     48ee621   sign-off pass  +0.729      0         +0.036      4         0          761,467         ``13_release.rst``
+14     100b2dd   sign-off pass  +0.184      0         +0.076      6         0          766,961         ``14_outline.rst``
+15     f7ae8b8   sign-off pass  +0.184      0         +0.076      6         0          766,961         ``15_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -50,18 +52,26 @@ failed only the comparison with the figures recorded before the gates,
 which were then recorded from it. Runs 12 and 13 rebuilt the block from
 new clones with the locked limits beside them, so the lock was compared,
 and their final DEF files equal run 11's byte for byte. Run 13 is the
-release run.
+release run of release 1.0.
+
+Runs 14 and 15 use the outline derived again from the gated netlist.
+Run 14 ran in the working build folder, and its figures were recorded
+with ``--record``. Run 15 rebuilt the block from a new clone with the
+locked limits beside it, and its final DEF equals run 14's byte for byte.
+Run 15 is the release run of release 1.1.
 
 2. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of run 11, written by the sign-off
-command with ``--record`` from the checks that had moved, and met again by
-runs 12 and 13. Later runs are held to
-them within 2%.
+``signoff.csv`` holds the main figures of run 14, written by the sign-off
+command with ``--record``, since the new outline moved the core and die
+areas by more than 2%. Run 15 met them again, and later runs are held to
+them within 2%. The figures of run 11 that they replace are in the git
+history of the file.
 
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of run 13, drawn by
-``make picture``. ``ttr_monitor_placed.png`` is the placed layout of run 02.
+``ttr_monitor_layout.png`` is the final layout of run 15 and
+``ttr_monitor_placed.png`` the placed layout of run 14, both drawn by
+``make picture``.
