@@ -7,19 +7,18 @@ TT&R monitor integration notes
 ======================================
 
 ``ttr_monitor`` is a flat hard macro in IHP SG13G2 with a die of
-1,916.64 x 1,285.20 um and six SRAMs. Its core runs on ``core_clk`` at
+1,880.16 x 1,262.52 um and six SRAMs. Its core runs on ``core_clk`` at
 140 MHz and its AHB-Lite slave on ``fab_clk`` at 50 MHz, and the two
 clocks are asynchronous. The block has a functional mode (``func``) and a
 scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
 are TopMetal1 straps, and TopMetal2 belongs to the chip.
 
-The figures below are those of run 11, the first layout with clock gates,
-and each names its run. Runs 12 and 13 rebuilt the block from new clones
-of later commits, which changed only the testbench and the documents.
-Their final DEF equals run 11's byte for byte, and every figure of their
-sign-off reports equals run 11's but the bench's cycle count and mutant
-score. Run 13 is the release run, and its own checks gave the same
-insertion delays, chains and view comparisons as run 11.
+This is release 1.1. Its outline was derived again from the gated
+netlist, and the block was laid out anew in it. The figures below are
+those of run 15, the release run, a clean rebuild whose final DEF equals
+that of run 14 byte for byte. The power windows of section 5 and the
+coarser feed of section 6 were computed on run 14's layout, and each
+figure names its run.
 
 1. Views
 ========
@@ -59,23 +58,23 @@ therefore the budget plus the clock arrival, at that corner, of the
 register nearest the mean: the late arrival for ``-max`` and the early
 arrival for ``-min``. Because that arrival differs by up to 1.25 ns
 between the corners, each corner has its own file, to be used with the
-Liberty view of the same corner. The arrivals of run 11 are given in the
+Liberty view of the same corner. The arrivals of run 15 are given in the
 following table, and each file lists its own in its header.
 
 ==============  ==========  =====================  =====================
 Clock           Corner      Early, ``-min`` (ns)   Late, ``-max`` (ns)
 ==============  ==========  =====================  =====================
-``core_clk``    slow        1.953                  2.158
-``core_clk``    fast        0.819                  0.905
-``fab_clk``     slow        0.875                  0.967
-``fab_clk``     fast        0.381                  0.421
+``core_clk``    slow        1.616                  1.786
+``core_clk``    fast        0.703                  0.777
+``fab_clk``     slow        0.703                  0.777
+``fab_clk``     fast        0.307                  0.339
 ==============  ==========  =====================  =====================
 
 On the routed layout of run 10 the files gave every port the slack that
 the project's own constraints give it, within 12 ps at the slow corner
 and 1.4 ps at the fast one. The difference comes from the choice of the
 reference register, whose arrival lay 11 ps from that of the register
-that sign-off picks. This comparison was not repeated on run 11.
+that sign-off picks. This comparison was not repeated on later layouts.
 
 1.2 Timing views
 ----------------
@@ -85,18 +84,18 @@ small top, times it with the functional constraints of its corner, and
 compares the setup and hold slack of every budgeted port with that of
 the routed layout with its SPEF. The check fails on a difference above
 20 ps or on a check that only one side times. The largest differences
-of run 11 are given in the following table, in ps. None is above 20 ps,
+of run 15 are given in the following table, in ps. None is above 20 ps,
 and all 264 checks of each corner agree.
 
 =========================================  ======  ==========  ==========  ==========  ==========
 Ports                                      Timed   Setup slow  Hold slow   Setup fast  Hold fast
 =========================================  ======  ==========  ==========  ==========  ==========
-``dc_i``, ``dc_q``, ``dc_valid``           33      2.4         2.6         1.5         1.5
-``dec_ready``                              1       0.5         0.3         0.1         0.1
-``dec_data``, ``dec_valid``, ``irq``       10      3.7         0.9         2.0         1.4
-AHB inputs                                 53      5.9         4.8         5.2         4.7
-AHB outputs                                34      2.2         1.4         1.0         0.5
-``fab_rst_n``                              1       0.8         1.0         0.3         0.4
+``dc_i``, ``dc_q``, ``dc_valid``           33      4.9         3.8         4.0         3.6
+``dec_ready``                              1       4.1         3.3         3.0         2.5
+``dec_data``, ``dec_valid``, ``irq``       10      1.9         1.3         1.6         0.8
+AHB inputs                                 53      5.2         4.1         4.4         3.7
+AHB outputs                                34      1.8         0.7         0.6         0.3
+``fab_rst_n``                              1       0.7         0.9         0.2         0.3
 =========================================  ======  ==========  ==========  ==========  ==========
 
 ``ahb_htrans[0]`` is read by no register and is timed on neither side.
@@ -109,7 +108,7 @@ shift mode is timed on the netlist with its SPEF.
 ------------
 
 ``make check-abstract`` checks the LEF against the pin edges and layers
-of section 2 and the supply layer of section 6. In run 11 every signal
+of section 2 and the supply layer of section 6. In run 15 every signal
 pin lies on its edge on Metal2 or Metal3, the supply pins lie on
 TopMetal1 only, an obstruction covers the whole outline on each of
 Metal1 to Metal5 (and on TopMetal1), and nothing lies on TopMetal2.
@@ -124,7 +123,9 @@ sit in the gap between the Doppler-log banks on the south edge. The
 signal pins are Metal3 pins on the west and east edges and Metal2 pins on
 the north and south edges. The position is the pin's centre along its
 edge, in um from the die's lower left corner, as placed in the routed DEF
-of run 11.
+of run 15. The north pins lie between x = 816.48 and 1063.36 um, and the
+south pins in the same span, which is the gap between the log banks less
+their 20 um halos.
 
 Each budget is the delay outside the block, counted from the clock edge
 at the block's registers, that is from the mean arrival of section 3. It
@@ -137,34 +138,34 @@ in the following table.
 ======================  ===  =====  =========  ===================  ============  ============
 Pin                     Dir  Edge   Layer      Position (um)        Budget (ns)   Clock
 ======================  ===  =====  =========  ===================  ============  ============
-``core_clk``            in   west   Metal3     y 527.94             clock         7.14 ns
+``core_clk``            in   west   Metal3     y 511.14             clock         7.14 ns
 ``core_rst_n``          in   west   Metal3     y 150.78             see below     async
-``dc_i[15:0]``          in   west   Metal3     y 757.26 to 1002.54  3.2           ``core_clk``
-``dc_q[15:0]``          in   west   Metal3     y 727.02 to 1004.22  3.2           ``core_clk``
-``dc_valid``            in   west   Metal3     y 764.82             3.2           ``core_clk``
-``dec_data[7:0]``       out  east   Metal3     y 512.82 to 518.70   2.9           ``core_clk``
-``dec_ready``           in   east   Metal3     y 519.54             2.9           ``core_clk``
-``dec_valid``           out  east   Metal3     y 520.38             2.9           ``core_clk``
-``irq``                 out  east   Metal3     y 521.22             2.9           ``core_clk``
-``fab_clk``             in   north  Metal2     x 901.92             clock         20 ns
-``fab_rst_n``           in   north  Metal2     x 876.96             10.0          ``fab_clk``
-``ahb_hsel``            in   north  Metal2     x 882.72             10.0          ``fab_clk``
-``ahb_haddr[13:0]``     in   north  Metal2     x 846.24 to 879.84   10.0          ``fab_clk``
-``ahb_htrans[1]``       in   north  Metal2     x 881.76             10.0          ``fab_clk``
-``ahb_htrans[0]``       in   north  Metal2     x 1098.72            not read      none
-``ahb_hwrite``          in   north  Metal2     x 876.00             10.0          ``fab_clk``
-``ahb_hsize[2:0]``      in   north  Metal2     x 884.64 to 887.52   10.0          ``fab_clk``
-``ahb_hwdata[31:0]``    in   north  Metal2     x 837.60 to 929.76   10.0          ``fab_clk``
-``ahb_hready``          in   north  Metal2     x 883.68             10.0          ``fab_clk``
-``ahb_hrdata[31:0]``    out  north  Metal2     x 817.44 to 869.28   9.0           ``fab_clk``
-``ahb_hreadyout``       out  north  Metal2     x 920.16             9.0           ``fab_clk``
-``ahb_hresp``           out  north  Metal2     x 897.12             9.0           ``fab_clk``
-``scan_en``             in   south  Metal2     x 1095.84            static        none
-``test_mode``           in   south  Metal2     x 914.40             static        none
-``scan_in[7:0]``        in   south  Metal2     x 816.48 to 1097.76  10.0 (shift)  tester clock
-``scan_out[7:0]``       out  south  Metal2     x 818.40 to 1099.68  10.0 (shift)  tester clock
-``VDD``                 io   none   TopMetal1  25 straps            supply        none
-``VSS``                 io   none   TopMetal1  25 straps            ground        none
+``dc_i[15:0]``          in   west   Metal3     y 719.46 to 868.98   3.2           ``core_clk``
+``dc_q[15:0]``          in   west   Metal3     y 594.30 to 775.74   3.2           ``core_clk``
+``dc_valid``            in   west   Metal3     y 774.90             3.2           ``core_clk``
+``dec_data[7:0]``       out  east   Metal3     y 505.26 to 511.14   2.9           ``core_clk``
+``dec_ready``           in   east   Metal3     y 511.98             2.9           ``core_clk``
+``dec_valid``           out  east   Metal3     y 512.82             2.9           ``core_clk``
+``irq``                 out  east   Metal3     y 513.66             2.9           ``core_clk``
+``fab_clk``             in   north  Metal2     x 919.20             clock         20 ns
+``fab_rst_n``           in   north  Metal2     x 877.92             10.0          ``fab_clk``
+``ahb_hsel``            in   north  Metal2     x 909.60             10.0          ``fab_clk``
+``ahb_haddr[13:0]``     in   north  Metal2     x 850.08 to 899.04   10.0          ``fab_clk``
+``ahb_htrans[1]``       in   north  Metal2     x 910.56             10.0          ``fab_clk``
+``ahb_htrans[0]``       in   north  Metal2     x 1062.24            not read      none
+``ahb_hwrite``          in   north  Metal2     x 868.32             10.0          ``fab_clk``
+``ahb_hsize[2:0]``      in   north  Metal2     x 895.20 to 900.96   10.0          ``fab_clk``
+``ahb_hwdata[31:0]``    in   north  Metal2     x 828.96 to 945.12   10.0          ``fab_clk``
+``ahb_hready``          in   north  Metal2     x 911.52             10.0          ``fab_clk``
+``ahb_hrdata[31:0]``    out  north  Metal2     x 817.44 to 891.36   9.0           ``fab_clk``
+``ahb_hreadyout``       out  north  Metal2     x 923.04             9.0           ``fab_clk``
+``ahb_hresp``           out  north  Metal2     x 933.60             9.0           ``fab_clk``
+``scan_en``             in   south  Metal2     x 1059.36            static        none
+``test_mode``           in   south  Metal2     x 926.88             static        none
+``scan_in[7:0]``        in   south  Metal2     x 816.48 to 1061.28  10.0 (shift)  tester clock
+``scan_out[7:0]``       out  south  Metal2     x 818.40 to 1063.20  10.0 (shift)  tester clock
+``VDD``                 io   none   TopMetal1  24 straps            supply        none
+``VSS``                 io   none   TopMetal1  24 straps            ground        none
 ======================  ===  =====  =========  ===================  ============  ============
 
 ``core_rst_n`` has no budget. It is asynchronous, and its path to the
@@ -188,27 +189,27 @@ not sinks.
 
 ``make insertion-delay`` times the routed layout with its SPEF and the
 functional constraints, and measures the late arrival of every sink at
-the slow and at the fast corner. The results of run 11 are given in the
+the slow and at the fast corner. The results of run 15 are given in the
 following table, in ns, with the late arrival of the register nearest
 the mean (section 1.1) for comparison.
 
 =============  ======  =====  ==============  ==============  ==============  ==================
 Clock          Corner  Sinks  Latest sink     Earliest sink   Mean register   SRAM clock pins
 =============  ======  =====  ==============  ==============  ==============  ==================
-``core_clk``   slow    5,241  2.202           1.059           2.158           1.059 to 1.129
-``core_clk``   fast    5,241  0.945           0.463           0.905           0.463 to 0.494
-``fab_clk``    slow    178    0.984           0.958           0.967           none
-``fab_clk``    fast    178    0.432           0.419           0.421           none
+``core_clk``   slow    5,241  1.845           0.780           1.786           0.780 to 0.824
+``core_clk``   fast    5,241  0.806           0.349           0.777           0.349 to 0.362
+``fab_clk``    slow    178    0.800           0.769           0.777           none
+``fab_clk``    fast    178    0.348           0.334           0.339           none
 =============  ======  =====  ==============  ==============  ==============  ==================
 
-Every sink lies within 2.7 ns in run 11, the latest 0.50 ns below the
-limit. The latest ``fab_clk`` sink at the slow corner is the scan lockup
+Every sink lies within 2.7 ns in run 15, the latest 0.86 ns below the
+limit. The latest ``fab_clk`` sink at the fast corner is the scan lockup
 latch.
 
 The eight SRAM clock pins are clocked ahead of the registers on purpose,
 because the survivor SRAMs' clock-to-output time is 5.34 ns at the slow
-corner. Against the register nearest the mean, the advance in run 11 is
-1.03 to 1.10 ns at the slow corner and 0.41 to 0.44 ns at the fast one.
+corner. Against the register nearest the mean, the advance in run 15 is
+0.96 to 1.01 ns at the slow corner and 0.42 to 0.43 ns at the fast one.
 A top-level tree that is balanced at the block's clock pins must count
 the arrivals of this table as the block's own insertion delay.
 
@@ -232,7 +233,7 @@ section 4, and is within the limit of 8 that the station's calibration
 requires. Because the dump boundaries are counted at stage 1, a change of
 this latency would show in every accumulated value, and every dump of
 every bench run matched the reference model bit for bit on the routed
-netlist of run 11.
+netlist of run 15.
 
 5. Power
 ========
@@ -255,19 +256,24 @@ comes from the same simulation, layout and corner. The current is the
 power over 1.2 V, and it flows in VDD and back in VSS alike.
 
 =================================  ===================  ==========  ==========  ==========  ============
-Window (run 11)                    Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
+Window (run 14)                    Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
 =================================  ===================  ==========  ==========  ==========  ============
-whole workload, sign-off figure    0 to 382.04          17.45       4.56        0.17        14.5
-samples streaming                  30.00 to 145.00      42.31       7.61        1.29        35.3
-around dump 40                     94.15 to 94.55       42.82       7.67        1.39        35.7
-between dumps 40 and 41            95.02 to 95.42       41.05       7.55        0.41        34.2
-host reading the logs              160.00 to 380.00     4.47        2.99        0.01        3.7
+whole workload, sign-off figure    0 to 382.04          18.53       5.73        0.17        15.4
+samples streaming                  30.00 to 145.00      43.40       8.97        1.29        36.2
+around dump 40                     94.15 to 94.55       43.92       9.03        1.39        36.6
+between dumps 40 and 41            95.02 to 95.42       42.14       8.91        0.41        35.1
+host reading the logs              160.00 to 380.00     5.54        4.07        0.01        4.6
 =================================  ===================  ==========  ==========  ==========  ============
 
 The sign-off figure is an average that includes the long idle tail of
-the workload. While samples stream, the block draws 42.3 mW. The highest
-window found is the 400 ns around a dump, at 42.8 mW, so the peak current
-of each rail is taken as 35.7 mA. This figure is an estimate in three
+the workload. While samples stream, the block draws 43.4 mW. The highest
+window found is the 400 ns around a dump, at 43.9 mW, so the peak current
+of each rail is taken as 36.6 mA. Release 1.0 drew 1.1 mW less in every
+window (42.8 mW around dump 40), all of it in the clock. In the smaller
+die the tree from the pin to the registers is shorter, so the tree
+builder pads the ungated ``core_clk`` branches to keep the SRAM clock
+pins about 1 ns ahead (section 3): that trunk holds 141 buffers against
+41 in release 1.0, and they draw 2.22 mW against 0.97 mW. This figure is an estimate in three
 ways. It is the mean over a window of 56 core cycles, so the current
 within a cycle, which peaks at the clock edges, is higher and was not
 computed. Only the five windows of the table were computed, and windows
@@ -279,32 +285,37 @@ corner, and the power at the slow and fast corners was not computed.
 =============
 
 The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide,
-25 for VDD and 25 for VSS, alternating at 37.8 um over the full core
-height. The VSS straps are centred at x = 30.9 + 75.6 k um and the VDD
-straps at x = 68.7 + 75.6 k um (k = 0 to 24). TopMetal2 belongs to the
-chip, and the block has nothing on it.
+24 for VDD and 24 for VSS, alternating at 37.8 um over the full core
+height (y = 11.34 to 1251.18 um). The VSS straps are centred at
+x = 51.84 + 75.6 k um and the VDD straps at x = 89.64 + 75.6 k um
+(k = 0 to 23), so the outer straps lie 39.84 um and 39.72 um inside the
+west and east core edges. TopMetal2 belongs to the chip, and the block
+has nothing on it.
 
 The block was analysed with the chip's horizontal TopMetal2 straps
 alternating VDD and VSS at a 100 um pitch, so that each net is fed every
-200 um along every TopMetal1 strap of that net (175 feed points for VDD
-and 150 for VSS). The sign-off command's IR check computed the static
+200 um along every TopMetal1 strap of that net (168 feed points for VDD
+at y = 50 + 200 k um and 144 for VSS at y = 150 + 200 k um). The sign-off command's IR check computed the static
 drop of each rail with only these points as ideal supplies. To show what
 a coarser chip grid does, the same check ran on a copy of the
-configuration with the feed points of a 200 um strap pitch (75 points on
-each net). The results of run 11 are given in the following table.
+configuration with the feed points of a 200 um strap pitch (72 points on
+each net). The results are given in the following table, the first row
+from run 15 and the others from run 14.
 
 =====================  ==========  ======================  ======================
-Power (run 11)         Pitch (um)  Worst drop, VDD         Worst drop, VSS
+Power                  Pitch (um)  Worst drop, VDD         Worst drop, VSS
 =====================  ==========  ======================  ======================
-17.45 mW, workload     100         0.040% (0.48 mV)        0.045% (0.55 mV)
-17.45 mW, workload     200         0.045% (0.54 mV)        0.050% (0.60 mV)
-42.31 mW, streaming    100         0.077% (0.92 mV)        0.061% (0.73 mV)
-42.31 mW, streaming    200         0.089% (1.07 mV)        0.076% (0.92 mV)
+18.53 mW, workload     100         0.095% (1.13 mV)        0.042% (0.51 mV)
+18.53 mW, workload     200         0.108% (1.30 mV)        0.049% (0.58 mV)
+43.40 mW, streaming    100         0.159% (1.91 mV)        0.059% (0.71 mV)
+43.40 mW, streaming    200         0.191% (2.29 mV)        0.070% (0.85 mV)
 =====================  ==========  ======================  ======================
 
-Doubling the pitch raises the worst drop by 10% to 16%, and at 200 um it
-stays below 0.1%, because the TopMetal1 straps carry the current along
-the block. The static drop limit of 3% on each rail is the block's own
+The worst VDD drop lies at the sample input buffers on the west core
+edge (x = 12.9 um), 77 um from the first VDD strap, where the Metal1
+rails are fed from one side only. Doubling the pitch raises the worst
+drop by 14% to 20%, and at 200 um it stays below 0.2%, because the
+TopMetal1 straps carry the current along the block. The static drop limit of 3% on each rail is the block's own
 share. The chip's drop from its pads to the TopMetal2 straps adds to it,
 so the chip budget must leave room for both.
 
@@ -315,7 +326,7 @@ The rows are filled with the kit's filler cells, without decap. The block
 carries no metal or active fill, and the kit's density rules were not run on
 it, so the chip's fill step must cover the block's area and its density check
 must include it. The main and extra DRC rules ran on the block's GDS without
-fill and found no marker in run 11.
+fill and found no marker in run 15.
 
 8. Resets
 =========
@@ -361,7 +372,7 @@ resets must be held high.
 =======
 
 Every flop is a scan flop, stitched into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains of run 11, as traced in the
+``scan_in[i]`` to ``scan_out[i]``. The chains of run 15, as traced in the
 routed netlist by ``make scan-shift``, are given in the following table.
 
 =======  ======  ============  =================================================
@@ -390,17 +401,17 @@ The tester applies the following shift protocol.
 - A full load or unload takes 677 shift cycles.
 
 ``scan_en`` is also the test enable of every clock gate, so every gate
-passes the clock during shift. In run 11 every chain passed the flush
+passes the clock during shift. In run 15 every chain passed the flush
 test on the routed netlist, the sequence 0011... of 681 or 680 bits at
 25 MHz.
 
 10. Known limitations
 =====================
 
-None of the following fails a check of run 13. Each is given with the
+None of the following fails a check of run 15. Each is given with the
 figure that bounds it.
 
-- Two of the 30 mutants of the full set survive in run 13 (28 caught,
+- Two of the 30 mutants of the full set survive in run 15 (28 caught,
   93%), and one of the 20 of the control set (19 caught, 95%). The
   survivors leave out the reset of ``u_demod.mid7`` and of the first
   acknowledge synchronizer flop, and load the decoder's symbol pair in
@@ -414,19 +425,19 @@ figure that bounds it.
   symbol, the limit of ``SYM_FREQ`` (0x40000000). At one sample per core
   cycle that is at most 35 Msymbol/s.
 - The kit's density rules were not run and the block carries no metal
-  fill. The chip's fill step must cover the whole die of 2.46 mm2.
+  fill. The chip's fill step must cover the whole die of 2.37 mm2.
 - At 4 and 5 tones only three bench runs are simulated (hand-off,
   overflow and short dumps), against twelve at 3 tones, and only the
   3-tone block is signed off. The 4-tone design was synthesized to 49,567
   logic cells in run 01 and laid out in the trial run 02, both before the
   clock gates.
-- The block holds 41,074 logic cells and 5,410 registers after synthesis
-  in run 11, 32% more than the estimate of about 31,000 cells. Placed,
-  without fill, it holds 49,660 cells of 761,467 um2.
-- The starting utilization of the gated netlist is 50.0% (628,544 um2 of
-  cells and 565,255 um2 of SRAMs in the frozen core of 2,389,496 um2),
-  against the 52% of the frozen outline. The outline stays, and the
-  placed-layout check reports the target as missed.
+- The block holds 41,074 logic cells and 5,410 registers after synthesis,
+  32% more than the estimate of about 31,000 cells. Placed, without fill,
+  it holds 50,472 cells of 766,961 um2 in run 15.
+- The testbench seeds only its main process, so in the four-state
+  simulator ``+seed`` does not change the strobe bursts, pin data or
+  ready draws of the hand-off run (section 11). This bench fault is
+  listed in the project's pending list.
 
 11. Hand-off package
 ====================
@@ -435,10 +446,21 @@ figure that bounds it.
 views of section 1, the testbench's hand-off run on the netlist view
 with its log, case and a note on how to run it again, the record and
 sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. In run 13 the
+``MANIFEST.sha256`` with the checksum of every file. In run 15 the
 hand-off run (``make handoff-sim``) passed on the netlist view in 35,838
 core cycles with 2,047 checks, in the four-state simulator with the kit's
-cell models. The sign-off command's two-state runs of the same case on
-the RTL and on both netlists passed in 35,807 cycles with 2,043 checks.
-The traffic and outputs are the same, and the four-state run ends 220 ns
-later. The cause of that difference was not traced.
+cell models. The sign-off command's runs of the same case in Verilator, on
+the RTL and on both netlists, passed in 35,807 cycles with 2,043 checks.
+
+The difference lies in the testbench's stimulus, not in the block. The
+bench draws its strobe bursts, its pin data between strobes and
+``dec_ready`` from ``$urandom``, and the two simulators give different
+sequences. The first pin to differ is ``dec_ready`` at core cycle 2,959,
+the first cycle of random ready, and the first random strobe burst holds
+56 strobes in Verilator and 45 in the four-state simulator. Each
+simulator's pin stimulus was recorded and replayed into a bare
+``ttr_monitor`` in the other simulator, on the RTL and on the routed
+netlist, and the block's outputs were equal at every clock edge (48,590
+and 48,632 edges, ``scan_out`` left out on the netlist). Both runs
+therefore check the same design against the same model, each with its
+own random traffic.
