@@ -551,7 +551,10 @@ and are followed by a lockup latch, transparent while ``fab_clk`` is low,
 before the core flops. No chain, and no fabric segment ahead of the latch,
 ends on the first stage of a synchronizer. Flops are swapped for scan flops
 after the floorplan and stitched by location after the first global
-placement. ``scan_en`` gets its own buffer tree.
+placement. ``scan_en`` gets its own buffer tree. The layout's constraints
+give the scan inputs the shift mode's minimum input delay of 0 ns against
+``core_clk``, so that hold into the head of every chain is repaired with
+the rest, and not left to where placement puts the input buffers.
 
 The chain count follows "Design for Testability (DFT): Scan", section
 "Multiple Scan Registers": the test length is set by the longest chain, so
