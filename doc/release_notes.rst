@@ -1,26 +1,115 @@
 .. ---------------------------------------------------------------
-.. release_notes.rst  Release 1.0 of the TT&R monitor block
+.. release_notes.rst  Releases of the TT&R monitor block
 .. ---------------------------------------------------------------
 
 ======================================
 TT&R monitor release notes
 ======================================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
+RTL as release 1.0 (frozen at commit a958966) in an outline derived again
+from the gated netlist. It is signed off at commit f7ae8b8. The signing
+run is run 15 of the table of runs, a new clone of that commit built with
+``make signoff`` into an empty build folder with the locked limits beside
+it.
+
+1.1 Changes
+-----------
+
+The changes against release 1.0 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Outline                    core 1,856.16 x 1,239.84 um (3,867 sites by 328
+                           rows, 51.9% starting utilization) and die
+                           1,880.16 x 1,262.52 um (2,373,740 um2), in place
+                           of 1,892.64 x 1,262.52 um and 1,916.64 x
+                           1,285.20 um (50.0%)
+Power grid                 24 TopMetal1 and 20 Metal5 strap pairs centred in
+                           the core, equal counts on VDD and VSS; feed points
+                           written again from the routed layout (168 VDD,
+                           144 VSS)
+Pins                       same edges and order, positions moved with the
+                           narrower gaps (integration notes, section 2)
+Scan-input hold            repaired in the layout against the shift-mode
+                           budget: +0.036 ns before, +0.111 ns after
+Hand-off run               the difference between the four-state and
+                           two-state runs traced to the simulators' random
+                           sequences (integration notes, section 11)
+Records                    paths in the sign-off excerpt relative to the
+                           checkout
+=========================  ====================================================
+
+The outline of release 1.0 was derived from the netlist before the clock
+gates (675,957 um2 of cells). The gates removed 47,413 um2 of load-enable
+logic, so that outline held the gated netlist at 50.0%, two points under
+the specification's 52%. The derivation is in the specification, section
+7.
+
+1.2 Sign-off
+------------
+
+The signing run gave SIGNOFF PASS with the lock compared and the kit's
+main and extra DRC rules, and every own check of the project passed. The
+release bars of the sign-off command (``signoff run ... --release``), run
+on the same build, also gave SIGNOFF PASS. The main figures against
+release 1.0 are given in the following table.
+
+=================================  ==================  ==================
+Figure                             1.0 (run 13)        1.1 (run 15)
+=================================  ==================  ==================
+die area                           2,463,266 um2       2,373,740 um2
+starting utilization               50.0%               51.9%
+setup slack, func slow             +0.729 ns           +0.184 ns
+hold slack, worst (fast)           +0.036 ns           +0.076 ns
+power, typical (clock)             17.45 (4.56) mW     18.53 (5.73) mW
+IR drop, worst rail                0.045%              0.095%
+=================================  ==================  ==================
+
+1.3 Open points
+---------------
+
+The following points are open in release 1.1. None fails a check.
+
+- The testbench seeds only its main process, so in the four-state
+  simulator ``+seed`` does not change the random traffic of a run. The
+  bench was locked for this release, so the fault is listed, not fixed.
+- The clock tree pads the ungated ``core_clk`` trunk to keep the SRAM
+  clock pins 1 ns ahead, which costs 1.2 mW against release 1.0.
+- Two mutants of the full draw and one of the control draw survive, as in
+  release 1.0, and the bench README argues that none can change a port.
+- In test mode, a core reset pulse that spans no ``fab_clk`` edge during
+  an access leaves that access hanging.
+- The symbol loop cannot follow a beacon faster than four samples per
+  symbol.
+- The kit's density rules were not run, because the block carries no
+  metal fill.
+- The block holds 41,074 logic cells against the estimate of about
+  31,000.
+- At 4 and 5 tones only three bench runs are made, and only the 3-tone
+  block is laid out.
+
+2. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
 macro in IHP SG13G2, signed off at 140 MHz on the core clock and 50 MHz on
 the fabric clock, with clock gating throughout and the outline frozen at
-1,916.64 x 1,285.20 um. The signing run is run 13 of the table of runs, a
-new clone of the release commit built with ``make signoff`` into an empty
-build folder with the locked limits beside it.
+1,916.64 x 1,285.20 um. It is commit 48ee621, and ``make final`` on a new
+clone of that commit still gives run 13's final DEF byte for byte (record
+of run 15). The signing run is run 13 of the table of runs, a new clone of
+that commit built with ``make signoff`` into an empty build folder with
+the locked limits of that release beside it.
 
-2. Delivered
-============
+2.1 Delivered
+-------------
 
 The chip's top-level owner receives the items of the following table,
-collected by ``make handoff``.
+collected by ``make handoff``. Release 1.1 delivers the same items.
 
 =========================  ====================================================
 Item                       Content
@@ -40,19 +129,19 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-3. Sign-off
-===========
+2.2 Sign-off
+------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
 main and extra DRC rules. The project's own checks passed, and the
 placed-layout check reported one target missed, the starting utilization
-(section 4). The release bars of the sign-off command, run on the same
+(section 2.3). The release bars of the sign-off command, run on the same
 build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-4. Open points
-==============
+2.3 Open points
+---------------
 
 The following points are open in this release. None fails a check.
 

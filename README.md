@@ -14,46 +14,52 @@ a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
 
 ## Status
 
-**Release 1.0: `make signoff` from a clean checkout of commit 48ee621,
-with the locked limits beside it, gave SIGNOFF PASS** (run 13: 31 checks
-passed, the lock compared, the kit's main and extra DRC rules included).
-The project's own checks passed, except that the placed-layout check
-reports one target missed, the starting utilization, which is listed in
-`signoff/pending` and is open (below). The release bars of the sign-off
-command (`--release`), run on the same build, also gave SIGNOFF PASS. All figures below come from run 13. Its final layout
-equals that of runs 11 and 12 byte for byte, and its figures equal those
-recorded in `runs/signoff.csv` from run 11. The table of runs and their
-records are in [runs/README.rst](runs/README.rst), and the release notes
-in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.1: `make signoff` from a clean checkout of commit f7ae8b8,
+with the locked limits beside it, gave SIGNOFF PASS** (run 15: 31 checks
+passed, the lock compared, the kit's main and extra DRC rules included),
+and every own check of the project passed. The release bars of the
+sign-off command (`--release`), run on the same build, also gave SIGNOFF
+PASS. Release 1.1 derives the outline again from the gated netlist, so
+the starting utilization is now 51.9%. All figures below come from run 15,
+whose final layout equals that of run 14, from which `runs/signoff.csv`
+was recorded. Release 1.0 is commit 48ee621 (run 13). The table of runs
+and their records are in [runs/README.rst](runs/README.rst), and the
+release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.729 ns worst | sign-off slack, run 13 |
-| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 13 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.036 ns worst (shift, fast) | sign-off slack, run 13 |
-| Insertion delay, every sink | at most 2.7 ns | core 2.20 ns slow, 0.95 ns fast; fabric 0.98 ns slow; SRAM clock pins 1.06 to 1.13 ns slow | `make insertion-delay`, run 13 |
-| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason | `make clock-gating`, run 13 |
-| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 13 |
-| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 13 |
-| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 13 |
-| Outline | 1.5:1 at 52% starting utilization | frozen 1892.64 x 1262.52 um core (1.499:1), die 2,463,266 um2 (goal at most 2,465,000); gated netlist at 50.0%, **missed by 1 point** | `make check-placed` and sign-off goals, run 13 |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 13 |
-| Static IR drop | 3% per rail | 0.045% (0.55 mV) at 17.5 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 13 |
-| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 13 |
-| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3 | synthesis, run 13 |
-| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 13 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 13 |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 13 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.184 ns worst | sign-off slack, run 15 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 15 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.076 ns worst (func and shift, fast); scan inputs +0.111 ns | sign-off slack and `make worst-paths`, run 15 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.85 ns slow, 0.81 ns fast; fabric 0.80 ns slow; SRAM clock pins 0.78 to 0.82 ns slow | `make insertion-delay`, run 15 |
+| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason | `make clock-gating`, run 15 |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 15 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 15 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 15 |
+| Outline | 1.5:1 at 52% starting utilization | core 1856.16 x 1239.84 um (1.497:1) at 51.9%; die 2,373,740 um2 (goal at most 2,375,000) | `make check-placed` and sign-off goals, run 15 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 15 |
+| Static IR drop | 3% per rail | 0.095% (1.13 mV) at 18.5 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 15 |
+| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 15 |
+| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3 | synthesis, run 15 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 15 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 15 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 15 |
 
-Power at the typical corner with the bench's workload is 17.5 mW, of which
-4.56 mW is in the clock; before the clock gating (run 10) it was 35.0 mW
-and 8.97 mW. The slacks of each mode and corner, the worst paths, the
-global-route overflow, coverage and the mutant scores are in the records
-of runs 11 to 13. The routed netlist was proved equal to the RTL by the
-equivalence checker (`make equivalence-routed`). The sign-off command's
-own comparison of the RTL with the netlist leaves 470 of 18,018 compare
-points, multiplier outputs of the tone correlators, to 20,000 random
-cycles.
+Power at the typical corner with the bench's workload is 18.5 mW, of
+which 5.73 mW is in the clock (17.5 mW and 4.56 mW in release 1.0). The
+smaller die gives a shallower clock tree, and the tree builder pads the
+ungated trunk to keep the SRAM clock pins 1 ns ahead of the registers,
+which costs the extra 1.2 mW (record of run 14). The slacks of each mode
+and corner, the worst paths, the global-route overflow, coverage and the
+mutant scores are in the records of runs 14 and 15.
+
+The routed netlist is proved equal to the RTL by the equivalence checker
+(`make equivalence-routed`), a full proof that does not depend on the
+machine. The sign-off command's own comparison of the RTL with the netlist
+is bounded in time, and leaves some compare points, multiplier outputs of
+the tone correlators, to 20,000 random cycles. Their count varies with the
+machine and its load: 470 of 18,018 in run 13, 473 in run 14 and 473
+in run 15.
 
 The RTL is frozen at commit a958966, the last change to `rtl/`, which
 added the clock gates that the implementation review asked for. Later
@@ -61,11 +67,13 @@ RTL changes need a reason from a report, a review or a failing test.
 
 Open points, none of which fails a sign-off check:
 
-- The starting utilization of the gated netlist in the frozen core is
-  50.0%, two points under 52% against a tolerance of one. The clock gates
-  took the load-enable logic out of the netlist, and the outline stays
-  frozen. The placed-layout check reports the miss, which is listed in
-  `signoff/pending`.
+- The testbench seeds only its main process, so in the four-state
+  simulator `+seed` does not change the hand-off run's random traffic.
+  The bench is locked for release 1.1, so this fault is listed in
+  `signoff/pending` and not fixed. The two simulators draw different
+  random traffic, so the four-state hand-off run ends at 35,838 cycles
+  with 2,047 checks; the block's outputs were equal in both simulators
+  for the same pin stimulus (integration notes, section 11).
 - Two mutants of the full draw and one of the control draw survive (a
   reset left out of `u_demod.mid7` and of the first acknowledge
   synchronizer flop, and the decoder's symbol pair loaded in every cycle).
@@ -81,6 +89,7 @@ Open points, none of which fails a sign-off check:
 - At 4 and 5 tones only the hand-off, overflow and short-dump runs are
   simulated (`make bench-tones`), and only the four-tone block was
   synthesized and placed (runs 01 and 02, before the clock gates).
+- The clock trunk padding above costs 1.2 mW and was not removed.
 
 ## Build and test
 
@@ -127,7 +136,7 @@ and is never committed.
 | `model/` | bit-exact reference model, stimulus and case generator |
 | `tb/` | self-checking top-level testbench ([tb/README.rst](tb/README.rst)) |
 | `tests/` | generated cases, scan and reset benches, bad inputs of the own checks |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and the layout's additions |
 | `flow/` | floorplan, macro, pin, power grid, scan, clock and route scripts |
 | `scripts/` | the project's own layout and view checks and the IR feed points |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
