@@ -142,8 +142,23 @@ runs them).
 The clone was then brought to the commit that adds this record, which
 changes only documents, records and the names of the signing record in
 the Makefile, and ``make handoff`` was run in it. The package therefore
-holds this record as it stood before this section was written. The
-outcome is given below.
+holds this record as it stood before this section was written. Every
+layout stage and the views were found up to date by their input hashes,
+so the package holds run 15's views. It holds 30 files and their
+manifest, and ``sha256sum -c`` on the manifest passed for all 30. The four
+hand-off constraint files read no other file and name no path of this
+machine. The hand-off simulation on the netlist view passed:
+
+::
+
+    FIGURE cycles 35838
+    handoff: 2047 checks passed
+    BENCH PASS
+
+It ends 31 cycles later with four more checks than the sign-off
+command's Verilator runs of the same case (35,807 cycles, 2,043 checks),
+because the two simulators draw different random traffic. The
+integration notes, section 11, give the trace of that difference.
 
 5. Release 1.0 still builds
 ===========================
