@@ -14,6 +14,7 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones handoff-sim
+.PHONY: handoff-trace handoff-trace-fault
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
@@ -135,3 +136,107 @@ handoff-sim:
 	  > $(HANDOFF_SIM_DIR)/handoff.log 2>&1 || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
 	grep -q '^BENCH PASS' $(HANDOFF_SIM_DIR)/handoff.log || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
 	grep -h -E '^FIGURE cycles|checks passed' $(HANDOFF_SIM_DIR)/handoff.log
+
+# ================================================================
+# Hand-off run traced in poppy and Verilator
+# ================================================================
+# Both simulators run the hand-off case with the probe bound into the
+# bench, and each one's pin record is replayed into a bare ttr_monitor
+# in the other. A replay must give the recording run's outputs at every
+# clock edge, and so must poppy's netlist run. The RTL ties scan_out
+# low while the netlist drives it from the chain ends, so scan_out is
+# left out against the netlist. The two RTL cycle traces part where
+# the simulators draw different $urandom values, so that comparison
+# fails the target only when it can't run.
+TRACE_SIM_DIR   := $(SIM_DIR)/trace
+TRACE_PROBE     := tests/trace/ttr_trace_probe.sv
+TRACE_REPLAY    := tests/trace/ttr_replay_tb.sv
+TRACE_BENCH     := tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
+TRACE_OPTIONS   := +test=handoff
+REPLAY_TOP      := --top ttr_replay_tb
+TRACE_COMPARE   := python3 tests/trace/compare_responses.py
+VERILATOR_COMMAND = verilator --binary --timing -DFUNCTIONAL --threads 1 -j $(SIM_THREADS) \
+                    -Wno-fatal -Wno-lint -Wno-style
+
+# Records of run $(1) in the trace folder $(2), as plusargs
+trace_records = +cycle_trace=$(2)/$(1).cycles +stimulus=$(2)/$(1).stimulus +response=$(2)/$(1).responses
+
+# Bench command $(1) traced as run $(2) in folder $(3). The run must
+# end BENCH PASS; its figures are printed.
+define trace_run
+$(1) $(TRACE_OPTIONS) $(call trace_records,$(2),$(3)) > $(3)/$(2).log 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
+grep -q '^BENCH PASS' $(3)/$(2).log || { tail -20 $(3)/$(2).log; exit 1; }
+@echo "$(2): $$(grep -h -E '^FIGURE cycles|checks passed' $(3)/$(2).log | tr '\n' ' ')"
+endef
+
+# Replay command $(1) of run $(2)'s pins as run $(3) in folder $(4)
+define trace_replay
+$(1) +stimulus=$(4)/$(2).stimulus +response=$(4)/$(3).responses > $(4)/$(3).log 2>&1 \
+  || { tail -20 $(4)/$(3).log; exit 1; }
+@echo "$(3): $$(grep -h '^replay:' $(4)/$(3).log)"
+endef
+
+handoff-trace:
+	test -f $(HANDOFF_NETLIST) || { echo "$(HANDOFF_NETLIST) is missing: run the layout first"; exit 1; }
+	rm -rf $(TRACE_SIM_DIR)
+	mkdir -p $(TRACE_SIM_DIR)
+	printf '%s\n' $(TRACE_BENCH) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(TRACE_PROBE) \
+	  > $(TRACE_SIM_DIR)/rtl.f
+	printf '%s\n' $(TRACE_BENCH) $(HANDOFF_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(TRACE_PROBE) \
+	  > $(TRACE_SIM_DIR)/netlist.f
+	printf '%s\n' $(TRACE_REPLAY) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) > $(TRACE_SIM_DIR)/replay_rtl.f
+	printf '%s\n' $(TRACE_REPLAY) $(HANDOFF_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(TRACE_SIM_DIR)/replay_netlist.f
+
+	$(call trace_run,$(SIM_COMMAND) -f $(TRACE_SIM_DIR)/rtl.f --top ttr_monitor_tb,poppy_rtl,$(TRACE_SIM_DIR))
+	$(call trace_run,$(SIM_COMMAND) -f $(TRACE_SIM_DIR)/netlist.f -nospecify --top ttr_monitor_tb,poppy_netlist,$(TRACE_SIM_DIR))
+	$(VERILATOR_COMMAND) --top-module ttr_monitor_tb --Mdir $(TRACE_SIM_DIR)/verilator_rtl \
+	  -f $(TRACE_SIM_DIR)/rtl.f rtl/ttr_monitor.vlt > $(TRACE_SIM_DIR)/verilator_rtl_build.log 2>&1 \
+	  || { tail -20 $(TRACE_SIM_DIR)/verilator_rtl_build.log; exit 1; }
+	$(call trace_run,$(TRACE_SIM_DIR)/verilator_rtl/Vttr_monitor_tb,verilator_rtl,$(TRACE_SIM_DIR))
+
+	$(call trace_replay,$(SIM_COMMAND) -f $(TRACE_SIM_DIR)/replay_rtl.f $(REPLAY_TOP),verilator_rtl,replay_poppy_rtl,$(TRACE_SIM_DIR))
+	$(call trace_replay,$(SIM_COMMAND) -f $(TRACE_SIM_DIR)/replay_netlist.f -nospecify $(REPLAY_TOP),verilator_rtl,replay_poppy_netlist,$(TRACE_SIM_DIR))
+	$(VERILATOR_COMMAND) --top-module ttr_replay_tb --Mdir $(TRACE_SIM_DIR)/verilator_replay \
+	  -f $(TRACE_SIM_DIR)/replay_rtl.f rtl/ttr_monitor.vlt > $(TRACE_SIM_DIR)/verilator_replay_build.log 2>&1 \
+	  || { tail -20 $(TRACE_SIM_DIR)/verilator_replay_build.log; exit 1; }
+	$(call trace_replay,$(TRACE_SIM_DIR)/verilator_replay/Vttr_replay_tb,poppy_rtl,replay_verilator_rtl,$(TRACE_SIM_DIR))
+
+	@echo "Verilator (A) against poppy (B), RTL cycle traces:"
+	python3 tests/trace/compare_traces.py $(TRACE_SIM_DIR)/verilator_rtl.cycles $(TRACE_SIM_DIR)/poppy_rtl.cycles; \
+	  test $$? -le 1
+	status=0; \
+	$(TRACE_COMPARE) $(TRACE_SIM_DIR)/verilator_rtl.responses $(TRACE_SIM_DIR)/replay_poppy_rtl.responses || status=1; \
+	$(TRACE_COMPARE) $(TRACE_SIM_DIR)/verilator_rtl.responses $(TRACE_SIM_DIR)/replay_poppy_netlist.responses \
+	  --ignore scan_out || status=1; \
+	$(TRACE_COMPARE) $(TRACE_SIM_DIR)/poppy_rtl.responses $(TRACE_SIM_DIR)/replay_verilator_rtl.responses || status=1; \
+	$(TRACE_COMPARE) $(TRACE_SIM_DIR)/poppy_rtl.responses $(TRACE_SIM_DIR)/poppy_netlist.responses \
+	  --ignore scan_out || status=1; \
+	exit $$status
+
+# A pin record of the RTL played into a copy with one decoded bit
+# inverted. The target passes only when the comparison reports it.
+TRACE_FAULT_DIR := $(TRACE_SIM_DIR)/fault
+TRACE_PATCH     := tests/faults/dec_data_low_bit.patch
+
+handoff-trace-fault:
+	rm -rf $(TRACE_FAULT_DIR)
+	mkdir -p $(TRACE_FAULT_DIR)/rtl
+	cp $(RTL_FILES) $(TRACE_FAULT_DIR)/rtl/
+	patch -p1 -d $(TRACE_FAULT_DIR) < $(TRACE_PATCH)
+	printf '%s\n' $(TRACE_BENCH) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(TRACE_PROBE) \
+	  > $(TRACE_FAULT_DIR)/rtl.f
+	printf '%s\n' $(TRACE_REPLAY) $(addprefix $(TRACE_FAULT_DIR)/,$(RTL_FILES)) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(TRACE_FAULT_DIR)/replay_fault.f
+
+	$(call trace_run,$(SIM_COMMAND) -f $(TRACE_FAULT_DIR)/rtl.f --top ttr_monitor_tb,poppy_rtl,$(TRACE_FAULT_DIR))
+	$(call trace_replay,$(SIM_COMMAND) -f $(TRACE_FAULT_DIR)/replay_fault.f $(REPLAY_TOP),poppy_rtl,replay_poppy_fault,$(TRACE_FAULT_DIR))
+
+	$(TRACE_COMPARE) $(TRACE_FAULT_DIR)/poppy_rtl.responses $(TRACE_FAULT_DIR)/replay_poppy_fault.responses \
+	  > $(TRACE_FAULT_DIR)/compare.log 2>&1; \
+	status=$$?; cat $(TRACE_FAULT_DIR)/compare.log; \
+	if [ $$status -eq 1 ] && grep -q ': outputs differ at C edge .*dec_data' $(TRACE_FAULT_DIR)/compare.log; then \
+	  echo "$@: the comparison failed on the deliberate bug, as it must"; \
+	else \
+	  echo "$@: the comparison did not fail on the deliberate bug"; exit 1; \
+	fi
