@@ -139,8 +139,8 @@ I6    shift hold at the scan inputs (+0.036 ns at the fast       minor     the l
       corner, ``scan_in[5]`` into ``u_dlog0.read_data[53]``)               minimum input delay of 0.0 ns against ``core_clk`` in place of   ``scan_in*``): +0.036 ns on run 13's layout,
       rested on where placement left the input buffer, because             the hold waiver, so the flow repairs hold into every chain head  +0.111 ns in runs 14 and 15
       the layout's constraints waived hold from the scan pins              with its 0.1 ns margin at both corners
-I7    the four-state hand-off run ends 31 cycles later and with  minor     traced: the two simulators draw different ``$urandom``           trace runs of release 1.1 (integration notes,
-      4 more checks than the two-state runs, and the cause was             sequences, so ``dec_ready`` first differs at core cycle 2,959;   section 11); the bench fault is listed in
+I7    the four-state hand-off run ends 31 cycles later and with  minor     traced: the two simulators draw different ``$urandom``           ``make handoff-trace`` on the release 1.1
+      4 more checks than the two-state runs, and the cause was             sequences, so ``dec_ready`` first differs at core cycle 2,959;   netlist view; the bench fault is listed in
       not traced                                                           with one simulator's pin stimulus replayed in the other, the     ``signoff/pending`` (``bench_seed``)
                                                                            block's outputs were equal at every edge, on the RTL and the
                                                                            routed netlist; ``+seed`` does not reach the bench's driver

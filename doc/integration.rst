@@ -463,4 +463,8 @@ simulator's pin stimulus was recorded and replayed into a bare
 netlist, and the block's outputs were equal at every clock edge (48,590
 and 48,632 edges, ``scan_out`` left out on the netlist). Both runs
 therefore check the same design against the same model, each with its
-own random traffic.
+own random traffic. ``make handoff-trace`` repeats these runs, replays
+and comparisons on the netlist view and passes only when every replay
+gives the recording run's outputs, and ``make handoff-trace-fault`` shows
+the comparison failing on a copy of the RTL with one decoded bit
+inverted. Both passed on the release 1.1 netlist view.

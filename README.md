@@ -110,6 +110,10 @@ views against the routed layout, the abstract LEF, the worst paths
 (`make worst-paths`) and the places of the global-route overflow
 (`make overflow-map`), and shows that each own check rejects its bad
 input.
+`make handoff-trace` runs the hand-off case in the four-state simulator
+and in Verilator, replays each one's pin record into the other on the RTL
+and the netlist view, and passes only when the block's outputs are equal;
+`make handoff-trace-fault` shows that comparison failing on a planted bug.
 `make views` writes GDS, LEF, slow and fast Liberty, netlist, SPEF and,
 for each mode and corner, an SDC with every value resolved into
 `build/flow/views`.
