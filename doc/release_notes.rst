@@ -39,7 +39,8 @@ Scan-input hold            repaired in the layout against the shift-mode
                            budget: +0.036 ns before, +0.111 ns after
 Hand-off run               the difference between the four-state and
                            two-state runs traced to the simulators' random
-                           sequences (integration notes, section 11)
+                           sequences (integration notes, section 11), and
+                           ``make handoff-trace`` added to repeat the trace
 Records                    paths in the sign-off excerpt relative to the
                            checkout
 =========================  ====================================================
