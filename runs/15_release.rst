@@ -139,10 +139,11 @@ runs them).
 4. Hand-off package
 ===================
 
-The clone was then brought to the commit that adds this record, which
-changes only documents, records and the names of the signing record in
-the Makefile, and ``make handoff`` was run in it. The package therefore
-holds this record as it stood before this section was written. Every
+The clone was then brought to commit 412abc8, which changes only
+documents, records, the names of the signing record in the Makefile and
+the hand-off trace targets, and ``make handoff`` was run in it. The
+package holds this record as it stood at that commit, before this
+paragraph named it. Every
 layout stage and the views were found up to date by their input hashes,
 so the package holds run 15's views. It holds 30 files and their
 manifest, and ``sha256sum -c`` on the manifest passed for all 30. The four
