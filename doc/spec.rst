@@ -421,8 +421,11 @@ Instance                    Macro                                 Size (um)     
 ==========================  ====================================  ================  =======================================
 
 The survivor SRAMs' clock-to-output time is 5.34 ns at the slow corner, and
-their input hold reaches 1.4 ns, so each SRAM clock pin is clocked about
-1 ns ahead of its interface registers.
+their input hold reaches 1.4 ns, so each SRAM clock pin is clocked 0.8 ns
+ahead of its interface registers. Hold repair covers the rest of the input
+hold. A larger advance makes the tree builder pad the free ``core_clk``
+trunk, because in this core the tree reaches the registers in about
+1.5 ns.
 
 7. Floorplan
 ============
@@ -572,7 +575,7 @@ table.
 Path                                       Available
 =========================================  ===================================================
 register to register, core                 7.14 ns less 0.2 ns uncertainty and 5% OCV, about 6.6 ns
-SRAM clock to output register              5.34 ns access, leaving about 1.0 ns before the early SRAM clock
+SRAM clock to output register              7.14 + 0.8 - 5.34 - 0.2 = 2.4 ns after the access, less 5% OCV
 ``dc_*`` pin to input register             7.14 - 3.2 - 0.2 = 3.74 ns
 output register to ``dec_*``, ``irq``      7.14 - 2.9 - 0.2 = 4.04 ns
 AHB inputs to register                     20 - 10 - 0.5 = 9.5 ns

@@ -119,7 +119,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/sram_clock.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
-export SRAM_CLOCK_ADVANCE_NS  = 1.0
+
+# The SRAM clock pins run ahead of their registers. In this core the
+# tree reaches the registers in about 1.5 ns, so an advance of 1.0 ns
+# made the tree builder pad the free core_clk trunk with 100 buffers
+# (1.2 mW); 0.8 ns needs half of them, and hold repair covers the rest
+# of the SRAM input hold.
+export SRAM_CLOCK_ADVANCE_NS  = 0.8
 
 # Liberty's fanout limit of 8 binds the clock nets too. The tree
 # builder's own options in the tools' make include repeat it.
