@@ -1,10 +1,16 @@
 .. ---------------------------------------------------------------
-.. 15_release.rst  Release 1.1 sign-off run
+.. 15_release.rst  Clean sign-off of the first 1.1 layout
 .. ---------------------------------------------------------------
 
-===========================================
-Run 15: release 1.1
-===========================================
+=================================================
+Run 15: clean sign-off of the first 1.1 layout
+=================================================
+
+Run 15 signed off the first layout of release 1.1, in which the SRAM
+clock pins were still advanced by 1.0 ns. That advance padded the clock
+trunk (record of run 14), so it was reduced to 0.8 ns (run 16), and run 17
+signed off release 1.1 with it. This record stays as that of the first
+layout and of its hand-off package.
 
 Run 15 took a new clone of commit f7ae8b8 into an empty build folder,
 with the locked limits beside the checkout, and ran ``make signoff`` with
@@ -36,7 +42,7 @@ one. Slacks are the sign-off command's, and the insertion delays those of
 the typical corner with the bench's workload.
 
 ================================  ===========================  ===========================
-Figure                            Run 13 (release 1.0)         Run 15 (release 1.1)
+Figure                            Run 13 (release 1.0)         Run 15 (first 1.1 layout)
 ================================  ===========================  ===========================
 die                               1,916.64 x 1,285.20 um,      1,880.16 x 1,262.52 um,
                                   2,463,266 um2                2,373,740 um2
