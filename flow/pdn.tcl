@@ -2,9 +2,9 @@
 # pdn.tcl  Power grid of the block and the SRAMs
 # ---------------------------------------------------------------
 # Sizing for the 3% static drop target (36 mV of 1.2 V per rail).
-# The load is the streaming window of the integration notes, 42.8 mW
-# or 35.7 mA per rail over a core of 2.30 mm2, so 15.5 nA/um2. The
-# sign-off power figure (17.45 mW in release 1.0) is the average of the
+# The load is the streaming window of the integration notes, 43.2 mW
+# or 36.0 mA per rail over a core of 2.30 mm2, so 15.7 nA/um2. The
+# sign-off power figure (17.94 mW in release 1.1) is the average of the
 # bench workload and is not used for sizing.
 #   Metal1 rail, 0.44 um at 0.135 ohm/sq (0.31 ohm/um), serves one row
 #   pitch of 3.78 um (59 nA/um) and is fed by a TopMetal1 strap of its
