@@ -114,15 +114,15 @@ findings are given in the following table.
 ====  =========================================================  ========  ===============================================================  ==============================================
 Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
 ====  =========================================================  ========  ===============================================================  ==============================================
-R18   the recorded figures hold the old core and die areas, and  serious   the new layout is built, its figures are recorded by the         run 14 (recorded), run 15 (clean
-      the new ones are 3.7% and 3.6% smaller, beyond the record            sign-off command and committed with the feed points, and only    ``make signoff``, SIGNOFF PASS)
-      check's 2%, so the first clean sign-off would fail                   then the clean ``make signoff`` is taken
+R18   the recorded figures hold the old core and die areas, and  serious   the new layout is built, its figures are recorded by the         runs 14 and 16 (recorded), runs
+      the new ones are 3.7% and 3.6% smaller, beyond the record            sign-off command and committed with the feed points, and only    15 and 17 (clean ``make signoff``,
+      check's 2%, so the first clean sign-off would fail                   then the clean ``make signoff`` is taken                         SIGNOFF PASS)
 R19   at the TopMetal1 pitch of 75.6 um the new core holds 24    minor     the grid script centres a whole number of strap pairs in the     sign-off grid and ir, placed-layout check,
-      VDD straps and 25 VSS straps, and the committed feed                 core by query (24 on TopMetal1, 20 on Metal5), and the feed      runs 14 and 15
+      VDD straps and 25 VSS straps, and the committed feed                 core by query (24 on TopMetal1, 20 on Metal5), and the feed      runs 14 to 17
       points lie outside the new die                                       points are written again from the routed layout
-R20   the grid's sizing comment took the 17.45 mW workload       minor     the grid is sized for the streaming window of 42.8 mW (35.7 mA   none needed, no figure changes
-      average as its load, 2.45 times under the streaming                  per rail), and the average is named as such
-      window
+R20   the grid's sizing comment took the 17.45 mW workload       minor     the grid is sized for the streaming window of the integration    none needed, no figure changes
+      average as its load, 2.45 times under the streaming                  notes (43.2 mW, 36.0 mA per rail in release 1.1), and the
+      window                                                               average is named as such
 ====  =========================================================  ========  ===============================================================  ==============================================
 
 5. Review of release 1.0
@@ -137,17 +137,17 @@ Ref   Failing case                                               Severity  Fix o
 ====  =========================================================  ========  ===============================================================  ==============================================
 I6    shift hold at the scan inputs (+0.036 ns at the fast       minor     the layout's constraints give the scan inputs the shift-mode     ``make worst-paths`` (worst path from
       corner, ``scan_in[5]`` into ``u_dlog0.read_data[53]``)               minimum input delay of 0.0 ns against ``core_clk`` in place of   ``scan_in*``): +0.036 ns on run 13's layout,
-      rested on where placement left the input buffer, because             the hold waiver, so the flow repairs hold into every chain head  +0.111 ns in runs 14 and 15
-      the layout's constraints waived hold from the scan pins              with its 0.1 ns margin at both corners
+      rested on where placement left the input buffer, because             the hold waiver, so the flow repairs hold into every chain head  +0.111 ns in runs 14 and 15, +0.108 ns in
+      the layout's constraints waived hold from the scan pins              with its 0.1 ns margin at both corners                           runs 16 and 17
 I7    the four-state hand-off run ends 31 cycles later and with  minor     traced: the two simulators draw different ``$urandom``           ``make handoff-trace`` on the release 1.1
       4 more checks than the two-state runs, and the cause was             sequences, so ``dec_ready`` first differs at core cycle 2,959;   netlist view; the bench fault is listed in
       not traced                                                           with one simulator's pin stimulus replayed in the other, the     ``signoff/pending`` (``bench_seed``)
                                                                            block's outputs were equal at every edge, on the RTL and the
                                                                            routed netlist; ``+seed`` does not reach the bench's driver
                                                                            processes in the four-state simulator, a bench fault, listed
-I8    the README gave 470 of 18,018 compare points left to       minor     the count is given as a figure of its run that varies with the   README, runs 14 and 15
+I8    the README gave 470 of 18,018 compare points left to       minor     the count is given as a figure of its run that varies with the   README, runs 14 to 17
       random cycles as a fixed figure, but that proof is                   machine, and the full proof of the routed netlist by the
       bounded in time, and another machine left 666                        equivalence checker is named as the proof that does not
-I9    committed sign-off excerpts name folders of the build      minor     records and excerpts of release 1.1 and later give paths         run 15 excerpt
+I9    committed sign-off excerpts name folders of the build      minor     records and excerpts of release 1.1 and later give paths         excerpts of runs 15 and 17
       machine                                                              relative to the checkout
 ====  =========================================================  ========  ===============================================================  ==============================================

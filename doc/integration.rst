@@ -14,11 +14,11 @@ scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
 are TopMetal1 straps, and TopMetal2 belongs to the chip.
 
 This is release 1.1. Its outline was derived again from the gated
-netlist, and the block was laid out anew in it. The figures below are
-those of run 15, the release run, a clean rebuild whose final DEF equals
-that of run 14 byte for byte. The power windows of section 5 and the
-coarser feed of section 6 were computed on run 14's layout, and each
-figure names its run.
+netlist, and the block was laid out anew in it, with the SRAM clock pins
+advanced by 0.8 ns. The figures below are those of run 17, the release
+run, a clean rebuild whose final DEF equals that of run 16 byte for byte.
+The power windows of section 5 and the coarser feed of section 6 were
+computed on run 16's layout, and each figure names its run.
 
 1. Views
 ========
@@ -58,16 +58,16 @@ therefore the budget plus the clock arrival, at that corner, of the
 register nearest the mean: the late arrival for ``-max`` and the early
 arrival for ``-min``. Because that arrival differs by up to 1.25 ns
 between the corners, each corner has its own file, to be used with the
-Liberty view of the same corner. The arrivals of run 15 are given in the
+Liberty view of the same corner. The arrivals of run 17 are given in the
 following table, and each file lists its own in its header.
 
 ==============  ==========  =====================  =====================
 Clock           Corner      Early, ``-min`` (ns)   Late, ``-max`` (ns)
 ==============  ==========  =====================  =====================
-``core_clk``    slow        1.616                  1.786
-``core_clk``    fast        0.703                  0.777
-``fab_clk``     slow        0.703                  0.777
-``fab_clk``     fast        0.307                  0.339
+``core_clk``    slow        1.624                  1.795
+``core_clk``    fast        0.686                  0.758
+``fab_clk``     slow        0.791                  0.874
+``fab_clk``     fast        0.355                  0.392
 ==============  ==========  =====================  =====================
 
 On the routed layout of run 10 the files gave every port the slack that
@@ -84,18 +84,18 @@ small top, times it with the functional constraints of its corner, and
 compares the setup and hold slack of every budgeted port with that of
 the routed layout with its SPEF. The check fails on a difference above
 20 ps or on a check that only one side times. The largest differences
-of run 15 are given in the following table, in ps. None is above 20 ps,
+of run 17 are given in the following table, in ps. None is above 20 ps,
 and all 264 checks of each corner agree.
 
 =========================================  ======  ==========  ==========  ==========  ==========
 Ports                                      Timed   Setup slow  Hold slow   Setup fast  Hold fast
 =========================================  ======  ==========  ==========  ==========  ==========
-``dc_i``, ``dc_q``, ``dc_valid``           33      4.9         3.8         4.0         3.6
-``dec_ready``                              1       4.1         3.3         3.0         2.5
-``dec_data``, ``dec_valid``, ``irq``       10      1.9         1.3         1.6         0.8
-AHB inputs                                 53      5.2         4.1         4.4         3.7
-AHB outputs                                34      1.8         0.7         0.6         0.3
-``fab_rst_n``                              1       0.7         0.9         0.2         0.3
+``dc_i``, ``dc_q``, ``dc_valid``           33      4.5         3.7         3.9         3.3
+``dec_ready``                              1       3.9         3.3         2.8         2.5
+``dec_data``, ``dec_valid``, ``irq``       10      1.6         1.1         0.8         0.6
+AHB inputs                                 53      3.6         2.4         2.6         2.0
+AHB outputs                                34      3.3         1.9         2.0         1.5
+``fab_rst_n``                              1       1.8         2.1         1.4         1.7
 =========================================  ======  ==========  ==========  ==========  ==========
 
 ``ahb_htrans[0]`` is read by no register and is timed on neither side.
@@ -108,7 +108,7 @@ shift mode is timed on the netlist with its SPEF.
 ------------
 
 ``make check-abstract`` checks the LEF against the pin edges and layers
-of section 2 and the supply layer of section 6. In run 15 every signal
+of section 2 and the supply layer of section 6. In run 17 every signal
 pin lies on its edge on Metal2 or Metal3, the supply pins lie on
 TopMetal1 only, an obstruction covers the whole outline on each of
 Metal1 to Metal5 (and on TopMetal1), and nothing lies on TopMetal2.
@@ -123,7 +123,7 @@ sit in the gap between the Doppler-log banks on the south edge. The
 signal pins are Metal3 pins on the west and east edges and Metal2 pins on
 the north and south edges. The position is the pin's centre along its
 edge, in um from the die's lower left corner, as placed in the routed DEF
-of run 15. The north pins lie between x = 816.48 and 1063.36 um, and the
+of run 17, the same as in runs 14 to 16. The north pins lie between x = 816.48 and 1063.36 um, and the
 south pins in the same span, which is the gap between the log banks less
 their 20 um halos.
 
@@ -189,27 +189,28 @@ not sinks.
 
 ``make insertion-delay`` times the routed layout with its SPEF and the
 functional constraints, and measures the late arrival of every sink at
-the slow and at the fast corner. The results of run 15 are given in the
+the slow and at the fast corner. The results of run 17 are given in the
 following table, in ns, with the late arrival of the register nearest
 the mean (section 1.1) for comparison.
 
 =============  ======  =====  ==============  ==============  ==============  ==================
 Clock          Corner  Sinks  Latest sink     Earliest sink   Mean register   SRAM clock pins
 =============  ======  =====  ==============  ==============  ==============  ==================
-``core_clk``   slow    5,241  1.845           0.780           1.786           0.780 to 0.824
-``core_clk``   fast    5,241  0.806           0.349           0.777           0.349 to 0.362
-``fab_clk``    slow    178    0.800           0.769           0.777           none
-``fab_clk``    fast    178    0.348           0.334           0.339           none
+``core_clk``   slow    5,241  1.879           0.969           1.795           0.969 to 1.014
+``core_clk``   fast    5,241  0.809           0.429           0.758           0.429 to 0.445
+``fab_clk``    slow    178    0.900           0.874           0.874           none
+``fab_clk``    fast    178    0.400           0.384           0.392           none
 =============  ======  =====  ==============  ==============  ==============  ==================
 
-Every sink lies within 2.7 ns in run 15, the latest 0.86 ns below the
-limit. The latest ``fab_clk`` sink at the fast corner is the scan lockup
+Every sink lies within 2.7 ns in run 17, the latest 0.82 ns below the
+limit. The latest ``fab_clk`` sink at both corners is the scan lockup
 latch.
 
 The eight SRAM clock pins are clocked ahead of the registers on purpose,
 because the survivor SRAMs' clock-to-output time is 5.34 ns at the slow
-corner. Against the register nearest the mean, the advance in run 15 is
-0.96 to 1.01 ns at the slow corner and 0.42 to 0.43 ns at the fast one.
+corner and their input hold reaches 1.4 ns. The tree builder is asked for
+0.8 ns. Against the register nearest the mean, the advance in run 17 is
+0.78 to 0.83 ns at the slow corner and 0.31 to 0.33 ns at the fast one.
 A top-level tree that is balanced at the block's clock pins must count
 the arrivals of this table as the block's own insertion delay.
 
@@ -233,7 +234,7 @@ section 4, and is within the limit of 8 that the station's calibration
 requires. Because the dump boundaries are counted at stage 1, a change of
 this latency would show in every accumulated value, and every dump of
 every bench run matched the reference model bit for bit on the routed
-netlist of run 15.
+netlist of run 17.
 
 5. Power
 ========
@@ -256,24 +257,23 @@ comes from the same simulation, layout and corner. The current is the
 power over 1.2 V, and it flows in VDD and back in VSS alike.
 
 =================================  ===================  ==========  ==========  ==========  ============
-Window (run 14)                    Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
+Window (run 16)                    Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
 =================================  ===================  ==========  ==========  ==========  ============
-whole workload, sign-off figure    0 to 382.04          18.53       5.73        0.17        15.4
-samples streaming                  30.00 to 145.00      43.40       8.97        1.29        36.2
-around dump 40                     94.15 to 94.55       43.92       9.03        1.39        36.6
-between dumps 40 and 41            95.02 to 95.42       42.14       8.91        0.41        35.1
-host reading the logs              160.00 to 380.00     5.54        4.07        0.01        4.6
+whole workload, sign-off figure    0 to 382.04          17.94       5.10        0.17        14.9
+samples streaming                  30.00 to 145.00      42.72       8.16        1.29        35.6
+around dump 40                     94.15 to 94.55       43.23       8.21        1.39        36.0
+between dumps 40 and 41            95.02 to 95.42       41.46       8.09        0.41        34.5
+host reading the logs              160.00 to 380.00     5.00        3.53        0.01        4.2
 =================================  ===================  ==========  ==========  ==========  ============
 
 The sign-off figure is an average that includes the long idle tail of
-the workload. While samples stream, the block draws 43.4 mW. The highest
-window found is the 400 ns around a dump, at 43.9 mW, so the peak current
-of each rail is taken as 36.6 mA. Release 1.0 drew 1.1 mW less in every
-window (42.8 mW around dump 40), all of it in the clock. In the smaller
-die the tree from the pin to the registers is shorter, so the tree
-builder pads the ungated ``core_clk`` branches to keep the SRAM clock
-pins about 1 ns ahead (section 3): that trunk holds 141 buffers against
-41 in release 1.0, and they draw 2.22 mW against 0.97 mW. This figure is an estimate in three
+the workload. While samples stream, the block draws 42.7 mW. The highest
+window found is the 400 ns around a dump, at 43.2 mW, so the peak current
+of each rail is taken as 36.0 mA. Release 1.0 drew 0.4 mW less around
+dump 40 (42.8 mW), most of it in the clock: in the smaller core the tree
+builder delays the registers behind the SRAM clock pins with 82 buffers
+on the free ``core_clk`` trunk, against 41 in release 1.0 (record of
+run 16). This figure is an estimate in three
 ways. It is the mean over a window of 56 core cycles, so the current
 within a cycle, which peaks at the clock edges, is higher and was not
 computed. Only the five windows of the table were computed, and windows
@@ -300,22 +300,22 @@ drop of each rail with only these points as ideal supplies. To show what
 a coarser chip grid does, the same check ran on a copy of the
 configuration with the feed points of a 200 um strap pitch (72 points on
 each net). The results are given in the following table, the first row
-from run 15 and the others from run 14.
+from run 17 and the others from run 16.
 
 =====================  ==========  ======================  ======================
 Power                  Pitch (um)  Worst drop, VDD         Worst drop, VSS
 =====================  ==========  ======================  ======================
-18.53 mW, workload     100         0.095% (1.13 mV)        0.042% (0.51 mV)
-18.53 mW, workload     200         0.108% (1.30 mV)        0.049% (0.58 mV)
-43.40 mW, streaming    100         0.159% (1.91 mV)        0.059% (0.71 mV)
-43.40 mW, streaming    200         0.191% (2.29 mV)        0.070% (0.85 mV)
+17.94 mW, workload     100         0.056% (0.68 mV)        0.039% (0.47 mV)
+17.94 mW, workload     200         0.065% (0.78 mV)        0.047% (0.56 mV)
+42.72 mW, streaming    100         0.093% (1.12 mV)        0.057% (0.69 mV)
+42.72 mW, streaming    200         0.116% (1.39 mV)        0.071% (0.85 mV)
 =====================  ==========  ======================  ======================
 
-The worst VDD drop lies at the sample input buffers on the west core
-edge (x = 12.9 um), 77 um from the first VDD strap, where the Metal1
-rails are fed from one side only. Doubling the pitch raises the worst
-drop by 14% to 20%, and at 200 um it stays below 0.2%, because the
-TopMetal1 straps carry the current along the block. The static drop limit of 3% on each rail is the block's own
+The worst VDD drops lie near the west core edge, where the first VDD
+strap stands 77 um inside the core and the Metal1 rails are fed from one
+side only. Doubling the pitch raises the worst drop by 16% to 25%, and at
+200 um it stays below 0.12%, because the TopMetal1 straps carry the
+current along the block. The static drop limit of 3% on each rail is the block's own
 share. The chip's drop from its pads to the TopMetal2 straps adds to it,
 so the chip budget must leave room for both.
 
@@ -326,7 +326,7 @@ The rows are filled with the kit's filler cells, without decap. The block
 carries no metal or active fill, and the kit's density rules were not run on
 it, so the chip's fill step must cover the block's area and its density check
 must include it. The main and extra DRC rules ran on the block's GDS without
-fill and found no marker in run 15.
+fill and found no marker in run 17.
 
 8. Resets
 =========
@@ -372,7 +372,7 @@ resets must be held high.
 =======
 
 Every flop is a scan flop, stitched into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains of run 15, as traced in the
+``scan_in[i]`` to ``scan_out[i]``. The chains of run 17, as traced in the
 routed netlist by ``make scan-shift``, are given in the following table.
 
 =======  ======  ============  =================================================
@@ -401,17 +401,17 @@ The tester applies the following shift protocol.
 - A full load or unload takes 677 shift cycles.
 
 ``scan_en`` is also the test enable of every clock gate, so every gate
-passes the clock during shift. In run 15 every chain passed the flush
+passes the clock during shift. In run 17 every chain passed the flush
 test on the routed netlist, the sequence 0011... of 681 or 680 bits at
 25 MHz.
 
 10. Known limitations
 =====================
 
-None of the following fails a check of run 15. Each is given with the
+None of the following fails a check of run 17. Each is given with the
 figure that bounds it.
 
-- Two of the 30 mutants of the full set survive in run 15 (28 caught,
+- Two of the 30 mutants of the full set survive in run 17 (28 caught,
   93%), and one of the 20 of the control set (19 caught, 95%). The
   survivors leave out the reset of ``u_demod.mid7`` and of the first
   acknowledge synchronizer flop, and load the decoder's symbol pair in
@@ -433,7 +433,7 @@ figure that bounds it.
   clock gates.
 - The block holds 41,074 logic cells and 5,410 registers after synthesis,
   32% more than the estimate of about 31,000 cells. Placed, without fill,
-  it holds 50,472 cells of 766,961 um2 in run 15.
+  it holds 50,095 cells of 762,393 um2 in run 17.
 - The testbench seeds only its main process, so in the four-state
   simulator ``+seed`` does not change the strobe bursts, pin data or
   ready draws of the hand-off run (section 11). This bench fault is
@@ -446,7 +446,7 @@ figure that bounds it.
 views of section 1, the testbench's hand-off run on the netlist view
 with its log, case and a note on how to run it again, the record and
 sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. In run 15 the
+``MANIFEST.sha256`` with the checksum of every file. In run 17 the
 hand-off run (``make handoff-sim``) passed on the netlist view in 35,838
 core cycles with 2,047 checks, in the four-state simulator with the kit's
 cell models. The sign-off command's runs of the same case in Verilator, on

@@ -120,9 +120,8 @@ release 1.0, drawing 2.22 mW against 0.97 mW, while the flops, gates and
 leaf buffers draw what they did. The tree in the smaller die is shorter
 (latest register 1.845 ns against 2.202 ns at the slow corner), and the
 tree builder pads the register branches to keep the SRAM clock pins
-1.0 ns ahead (0.780 to 0.824 ns). That padding was not removed in this
-release. The next change is to build the SRAM advance with fewer trunk
-buffers, for example by a smaller advance where the SRAM hold allows it.
+1.0 ns ahead (0.780 to 0.824 ns). The next change was therefore a
+smaller advance, which run 16 made (0.8 ns, 82 trunk buffers).
 
 The worst static drop rose from 0.045% to 0.095% (1.13 mV, VDD) at the
 sign-off feed. It lies at the sample input buffers on the west core edge,

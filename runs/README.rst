@@ -34,6 +34,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 13     48ee621   sign-off pass  +0.729      0         +0.036      4         0          761,467         ``13_release.rst``
 14     100b2dd   sign-off pass  +0.184      0         +0.076      6         0          766,961         ``14_outline.rst``
 15     f7ae8b8   sign-off pass  +0.184      0         +0.076      6         0          766,961         ``15_release.rst``
+16     1cd127b   sign-off pass  +0.448      0         +0.084      1         0          762,393         ``16_sram_advance.rst``
+17     4ce6f8c   sign-off pass  +0.448      0         +0.084      1         0          762,393         ``17_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -54,24 +56,26 @@ new clones with the locked limits beside them, so the lock was compared,
 and their final DEF files equal run 11's byte for byte. Run 13 is the
 release run of release 1.0.
 
-Runs 14 and 15 use the outline derived again from the gated netlist.
-Run 14 ran in the working build folder, and its figures were recorded
-with ``--record``. Run 15 rebuilt the block from a new clone with the
-locked limits beside it, and its final DEF equals run 14's byte for byte.
-Run 15 is the release run of release 1.1.
+Runs 14 to 17 use the outline derived again from the gated netlist.
+Runs 14 and 16 ran in the working build folder, and their figures were
+recorded with ``--record``. Runs 15 and 17 rebuilt the block from new
+clones with the locked limits beside them, and their final DEF files
+equal those of runs 14 and 16 byte for byte. Run 16 reduced the SRAM
+clock advance from 1.0 ns to 0.8 ns, which took the padding off the clock
+trunk. Run 17 is the release run of release 1.1.
 
 2. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of run 14, written by the sign-off
-command with ``--record``, since the new outline moved the core and die
-areas by more than 2%. Run 15 met them again, and later runs are held to
-them within 2%. The figures of run 11 that they replace are in the git
+``signoff.csv`` holds the main figures of run 16, written by the sign-off
+command with ``--record``, since the new outline (run 14) and then the
+smaller SRAM clock advance moved them by more than 2%. Run 17 met them
+again, and later runs are held to them within 2%. The figures of run 11 that they replace are in the git
 history of the file.
 
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of run 15 and
-``ttr_monitor_placed.png`` the placed layout of run 14, both drawn by
-``make picture``.
+``ttr_monitor_layout.png`` is the final layout of run 17 and
+``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and
+17 share, both drawn by ``make picture``.
