@@ -242,7 +242,7 @@ netlist of run 17.
 The sign-off power is computed at the typical corner (typ_1p20V_25C,
 1.2 V), because the power configuration names no corner. The power check
 simulates the workload run of the testbench on the routed netlist, takes
-the toggle count and high time of every net (100% of the 176,328 pins
+the toggle count and high time of every net (100% of the 177,950 pins
 annotated), and times the routed layout with the typical SPEF of the
 sign-off extraction. Glitches are not counted, because the simulation has
 no cell delays. The workload lasts 382.04 us. Its samples stream at one
@@ -266,20 +266,21 @@ between dumps 40 and 41            95.02 to 95.42       41.46       8.09        
 host reading the logs              160.00 to 380.00     5.00        3.53        0.01        4.2
 =================================  ===================  ==========  ==========  ==========  ============
 
-The sign-off figure is an average that includes the long idle tail of
-the workload. While samples stream, the block draws 42.7 mW. The highest
+The sign-off figure is an average that includes the long idle tail of the
+workload. While samples stream, the block draws 42.7 mW. The highest
 window found is the 400 ns around a dump, at 43.2 mW, so the peak current
-of each rail is taken as 36.0 mA. Release 1.0 drew 0.4 mW less around
-dump 40 (42.8 mW), most of it in the clock: in the smaller core the tree
-builder delays the registers behind the SRAM clock pins with 82 buffers
-on the free ``core_clk`` trunk, against 41 in release 1.0 (record of
-run 16). This figure is an estimate in three
+of each rail is taken as 36.0 mA. This figure is an estimate in three
 ways. It is the mean over a window of 56 core cycles, so the current
 within a cycle, which peaks at the clock edges, is higher and was not
 computed. Only the five windows of the table were computed, and windows
 around other events (loop updates, tracebacks, log writes) were not
-searched. Glitch power is left out. The leakage is 0.01 mW at this
-corner, and the power at the slow and fast corners was not computed.
+searched. Glitch power is left out. The leakage is 0.01 mW at this corner,
+and the power at the slow and fast corners was not computed.
+
+Release 1.0 drew 0.4 mW less around dump 40 (42.8 mW), most of it in the
+clock. In the smaller core the tree builder delays the registers behind
+the SRAM clock pins with 82 buffers on the free ``core_clk`` trunk,
+against 41 in release 1.0 (record of run 16).
 
 6. Power grid
 =============
@@ -294,13 +295,13 @@ has nothing on it.
 
 The block was analysed with the chip's horizontal TopMetal2 straps
 alternating VDD and VSS at a 100 um pitch, so that each net is fed every
-200 um along every TopMetal1 strap of that net (168 feed points for VDD
-at y = 50 + 200 k um and 144 for VSS at y = 150 + 200 k um). The sign-off command's IR check computed the static
-drop of each rail with only these points as ideal supplies. To show what
-a coarser chip grid does, the same check ran on a copy of the
-configuration with the feed points of a 200 um strap pitch (72 points on
-each net). The results are given in the following table, the first row
-from run 17 and the others from run 16.
+200 um along every TopMetal1 strap of that net (168 feed points for VDD at
+y = 50 + 200 k um and 144 for VSS at y = 150 + 200 k um). The sign-off
+command's IR check computed the static drop of each rail with only these
+points as ideal supplies. To show what a coarser chip grid does, the same
+check ran on a copy of the configuration with the feed points of a 200 um
+strap pitch (72 points on each net). The results are given in the
+following table, the first row from run 17 and the others from run 16.
 
 =====================  ==========  ======================  ======================
 Power                  Pitch (um)  Worst drop, VDD         Worst drop, VSS
@@ -311,13 +312,13 @@ Power                  Pitch (um)  Worst drop, VDD         Worst drop, VSS
 42.72 mW, streaming    200         0.116% (1.39 mV)        0.071% (0.85 mV)
 =====================  ==========  ======================  ======================
 
-The worst VDD drops lie near the west core edge, where the first VDD
-strap stands 77 um inside the core and the Metal1 rails are fed from one
-side only. Doubling the pitch raises the worst drop by 16% to 25%, and at
-200 um it stays below 0.12%, because the TopMetal1 straps carry the
-current along the block. The static drop limit of 3% on each rail is the block's own
-share. The chip's drop from its pads to the TopMetal2 straps adds to it,
-so the chip budget must leave room for both.
+The worst VDD drops lie near the west core edge, where the first VDD strap
+stands 77 um inside the core and the Metal1 rails are fed from one side
+only. Doubling the pitch raises the worst drop by 16% to 25%, and at 200
+um it stays below 0.12%, because the TopMetal1 straps carry the current
+along the block. The static drop limit of 3% on each rail is the block's
+own share. The chip's drop from its pads to the TopMetal2 straps adds to
+it, so the chip budget must leave room for both.
 
 7. Fill
 =======
