@@ -129,8 +129,8 @@ views: final
 # and sign-off excerpt of the signing run, the documents and a manifest
 # of checksums. The signing run is named here.
 HANDOFF_DIR     ?= build/handoff
-SIGNOFF_RECORD  ?= runs/15_release.rst
-SIGNOFF_EXCERPT ?= runs/15_signoff_excerpt.txt
+SIGNOFF_RECORD  ?= runs/17_release.rst
+SIGNOFF_EXCERPT ?= runs/17_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
