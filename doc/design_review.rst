@@ -125,6 +125,12 @@ R20   the grid's sizing comment took the 17.45 mW workload       minor     the g
       window                                                               average is named as such
 ====  =========================================================  ========  ===============================================================  ==============================================
 
+In the new core the advance of R8 (1.0 ns) made the tree builder pad the
+free ``core_clk`` trunk, so release 1.1 asks for 0.8 ns (run 16). The
+SRAM input hold is then covered by the advance and by hold repair, and
+hold stayed positive in both modes at both corners (+0.084 ns worst at a
+survivor SRAM's data input, run 17).
+
 5. Review of release 1.0
 ========================
 

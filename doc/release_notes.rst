@@ -11,8 +11,8 @@ TT&R monitor release notes
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
 RTL as release 1.0 (frozen at commit a958966) in an outline derived again
-from the gated netlist. It is signed off at commit f7ae8b8. The signing
-run is run 15 of the table of runs, a new clone of that commit built with
+from the gated netlist. It is signed off at commit 4ce6f8c. The signing
+run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
@@ -35,8 +35,11 @@ Power grid                 24 TopMetal1 and 20 Metal5 strap pairs centred in
                            144 VSS)
 Pins                       same edges and order, positions moved with the
                            narrower gaps (integration notes, section 2)
+SRAM clock advance         0.8 ns in place of 1.0 ns, since in the smaller
+                           core 1.0 ns made the tree builder pad the clock
+                           trunk (1.2 mW, run 14)
 Scan-input hold            repaired in the layout against the shift-mode
-                           budget: +0.036 ns before, +0.111 ns after
+                           budget: +0.036 ns before, +0.108 ns after
 Hand-off run               the difference between the four-state and
                            two-state runs traced to the simulators' random
                            sequences (integration notes, section 11), and
@@ -61,15 +64,19 @@ on the same build, also gave SIGNOFF PASS. The main figures against
 release 1.0 are given in the following table.
 
 =================================  ==================  ==================
-Figure                             1.0 (run 13)        1.1 (run 15)
+Figure                             1.0 (run 13)        1.1 (run 17)
 =================================  ==================  ==================
 die area                           2,463,266 um2       2,373,740 um2
 starting utilization               50.0%               51.9%
-setup slack, func slow             +0.729 ns           +0.184 ns
-hold slack, worst (fast)           +0.036 ns           +0.076 ns
-power, typical (clock)             17.45 (4.56) mW     18.53 (5.73) mW
-IR drop, worst rail                0.045%              0.095%
+setup slack, func slow             +0.729 ns           +0.448 ns
+hold slack, worst (fast)           +0.036 ns           +0.084 ns
+power, typical (clock)             17.45 (4.56) mW     17.94 (5.10) mW
+IR drop, worst rail                0.045%              0.056%
 =================================  ==================  ==================
+
+Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
+with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
+record stays in the table of runs.
 
 1.3 Open points
 ---------------
@@ -79,8 +86,9 @@ The following points are open in release 1.1. None fails a check.
 - The testbench seeds only its main process, so in the four-state
   simulator ``+seed`` does not change the random traffic of a run. The
   bench was locked for this release, so the fault is listed, not fixed.
-- The clock tree pads the ungated ``core_clk`` trunk to keep the SRAM
-  clock pins 1 ns ahead, which costs 1.2 mW against release 1.0.
+- The clock tree delays the registers behind the SRAM clock pins with
+  82 buffers on the free ``core_clk`` trunk, against 41 in release 1.0,
+  which costs 0.5 mW. A smaller advance than 0.8 ns was not tried.
 - Two mutants of the full draw and one of the control draw survive, as in
   release 1.0, and the bench README argues that none can change a port.
 - In test mode, a core reset pulse that spans no ``fab_clk`` edge during
@@ -102,7 +110,7 @@ macro in IHP SG13G2, signed off at 140 MHz on the core clock and 50 MHz on
 the fabric clock, with clock gating throughout and the outline frozen at
 1,916.64 x 1,285.20 um. It is commit 48ee621, and ``make final`` on a new
 clone of that commit still gives run 13's final DEF byte for byte (record
-of run 15). The signing run is run 13 of the table of runs, a new clone of
+of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 

@@ -14,52 +14,53 @@ a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
 
 ## Status
 
-**Release 1.1: `make signoff` from a clean checkout of commit f7ae8b8,
-with the locked limits beside it, gave SIGNOFF PASS** (run 15: 31 checks
+**Release 1.1: `make signoff` from a clean checkout of commit 4ce6f8c,
+with the locked limits beside it, gave SIGNOFF PASS** (run 17: 31 checks
 passed, the lock compared, the kit's main and extra DRC rules included),
 and every own check of the project passed. The release bars of the
 sign-off command (`--release`), run on the same build, also gave SIGNOFF
 PASS. Release 1.1 derives the outline again from the gated netlist, so
-the starting utilization is now 51.9%. All figures below come from run 15,
-whose final layout equals that of run 14, from which `runs/signoff.csv`
-was recorded. Release 1.0 is commit 48ee621 (run 13). The table of runs
+the starting utilization is now 51.9%, and advances the SRAM clock pins
+by 0.8 ns in place of 1.0 ns. All figures below come from run 17, whose
+final layout equals that of run 16, from which `runs/signoff.csv` was
+recorded. Release 1.0 is commit 48ee621 (run 13). The table of runs
 and their records are in [runs/README.rst](runs/README.rst), and the
 release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.184 ns worst | sign-off slack, run 15 |
-| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 15 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.076 ns worst (func and shift, fast); scan inputs +0.111 ns | sign-off slack and `make worst-paths`, run 15 |
-| Insertion delay, every sink | at most 2.7 ns | core 1.85 ns slow, 0.81 ns fast; fabric 0.80 ns slow; SRAM clock pins 0.78 to 0.82 ns slow | `make insertion-delay`, run 15 |
-| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason | `make clock-gating`, run 15 |
-| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 15 |
-| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 15 |
-| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 15 |
-| Outline | 1.5:1 at 52% starting utilization | core 1856.16 x 1239.84 um (1.497:1) at 51.9%; die 2,373,740 um2 (goal at most 2,375,000) | `make check-placed` and sign-off goals, run 15 |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 15 |
-| Static IR drop | 3% per rail | 0.095% (1.13 mV) at 18.5 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 15 |
-| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 15 |
-| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3 | synthesis, run 15 |
-| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 15 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 15 |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 15 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.448 ns worst | sign-off slack, run 17 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 17 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.084 ns worst (func and shift, fast); scan inputs +0.108 ns | sign-off slack and `make worst-paths`, run 17 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.88 ns slow, 0.81 ns fast; fabric 0.90 ns slow; SRAM clock pins 0.97 to 1.01 ns slow | `make insertion-delay`, run 17 |
+| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason | `make clock-gating`, run 17 |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 17 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 17 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 17 |
+| Outline | 1.5:1 at 52% starting utilization | core 1856.16 x 1239.84 um (1.497:1) at 51.9%; die 2,373,740 um2 (goal at most 2,375,000) | `make check-placed` and sign-off goals, run 17 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 17 |
+| Static IR drop | 3% per rail | 0.056% (0.68 mV) at 17.9 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 17 |
+| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 17 |
+| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3 | synthesis, run 17 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 17 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 17 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 17 |
 
-Power at the typical corner with the bench's workload is 18.5 mW, of
-which 5.73 mW is in the clock (17.5 mW and 4.56 mW in release 1.0). The
-smaller die gives a shallower clock tree, and the tree builder pads the
-ungated trunk to keep the SRAM clock pins 1 ns ahead of the registers,
-which costs the extra 1.2 mW (record of run 14). The slacks of each mode
-and corner, the worst paths, the global-route overflow, coverage and the
-mutant scores are in the records of runs 14 and 15.
+Power at the typical corner with the bench's workload is 17.9 mW, of
+which 5.10 mW is in the clock (17.5 mW and 4.56 mW in release 1.0). In
+the smaller core the tree builder delays the registers behind the SRAM
+clock pins with more trunk buffers; with the first advance of 1.0 ns that
+cost 1.2 mW (run 14), and with 0.8 ns it costs 0.5 mW (run 16). The slacks
+of each mode and corner, the worst paths, the global-route overflow,
+coverage and the mutant scores are in the records of runs 14 to 17.
 
 The routed netlist is proved equal to the RTL by the equivalence checker
 (`make equivalence-routed`), a full proof that does not depend on the
 machine. The sign-off command's own comparison of the RTL with the netlist
 is bounded in time, and leaves some compare points, multiplier outputs of
 the tone correlators, to 20,000 random cycles. Their count varies with the
-machine and its load: 470 of 18,018 in run 13, 473 in run 14 and 473
-in run 15.
+machine and its load: 470 of 18,018 in run 13, 473 in runs 14 and 15,
+470 in run 16 and 470 in run 17.
 
 The RTL is frozen at commit a958966, the last change to `rtl/`, which
 added the clock gates that the implementation review asked for. Later
@@ -89,7 +90,8 @@ Open points, none of which fails a sign-off check:
 - At 4 and 5 tones only the hand-off, overflow and short-dump runs are
   simulated (`make bench-tones`), and only the four-tone block was
   synthesized and placed (runs 01 and 02, before the clock gates).
-- The clock trunk padding above costs 1.2 mW and was not removed.
+- The clock power is 0.5 mW above release 1.0 because of the trunk
+  buffers above; a smaller SRAM clock advance than 0.8 ns was not tried.
 
 ## Build and test
 
