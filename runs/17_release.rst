@@ -143,10 +143,30 @@ runs them).
 4. Hand-off package
 ===================
 
-The clone was then brought to the commit that adds this record, which
-changes only documents, records and the names of the signing record in
-the Makefile, and ``make handoff`` was run in it. The package holds this
-record as it stood at that commit. The outcome follows.
+The clone was then brought to commit 62a057e, which changes only
+documents, records and the names of the signing record in the Makefile,
+and ``make handoff`` was run in it. Every layout stage and the views were
+found up to date by their input hashes, so the package holds run 17's
+views. The package holds this record as it stood at that commit, before
+this section named it. It holds 30 files and their manifest, and
+``sha256sum -c`` on the manifest passed for all 30. The four hand-off
+constraint files read no other file and name no path of this machine.
+The hand-off simulation on the netlist view passed:
+
+::
+
+    FIGURE cycles 35838
+    handoff: 2047 checks passed
+    BENCH PASS
+
+It ends 31 cycles later with four more checks than the sign-off
+command's Verilator runs of the same case (35,807 cycles, 2,043 checks),
+because the two simulators draw different random traffic. In the same
+clone ``make handoff-trace`` passed: the traces part at ``dec_ready`` in
+core cycle 2,959, and every replay gave the recording run's outputs
+(48,590 and 48,632 edges, ``scan_out`` left out on the netlist). ``make
+handoff-trace-fault`` failed the comparison on its planted bug, as it
+must.
 
 5. Release 1.0 still builds
 ===========================
