@@ -239,5 +239,6 @@ clean:
 # Landing checks and equivalence
 # ================================================================
 include ci.mk
+include eco.mk
 include tools/equivalence/equivalence.mk
 include tools/sim.mk

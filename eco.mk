@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------
+# eco.mk  Release 1.2, an ECO on release 1.1's routed layout
+# ---------------------------------------------------------------
+
+# The frozen RTL, bench and flow stay as released. The RTL and test
+# changes are patches in eco/, applied here to a copy, and the ECO works
+# on the routed database that the frozen flow rebuilds.
+ECO_DIR        := build/eco
+ECO_SOURCE_DIR := $(ECO_DIR)/src
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_PATCHES    := eco/rtl.patch $(wildcard eco/test.patch)
+ECO_RTL_FILES  := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-source eco-synth
+
+# ================================================================
+# Patched copy
+# ================================================================
+# The copy holds the RTL, the bench and a design description whose
+# paths point into it. The test cases stay in tests/cases, since the
+# bench opens them from the project's root.
+eco-source:
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $(ECO_SOURCE_DIR)/design.json
+
+# ================================================================
+# Synthesis of the patched copy
+# ================================================================
+# The frozen synthesis script and settings, on the patched RTL
+eco-synth: eco-source
+	$(call stage,eco-synth,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILE) $(FLOW_SETTINGS),$(ECO_NETLIST),\
+	  mkdir -p $(ECO_SYNTH_DIR) && \
+	  $(call synth_command,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/$(DESIGN).rpt) > $(ECO_SYNTH_DIR)/synth.log 2>&1,)
+
+eco-synth: RTL_FILES = $(ECO_RTL_FILES)
