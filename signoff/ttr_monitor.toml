@@ -2,115 +2,14 @@
 # ttr_monitor.toml  Sign-off configuration of the block
 # ---------------------------------------------------------------
 
-include = ["signoff/ttr_monitor.limits.toml", "signoff/ttr_monitor.power.toml"]
+include = ["signoff/ttr_monitor.limits.toml", "signoff/ttr_monitor.power.toml",
+           "signoff/ttr_monitor.common.toml"]
 design  = "design.json"
-
-# Four times the default time-outs, since the deck check with the kit's
-# extra rules took 22 minutes on this die in run 05.
-patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ttr_monitor/base/1_2_yosys.v"
 def   = "build/flow/results/ihp-sg13g2/ttr_monitor/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/ttr_monitor/base/6_final.gds"
-
-# ================================================================
-# Modes
-# ================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/ttr_monitor.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ttr_monitor.shift.sdc"]
-
-# ================================================================
-# Shift mode port budgets
-# ================================================================
-# The functional ports keep their functional budgets in shift, against
-# the 40 ns tester clock. The tester drives and strobes the scan pins
-# with a quarter of the shift period outside on each side.
-[[timing.port]]
-name     = "dc_*"
-modes    = ["shift"]
-input_ns = [0.0, 3.2]
-
-[[timing.port]]
-name      = "dec_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.9]
-output_ns = [0.0, 2.9]
-
-[[timing.port]]
-name      = "irq"
-modes     = ["shift"]
-output_ns = [0.0, 2.9]
-
-[[timing.port]]
-name      = "ahb_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 9.0]
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
-output_ns = [0.0, 10.0]
-
-# ================================================================
-# Memories
-# ================================================================
-# Survivor bits (u_surv0, u_surv1)
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Doppler and power logs (u_dlog0, u_dlog1, u_plog0, u_plog1)
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ================================================================
-# Clock domain crossings
-# ================================================================
-# Resets in functional mode
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "core reset pin, asynchronous; a reset synchronizer in each domain asserts at once and releases after two edges"
-
-[[crossing]]
-scheme = "reset"
-from   = ["fab_rst_q"]
-modes  = ["func"]
-reason = "fab_clk register of the AHB reset; it clears only the core reset synchronizer of the fabric reset"
-
-# Bridge handshake
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge.request"]
-reason = "four-phase request from the fabric half, taken by a two-flop synchronizer in the core domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge.acknowledge"]
-reason = "four-phase acknowledge from the core half, taken by a two-flop synchronizer in the fabric domain"
-
-# Data held by the handshake
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_write_data"]
-reason = "loaded before the request rises and held until the next access is accepted; the core captures them once its synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge.held_read_data", "u_bridge.held_error"]
-reason = "loaded before the acknowledge rises and held while it is high; the fabric captures them once its synchronized acknowledge is high"
 
 # ================================================================
 # Scan
@@ -120,16 +19,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave treats each pair alike"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup"]
-reason = "lockup latch between the fabric-domain head and the core flops of one scan chain, transparent while fab_clk is low"
 
 # ================================================================
 # Faults
@@ -158,11 +47,3 @@ fails = "bench"
 # length would hide the drop along the pins. The feed points stand in
 # signoff/ttr_monitor.power.toml, written by scripts/power_sources.tcl
 # from the final layout (make power-sources).
-
-# ================================================================
-# Decks
-# ================================================================
-# The kit's extra rules run too, although a release leaves them out above
-# 10,000 cells. In run 05 they found no marker.
-[decks]
-extra_rules = true
