@@ -365,9 +365,14 @@ write whose request the core has already sampled when the fabric reset
 asserts still takes effect. The TT&R monitor interface specification,
 section 4, gives the exact edges of an access.
 
-In test mode (``test_mode`` 1) the reset synchronizers are bypassed, so
-each reset acts on the other domain without delay. In scan shift both
-resets must be held high.
+In test mode (``test_mode`` 1) the reset synchronizers are bypassed for the
+clears, so each reset acts on the other domain without delay and the core
+leaves reset as soon as ``core_rst_n`` rises. The AHB slave and the bridge
+request still take the second stage of the fabric synchronizer, so the
+fabric side sees a core reset of any width as in functional mode, and sees
+the core out of reset at the fourth ``fab_clk`` edge after ``core_rst_n``
+rises. A core reset in test mode therefore needs no minimum width. In scan
+shift both resets must be held high.
 
 9. Scan
 =======
@@ -418,10 +423,6 @@ figure that bounds it.
   acknowledge synchronizer flop, and load the decoder's symbol pair in
   every cycle. The bench README argues that none of them can change a
   port within the specification.
-- In test mode, a core reset pulse that spans no ``fab_clk`` edge during
-  an access leaves that access hanging. A pulse shorter than one
-  ``fab_clk`` period (20 ns) can do so, so in test mode ``core_rst_n``
-  must stay low for at least 20 ns. The functional mode is not affected.
 - The symbol loop cannot follow a beacon with fewer than four samples per
   symbol, the limit of ``SYM_FREQ`` (0x40000000). At one sample per core
   cycle that is at most 35 Msymbol/s.

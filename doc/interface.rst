@@ -106,7 +106,10 @@ in the first and high in the second. ERROR answers:
 - a write to a log bank,
 - a transfer with ``HSIZE`` other than 2, or with ``HADDR[1:0]`` not zero,
 - every access while the fabric side sees the core in reset, and an access
-  in flight when a core reset asserts.
+  in flight when a core reset asserts, unless the reset asserts in the last
+  three cycles of the access. The TT&R monitor specification, section 5.1,
+  gives the outcome for each cycle of an access, in functional and in test
+  mode.
 
 Writes to read-only registers are ignored and answer OKAY. Reads of
 write-only bits return 0.
@@ -237,7 +240,7 @@ dump, held shadow set                          the dump is missed and counted, t
 dump, count-word or last-word read             the dump falls within the hold and is missed
 survivor port A write, port B read             never the same address, checked by an assertion in the wrapper
 decoded byte, full FIFO                        the byte is dropped and counted
-access in flight, core reset                   ERROR
+access in flight, core reset                   ERROR, or OKAY when the reset asserts in the access's last three cycles
 access in flight, fabric reset                 the bus is reset; a write whose request the core has sampled takes effect
 shadow set held, fabric reset                  the hold is released
 =============================================  ======================================================================================

@@ -360,7 +360,12 @@ keeps its AHB input budget and the core sees a fabric reset from the first
 core reset passes two more ``fab_clk`` flops before the AHB slave uses it as
 a synchronous level. In ``shift`` both clocks come from one tester clock in
 phase, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the
-reset synchronizers.
+reset synchronizers. ``test_mode`` also stays 1 with ``scan_en`` at 0 between
+shifts, and the block then runs on its functional clocks (test mode). The
+clears of both domains then follow ``core_rst_n`` directly, so the core
+leaves reset as soon as the pin rises. The AHB slave and the bridge request
+still take the second stage of the fabric synchronizer, so they see a core
+reset as in functional mode.
 
 5.1 Core reset alone
 --------------------
@@ -369,17 +374,41 @@ A core reset clears the datapath, the decoder, the stream, the loggers and
 the registers. While the core is in reset, samples are ignored and
 ``dec_valid`` is low. In the fabric domain the reset synchronizer clears the
 bridge request, the acknowledge synchronizer and the read-data capture at
-once. The AHB slave itself is not reset by it. It sees the core reset only
-through the two further flops, and it completes no access until that level
-has been sampled. An access that is in flight when the core reset asserts
-ends with ERROR, and every access answers ERROR while the fabric side sees
-the core in reset. The one exception is a core reset that asserts in the
-last three ``fab_clk`` cycles of an access, after its read data or write
-acknowledge has been taken into the fabric domain. That access completes
-OKAY, with the correct read data, because its result no longer depends on
-the core. The fabric side sees the core out of reset at the fourth
-rising edge of ``fab_clk`` after ``core_rst_n`` rises. An access that starts
-after that edge is accepted and completes normally.
+once. The AHB slave itself is not reset by it. It takes the synchronizer's
+second stage through two further flops, in functional and in test mode, and
+completes no access until that level has been sampled. The bridge starts no
+request while the synchronizer's second stage is low. Every access answers
+ERROR while the fabric side sees the core in reset. The fabric side sees the
+core out of reset at the fourth rising edge of ``fab_clk`` after
+``core_rst_n`` rises, in both modes. An access that starts after that edge
+is accepted and completes normally.
+
+The outcome of an access that a core reset meets depends on the ``fab_clk``
+cycle of the access in which the reset asserts, as the following table
+gives. Edge A samples the address phase. An access without a reset has four
+settling cycles after the slave has seen the acknowledge, and ends in the
+cycle after them with ``HREADYOUT`` high. The outcome is the same in
+functional and in test mode, and for a pulse of any width.
+
+=====================================================  ================================
+Cycle in which the core reset asserts                  Response
+=====================================================  ================================
+address phase, or cycle A to A+1                       ERROR
+address hand-over (A+1 to A+2)                         ERROR
+waiting for the previous acknowledge to fall           ERROR
+waiting for the acknowledge                            ERROR
+first or second settling cycle                         ERROR
+third or fourth settling cycle, or the last cycle      OKAY, read data correct
+=====================================================  ================================
+
+The last three cycles complete OKAY because the read data or write
+acknowledge has been taken into the fabric domain, so the result no longer
+depends on the core. A write that completes OKAY has taken effect, and the
+core reset that follows clears the register again. In every case the access
+ends, with ``HREADYOUT`` sampled high, at or before the sixth rising edge of
+``fab_clk`` after the core reset asserts. A reset that asserts within the
+setup window of a ``fab_clk`` edge gives the outcome of the cycle before or
+after that edge.
 
 5.2 Fabric reset alone
 ----------------------
