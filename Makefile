@@ -241,4 +241,5 @@ clean:
 include ci.mk
 include eco.mk
 include tools/equivalence/equivalence.mk
+include tools/equivalence/endpoints.mk
 include tools/sim.mk

@@ -20,14 +20,21 @@ ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(DESIGN).v
 # The copy holds the RTL, the bench and a design description whose
 # paths point into it. The test cases stay in tests/cases, since the
 # bench opens them from the project's root.
+# The copy is made beside the old one and replaces it only when it
+# differs, so that runs reading the old one are not disturbed.
 eco-source:
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	rm -rf $(ECO_SOURCE_DIR).new
+	mkdir -p $(ECO_SOURCE_DIR).new
+	cp -r rtl tb $(ECO_SOURCE_DIR).new/
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE_DIR).new < $$patch || exit 1; \
 	done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $(ECO_SOURCE_DIR)/design.json
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $(ECO_SOURCE_DIR).new/design.json
+	if diff -r -q $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR).new > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SOURCE_DIR).new; \
+	else \
+	  rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR); \
+	fi
 
 # ================================================================
 # Synthesis of the patched copy
