@@ -46,3 +46,4 @@ eco-synth: eco-source
 	  $(call synth_command,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/$(DESIGN).rpt) > $(ECO_SYNTH_DIR)/synth.log 2>&1,)
 
 eco-synth: RTL_FILES = $(ECO_RTL_FILES)
+include eco/structure.mk

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------
+# structure.mk  Samplers of the core reset's fabric copy
+# ---------------------------------------------------------------
+
+STRUCTURE_DIR      = $(CI_DIR)/structure
+STRUCTURE_NETLIST ?= $(ECO_NETLIST)
+
+.PHONY: reset-structure reset-structure-fault
+
+STRUCTURE_ENV   = STRUCTURE_LEFS='$(CHECK_LEFS)' STRUCTURE_LIBS='$(CHECK_LIBS)' STRUCTURE_TOP=$(DESIGN)
+STRUCTURE_LINES = '^(reset net|cleared|gate|note|synchronizer|excused|masked|FAIL|reset structure:)'
+
+# ================================================================
+# Check
+# ================================================================
+# Given STRUCTURE_DEF (a routed layout written as DEF), the layout is
+# read in place of the netlist. A run that stopped before its result
+# shows the end of its log.
+reset-structure:
+	@mkdir -p $(STRUCTURE_DIR)
+	$(STRUCTURE_ENV) $(if $(STRUCTURE_DEF),STRUCTURE_DEF=$(STRUCTURE_DEF),STRUCTURE_NETLIST=$(STRUCTURE_NETLIST)) \
+	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure.log 2>&1; \
+	status=$$?; \
+	grep -E $(STRUCTURE_LINES) $(STRUCTURE_DIR)/reset_structure.log; \
+	grep -q '^reset structure:' $(STRUCTURE_DIR)/reset_structure.log || tail -5 $(STRUCTURE_DIR)/reset_structure.log; \
+	exit $$status
+
+# ================================================================
+# Faulty input
+# ================================================================
+# Release 1.1's synthesized netlist, whose slave moves from WAIT to
+# SETTLE in all three state bits, must fail on state bit 1.
+reset-structure-fault:
+	@mkdir -p $(STRUCTURE_DIR)
+	$(STRUCTURE_ENV) STRUCTURE_NETLIST=$(SYNTH_NETLIST) \
+	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure_fault.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|reset structure:)' $(STRUCTURE_DIR)/reset_structure_fault.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL u_ahb_slave\.state\[1\] ' $(STRUCTURE_DIR)/reset_structure_fault.log; then \
+	  echo "reset-structure-fault: release 1.1 rejected on state bit 1, as it must"; \
+	else \
+	  echo "reset-structure-fault: release 1.1 was not rejected on state bit 1"; exit 1; \
+	fi
