@@ -157,3 +157,93 @@ I8    the README gave 470 of 18,018 compare points left to       minor     the c
 I9    committed sign-off excerpts name folders of the build      minor     records and excerpts of release 1.1 and later give paths         excerpts of runs 15 and 17
       machine                                                              relative to the checkout
 ====  =========================================================  ========  ===============================================================  ==============================================
+
+6. Review of the release 1.2 plan
+=================================
+
+The plan for release 1.2 was reviewed by reading the requirements, the
+plan, the release 1.1 RTL, the bench notes and the sign-off
+configuration, with no run. The first form of the plan cleared the
+slave's core-ready flops at once in test mode, and it was corrected for
+each finding. The findings are given in the following table with their
+fixes and the runs that cover them.
+
+====  =========================================================  ========  ===============================================================  ==============================================
+Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
+====  =========================================================  ========  ===============================================================  ==============================================
+R21   test mode: a core reset pulse between two fab_clk edges    serious   the slave's first core-ready flop takes the fabric               bench core_reset, offset sweep in test mode:
+      clears the bridge request, acknowledge synchronizer and              synchronizer's second stage, which the pin clears at once in     fails on release 1.1, passes on 1.2's RTL and
+      capture, which the slave's core-ready flops never see; a             both modes and which releases two edges later, and the bridge    routed netlist (runs 18 and 20)
+      read in the wait hangs with HREADYOUT low, and in the                starts no request while that stage is low (one gate);
+      first settling cycle ends OKAY with HRDATA 0; clearing               functional mode is unchanged
+      the core-ready flops at once instead gives two edges
+      where the settle count needs four
+R22   both modes: the slave's state register takes bridge_idle   serious   the states are recoded so that REQUEST (011) and WAIT (010)      make reset-structure on the ECO's netlists
+      and bridge_done in the same cycle from flops that the                differ in bit 0 and WAIT and SETTLE (110) in bit 2, and          (fails on release 1.1's), make
+      fabric copy of the core reset clears at once; a clear                HREADYOUT and HRESP are decoded from synchronous inputs only;    eco-equivalence-function, bench core_reset in
+      inside the setup window of the edge that moves WAIT (011)            the cycle behaviour is unchanged (section 6.1)                   functional mode
+      to SETTLE (100) lets the three bits resolve apart, and
+      HREADYOUT and HRESP shared the decode
+R23   an equivalence with test_mode held at 0 cannot see the     serious   the ECO's comparisons hold only scan_en at 0 and name the        the ECO's equiv and rtl checks, make
+      test-mode fix, and a design that still named rtl/ would              patched copy                                                     eco-equivalence-routed, which fails on release
+      be compared with release 1.1                                                                                                          1.1's routed netlist
+R24   spare scan flops fail the project's scan-chain,            serious   the three scripts name the spare_* cells as an exception with    the three scripts on the ECO layout, each
+      placed-layout and clock-gating checks                                their reason and report them apart                               still failing on a real unchained or unclocked
+                                                                                                                                            flop
+R25   a bound on rerouted nets set from the touched nets alone   serious   the bound comes from a measured ECO run, and insertion delay     the ECO's goals, make insertion-delay on the
+      cannot pass, because the router also moves neighbouring              and port-register skew are measured again on the ECO layout      ECO layout (run 19)
+      wires and clock trunks
+R26   a [frozen] exception that matches nothing fails, and       minor     the exceptions follow the chosen fix: displaced fillers and the  the frozen check (runs 19 and 20)
+      displaced fillers need a pattern and a count                         cells of the old cone
+R27   the test-mode rule of a 20 ns core reset pulse in the      minor     the rule is restated from the fix: no minimum width, the fabric  the offset sweep
+      integration notes would stand after the fix                          side sees the core out of reset at the fourth fab_clk edge
+R28   the plan's scan section stated one rule twice              minor     fixed in the plan                                                none needed
+====  =========================================================  ========  ===============================================================  ==============================================
+
+6.1 Core reset decisions in the AHB slave
+-----------------------------------------
+
+The fabric copy of the core reset clears the bridge request, the
+acknowledge synchronizer and the read-data capture at once, so
+``bridge_idle``, ``bridge_done``, the read data and the error flag can
+change at any point of a ``fab_clk`` cycle. A flop that samples one of
+them, and that the same reset does not clear, can take either value or
+go metastable when the change falls inside its setup window. Release 1.2
+handles each such flop as follows.
+
+- State register. ADDRESS and REQUEST go to REQUEST (011) or WAIT (010)
+  on ``bridge_idle``, and WAIT goes to WAIT or SETTLE (110) on
+  ``bridge_done``. Each pair differs in one bit, and every other bit of
+  the next state follows from synchronous inputs alone, so a flop that
+  resolves late still leaves one of the two legal states. Both outcomes
+  are allowed by the specification, section 5.1: the reset that moved
+  the input also reaches ``core_ready`` two edges later, and the access
+  then ends with ERROR from either state. All other transitions depend
+  on the state, ``core_ready``, the settle count, the response error and
+  the bus inputs, which are synchronous to ``fab_clk``.
+- ``HREADYOUT`` and ``HRESP``. Their next values are decoded from the
+  state, ``core_ready``, the settle count, the response error and the
+  transfer flag, and never from the bridge inputs.
+- ``HRDATA`` and the response error. They load once, at the first
+  settling edge. A reset that clears the capture inside that edge's
+  setup window has also cleared the synchronizer's second stage, which
+  reaches ``core_ready`` no later than the third settling edge, so the
+  settle check answers ERROR whatever these flops took. They have three
+  ``fab_clk`` cycles to resolve before the response, and AHB-Lite reads
+  ``HRDATA`` only while ``HREADY`` is high.
+- The slave's first core-ready flop and the core's request synchronizer
+  are synchronizer first stages.
+
+The bridge request itself is cleared by the same reset, so its own
+inputs need no argument. ``make reset-structure`` lists every flop
+whose data input depends on a signal that the fabric copy of the core
+reset clears and that the same reset does not clear, and fails unless
+each is a synchronizer's first stage or is one of the flops above. A
+flop whose cone passes such a signal only in structure is not counted
+when a three-valued simulation of the cone, with the signal unknown,
+gives a known value for every value of its other inputs. The enable of
+``u_bridge.u_address_gate`` is such a case, because synthesis shares it
+with the state decode. On release 1.2's synthesized netlist the check
+passes with 2 synchronizer stages, 35 listed flops (``HRDATA``, the
+response error, state bits 0 and 2) and that one gate. On release 1.1's
+it fails on state bit 1, ``HREADYOUT`` and ``HRESP``.
