@@ -209,7 +209,7 @@ overflow-map: routed-def
 # Faulty inputs
 # ================================================================
 # Each own check must reject a known bad input. This target passes
-# only when both do.
+# only when all do.
 script-faults: placed-def
 	@mkdir -p $(CI_DIR)/faults
 	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' \
@@ -231,11 +231,23 @@ script-faults: placed-def
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
+	SPARE_LEFS='$(CHECK_LEFS)' SPARE_BASE_DEF=$(PLACED_DEF) SPARE_EXTRA_FLOP=1 SPARE_DEF=$(CI_DIR)/faults/3_place_spares.def \
+	  openroad -exit -no_init tests/cases/spare_cells.tcl > $(CI_DIR)/faults/spare_cells.log 2>&1
+	$(CHECK_ENV) EXPECT_SPARES=1 CHECK_DEF=$(CI_DIR)/faults/3_place_spares.def CHECK_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/faults/check_placed_spares.log 2>&1; \
+	test $$? -eq 1
+	grep -q 'FAULT  func has 1 unclocked register pins: u_extra_flop/CLK$$' $(CI_DIR)/faults/check_placed_spares.log
+	grep -q 'MISS   1 of .* scan flops off the chains: u_extra_flop$$' $(CI_DIR)/faults/check_placed_spares.log
+	grep -q 'ok     spares: [1-9][0-9]* flops excluded from the chains' $(CI_DIR)/faults/check_placed_spares.log
+	@echo "check_placed: extra flop rejected beside the spares"
 
 # The first clock gate by name is bypassed in a copy of the routed
 # layout: its loads go onto the free clock at its input. The report must
-# fail on the idle gate and on the registers it used to drive.
-GATING_BAD_DEF := $(CI_DIR)/faults/6_final_bypass.def
+# fail on the idle gate and on the registers it used to drive. A second
+# copy gains spare groups and one extra flop with a tied clock, and the
+# report must fail on that flop alone.
+GATING_BAD_DEF    := $(CI_DIR)/faults/6_final_bypass.def
+GATING_SPARES_DEF := $(CI_DIR)/faults/6_final_spares.def
 
 clock-gating-fault: routed-def
 	@mkdir -p $(CI_DIR)/faults
@@ -253,6 +265,18 @@ clock-gating-fault: routed-def
 	  echo "clock-gating-fault: the bypassed gate was rejected, as it must"; \
 	else \
 	  echo "clock-gating-fault: the bypassed gate was not rejected"; exit 1; \
+	fi
+	SPARE_LEFS='$(CHECK_LEFS)' SPARE_BASE_DEF=$(ROUTED_DEF) SPARE_EXTRA_FLOP=1 SPARE_DEF=$(GATING_SPARES_DEF) \
+	  openroad -exit -no_init tests/cases/spare_cells.tcl > $(CI_DIR)/faults/spare_cells_routed.log 2>&1
+	$(GATING_ENV) EXPECT_SPARES=1 GATING_DEF=$(GATING_SPARES_DEF) \
+	  openroad -exit -no_init scripts/clock_gating.tcl > $(CI_DIR)/faults/clock_gating_spares.log 2>&1; \
+	status=$$?; \
+	grep -e '^spares:' -e '^FAIL' -e '^clock gating:' $(CI_DIR)/faults/clock_gating_spares.log; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(CI_DIR)/faults/clock_gating_spares.log)" -eq 1 ] \
+	   && grep -q '^FAIL u_extra_flop: 1 flops clocked from u_extra_tie' $(CI_DIR)/faults/clock_gating_spares.log; then \
+	  echo "clock-gating-fault: the extra flop was rejected beside the spares, as it must"; \
+	else \
+	  echo "clock-gating-fault: the extra flop was not rejected alone"; exit 1; \
 	fi
 
 # The slow Liberty view without the setup arc of dc_valid

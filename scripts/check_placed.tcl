@@ -24,6 +24,21 @@ proc pass {message} {
   puts "ok     $message"
 }
 
+# Spare cells are seeded for metal-only changes, with inputs tied and
+# outputs open, so their flops have no clock and are on no scan chain by
+# design. Flops named spare_* are left out of both checks and counted
+# apart. EXPECT_SPARES=1 makes a count of 0 a fault.
+set spare_pattern spare_*
+set expect_spares [expr {[info exists ::env(EXPECT_SPARES)] && $::env(EXPECT_SPARES) eq "1"}]
+
+proc count_spares {count what} {
+  if {!$count && $::expect_spares} {
+    fault "spares: 0 flops excluded $what ($::spare_pattern), and EXPECT_SPARES is set"
+  } else {
+    pass "spares: $count flops excluded $what ($::spare_pattern)"
+  }
+}
+
 proc finish {} {
   puts "check_placed: $::faults faults, $::misses targets missed"
   if {$::faults} {
@@ -287,15 +302,44 @@ if {$stopped} {
     pass "$mode has no unconstrained endpoint"
   }
 
+  # Unclocked register pins, less the spares
+  set clock_faults $faults
   with_output_to_variable text {
-    check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+    check_setup -verbose -no_clock
+  }
+  set listed 0
+  set spare_pins 0
+  set unclocked {}
+  foreach line [split [string trim $text] "\n"] {
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) unclocked register/latch pins?\.$} $line -> listed]} {
+      continue
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+      if {[string match $spare_pattern $pin]} {
+        incr spare_pins
+      } else {
+        lappend unclocked $pin
+      }
+    } elseif {$line ne ""} {
+      fault "$mode check_setup -no_clock: unexpected line: $line"
+    }
+  }
+  if {$listed != $spare_pins + [llength $unclocked]} {
+    fault "$mode check_setup -no_clock counts $listed pins and lists [expr {$spare_pins + [llength $unclocked]}]"
+  }
+  if {[llength $unclocked]} {
+    fault "$mode has [llength $unclocked] unclocked register pins: [join [lrange $unclocked 0 19] {, }]"
+  }
+
+  with_output_to_variable text {
+    check_setup -verbose -multiple_clock -loops -generated_clocks
   }
   set text [string trim $text]
   if {$text ne ""} {
     fault "$mode check_setup:\n$text"
-  } else {
+  } elseif {$faults == $clock_faults} {
     pass "$mode check_setup clean"
   }
+  count_spares $spare_pins "from the $mode clock check"
 }
 
 # Each further mode checks its constraints alone, on the same layout.
@@ -718,12 +762,12 @@ proc next_stops {net depth} {
   return $stops
 }
 
-set all_scan_flops 0
+set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_scan_flop $master]} {
-    incr all_scan_flops
+    lappend scan_flops [$inst getName]
   } elseif {[string match sg13g2_df* [$master getName]]} {
     incr plain_flops
   }
@@ -733,7 +777,7 @@ if {$plain_flops} {
 }
 
 set lengths {}
-set chained 0
+set on_chain {}
 for {set k 0} {$k < 8} {incr k} {
   set bterm [$block findBTerm "scan_in\[$k\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -762,6 +806,7 @@ for {set k 0} {$k < 8} {incr k} {
     dict set seen [$object getName] 1
     if {$kind eq "flop"} {
       incr length
+      dict set on_chain [$object getName] 1
     }
     set output [$object findITerm Q]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -774,7 +819,6 @@ for {set k 0} {$k < 8} {incr k} {
     miss "chain $k from scan_in\[$k\] $ended"
   }
   lappend lengths $length
-  incr chained $length
 }
 
 if {[llength $lengths] == 8 && [tcl::mathfunc::min {*}$lengths] > 0} {
@@ -789,8 +833,22 @@ if {[llength $lengths] == 8 && [tcl::mathfunc::min {*}$lengths] > 0} {
 } else {
   miss "chains of [join $lengths /] flops, eight stitched chains expected"
 }
-if {$chained != $all_scan_flops} {
-  miss "$chained of $all_scan_flops scan flops on the chains"
+# Every scan flop but the spares on a chain
+set spares 0
+set off_chain {}
+foreach name $scan_flops {
+  if {[dict exists $on_chain $name]} {
+    continue
+  }
+  if {[string match $spare_pattern $name]} {
+    incr spares
+  } else {
+    lappend off_chain $name
+  }
+}
+count_spares $spares "from the chains"
+if {[llength $off_chain]} {
+  miss "[llength $off_chain] of [llength $scan_flops] scan flops off the chains: [join [lrange $off_chain 0 19] {, }]"
 }
 
 # ================================================================

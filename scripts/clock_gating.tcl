@@ -21,6 +21,13 @@ set reasons {
 }
 set small_register 8
 
+# Spare cells are seeded for metal-only changes, with inputs tied and
+# outputs open, so their flops have no clock by design. A flop named
+# spare_* whose clock pin is tied is counted apart from the units.
+# EXPECT_SPARES=1 fails a layout that holds none.
+set spare_pattern spare_*
+set expect_spares [expr {[info exists ::env(EXPECT_SPARES)] && $::env(EXPECT_SPARES) eq "1"}]
+
 set failures 0
 proc fail {message} {
   puts "FAIL $message"
@@ -96,17 +103,23 @@ foreach table {gate_sources flops memory_pins tally gate_sinks gated_registers f
                used small_flops small_registers} {
   set $table {}
 }
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [plain [$inst getName]]
   if {[string match sg13g2_slgcp_* [$master getName]]} {
     dict set gate_sources $name [clock_source [[$inst findITerm CLK] getNet]]
   } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {[string match $spare_pattern $name] && [regexp {\(sg13g2_tie(hi|lo)\)$} [lindex $source 1]]} {
+      incr spare_flops
+      continue
+    }
     regsub {\$.*$} $name {} register
     regsub {\[[0-9]+\]$} $register {} register
     set unit [unit_of $register]
     set path [regsub -all {\[[0-9]+\]} [string range $register [string length $unit] end] {[*]}]
-    lappend flops $unit$path [clock_source [[$inst findITerm CLK] getNet]]
+    lappend flops $unit$path $source
   } elseif {[$master isBlock]} {
     foreach pin {A_CLK B_CLK} {
       set iterm [$inst findITerm $pin]
@@ -162,6 +175,10 @@ foreach name [lsort [dict keys $gate_sources]] {
 }
 foreach key [lsort [dict keys $memory_counts]] {
   puts [format "memory clock pins on %-8s %-5s %3d" {*}$key [dict get $memory_counts $key]]
+}
+puts "spares: $spare_flops flops excluded ($spare_pattern)"
+if {$expect_spares && !$spare_flops} {
+  fail "no spare flops ($spare_pattern) with a tied clock, and EXPECT_SPARES is set"
 }
 puts ""
 

@@ -11,6 +11,13 @@ lassign $argv netlist_file include_file
 
 set chain_count 8
 
+# Spare cells are seeded for metal-only changes, with inputs tied and
+# outputs open. Their flops are on no chain by design, so flops named
+# spare_* are excluded from the count and reported apart. EXPECT_SPARES=1
+# fails a netlist that holds none.
+set spare_pattern spare_*
+set expect_spares [expr {[info exists env(EXPECT_SPARES)] && $env(EXPECT_SPARES) eq "1"}]
+
 # ================================================================
 # Netlist
 # ================================================================
@@ -40,7 +47,7 @@ proc cell_kind {cell} {
 
 set driver     [dict create]
 set pins_of    [dict create]
-set flop_count 0
+set scan_flops {}
 set instance_pattern {\n\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);}
 set assign_pattern   {\n\s*assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*;}
 set pin_pattern      {\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+|[^()\s]*)\s*\)}
@@ -55,7 +62,7 @@ foreach {-> cell name body} [regexp -all -inline $instance_pattern $text] {
     continue
   }
   if {$kind eq "flop"} {
-    incr flop_count
+    lappend scan_flops $name
   }
   set pins [dict create]
   foreach {-> pin net} [regexp -all -inline $pin_pattern $body] {
@@ -133,12 +140,32 @@ if {$failed} {
   exit 1
 }
 
-# Every scan flop sits on exactly one chain
-if {$total != $flop_count} {
-  puts stderr "chains hold $total flops, the netlist has $flop_count scan flops"
+# ================================================================
+# Flops off the chains
+# ================================================================
+# Every scan flop but the spares sits on exactly one chain.
+set spares 0
+set stray {}
+foreach name $scan_flops {
+  if {[dict exists $visited $name]} {
+    continue
+  }
+  if {[string match $spare_pattern [string trimleft $name \\]]} {
+    incr spares
+  } else {
+    lappend stray [string trimleft $name \\]
+  }
+}
+puts "spares: $spares flops excluded ($spare_pattern)"
+if {$expect_spares && !$spares} {
+  puts stderr "no spare flops ($spare_pattern) in the netlist, and EXPECT_SPARES is set"
   exit 1
 }
-puts "chains hold all $total scan flops"
+if {[llength $stray]} {
+  puts stderr "[llength $stray] scan flops off the chains: [join [lrange $stray 0 19] {, }]"
+  exit 1
+}
+puts "chains hold all $total scan flops of the logic"
 
 # ================================================================
 # Include
