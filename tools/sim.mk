@@ -40,10 +40,13 @@ endef
 # ================================================================
 # Chain lengths are traced in the routed netlist on every run, so they
 # always belong to the netlist named. The fault run keeps those lengths
-# and shifts through a copy with one chain cut.
+# and shifts through a copy with one chain cut. Before that, the trace
+# must reject a copy with an extra flop off the chains and pass over the
+# spare beside it.
 SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SCAN_SIM_DIR := $(SIM_DIR)/scan
 SCAN_CUT     := $(SCAN_SIM_DIR)/fault/6_final_cut.v
+SCAN_EXTRA   := $(SCAN_SIM_DIR)/fault/6_final_extra_flop.v
 SCAN_OPTIONS  = +incdir+$(SCAN_SIM_DIR) -nospecify
 
 define scan_chains
@@ -60,6 +63,11 @@ scan-shift:
 
 scan-shift-fault:
 	$(scan_chains)
+	tclsh tests/faults/scan_extra_flop.tcl $(SCAN_NETLIST) $(SCAN_EXTRA)
+	tclsh tests/scan/scan_chains.tcl $(SCAN_EXTRA) $(SCAN_SIM_DIR)/fault/extra_flop.svh \
+	  > $(SCAN_SIM_DIR)/fault/scan_chains.log 2>&1; \
+	test $$? -eq 1 && grep -q '^1 scan flops off the chains: u_extra_flop$$' $(SCAN_SIM_DIR)/fault/scan_chains.log
+	@echo "scan chains: flop off the chains rejected, spare passed over"
 	tclsh tests/faults/scan_cut.tcl $(SCAN_NETLIST) $(SCAN_CUT)
 	printf '%s\n' tests/scan/ttr_scan_shift_tb.sv $(SCAN_CUT) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  > $(SCAN_SIM_DIR)/fault/files.f
