@@ -12,7 +12,7 @@ ECO_PATCHES    := eco/rtl.patch $(wildcard eco/test.patch)
 ECO_RTL_FILES  := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(DESIGN).v
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-netlist
 
 # ================================================================
 # Patched copy
@@ -41,9 +41,14 @@ eco-source:
 # ================================================================
 # The frozen synthesis script and settings, on the patched RTL
 eco-synth: eco-source
+	$(MAKE) --no-print-directory eco-netlist
+
+# The copy as it stands, which a planted fault may have changed
+eco-netlist:
 	$(call stage,eco-synth,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILE) $(FLOW_SETTINGS),$(ECO_NETLIST),\
 	  mkdir -p $(ECO_SYNTH_DIR) && \
 	  $(call synth_command,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/$(DESIGN).rpt) > $(ECO_SYNTH_DIR)/synth.log 2>&1,)
 
-eco-synth: RTL_FILES = $(ECO_RTL_FILES)
+eco-netlist: RTL_FILES = $(ECO_RTL_FILES)
 include eco/structure.mk
+include eco/layout.mk

@@ -8,8 +8,8 @@ design  = "build/eco/src/design.json"
 
 [files]
 synth = "build/eco/synth/ttr_monitor.v"
-def   = "build/eco/layout/ttr_monitor_eco.def"
-gds   = "build/eco/layout/ttr_monitor_eco.gds"
+def   = "build/eco/flow/results/ihp-sg13g2/ttr_monitor/eco/6_final.def"
+gds   = "build/eco/flow/results/ihp-sg13g2/ttr_monitor/eco/6_final.gds"
 
 # ================================================================
 # Frozen layout
@@ -20,8 +20,11 @@ gds   = "build/eco/layout/ttr_monitor_eco.gds"
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/ttr_monitor/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fillers under the new cone and spare cells are removed, and the gaps filled again"
+except = ["spare_*_flop",
+          "_75966_", "_76265_", "_39319_", "_76254_", "_75965_", "_74107_",
+          "_39318_", "_39317_", "_39320_", "_76253_", "_74106_", "_40972_",
+          "_40980_", "_40979_", "_39696_", "_39695_", "_39689_", "_39694_"]
+reason = "the spare groups add one flop each, with a tied clock, to the clock tree's sinks (spare_*_flop); the named gates drove only the replaced cones and are swept"
 
 # ================================================================
 # Scan
@@ -33,3 +36,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
+
+# ================================================================
+# Faults
+# ================================================================
+# Each undoes one fix of release 1.2 in the patched copy. The bench must
+# fail on the test-mode view of the core reset (R21), and the structural
+# check on release 1.1's state codes and shared response decode (R22).
+[[fault]]
+patch = "tests/faults/eco_test_mode_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/eco_state_codes.patch"
+build   = "make eco-netlist"
+command = "make reset-structure"
+says    = "FAIL u_ahb_slave.state[1]"
