@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 SIM_DIR      := build/sim
+BENCH_FILES  ?= tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
 SIM_THREADS  ?= 2
 SIM_EXE      := poppy
 SIM_COMMAND   = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -DFUNCTIONAL
@@ -110,9 +111,9 @@ bench-tones:
 	set -e; \
 	for tones in $(TONES_COUNTS); do \
 	  bench=$(TONES_SIM_DIR)/ttr_monitor_tb_t$$tones.sv; \
-	  sed "s/^\( *\)ttr_monitor dut (/\1ttr_monitor #(.TONE_COUNT($$tones)) dut (/" tb/ttr_monitor_tb.sv > $$bench; \
+	  sed "s/^\( *\)ttr_monitor dut (/\1ttr_monitor #(.TONE_COUNT($$tones)) dut (/" $(word 1,$(BENCH_FILES)) > $$bench; \
 	  grep -q "ttr_monitor #(.TONE_COUNT($$tones)) dut (" $$bench; \
-	  printf '%s\n' $$bench tb/ttr_ahb_master.sv $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  printf '%s\n' $$bench $(word 2,$(BENCH_FILES)) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	    > $(TONES_SIM_DIR)/files_t$$tones.f; \
 	  for run in $(TONES_RUNS); do \
 	    log=$(TONES_SIM_DIR)/$${run}_t$$tones.log; \
@@ -137,7 +138,7 @@ handoff-sim:
 	test -f $(HANDOFF_NETLIST) || { echo "$(HANDOFF_NETLIST) is missing: run the layout first"; exit 1; }
 	rm -rf $(HANDOFF_SIM_DIR)
 	mkdir -p $(HANDOFF_SIM_DIR)
-	printf '%s\n' tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv $(HANDOFF_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	printf '%s\n' $(BENCH_FILES) $(HANDOFF_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  > $(HANDOFF_SIM_DIR)/files.f
 	echo '$(SIM_COMMAND) -f files.f $(HANDOFF_OPTIONS) --top ttr_monitor_tb' > $(HANDOFF_SIM_DIR)/command.txt
 	$(SIM_COMMAND) -f $(HANDOFF_SIM_DIR)/files.f $(HANDOFF_OPTIONS) --top ttr_monitor_tb \
