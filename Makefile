@@ -22,8 +22,9 @@ SYNTH_DIR     := $(FLOW_ABS)/synth
 VIEWS_DIR     := $(FLOW_ABS)/views
 RESULTS_DIR   := $(FLOW_ABS)/results/$(PLATFORM)/$(DESIGN)/base
 LOG_DIR       := $(FLOW_ABS)/logs/$(PLATFORM)/$(DESIGN)/base
-PICTURE       ?= runs/ttr_monitor_layout.png
+PICTURE       ?= runs/ttr_monitor_1_1_layout.png
 PICTURE_STAGE ?= 6_final
+PICTURE_MARKS ?=
 
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ABS) \
@@ -55,7 +56,7 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 # ================================================================
 # Stages
 # ================================================================
-.PHONY: all synth floorplan place cts route final views handoff handoff-package picture clean power-sources signoff own-checks own-check-faults
+.PHONY: all synth floorplan place cts route final views view-files handoff handoff-package picture clean power-sources signoff own-checks own-check-faults
 
 all: final views picture
 
@@ -103,7 +104,13 @@ VIEW_MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 VIEW_CORNERS   = slow fast
 HANDOFF_SDCS   = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(mode).$(corner).sdc))
 
+# VIEWS_AFTER is the stamp of the layout that the views are written from.
+VIEWS_AFTER ?= $(STAMP_DIR)/final
+
 views: final
+	$(MAKE) --no-print-directory view-files
+
+view-files:
 	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
 	  mkdir -p $(VIEWS_DIR) && \
 	  grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC) && \
@@ -120,7 +127,7 @@ views: final
 	        > $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    done; \
 	  done && \
-	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds,$(STAMP_DIR)/final)
+	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds,$(VIEWS_AFTER))
 
 # ================================================================
 # Hand-off package
@@ -165,7 +172,9 @@ handoff-package:
 # Picture
 # ================================================================
 # The layout database is written as DEF first, because the open
-# viewer can't read it. The viewer draws without a display.
+# viewer can't read it. The viewer draws without a display, and can't
+# select cells then, so the groups listed in PICTURE_MARKS (spare
+# cells) are marked on the image afterwards.
 picture:
 	@mkdir -p $(dir $(PICTURE)) $(FLOW_ABS)/picture
 	echo 'read_db $(RESULTS_DIR)/$(PICTURE_STAGE).odb' > $(FLOW_ABS)/picture/write_def.tcl
@@ -174,6 +183,8 @@ picture:
 	PICTURE_DEF=$(FLOW_ABS)/picture/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(PICTURE)) \
 	PICTURE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_ABS)/picture/picture.log 2>&1
+	$(if $(PICTURE_MARKS),$(PYTHON_EXE) scripts/picture_marks.py --picture $(PICTURE) --spares $(PICTURE_MARKS) \
+	  --die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --out $(PICTURE))
 
 # ================================================================
 # IR feed points
