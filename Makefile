@@ -203,14 +203,17 @@ power-sources: final
 # ================================================================
 # Sign-off
 # ================================================================
-# The whole level from a clean build: layout to GDS, the views, the
-# sign-off command and the project's own checks.
+# Both levels from a clean build: release 1.1's layout and release
+# 1.2's ECO on it, each to GDS with its views, the sign-off command on
+# each, and the project's own checks of each.
 SIGNOFF_OUT ?= build/signoff/ttr_monitor
 
-signoff: final views picture power-sources
+signoff: final views picture power-sources eco-views eco-picture
 	signoff run signoff/ttr_monitor.toml --out $(SIGNOFF_OUT); \
 	status=$$?; \
+	signoff run signoff/ttr_monitor_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # The gating report runs last, so that a free register without a

@@ -250,3 +250,68 @@ proc sweep_dead {nets} {
     dict unset ::touched_nets $name
   }
 }
+
+# ================================================================
+# Fanout
+# ================================================================
+# The copied cones come from a netlist that has not been repaired, so a
+# net that gains their loads can pass the fanout limit. The new loads
+# then move behind buffers of their own, at most max_fanout each, and
+# the loads of release 1.1 stay where they are.
+set ::fanout_buffers 0
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT" || [is_diode [$iterm getInst]]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc limit_fanout {max_fanout buffer_master} {
+  foreach inst $::eco_cells {
+    set new([$inst getName]) 1
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  foreach name [lsort [dict keys $::touched_nets]] {
+    set net [[eco_block] findNet $name]
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads [net_loads $net]
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count <= $max_fanout} {
+      continue
+    }
+    set moved {}
+    foreach iterm $loads {
+      if {[info exists new([[$iterm getInst] getName])]} {
+        lappend moved $iterm
+      }
+    }
+    set groups [expr {([llength $moved] + $max_fanout - 1) / $max_fanout}]
+    if {$count - [llength $moved] + $groups > $max_fanout} {
+      error "ECO: net $name keeps [expr {$count - [llength $moved]}] loads of release 1.1 and needs $groups buffers"
+    }
+    for {set group 0} {$group < $groups} {incr group} {
+      set buffer_name "eco_fanout_$::fanout_buffers"
+      incr ::fanout_buffers
+      set buffer [odb::dbInst_create [eco_block] $master $buffer_name]
+      set buffered [odb::dbNet_create [eco_block] "eco_net_$buffer_name"]
+      [find_iterm $buffer A] connect $net
+      [find_iterm $buffer X] connect $buffered
+      foreach iterm [lrange $moved [expr {$group * $max_fanout}] [expr {($group + 1) * $max_fanout - 1}]] {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      set ::cone_source($buffer_name) "fanout of $name"
+      lappend ::eco_cells $buffer
+      lappend ::eco_nets $buffered
+      touch $buffered
+      puts "ECO: $name had $count loads, $buffer_name drives [llength [net_loads $buffered]] of them"
+    }
+  }
+}

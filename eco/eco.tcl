@@ -63,6 +63,9 @@ set ::endpoint_moves {}
 source $edits
 sweep_dead $::swept_nets
 
+# Fanout limit of the constraints and the kit
+limit_fanout 8 sg13g2_buf_2
+
 set report [open $out/cone_edits.rpt w]
 puts $report "endpoint moves (instance pin old_net new_net)"
 foreach move $::endpoint_moves {
@@ -70,6 +73,7 @@ foreach move $::endpoint_moves {
 }
 puts $report "cells added   [llength $::eco_cells]"
 puts $report "nets added    [llength $::eco_nets]"
+puts $report "fanout buffers $::fanout_buffers"
 puts $report "cells removed [dict size $::removed]"
 dict for {name master} $::removed {
   puts $report "  $name $master"
