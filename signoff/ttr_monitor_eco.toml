@@ -26,6 +26,34 @@ except = ["spare_*_flop",
           "_40980_", "_40979_", "_39696_", "_39695_", "_39689_", "_39694_"]
 reason = "the spare groups add one flop each, with a tied clock, to the clock tree's sinks (spare_*_flop); the named gates drove only the replaced cones and are swept"
 
+# The ECO's own bounds. No start cell moves or changes size, since the
+# ECO only copies cones beside it. The 18 removed cells are the gates
+# that fed only the replaced cones. The added cells are the 42 cells of
+# the copied cones, 2 buffers that keep the new loads within the fanout
+# limit, and the 936 spare gates and tie cells of 117 groups (their
+# flops stand under except above). The router also moves neighbouring
+# wires and clock trunks, so the bound on rerouted nets is the count of
+# the measured ECO run, 584, with 16 to spare.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 18
+
+[[goal]]
+figure = "cells_added"
+max    = 980
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
+
 # ================================================================
 # Scan
 # ================================================================
