@@ -5,7 +5,15 @@
 foreach lef $::env(EQUIVALENCE_LEFS) {
   read_lef $lef
 }
-read_def $::env(EQUIVALENCE_DEF)
+
+# A synthesized netlist stands in for a layout while none is routed
+set source $::env(EQUIVALENCE_DEF)
+if {[file extension $source] eq ".v"} {
+  read_verilog $source
+  link_design $::env(EQUIVALENCE_TOP)
+} else {
+  read_def $source
+}
 
 set netlist $::env(EQUIVALENCE_NETLIST)
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $netlist
