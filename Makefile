@@ -256,4 +256,5 @@ include ci.mk
 include eco.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
+include tools/equivalence/eco.mk
 include tools/sim.mk
