@@ -10,7 +10,8 @@
 set spare_columns 13
 set spare_rows    9
 set spare_cells {
-  inv    sg13g2_inv_1
+  inv0   sg13g2_inv_1
+  inv1   sg13g2_inv_1
   nand2  sg13g2_nand2_1
   nor2   sg13g2_nor2_1
   a21o   sg13g2_a21o_1

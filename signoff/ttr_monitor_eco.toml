@@ -30,10 +30,10 @@ reason = "the spare groups add one flop each, with a tied clock, to the clock tr
 # ECO only copies cones beside it. The 18 removed cells are the gates
 # that fed only the replaced cones. The added cells are the 42 cells of
 # the copied cones, 2 buffers that keep the new loads within the fanout
-# limit, and the 936 spare gates and tie cells of 117 groups (their
+# limit, and the 1,053 spare gates and tie cells of 117 groups (their
 # flops stand under except above). The router also moves neighbouring
 # wires and clock trunks, so the bound on rerouted nets is the count of
-# the measured ECO run, 584, with 16 to spare.
+# the measured ECO run, 606, with 14 to spare.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -48,11 +48,11 @@ max    = 18
 
 [[goal]]
 figure = "cells_added"
-max    = 980
+max    = 1097
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 620
 
 # ================================================================
 # Scan
