@@ -8,6 +8,7 @@ FLOW_DIR  ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 SIGNOFF_SDC_DIR ?= /opt/signoff
+PYTHON_EXE      ?= python3
 
 include flow/config.mk
 export FLOW_DIR FUNC_SDC
@@ -136,6 +137,7 @@ view-files:
 # and sign-off excerpt of the signing run, the documents and a manifest
 # of checksums. The signing run is named here.
 HANDOFF_DIR     ?= build/handoff
+HANDOFF_EXTRA   ?=
 SIGNOFF_RECORD  ?= runs/17_release.rst
 SIGNOFF_EXCERPT ?= runs/17_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
@@ -149,6 +151,7 @@ handoff-package:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/simulation/cases $(HANDOFF_DIR)/signoff
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
+	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF_DIR)/views/)
 	cp $(HANDOFF_SIM_DIR)/handoff.log $(HANDOFF_SIM_DIR)/files.f $(HANDOFF_SIM_DIR)/command.txt $(HANDOFF_DIR)/simulation/
 	cp -r tests/cases/handoff $(HANDOFF_DIR)/simulation/cases/
 	grep -q '^BENCH PASS' $(HANDOFF_DIR)/simulation/handoff.log

@@ -470,3 +470,55 @@ and comparisons on the netlist view and passes only when every replay
 gives the recording run's outputs, and ``make handoff-trace-fault`` shows
 the comparison failing on a copy of the RTL with one decoded bit
 inverted. Both passed on the release 1.1 netlist view.
+
+12. Spare cells
+===============
+
+Release 1.2 re-spun every layer, so it also seeds spare-cell groups for
+later changes in metal alone. The groups are given in the following table.
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+groups                          117, one for each point of a 13 x 9 grid over the
+                                core (pitch 142.78 x 137.76 um, first point at
+                                x 83.39, y 80.22 um)
+cells of a group                two ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
+                                ``sg13g2_nor2_1``, ``sg13g2_a21o_1``,
+                                ``sg13g2_mux2_1``, ``sg13g2_buf_1``,
+                                ``sg13g2_sdfrbp_1``, ``sg13g2_tiehi``,
+                                ``sg13g2_tielo``
+cells and area                  1,170 cells, 17,195 um2 (0.75% of the core)
+names                           ``spare_G_ROLE``, G the group, ROLE ``inv0``,
+                                ``inv1``, ``nand2``, ``nor2``, ``a21o``, ``mux2``,
+                                ``buf``, ``flop``, ``tiehi``, ``tielo``
+reach                           every point of the core outside the SRAMs lies
+                                within 104.5 um of a group's centre
+==============================  ==================================================
+
+Every input of a group, the flop's clock and reset included, is tied to
+the group's ``tielo`` cell on the net ``spare_G_tie_lo``. Outputs are
+open, and the ``tiehi`` output is free for a change that needs a 1. The
+flop is therefore held in reset and has no clock, and it is on no scan
+chain. The gates carry a don't-touch attribute, so that no repair step
+removes them. The grid points that fell on an SRAM or its halo (44 of
+117) took the nearest free sites, so the rows along the macros keep
+their share. The place of every cell is in ``views/spares.csv`` of the
+hand-off package. The spares are reported apart from the logic, and the
+project's scan, placed-layout and clock-gating checks name them as an
+exception.
+
+A metal-only change uses them on the routed database as follows.
+
+- Choose the group nearest the logic to be changed, and the cells that
+  the change needs.
+- Disconnect the needed inputs from ``spare_G_tie_lo`` and connect them
+  and the outputs to their nets. A flop taken into use needs its clock
+  from the nearest leaf net of its domain and its reset from the
+  domain's reset, and stays off the scan chains.
+- Route only the changed nets again: incremental global routing, the
+  wires of every changed net destroyed, and detailed routing. The base
+  layers are unchanged.
+- Run the sign-off command with a ``[frozen]`` table that keeps the base
+  layers and the placement against this release, and the timing and
+  equivalence checks of the changed function.
