@@ -97,12 +97,12 @@ insertion-delay: routed-def
 	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/insertion_delay.log 2>&1; \
 	status=$$?; \
 	echo "slow corner:"; \
-	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay.log; \
+	grep -E '^(core_clk|fab_clk|FAIL|insertion|spares)' $(CI_DIR)/insertion_delay.log; \
 	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(FAST_CHECK_LIBS)' INSERTION_DEF=$(ROUTED_DEF) \
 	INSERTION_SPEF=$(ROUTED_SPEF) INSERTION_SDC=$(FUNC_SDC) \
 	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/insertion_delay_fast.log 2>&1 || status=1; \
 	echo "fast corner:"; \
-	grep -E '^(core_clk|fab_clk|FAIL|insertion)' $(CI_DIR)/insertion_delay_fast.log; \
+	grep -E '^(core_clk|fab_clk|FAIL|insertion|spares)' $(CI_DIR)/insertion_delay_fast.log; \
 	exit $$status
 
 GATING_ENV = GATING_LEFS='$(CHECK_LEFS)'
@@ -278,6 +278,13 @@ clock-gating-fault: routed-def
 	else \
 	  echo "clock-gating-fault: the extra flop was not rejected alone"; exit 1; \
 	fi
+	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' INSERTION_DEF=$(GATING_SPARES_DEF) \
+	INSERTION_SPEF=$(ROUTED_SPEF) INSERTION_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_init scripts/insertion_delay.tcl > $(CI_DIR)/faults/insertion_spares.log 2>&1; \
+	test $$? -eq 1
+	grep -q '^FAIL u_extra_flop/CLK has no clock$$' $(CI_DIR)/faults/insertion_spares.log
+	grep -q '^spares: [1-9][0-9]* clock pins without a clock excluded' $(CI_DIR)/faults/insertion_spares.log
+	@echo "insertion delay: unclocked flop rejected beside the spares"
 
 # The slow Liberty view without the setup arc of dc_valid
 view-timing-fault: routed-def

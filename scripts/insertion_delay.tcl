@@ -39,7 +39,12 @@ if {[info exists ::env(INSERTION_SPEF)]} {
 # ================================================================
 # Clock pins of flops, latches and memories. A clock gate is part of
 # the tree, not a sink, and is known by the clock on its output.
+# Spare flops (spare_*) have their clock pins tied low until a
+# metal-only change takes them into use, so they are counted apart. Any
+# other register without a clock fails.
 set sinks {}
+set spares 0
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set gate 0
   foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
@@ -47,10 +52,21 @@ foreach pin [all_registers -clock_pins] {
       set gate 1
     }
   }
-  if {!$gate} {
-    lappend sinks $pin
+  if {$gate} {
+    continue
   }
+  if {![llength [get_property $pin clocks]]} {
+    if {[string match spare_* [get_full_name $pin]]} {
+      incr spares
+    } else {
+      puts "FAIL [get_full_name $pin] has no clock"
+      incr unclocked
+    }
+    continue
+  }
+  lappend sinks $pin
 }
+puts "spares: $spares clock pins without a clock excluded (spare_*)"
 
 # ================================================================
 # Insertion delay of each clock
@@ -107,6 +123,10 @@ foreach clock [all_clocks] {
 
 if {!$measured} {
   puts "FAIL no clock measured"
+  exit 1
+}
+if {$unclocked} {
+  puts "insertion delay: $unclocked register clock pins without a clock"
   exit 1
 }
 if {$failed} {
