@@ -132,8 +132,37 @@ eco-own-checks:
 	$(MAKE) --no-print-directory view-timing $(ECO_LEVEL)
 	$(MAKE) --no-print-directory check-abstract $(ECO_LEVEL)
 	$(MAKE) --no-print-directory worst-paths $(ECO_LEVEL)
+	$(MAKE) --no-print-directory eco-paths
 	$(MAKE) --no-print-directory eco-own-check-faults
 	$(MAKE) --no-print-directory clock-gating $(ECO_LEVEL) EXPECT_SPARES=1
+
+# Every timed path into the changed endpoints and out of the registers
+# and ports whose nets took new loads, per mode and corner, on the
+# sign-off command's own extraction of the ECO's layout
+ECO_PATHS_DIR = $(ECO_CHECK_DIR)/paths
+ECO_PATH_CORNERS = slow:$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+                   fast:$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	for corner_spef in $(ECO_PATH_CORNERS); do \
+	  corner=$${corner_spef%%:*}; spef=$${corner_spef#*:}; \
+	  test -f $$spef || { echo "eco-paths: $$spef is missing: run the sign-off command first"; exit 1; }; \
+	  libs=$$( [ $$corner = slow ] && echo '$(SLOW_LIB_FILES)' || echo '$(FAST_LIB_FILES)' ); \
+	  for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+	    mode=$${mode_sdc%%:*}; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LIBS="$$libs" \
+	    TIMING_ODB=$(ECO_RESULTS_DIR)/6_final.odb TIMING_SPEF=$$spef TIMING_SDC=$${mode_sdc#*:} \
+	    TIMING_ENDPOINTS=$(ECO_ENDPOINTS) TIMING_LAUNCHES=$(ECO_LAYOUT_DIR)/launches.txt \
+	    TIMING_REPORT=$(ECO_PATHS_DIR)/$$mode.$$corner.rpt \
+	      $(OPENROAD_EXE) -exit -no_init -threads 4 eco/timing.tcl > $(ECO_PATHS_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	grep -H '^worst' $(ECO_PATHS_DIR)/*.rpt | tee $(ECO_PATHS_DIR)/summary.txt
+	test $$(wc -l < $(ECO_PATHS_DIR)/summary.txt) -eq 8
+	! grep -q -E ' untimed$$| -[0-9.]+$$' $(ECO_PATHS_DIR)/*.rpt
 
 # Each of the ECO's own proofs and checks rejects its known bad input.
 eco-own-check-faults:
@@ -141,3 +170,4 @@ eco-own-check-faults:
 	$(MAKE) --no-print-directory eco-equivalence-routed-fault
 	$(MAKE) --no-print-directory eco-equivalence-function-fault
 	$(MAKE) --no-print-directory scan-shift-fault $(ECO_LEVEL) SCAN_NETLIST=$(ECO_RESULTS_DIR)/6_final.v
+	$(MAKE) --no-print-directory worst-paths-faults $(ECO_LEVEL)

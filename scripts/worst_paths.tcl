@@ -55,14 +55,32 @@ puts "spef: $::env(WORST_SPEF)"
 # Annotation
 # A SPEF of another layout reads without error, so the drivers left
 # without parasitics are counted. Nets without wires, such as ties,
-# leave a few.
-with_output_to_variable annotation [list report_parasitic_annotation]
-puts $annotation
+# leave a few. The open outputs of spare cells (spare_*) have no net at
+# all and are counted apart.
+with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
 set nets [llength [get_nets *]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "FAIL the parasitic annotation cannot be read"
   exit 1
 }
+set spare_drivers 0
+set unannotated 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[string match spare_* $name]} {
+    incr spare_drivers
+  } else {
+    incr unannotated
+  }
+}
+if {$spare_drivers + $unannotated != $listed} {
+  puts "FAIL the parasitic annotation lists [expr {$spare_drivers + $unannotated}] drivers, not $listed"
+  exit 1
+}
+puts "unannotated drivers: $unannotated, and $spare_drivers open outputs of spare cells"
 if {$unannotated > 0.01 * $nets} {
   puts "FAIL $unannotated of $nets nets have no parasitics from $::env(WORST_SPEF)"
   exit 1
