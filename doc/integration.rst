@@ -13,12 +13,18 @@ clocks are asynchronous. The block has a functional mode (``func``) and a
 scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
 are TopMetal1 straps, and TopMetal2 belongs to the chip.
 
-This is release 1.1. Its outline was derived again from the gated
-netlist, and the block was laid out anew in it, with the SRAM clock pins
-advanced by 0.8 ns. The figures below are those of run 17, the release
-run, a clean rebuild whose final DEF equals that of run 16 byte for byte.
-The power windows of section 5 and the coarser feed of section 6 were
-computed on run 16's layout, and each figure names its run.
+This is release 1.2, an ECO on release 1.1's routed layout that changes
+how the AHB slave sees a core reset (section 8) and seeds spare cells
+for later metal-only changes (section 12). Every placed cell, pin and
+clock-tree sink of release 1.1 stands where it stood, so the pins, the
+outline, the power grid and the feed points are release 1.1's. The
+insertion delays, skews, scan chains, hand-off run and spare cells below
+were measured again on release 1.2 (run 20). The other figures are those
+of release 1.1 (run 17, and the power windows of section 5 and the
+coarser feed of section 6 on run 16's layout), which the ECO moved by
+less than the precision given: the release 1.2 sign-off reads the same
+worst setup and hold slack within 1 ps, 17.945 mW against 17.94 mW, and
+the same IR drop. Each figure names its run.
 
 1. Views
 ========
@@ -189,22 +195,29 @@ not sinks.
 
 ``make insertion-delay`` times the routed layout with its SPEF and the
 functional constraints, and measures the late arrival of every sink at
-the slow and at the fast corner. The results of run 17 are given in the
-following table, in ns, with the late arrival of the register nearest
-the mean (section 1.1) for comparison.
+the slow and at the fast corner. The results of release 1.2's layout
+(run 20) are given in the following table, in ns, with the late arrival of
+the register nearest the mean (section 1.1) for comparison. Release 1.1's
+(run 17) are given after it where they differ.
 
 =============  ======  =====  ==============  ==============  ==============  ==================
 Clock          Corner  Sinks  Latest sink     Earliest sink   Mean register   SRAM clock pins
 =============  ======  =====  ==============  ==============  ==============  ==================
-``core_clk``   slow    5,241  1.879           0.969           1.795           0.969 to 1.014
-``core_clk``   fast    5,241  0.809           0.429           0.758           0.429 to 0.445
-``fab_clk``    slow    178    0.900           0.874           0.874           none
-``fab_clk``    fast    178    0.400           0.384           0.392           none
+``core_clk``   slow    5,241  1.888           0.969           1.795           0.969 to 1.015
+``core_clk``   fast    5,241  0.813           0.429           0.758           0.429 to 0.445
+``fab_clk``    slow    178    0.902           0.874           0.875           none
+``fab_clk``    fast    178    0.401           0.384           0.392           none
 =============  ======  =====  ==============  ==============  ==============  ==================
 
-Every sink lies within 2.7 ns in run 17, the latest 0.82 ns below the
-limit. The latest ``fab_clk`` sink at both corners is the scan lockup
-latch.
+Every sink lies within 2.7 ns in run 20, the latest 0.81 ns below the
+limit. In release 1.1 the latest sinks were 1.879 and 0.809 ns on
+``core_clk`` and 0.900 and 0.400 ns on ``fab_clk``, and the latest SRAM
+clock pin 1.014 ns, so the ECO's rerouted trunks moved them by 9 ps at
+most. The latest ``fab_clk`` sink at both corners is the scan lockup
+latch. The 117 spare flops have their clock pins tied and are not sinks.
+The sign-off command's skew at the port registers in run 20 is 51 ps on
+``core_clk`` and 11 ps on ``fab_clk`` at the slow corner, against 500 and
+600 ps allowed.
 
 The eight SRAM clock pins are clocked ahead of the registers on purpose,
 because the survivor SRAMs' clock-to-output time is 5.34 ns at the slow
@@ -378,8 +391,10 @@ shift both resets must be held high.
 =======
 
 Every flop is a scan flop, stitched into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains of run 17, as traced in the
-routed netlist by ``make scan-shift``, are given in the following table.
+``scan_in[i]`` to ``scan_out[i]``. The chains of release 1.2 (run 20),
+as traced in the routed netlist by ``make scan-shift``, are given in the
+following table. They are release 1.1's, since the ECO changed no scan
+connection.
 
 =======  ======  ============  =================================================
 Chain    Flops   Lockup latch  Content
@@ -389,8 +404,8 @@ Chain    Flops   Lockup latch  Content
 2 to 7   676     0             core flops
 =======  ======  ============  =================================================
 
-The chains hold all 5,410 flops, and the longest holds 0.1% more than the
-shortest. In chain 0 the fabric-domain flops are followed by a lockup
+The chains hold all 5,410 flops of the logic, and the longest holds 0.1%
+more than the shortest. The 117 spare flops (section 12) are on no chain. In chain 0 the fabric-domain flops are followed by a lockup
 latch, transparent while ``fab_clk`` is low, and then by the core flops.
 No chain inverts, so ``scan_out[i]`` gives back the data shifted into
 ``scan_in[i]``.
@@ -407,17 +422,17 @@ The tester applies the following shift protocol.
 - A full load or unload takes 677 shift cycles.
 
 ``scan_en`` is also the test enable of every clock gate, so every gate
-passes the clock during shift. In run 17 every chain passed the flush
+passes the clock during shift. In run 20 every chain passed the flush
 test on the routed netlist, the sequence 0011... of 681 or 680 bits at
 25 MHz.
 
 10. Known limitations
 =====================
 
-None of the following fails a check of run 17. Each is given with the
+None of the following fails a check of run 20. Each is given with the
 figure that bounds it.
 
-- Two of the 30 mutants of the full set survive in run 17 (28 caught,
+- Two of the 30 mutants of the full set survive in run 20 (28 caught,
   93%), and one of the 20 of the control set (19 caught, 95%). The
   survivors leave out the reset of ``u_demod.mid7`` and of the first
   acknowledge synchronizer flop, and load the decoder's symbol pair in
@@ -435,11 +450,14 @@ figure that bounds it.
   clock gates.
 - The block holds 41,074 logic cells and 5,410 registers after synthesis,
   32% more than the estimate of about 31,000 cells. Placed, without fill,
-  it holds 50,095 cells of 762,393 um2 in run 17.
-- The testbench seeds only its main process, so in the four-state
-  simulator ``+seed`` does not change the strobe bursts, pin data or
-  ready draws of the hand-off run (section 11). This bench fault is
-  listed in the project's pending list.
+  release 1.1 holds 50,095 cells of 762,393 um2 (run 17), and release 1.2
+  51,291 cells of 779,818 um2 with the ECO's cells and the spares (run 20).
+- The testbench's core reset sweep reaches the slave's REQUEST state only
+  with ``core_clk`` slowed to 60 ns for one pair of accesses, and places
+  one pulse in the middle of each ``fab_clk`` cycle at one clock phase.
+- Release 1.1's frozen testbench seeds only its main process, so in the
+  four-state simulator ``+seed`` does not change its random traffic. The
+  release 1.2 testbench seeds every process from ``+seed``.
 
 11. Hand-off package
 ====================

@@ -6,7 +6,111 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
+after hand-off: an ECO on release 1.1's routed layout that keeps every
+placed cell, pin and clock-tree sink. The frozen RTL, bench and flow of
+release 1.1 are unchanged. The RTL change and the test change are the
+patches ``eco/rtl.patch`` and ``eco/test.patch``, and ``make eco-layout``
+applies the change to the database that ``make final`` rebuilds. The
+signing run is run 20 of the table of runs, a new clone of commit 104c362
+built with ``make signoff`` into an empty build folder with the locked
+limits beside it, which signed off both levels.
+
+1.1 Changes
+-----------
+
+The changes against release 1.1 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Test-mode core reset       the slave takes the fabric synchronizer's second
+                           stage in every mode, and the bridge starts no
+                           request while it is low; a core reset pulse
+                           between two ``fab_clk`` edges in test mode no
+                           longer hangs an access or ends it OKAY with
+                           cleared data (design review R21, run 18)
+State codes                the slave's states are recoded so that each
+                           decision on a bridge input that the core reset
+                           clears at once changes one bit, and ``HREADYOUT``
+                           and ``HRESP`` are decoded from synchronous inputs
+                           (R22); the functional cycle behaviour is proved
+                           unchanged
+Testbench                  the ``core_reset`` run sweeps a core reset over
+                           every cycle of a read and a write in both modes;
+                           every random process takes its seed from
+                           ``+seed``
+Layout                     42 cells of copied cones and 2 fanout buffers
+                           added, 18 dead gates removed, no start cell moved,
+                           606 nets rerouted
+Spare cells                117 groups, 1,170 cells, 17,195 um2, for later
+                           metal-only changes (integration notes, section 12)
+=========================  ====================================================
+
+1.2 Sign-off
+------------
+
+Run 20 gave SIGNOFF PASS on both levels with the lock compared:
+``ttr_monitor``, release 1.1's layout, rebuilt byte for byte, and
+``ttr_monitor_eco``, release 1.2, whose ``frozen`` check kept ports, pins,
+pin order, outline, placement and clock tree against release 1.1's final
+DEF. Every own check of both levels passed, among them the routed netlist's
+equivalence with the patched RTL with only ``scan_en`` held, the proof
+that the functional mode is unchanged, and the structural check of the
+core reset's asynchronous clears. The release bars of the sign-off
+command, run on the ECO's level on the same build, also gave SIGNOFF
+PASS. The main figures are given in the following table.
+
+=================================  ==================  ==================
+Figure                             1.1 (run 17)        1.2 (run 20)
+=================================  ==================  ==================
+setup slack, func slow             +0.448 ns           +0.447 ns
+hold slack, worst (fast)           +0.084 ns           +0.084 ns
+insertion, core, slow              1.879 ns            1.888 ns
+power, typical (clock)             17.94 (5.10) mW     17.95 (5.10) mW
+IR drop, worst rail                0.056%              0.056%
+placed cells                       50,095              51,291
+=================================  ==================  ==================
+
+1.3 Open points
+---------------
+
+The following points are open in release 1.2. None fails a check.
+
+- The bench's sweep reaches the slave's REQUEST state only with
+  ``core_clk`` slowed to 60 ns for one pair of accesses, because at the
+  specified clocks the previous acknowledge falls first. It places one
+  pulse in the middle of each ``fab_clk`` cycle, at one clock phase.
+- The structural check excuses state bits 0 and 2, the read data and the
+  response error by argument (design review, section 6.1). Its masked
+  class rests on a three-valued simulation of each cone, not on a proof
+  of glitch freedom at the transistor level.
+- The functional-mode proof compares gate versions of the two RTLs, each
+  proved against its own RTL, because the equivalence checker refuses RTL
+  as its candidate. It holds ``test_mode`` and ``scan_en`` at 0.
+- Release 1.1's frozen bench keeps its seed fault, listed in
+  ``signoff/pending``; the ECO's bench is fixed.
+- The clock tree delays the registers behind the SRAM clock pins with
+  82 buffers on the free ``core_clk`` trunk, as in release 1.1.
+- Two mutants of the full draw and one of the control draw survive, and
+  the bench README argues that none can change a port.
+- The symbol loop cannot follow a beacon faster than four samples per
+  symbol.
+- The kit's density rules were not run, because the block carries no
+  metal fill.
+- The block holds 41,074 logic cells of release 1.1 (41,854 with the ECO's
+  cells and spares, as the sign-off command counts them) against the
+  estimate of about 31,000.
+- At 4 and 5 tones only three bench runs are made, and only the 3-tone
+  block is laid out.
+
+Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
+any later commit still gives its final DEF.
+
+2. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -16,7 +120,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -54,7 +158,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -78,7 +182,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -102,7 +206,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -114,7 +218,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-2.1 Delivered
+3.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -138,7 +242,7 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -149,7 +253,7 @@ build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

@@ -36,6 +36,9 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 15     f7ae8b8   sign-off pass  +0.184      0         +0.076      6         0          766,961         ``15_release.rst``
 16     1cd127b   sign-off pass  +0.448      0         +0.084      1         0          762,393         ``16_sram_advance.rst``
 17     4ce6f8c   sign-off pass  +0.448      0         +0.084      1         0          762,393         ``17_release.rst``
+18     e06a3e8   bench          n/a         n/a       n/a         n/a       n/a        n/a             ``18_core_reset_test.rst``
+19     179f827   ECO sign-off   +0.447      0         +0.084      0 (ECO)   0          779,818         ``19_eco.rst``
+20     104c362   sign-off pass  +0.447      0         +0.084      0 (ECO)   0          779,818         ``20_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -64,18 +67,30 @@ equal those of runs 14 and 16 byte for byte. Run 16 reduced the SRAM
 clock advance from 1.0 ns to 0.8 ns, which took the padding off the clock
 trunk. Run 17 is the release run of release 1.1.
 
+Runs 18 to 20 are release 1.2, an ECO on release 1.1's layout. Run 18
+ran the testbench's new core reset sweep on release 1.1's RTL, where its
+test-mode part failed, and on the patched RTL, where it passed. Run 19
+built the ECO in the working build folder and recorded its figures.
+Run 20 rebuilt both levels from a new clone with the locked limits
+beside it. Its figures in the table are those of the ECO level, whose
+area includes the spare cells and whose global route was incremental;
+its block level gave release 1.1's figures of run 17 again.
+
 2. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of run 16, written by the sign-off
-command with ``--record``, since the new outline (run 14) and then the
-smaller SRAM clock advance moved them by more than 2%. Run 17 met them
-again, and later runs are held to them within 2%. The figures of run 11 that they replace are in the git
-history of the file.
+``signoff.csv`` holds the main figures of run 16 for ``ttr_monitor``,
+written by the sign-off command with ``--record``, since the new outline
+(run 14) and then the smaller SRAM clock advance moved them by more than
+2%, and those of run 19 for ``ttr_monitor_eco``. Runs 17 and 20 met them
+again, and later runs are held to them within 2%. The figures of run 11
+that they replace are in the git history of the file.
 
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of run 17 and
-``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and
-17 share, both drawn by ``make picture``.
+``ttr_monitor_layout.png`` is the final layout of release 1.2 (run 19),
+drawn by ``make eco-picture`` with the spare groups marked in yellow.
+``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, drawn
+by ``make picture``, and ``ttr_monitor_placed.png`` the placed layout of
+run 14, which runs 16 and 17 share.

@@ -12,105 +12,119 @@ a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
 
 ![Layout of ttr_monitor](runs/ttr_monitor_layout.png)
 
+The layout of release 1.2 (run 19); the yellow squares mark the 117
+spare-cell groups.
+
 ## Status
 
-**Release 1.1: `make signoff` from a clean checkout of commit 4ce6f8c,
-with the locked limits beside it, gave SIGNOFF PASS** (run 17: 31 checks
-passed, the lock compared, the kit's main and extra DRC rules included),
-and every own check of the project passed. The release bars of the
-sign-off command (`--release`), run on the same build, also gave SIGNOFF
-PASS. Release 1.1 derives the outline again from the gated netlist, so
-the starting utilization is now 51.9%, and advances the SRAM clock pins
-by 0.8 ns in place of 1.0 ns. All figures below come from run 17, whose
-final layout equals that of run 16, from which `runs/signoff.csv` was
-recorded. Release 1.0 is commit 48ee621 (run 13). The table of runs
-and their records are in [runs/README.rst](runs/README.rst), and the
-release notes in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.2: `make signoff` from a clean checkout of commit 104c362,
+with the locked limits beside it, gave SIGNOFF PASS on both levels**
+(run 20): on `ttr_monitor`, release 1.1's layout rebuilt byte for byte,
+and on `ttr_monitor_eco`, release 1.2, an ECO on that layout. Every own
+check of both levels passed, and the release bars of the sign-off
+command (`--release`) on the ECO's level, run on the same build, also
+gave SIGNOFF PASS. Release 1.2 fixes how the AHB slave sees a core reset:
+in test mode a reset pulse between two `fab_clk` edges hung an access or
+ended it OKAY with cleared data (run 18), and in both modes the slave's
+state register took inputs that the reset clears at once in a way that
+could leave an illegal state. The RTL and test changes are the patches in
+`eco/`, and the ECO (`make eco-layout`) applies them to release 1.1's
+routed database without moving any placed cell. All figures below come
+from run 20, whose ECO level gives the same final DEF as run 19, from
+which `runs/signoff.csv` was recorded. Release 1.1 is commit 4ce6f8c (run
+17) and release 1.0 commit 48ee621 (run 13). The table of runs and their
+records are in [runs/README.rst](runs/README.rst), and the release notes
+in [doc/release_notes.rst](doc/release_notes.rst).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured, release 1.2 | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.448 ns worst | sign-off slack, run 17 |
-| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 17 |
-| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.084 ns worst (func and shift, fast); scan inputs +0.108 ns | sign-off slack and `make worst-paths`, run 17 |
-| Insertion delay, every sink | at most 2.7 ns | core 1.88 ns slow, 0.81 ns fast; fabric 0.90 ns slow; SRAM clock pins 0.97 to 1.01 ns slow | `make insertion-delay`, run 17 |
-| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason | `make clock-gating`, run 17 |
-| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 17 |
-| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 17 |
-| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 17 |
-| Outline | 1.5:1 at 52% starting utilization | core 1856.16 x 1239.84 um (1.497:1) at 51.9%; die 2,373,740 um2 (goal at most 2,375,000) | `make check-placed` and sign-off goals, run 17 |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 17 |
-| Static IR drop | 3% per rail | 0.056% (0.68 mV) at 17.9 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 17 |
-| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 17 |
-| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3 | synthesis, run 17 |
-| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 17 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 35,807 cycles, pass, on the RTL and on both netlists | bench `handoff` run, run 17 |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 17 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.447 ns worst | sign-off slack, run 20 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 20 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.084 ns worst (func and shift, fast); scan inputs +0.108 ns | sign-off slack and `make worst-paths`, run 20 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.89 ns slow, 0.81 ns fast; fabric 0.90 ns slow; SRAM clock pins 0.97 to 1.02 ns slow | `make insertion-delay` on the ECO, run 20 |
+| Clock gating | throughout | 110 gates, 5,223 of 5,410 flops gated, every free flop with a reason; 117 spare flops apart | `make clock-gating` on the ECO, run 20 |
+| Sample input, west | 3.2 ns input delay | met | sign-off slack, run 20 |
+| Stream and interrupt, east | 2.9 ns output delay | met | sign-off slack, run 20 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 20 |
+| Outline | 1.5:1 at 52% starting utilization | core 1856.16 x 1239.84 um (1.497:1) at 51.9%; die 2,373,740 um2 (goal at most 2,375,000) | sign-off goals and `make eco-check-placed`, run 20 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 20 |
+| Static IR drop | 3% per rail | 0.056% (0.67 mV) at 17.9 mW, fed at the chip's TopMetal2 crossings | sign-off ir, run 20 |
+| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift` on the ECO, run 20 |
+| Size (estimate) | about 31,000 cells | 41,074 logic cells at `TONE_COUNT` = 3, 41,854 with the ECO's cells and spares | synthesis and sign-off size, run 20 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 20 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,852 cycles, pass, on the RTL and both netlists (Verilator); 35,847 cycles on the netlist view in the four-state simulator | bench `handoff` run, run 20 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 20 |
+| ECO kept release 1.1 | every placed cell, pin and clock-tree sink | 0 cells moved or resized, 18 removed, 1,097 added, 606 nets rerouted; frozen passed | sign-off frozen and goals, run 20 |
 
 Power at the typical corner with the bench's workload is 17.9 mW, of
-which 5.10 mW is in the clock (17.5 mW and 4.56 mW in release 1.0). In
-the smaller core the tree builder delays the registers behind the SRAM
-clock pins with more trunk buffers; with the first advance of 1.0 ns that
-cost 1.2 mW (run 14), and with 0.8 ns it costs 0.5 mW (run 16). The slacks
-of each mode and corner, the worst paths, the global-route overflow,
-coverage and the mutant scores are in the records of runs 14 to 17.
+which 5.10 mW is in the clock, as in release 1.1. The slacks of each
+mode and corner, the paths through the changed cells, the worst paths
+and the spare cells are in the record of run 20.
 
-The routed netlist is proved equal to the RTL by the equivalence checker
-(`make equivalence-routed`), a full proof that does not depend on the
-machine. The sign-off command's own comparison of the RTL with the netlist
-is bounded in time, and leaves some compare points, multiplier outputs of
-the tone correlators, to 20,000 random cycles. Their count varies with the
-machine and its load: 470 of 18,018 in run 13, 473 in runs 14 and 15,
-470 in run 16 and 470 in run 17.
+The routed ECO netlist is proved equal to the patched RTL by the
+equivalence checker with only `scan_en` held, so the test-mode logic is
+compared too (`make eco-equivalence-routed`), and the patched RTL equal
+to release 1.1's with `test_mode` and `scan_en` at 0
+(`make eco-equivalence-function`). The sign-off command's own comparison
+of the RTL with the netlist is bounded in time and leaves some compare
+points, multiplier outputs of the tone correlators, to 20,000 random
+cycles; their count varies with the machine and its load (@POINTS@ in
+run 20).
 
-The RTL is frozen at commit a958966, the last change to `rtl/`, which
-added the clock gates that the implementation review asked for. Later
-RTL changes need a reason from a report, a review or a failing test.
+The RTL of release 1.1 is frozen at commit a958966. Release 1.2 changes
+it only through `eco/rtl.patch`, for the failing run 18 and the
+structural argument of design review finding R22, and `make` applies the
+patch to a copy in `build/eco/src`.
 
 Open points, none of which fails a sign-off check:
 
-- The testbench seeds only its main process, so in the four-state
-  simulator `+seed` does not change the hand-off run's random traffic.
-  The bench is locked for release 1.1, so this fault is listed in
-  `signoff/pending` and not fixed. The two simulators draw different
-  random traffic, so the four-state hand-off run ends at 35,838 cycles
-  with 2,047 checks; the block's outputs were equal in both simulators
-  for the same pin stimulus (integration notes, section 11).
-- Two mutants of the full draw and one of the control draw survive (a
-  reset left out of `u_demod.mid7` and of the first acknowledge
-  synchronizer flop, and the decoder's symbol pair loaded in every cycle).
-  The bench README argues that none can change a port.
-- In test mode, a core reset pulse that spans no `fab_clk` edge during an
-  access leaves that access hanging; functional mode is not affected.
+- The bench's sweep reaches the slave's REQUEST state only with
+  `core_clk` slowed to 60 ns for one pair of accesses, and places one
+  pulse in the middle of each `fab_clk` cycle.
+- The structural check excuses state bits 0 and 2, the read data and the
+  response error by argument (design review, section 6.1).
+- Release 1.1's frozen bench keeps its seed fault (`signoff/pending`,
+  `bench_seed`); the ECO's bench is fixed.
+- Two mutants of the full draw and one of the control draw survive; the
+  bench README argues that none can change a port.
 - The symbol loop cannot follow a beacon faster than four samples per
   symbol, the limit of `SYM_FREQ`.
 - The kit's density rules were not run, because the block carries no metal
   fill; the chip's fill step must cover it (see the integration notes).
-- The block holds 41,074 logic cells against the estimate of about 31,000;
-  three tones is the count nearest the estimate.
+- The block holds 41,074 logic cells against the estimate of about
+  31,000; three tones is the count nearest the estimate.
 - At 4 and 5 tones only the hand-off, overflow and short-dump runs are
   simulated (`make bench-tones`), and only the four-tone block was
   synthesized and placed (runs 01 and 02, before the clock gates).
 - The clock power is 0.5 mW above release 1.0 because of the trunk
-  buffers above; a smaller SRAM clock advance than 0.8 ns was not tried.
+  buffers that the SRAM clock advance needs; a smaller advance than
+  0.8 ns was not tried.
 
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command's source checks
 (lock, design, bench, mutants, coverage, and the planted faults that undo
-three review fixes), the flow through placement with the project's own
-layout checks, the equivalence of the placed netlist with the RTL and the
-early sign-off of the constraints. `.ci/run` installs what it
-needs and calls it.
+three review fixes), the same source checks of the ECO level on the
+patched copy (lock, design, bench), the flow through placement with the
+project's own layout checks, the equivalence of the placed netlist with
+the RTL and the early sign-off of the constraints. `.ci/run` installs what
+it needs and calls it.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and the
-hand-off views, runs the sign-off command and the project's own checks:
-insertion delay, equivalence of the routed netlist with the RTL, the
-placed-layout targets, scan shift, the four-state reset, the testbench
-at 4 and 5 tones, the clock gating report (`make clock-gating`, which
-fails on a free register that has no reason to stay free), the Liberty
-views against the routed layout, the abstract LEF, the worst paths
-(`make worst-paths`) and the places of the global-route overflow
-(`make overflow-map`), and shows that each own check rejects its bad
+`make signoff` rebuilds both levels from a clean checkout: release 1.1's
+layout to GDS with its views, and release 1.2's ECO on it with its views
+and picture. It runs the sign-off command on each level and the
+project's own checks of each. Those of the block are insertion delay,
+equivalence of the routed netlist with the RTL, the placed-layout
+targets, scan shift, the four-state reset, the testbench at 4 and 5
+tones, the clock gating report (`make clock-gating`, which fails on a
+free register that has no reason to stay free), the Liberty views against
+the routed layout, the abstract LEF, the worst paths (`make worst-paths`)
+and the places of the global-route overflow (`make overflow-map`). Those
+of the ECO (`make eco-own-checks`) are the changed endpoints, the same
+layout, view and simulation checks on the ECO's layout and bench, the
+routed and functional-mode equivalence, the structural check of the core
+reset's clears (`make reset-structure`), and the timing of every changed
+path (`make eco-paths`). Each own check is shown rejecting its bad
 input.
 `make handoff-trace` runs the hand-off case in the four-state simulator
 and in Verilator, replays each one's pin record into the other on the RTL
@@ -125,8 +139,10 @@ top-level owner in `build/handoff`: the views, the testbench's hand-off
 run on the netlist view (log, cycle and check counts, case files and how
 to run it again), the record and sign-off excerpt of the signing run
 (`SIGNOFF_RECORD` and `SIGNOFF_EXCERPT`), the documents in `doc/`, and
-`MANIFEST.sha256` with the checksum of each file. The integration notes
-describe the views and how their constraints count port delays.
+`MANIFEST.sha256` with the checksum of each file. `make eco-handoff`
+builds the package of release 1.2 from the ECO's layout in
+`build/eco/handoff`, with the places of the spare cells. The integration
+notes describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3. The
@@ -149,3 +165,4 @@ and is never committed.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, layout picture, recorded figures |
 | `tools/` | tool include, synthesis script, simulator and equivalence jobs |
+| `eco/` | release 1.2: RTL and test patches, changed endpoints, ECO scripts |
