@@ -68,8 +68,8 @@ to release 1.1's with `test_mode` and `scan_en` at 0
 (`make eco-equivalence-function`). The sign-off command's own comparison
 of the RTL with the netlist is bounded in time and leaves some compare
 points, multiplier outputs of the tone correlators, to 20,000 random
-cycles; their count varies with the machine and its load (@POINTS@ in
-run 20).
+cycles; their count varies with the machine and its load (470 of
+18,018 on the block level and 469 on the ECO level in run 20).
 
 The RTL of release 1.1 is frozen at commit a958966. Release 1.2 changes
 it only through `eco/rtl.patch`, for the failing run 18 and the
