@@ -138,6 +138,7 @@ view-files:
 # of checksums. The signing run is named here.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_EXTRA   ?=
+HANDOFF_SIM_TARGET ?= handoff-sim
 SIGNOFF_RECORD  ?= runs/17_release.rst
 SIGNOFF_EXCERPT ?= runs/17_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
@@ -162,7 +163,7 @@ handoff-package:
 	  echo; \
 	  echo "The testbench ran its hand-off case on views/$(DESIGN).v with the kit's"; \
 	  echo "cell and SRAM models. To run it again, check out the commit and run"; \
-	  echo "'make handoff-sim' in the project's root, which writes build/sim/handoff."; \
+	  echo "'make $(HANDOFF_SIM_TARGET)' in the project's root, which writes $(HANDOFF_SIM_DIR)."; \
 	  echo "The simulator's command is in command.txt, the files it read in"; \
 	  echo "files.f, and cases/handoff holds the case that the bench reads."; \
 	} > $(HANDOFF_DIR)/simulation/README.txt

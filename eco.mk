@@ -98,7 +98,7 @@ eco-handoff: eco-views
 	$(MAKE) --no-print-directory handoff-sim $(ECO_LEVEL)
 	$(MAKE) --no-print-directory handoff-package $(ECO_LEVEL) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  SIGNOFF_RECORD=$(ECO_SIGNOFF_RECORD) SIGNOFF_EXCERPT=$(ECO_SIGNOFF_EXCERPT) \
-	  HANDOFF_EXTRA=$(ECO_LAYOUT_DIR)/spares.csv
+	  HANDOFF_EXTRA=$(ECO_LAYOUT_DIR)/spares.csv HANDOFF_SIM_TARGET=eco-handoff
 
 # ================================================================
 # Own checks of release 1.2
