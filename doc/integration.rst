@@ -462,15 +462,18 @@ figure that bounds it.
 11. Hand-off package
 ====================
 
-``make handoff`` builds the views and collects in ``build/handoff`` the
-views of section 1, the testbench's hand-off run on the netlist view
-with its log, case and a note on how to run it again, the record and
+``make eco-handoff`` builds release 1.2's views and collects in
+``build/eco/handoff`` the views of section 1, the places of the spare
+cells (``views/spares.csv``), the testbench's hand-off run on the netlist
+view with its log, case and a note on how to run it again, the record and
 sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. In run 17 the
-hand-off run (``make handoff-sim``) passed on the netlist view in 35,838
-core cycles with 2,047 checks, in the four-state simulator with the kit's
-cell models. The sign-off command's runs of the same case in Verilator, on
-the RTL and on both netlists, passed in 35,807 cycles with 2,043 checks.
+``MANIFEST.sha256`` with the checksum of every file. ``make handoff``
+builds release 1.1's package in ``build/handoff``. For release 1.2 the
+hand-off run passed on the ECO's netlist view in 35,847 core cycles with
+2,048 checks, in the four-state simulator with the kit's cell models. The
+sign-off command's runs of the same case in Verilator, on the RTL and on
+both netlists, passed in 35,852 cycles with 2,048 checks (run 20). In
+release 1.1 the figures were 35,838 and 35,807 cycles.
 
 The difference lies in the testbench's stimulus, not in the block. The
 bench draws its strobe bursts, its pin data between strobes and
@@ -487,7 +490,9 @@ own random traffic. ``make handoff-trace`` repeats these runs, replays
 and comparisons on the netlist view and passes only when every replay
 gives the recording run's outputs, and ``make handoff-trace-fault`` shows
 the comparison failing on a copy of the RTL with one decoded bit
-inverted. Both passed on the release 1.1 netlist view.
+inverted. Both passed on the release 1.1 netlist view, and were not run
+again on release 1.2's, whose bench now seeds every process from
+``+seed``.
 
 12. Spare cells
 ===============

@@ -50,6 +50,10 @@ Spare cells                117 groups, 1,170 cells, 17,195 um2, for later
                            metal-only changes (integration notes, section 12)
 =========================  ====================================================
 
+No register or port is added by the change. The RTL change adds one gate
+(the request's condition) and moves one flop's input, and the recoded
+state machine keeps its three bits.
+
 1.2 Sign-off
 ------------
 

@@ -1,5 +1,8 @@
 Release 1.2 RTL change: the AHB slave's view of a core reset in test mode
-and its state codes for the bridge inputs that a core reset clears.
+and its state codes for the bridge inputs that a core reset clears. The
+reasons are the core_reset run that fails on release 1.1 in test mode
+(run 18) and the structural argument of design review finding R22. No
+register or port is added.
 
 diff --git a/rtl/ttr_ahb_slave.v b/rtl/ttr_ahb_slave.v
 index d98d148..c9ab274 100644

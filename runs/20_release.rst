@@ -201,3 +201,17 @@ main rules; the extra rules passed in the signing run itself:
     PASS  drc          3 of 3 items passed, 675 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
             note: density was not checked
+
+6. Hand-off package
+===================
+
+The clone was then brought to commit b5c6d4e, which adds this record and
+its excerpt and changes only documents and the simulation note of the
+package, and ``make eco-handoff`` was run in it. Every layout stage, the
+ECO's stages and the views were found up to date by their input hashes,
+so the package holds run 20's views of release 1.2. The hand-off run
+passed on the ECO's netlist view in the four-state simulator in 35,847
+core cycles with 2,048 checks (netlist sha256 5ef0122b...). The package
+holds this record as it stood at that commit, before this section named
+it. It holds 31 files and their manifest, among them the places of the
+spare cells, and ``sha256sum -c`` on the manifest passed for all 31.
