@@ -125,6 +125,7 @@ eco-own-checks:
 	$(MAKE) --no-print-directory eco-equivalence-function
 	$(MAKE) --no-print-directory reset-structure
 	$(MAKE) --no-print-directory reset-structure STRUCTURE_DEF=$(ECO_FINAL_DEF) STRUCTURE_DIR=$(ECO_CHECK_DIR)/structure
+	$(MAKE) --no-print-directory reset-decisions
 	$(MAKE) --no-print-directory eco-check-placed
 	$(MAKE) --no-print-directory scan-shift $(ECO_LEVEL) EXPECT_SPARES=1 SCAN_NETLIST=$(ECO_RESULTS_DIR)/6_final.v
 	$(MAKE) --no-print-directory reset-x $(ECO_LEVEL)
@@ -167,6 +168,7 @@ eco-paths:
 # Each of the ECO's own proofs and checks rejects its known bad input.
 eco-own-check-faults:
 	$(MAKE) --no-print-directory reset-structure-fault
+	$(MAKE) --no-print-directory reset-decisions-fault
 	$(MAKE) --no-print-directory eco-equivalence-routed-fault
 	$(MAKE) --no-print-directory eco-equivalence-function-fault
 	$(MAKE) --no-print-directory scan-shift-fault $(ECO_LEVEL) SCAN_NETLIST=$(ECO_RESULTS_DIR)/6_final.v

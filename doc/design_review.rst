@@ -247,3 +247,13 @@ with the state decode. On release 1.2's synthesized netlist the check
 passes with 2 synchronizer stages, 35 listed flops (``HRDATA``, the
 response error, state bits 0 and 2) and that one gate. On release 1.1's
 it fails on state bit 1, ``HREADYOUT`` and ``HRESP``.
+
+The one-bit argument itself is proved by ``make reset-decisions``. It
+turns the patched slave's flops into inputs and outputs, sets two copies
+side by side with equal flop outputs and inputs but free bridge inputs
+each, and proves with the SAT solver of the open synthesis suite that
+from every legal state the two next states differ in at most one bit,
+both are legal, and the next ``HREADYOUT`` and ``HRESP`` are equal. The
+proof succeeds on release 1.2's slave. On release 1.1's it fails, and
+the counterexample is WAIT (011) with ``bridge_done`` 1 against 0, which
+gives SETTLE (100) against WAIT, three bits apart.

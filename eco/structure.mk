@@ -41,3 +41,35 @@ reset-structure-fault:
 	else \
 	  echo "reset-structure-fault: release 1.1 was not rejected on state bit 1"; exit 1; \
 	fi
+
+# ================================================================
+# Decisions of the slave's state machine
+# ================================================================
+# The patched slave's flops are turned into inputs and outputs, and a
+# SAT proof shows that the bridge inputs, which a core reset clears at
+# once, change at most one bit of the next state, between legal codes,
+# and never the next HREADYOUT or HRESP. Release 1.1's slave must fail.
+DECISIONS_ENV = DECISIONS_GATE=rtl/ttr_clock_gate.v DECISIONS_CELL=tests/reset/ttr_clock_gate_cell.v \
+                DECISIONS_MITER=tests/reset/ttr_slave_decisions.v
+
+.PHONY: reset-decisions reset-decisions-fault
+
+reset-decisions: eco-source
+	@mkdir -p $(STRUCTURE_DIR)
+	$(DECISIONS_ENV) DECISIONS_SLAVE=$(ECO_SOURCE_DIR)/rtl/ttr_ahb_slave.v \
+	  yosys -c scripts/reset_decisions.tcl > $(STRUCTURE_DIR)/reset_decisions.log 2>&1; \
+	status=$$?; \
+	grep -E 'SAT proof finished|proof did fail|ERROR' $(STRUCTURE_DIR)/reset_decisions.log; \
+	test $$status -eq 0 && grep -q 'SAT proof finished - no model found: SUCCESS' $(STRUCTURE_DIR)/reset_decisions.log
+
+reset-decisions-fault:
+	@mkdir -p $(STRUCTURE_DIR)
+	$(DECISIONS_ENV) DECISIONS_SLAVE=rtl/ttr_ahb_slave.v \
+	  yosys -c scripts/reset_decisions.tcl > $(STRUCTURE_DIR)/reset_decisions_fault.log 2>&1; \
+	status=$$?; \
+	grep -E '^ +\\(state|idle_a|idle_b|done_a|done_b) ' $(STRUCTURE_DIR)/reset_decisions_fault.log; \
+	if [ $$status -ne 0 ] && grep -q 'proof did fail' $(STRUCTURE_DIR)/reset_decisions_fault.log; then \
+	  echo "reset-decisions-fault: release 1.1's slave rejected, as it must"; \
+	else \
+	  echo "reset-decisions-fault: release 1.1's slave was not rejected"; exit 1; \
+	fi

@@ -123,8 +123,9 @@ and the places of the global-route overflow (`make overflow-map`). Those
 of the ECO (`make eco-own-checks`) are the changed endpoints, the same
 layout, view and simulation checks on the ECO's layout and bench, the
 routed and functional-mode equivalence, the structural check of the core
-reset's clears (`make reset-structure`), and the timing of every changed
-path (`make eco-paths`). Each own check is shown rejecting its bad
+reset's clears (`make reset-structure`), the proof of the slave's
+one-bit decisions (`make reset-decisions`), and the timing of every
+changed path (`make eco-paths`). Each own check is shown rejecting its bad
 input.
 `make handoff-trace` runs the hand-off case in the four-state simulator
 and in Verilator, replays each one's pin record into the other on the RTL
@@ -145,7 +146,7 @@ builds the package of release 1.2 from the ECO's layout in
 notes describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
-the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator and Python 3. The
+the ihp-sg13g2 platform, OpenROAD, Yosys, KLayout, Verilator and Python 3. The
 synthesis, layout, simulation and equivalence tools and their versions are
 named in [tools/README.rst](tools/README.rst). `build/` is a scratch folder
 and is never committed.
