@@ -172,6 +172,12 @@ command's ``faults`` check caught both planted undoings of the fix: the
 bench failed on the test-mode reset view, and the structural check, run
 as its command, on release 1.1's state codes.
 
+The proof of the slave's one-bit decisions (``make reset-decisions``)
+was added after this run, at commit 30abe63, and run in the same clone
+on run 20's build: SUCCESS on release 1.2's slave, and the fault target
+showed release 1.1's slave failing with WAIT and ``bridge_done`` 1
+against 0 as the counterexample.
+
 The new sweep of the ``core_reset`` run passed on the patched RTL and,
 in the sign-off command's gate simulation, on the patched copy's
 netlist and on the ECO's routed netlist from each of its four starts.
