@@ -57,7 +57,7 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 # ================================================================
 # Stages
 # ================================================================
-.PHONY: all synth floorplan place cts route final views view-files handoff handoff-package picture clean power-sources signoff own-checks own-check-faults
+.PHONY: all synth floorplan place cts route final views view-files handoff handoff-1.1 handoff-package picture clean power-sources signoff own-checks own-check-faults
 
 all: final views picture
 
@@ -144,9 +144,13 @@ SIGNOFF_EXCERPT ?= runs/17_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
-handoff: views
+# make handoff builds the package of the current release, 1.2, from the
+# ECO's layout (eco.mk). Release 1.1's package stays buildable here.
+handoff: eco-handoff
+
+handoff-1.1: views
 	$(MAKE) --no-print-directory handoff-sim
-	$(MAKE) --no-print-directory handoff-package
+	$(MAKE) --no-print-directory handoff-package HANDOFF_DIR=build/handoff_1_1
 
 handoff-package:
 	rm -rf $(HANDOFF_DIR)

@@ -81,7 +81,7 @@ ECO_LEVEL = RESULTS_DIR=$(ECO_RESULTS_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) CI_DIR=$(E
             REPORT_DIR=$(abspath $(ECO_FLOW_DIR))/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT) \
             LOG_DIR=$(abspath $(ECO_FLOW_DIR))/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 
-ECO_HANDOFF_DIR      ?= build/eco/handoff
+ECO_HANDOFF_DIR      ?= build/handoff
 ECO_SIGNOFF_RECORD   ?= runs/20_release.rst
 ECO_SIGNOFF_EXCERPT  ?= runs/20_signoff_excerpt.txt
 
@@ -98,7 +98,7 @@ eco-handoff: eco-views
 	$(MAKE) --no-print-directory handoff-sim $(ECO_LEVEL)
 	$(MAKE) --no-print-directory handoff-package $(ECO_LEVEL) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  SIGNOFF_RECORD=$(ECO_SIGNOFF_RECORD) SIGNOFF_EXCERPT=$(ECO_SIGNOFF_EXCERPT) \
-	  HANDOFF_EXTRA=$(ECO_LAYOUT_DIR)/spares.csv HANDOFF_SIM_TARGET=eco-handoff
+	  HANDOFF_EXTRA=$(ECO_LAYOUT_DIR)/spares.csv HANDOFF_SIM_TARGET=handoff
 
 # ================================================================
 # Own checks of release 1.2

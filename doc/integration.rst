@@ -462,13 +462,13 @@ figure that bounds it.
 11. Hand-off package
 ====================
 
-``make eco-handoff`` builds release 1.2's views and collects in
-``build/eco/handoff`` the views of section 1, the places of the spare
+``make handoff`` builds release 1.2's views and collects in
+``build/handoff`` the views of section 1, the places of the spare
 cells (``views/spares.csv``), the testbench's hand-off run on the netlist
 view with its log, case and a note on how to run it again, the record and
 sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. ``make handoff``
-builds release 1.1's package in ``build/handoff``. For release 1.2 the
+``MANIFEST.sha256`` with the checksum of every file. ``make handoff-1.1``
+builds release 1.1's package in ``build/handoff_1_1``. For release 1.2 the
 hand-off run passed on the ECO's netlist view in 35,847 core cycles with
 2,048 checks, in the four-state simulator with the kit's cell models. The
 sign-off command's runs of the same case in Verilator, on the RTL and on

@@ -221,3 +221,6 @@ core cycles with 2,048 checks (netlist sha256 5ef0122b...). The package
 holds this record as it stood at that commit, before this section named
 it. It holds 31 files and their manifest, among them the places of the
 spare cells, and ``sha256sum -c`` on the manifest passed for all 31.
+After this run, ``make handoff`` was set to build this package (it calls
+``make eco-handoff``, and writes ``build/handoff``), and release 1.1's is
+``make handoff-1.1``.

@@ -135,14 +135,14 @@ and the netlist view, and passes only when the block's outputs are equal;
 for each mode and corner, an SDC with every value resolved into
 `build/flow/views`.
 
-`make handoff` builds the views and collects the package for the chip's
-top-level owner in `build/handoff`: the views, the testbench's hand-off
-run on the netlist view (log, cycle and check counts, case files and how
-to run it again), the record and sign-off excerpt of the signing run
-(`SIGNOFF_RECORD` and `SIGNOFF_EXCERPT`), the documents in `doc/`, and
-`MANIFEST.sha256` with the checksum of each file. `make eco-handoff`
-builds the package of release 1.2 from the ECO's layout in
-`build/eco/handoff`, with the places of the spare cells. The integration
+`make handoff` builds release 1.2's views from the ECO's layout and
+collects the package for the chip's top-level owner in `build/handoff`:
+the views, the places of the spare cells, the testbench's hand-off run
+on the netlist view (log, cycle and check counts, case files and how to
+run it again), the record and sign-off excerpt of the signing run, the
+documents in `doc/`, and `MANIFEST.sha256` with the checksum of each
+file. `make handoff-1.1` builds release 1.1's package in
+`build/handoff_1_1`. The integration
 notes describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
