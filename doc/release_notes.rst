@@ -89,9 +89,11 @@ The following points are open in release 1.2. None fails a check.
   specified clocks the previous acknowledge falls first. It places one
   pulse in the middle of each ``fab_clk`` cycle, at one clock phase.
 - The structural check excuses state bits 0 and 2, the read data and the
-  response error by argument (design review, section 6.1). Its masked
-  class rests on a three-valued simulation of each cone, not on a proof
-  of glitch freedom at the transistor level.
+  response error by argument (design review, section 6.1). The one-bit
+  part is proved by ``make reset-decisions``, which was added after run
+  20 and run on its build. The masked class rests on a three-valued
+  simulation of each cone, not on a proof of glitch freedom at the
+  transistor level.
 - The functional-mode proof compares gate versions of the two RTLs, each
   proved against its own RTL, because the equivalence checker refuses RTL
   as its candidate. It holds ``test_mode`` and ``scan_en`` at 0.

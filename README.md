@@ -31,8 +31,10 @@ could leave an illegal state. The RTL and test changes are the patches in
 `eco/`, and the ECO (`make eco-layout`) applies them to release 1.1's
 routed database without moving any placed cell. All figures below come
 from run 20, whose ECO level gives the same final DEF as run 19, from
-which `runs/signoff.csv` was recorded. Release 1.1 is commit 4ce6f8c (run
-17) and release 1.0 commit 48ee621 (run 13). The table of runs and their
+which `runs/signoff.csv` was recorded. The proof of the slave's one-bit decisions
+(`make reset-decisions`) was added after run 20 and run on its build.
+Release 1.1 is commit 4ce6f8c (run 17) and release 1.0 commit 48ee621
+(run 13). The table of runs and their
 records are in [runs/README.rst](runs/README.rst), and the release notes
 in [doc/release_notes.rst](doc/release_notes.rst).
 
