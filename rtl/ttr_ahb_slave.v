@@ -33,13 +33,16 @@ module ttr_ahb_slave (
   input  wire        bridge_error
 );
 
-  localparam [2:0] IDLE    = 3'd0;
-  localparam [2:0] ADDRESS = 3'd1;
-  localparam [2:0] REQUEST = 3'd2;
-  localparam [2:0] WAIT    = 3'd3;
-  localparam [2:0] SETTLE  = 3'd4;
-  localparam [2:0] ERROR1  = 3'd5;
-  localparam [2:0] ERROR2  = 3'd6;
+  // A core reset clears bridge_idle and bridge_done at any time, so each
+  // state that decides on them goes to one of two codes that differ in a
+  // single bit. REQUEST and WAIT differ in bit 0, WAIT and SETTLE in bit 2.
+  localparam [2:0] IDLE    = 3'b000;
+  localparam [2:0] ADDRESS = 3'b001;
+  localparam [2:0] REQUEST = 3'b011;
+  localparam [2:0] WAIT    = 3'b010;
+  localparam [2:0] SETTLE  = 3'b110;
+  localparam [2:0] ERROR1  = 3'b100;
+  localparam [2:0] ERROR2  = 3'b101;
 
   // ---------------------------------------------------------------
   // Port registers
@@ -90,7 +93,7 @@ module ttr_ahb_slave (
   // Core reset level
   // ---------------------------------------------------------------
 
-  // Two more flops turn the fabric copy of the core reset into a
+  // Two more flops turn the fabric synchronizer's own stage into a
   // synchronous level. They have no reset of their own, because a fabric
   // reset must not make the core look absent.
   reg core_ready_0;
@@ -158,6 +161,17 @@ module ttr_ahb_slave (
     endcase
   end
 
+  // Next response, from synchronous inputs only
+  // HREADYOUT and HRESP are decoded apart from state_next, so that neither
+  // depends on the bridge inputs, which a core reset clears asynchronously.
+  wire in_bridge    = (state == ADDRESS) | (state == REQUEST) | (state == WAIT);
+  wire settle_end   = (state == SETTLE) & (settle_count == 2'd3);
+  wire settle_fail  = settle_end & (~core_ready | response_error);
+  wire refuse       = (state == IDLE) & transfer_q & (~core_ready | format_error);
+  wire error_next   = refuse | (in_bridge & ~core_ready) | settle_fail | (state == ERROR1);
+  wire idle_next    = ((state == IDLE) & ~transfer_q) | (settle_end & ~settle_fail) |
+                      (state == ERROR2) | (state == 3'b111);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -167,8 +181,8 @@ module ttr_ahb_slave (
     end else begin
       state         <= state_next;
       transfer_q    <= transfer_sampled;
-      ahb_hreadyout <= (state_next == IDLE) ? ~transfer_sampled : (state_next == ERROR2);
-      ahb_hresp     <= (state_next == ERROR1) | (state_next == ERROR2);
+      ahb_hreadyout <= idle_next ? ~transfer_sampled : (state == ERROR1);
+      ahb_hresp     <= error_next;
     end
   end
 

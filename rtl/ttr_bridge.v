@@ -9,6 +9,7 @@ module ttr_bridge (
   input  wire        fab_clk,
   input  wire        fab_rst_n,
   input  wire        core_reset_fab_n,
+  input  wire        core_reset_level_n,
   input  wire        scan_en,
   input  wire        load_address,
   input  wire        load_data,
@@ -88,11 +89,14 @@ module ttr_bridge (
   wire acknowledge_fab;
   reg  request;
 
+  // No request starts while the synchronized core reset is low. In
+  // functional mode that level is also the request's reset, but in test
+  // mode the reset follows the pin and ends before the slave has seen it.
   always @(posedge fab_clk or negedge request_reset_n) begin
     if (!request_reset_n) begin
       request <= 1'b0;
     end else begin
-      request <= start | (request & ~acknowledge_fab);
+      request <= (start & core_reset_level_n) | (request & ~acknowledge_fab);
     end
   end
 

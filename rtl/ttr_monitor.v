@@ -66,14 +66,21 @@ module ttr_monitor #(
     .clk         (core_clk),
     .reset_in_n  (core_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (rst_n)
+    .reset_out_n (rst_n),
+    .level_out_n ()
   );
+
+  // The AHB slave and the bridge request take the synchronized level in
+  // test mode too, because a reset pulse between two fab_clk edges would
+  // otherwise clear the bridge while the slave never sees it.
+  wire core_reset_fab_level_n;
 
   ttr_reset_sync u_core_reset_fab_sync (
     .clk         (fab_clk),
     .reset_in_n  (core_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_reset_fab_n)
+    .reset_out_n (core_reset_fab_n),
+    .level_out_n (core_reset_fab_level_n)
   );
 
   // Fabric reset seen from the core
@@ -96,7 +103,8 @@ module ttr_monitor #(
     .clk         (core_clk),
     .reset_in_n  (fab_or_core_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (fab_reset_core_n)
+    .reset_out_n (fab_reset_core_n),
+    .level_out_n ()
   );
 
   // ---------------------------------------------------------------
@@ -595,7 +603,7 @@ module ttr_monitor #(
   ttr_ahb_slave u_ahb_slave (
     .clk              (fab_clk),
     .rst_n            (fab_rst_n),
-    .core_reset_n     (core_reset_fab_n),
+    .core_reset_n     (core_reset_fab_level_n),
     .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
@@ -620,30 +628,31 @@ module ttr_monitor #(
   );
 
   ttr_bridge u_bridge (
-    .fab_clk           (fab_clk),
-    .fab_rst_n         (fab_rst_n),
-    .core_reset_fab_n  (core_reset_fab_n),
-    .scan_en           (scan_en),
-    .load_address      (load_address),
-    .load_data         (load_data),
-    .start             (start),
-    .fab_address       (fab_address),
-    .fab_write         (fab_write),
-    .fab_write_data    (fab_write_data),
-    .fab_idle          (fab_idle),
-    .fab_done          (fab_done),
-    .fab_read_data     (fab_read_data),
-    .fab_error         (fab_error),
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .fab_reset_core_n  (fab_reset_core_n),
-    .access            (access),
-    .access_address    (access_address),
-    .access_write      (access_write),
-    .access_write_data (access_write_data),
-    .access_done       (access_done),
-    .access_read_data  (access_read_data),
-    .access_error      (access_error)
+    .fab_clk            (fab_clk),
+    .fab_rst_n          (fab_rst_n),
+    .core_reset_fab_n   (core_reset_fab_n),
+    .core_reset_level_n (core_reset_fab_level_n),
+    .scan_en            (scan_en),
+    .load_address       (load_address),
+    .load_data          (load_data),
+    .start              (start),
+    .fab_address        (fab_address),
+    .fab_write          (fab_write),
+    .fab_write_data     (fab_write_data),
+    .fab_idle           (fab_idle),
+    .fab_done           (fab_done),
+    .fab_read_data      (fab_read_data),
+    .fab_error          (fab_error),
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .fab_reset_core_n   (fab_reset_core_n),
+    .access             (access),
+    .access_address     (access_address),
+    .access_write       (access_write),
+    .access_write_data  (access_write_data),
+    .access_done        (access_done),
+    .access_read_data   (access_read_data),
+    .access_error       (access_error)
   );
 
 endmodule

@@ -8,7 +8,8 @@ module ttr_reset_sync (
   input  wire clk,
   input  wire reset_in_n,
   input  wire test_mode,
-  output wire reset_out_n
+  output wire reset_out_n,
+  output wire level_out_n
 );
 
   reg stage0;
@@ -26,6 +27,10 @@ module ttr_reset_sync (
 
   // Scan shift drives the reset straight from its pin
   assign reset_out_n = test_mode ? reset_in_n : stage1;
+
+  // Synchronized level in every mode, for logic that must see a short
+  // reset pulse in test mode as it does in functional mode
+  assign level_out_n = stage1;
 
 endmodule
 

@@ -179,6 +179,16 @@ module ttr_monitor_tb;
         $display("[%0.2f ns] %s", $realtime, text);
     endfunction
 
+    // Seed of a process's own generator, from +seed and the process's
+    // number. Each process that draws random values seeds itself, because
+    // the four-state simulator gives every process a generator of its own.
+    function automatic int process_seed(input int process_number);
+        int value;
+        value = 1;
+        void'($value$plusargs("seed=%d", value));
+        return value * 7919 + process_number;
+    endfunction
+
     task automatic finish_run();
         errors += u_host.failures;
         $display("FIGURE cycles %0d", core_cycle);
@@ -578,6 +588,7 @@ module ttr_monitor_tb;
     // in the loop period, where every event of the samples sent so far
     // has happened and none of the next period has.
     initial begin
+        void'($urandom(process_seed(1)));
         forever begin
             @(posedge core_clk);
             #(TICK_DELAY);
@@ -1723,6 +1734,264 @@ module ttr_monitor_tb;
         check(sweep_error > 0 && sweep_okay > 0 && sweep_first > 0, "core reset sweep missed an outcome");
     endtask
 
+    // ---------------------------------------------------------------
+    // Core reset in each cycle of an access
+    // ---------------------------------------------------------------
+
+    // The acknowledge of an access falls during the settling cycles at
+    // the run's clocks, so a back-to-back access meets REQUEST only with
+    // a slower core_clk. At 60 ns the acknowledge stays high for at least
+    // two core_clk cycles after the request falls, past the next ADDRESS.
+    localparam real REQUEST_PERIOD = 60.0;
+    localparam int  HANG_EDGES     = 20;
+
+    string   access_modes   = "both";
+    realtime access_width   = 0.0;
+    int      access_offsets = 0;
+    int      access_passed  = 0;
+    int      access_error   = 0;
+    int      access_okay    = 0;
+    int      access_hangs   = 0;
+
+    // Shortest time after which both clocks return to the same phase
+    function automatic realtime phase_repeat();
+        realtime span;
+        realtime rest;
+        for (int k = 1; k <= 5000; k++) begin
+            span = 2.0 * FAB_HALF * k;
+            rest = span - core_period * $floor(span / core_period);
+            if (rest < 0.001 || core_period - rest < 0.001)
+                return span;
+        end
+        return -1.0;
+    endfunction
+
+    task automatic set_core_period(input real period);
+        @(posedge core_clk);
+        core_period = period;
+        wait_core(4);
+    endtask
+
+    // Slave state in data-phase cycle "cycle" of an access of "length"
+    // cycles, counted from the edge that samples its address phase
+    function automatic string access_state(input int cycle, input int length, input bit paired);
+        if (cycle == 0)
+            return "transfer";
+        if (cycle == 1)
+            return "ADDRESS";
+        if (paired && cycle == 2)
+            return "REQUEST";
+        if (cycle >= length - 1)
+            return "final";
+        if (cycle >= length - 5)
+            return $sformatf("SETTLE %0d", cycle - length + 6);
+        return $sformatf("WAIT %0d of %0d", cycle - 1, length - 7);
+    endfunction
+
+    // One access with a core reset pulse in one of its data-phase cycles,
+    // counted from the address edge or back from the end. A reference
+    // access at the same phase of the clocks gives the cycles. With
+    // "paired" set the access is the second of a back-to-back pair.
+    task automatic access_reset(input bit write, input bit paired, input bit from_end, input int index,
+                                output int length);
+        int          count;
+        int          last;
+        int          cycle;
+        int          edges;
+        logic [31:0] value;
+        realtime     repeat_time;
+        realtime     reference;
+        realtime     start;
+        realtime     address_edge;
+        realtime     pulse;
+        realtime     deadline;
+        bit          hung;
+        bit          okay_due;
+        bit          passed;
+        string       mode;
+        string       kind;
+        string       state;
+        string       due;
+        string       outcome;
+
+        count = paired ? 2 : 1;
+        last  = count - 1;
+        mode  = test_mode ? "test" : "func";
+        kind  = write ? "write" : "read";
+        value = 32 + $urandom_range(60000);
+        if (value == reg_reset(REG_LOOP_LEN))
+            value++;
+        bus_write(REG_LOOP_LEN, value);
+
+        // reference
+        repeat_time = phase_repeat();
+        u_host.align();
+        for (int i = 0; i < count; i++)
+            u_host.set_entry(i, write, REG_LOOP_LEN, value);
+        u_host.run(count);
+        reference    = u_host.list_start[0];
+        address_edge = paired ? u_host.list_end[0] : fab_edge_after(reference, 1);
+        length       = int'((u_host.list_end[last] - address_edge) / (2.0 * FAB_HALF));
+        for (int i = 0; i < count; i++)
+            check(u_host.list_done[i] && !u_host.list_error[i] && (write || u_host.list_rdata[i] == value),
+                  $sformatf("%s-mode reference %s %0d: done %0b, error %0b, data 0x%08h", mode, kind, i,
+                            u_host.list_done[i], u_host.list_error[i], u_host.list_rdata[i]));
+        check(repeat_time > 0.0, $sformatf("no common period of core_clk (%0.3f ns) and fab_clk", core_period));
+        check(length >= 8, $sformatf("%s-mode reference %s of only %0d cycles", mode, kind, length));
+        if (repeat_time <= 0.0 || length < 8)
+            return;
+        cycle = from_end ? length - index : index;
+        if (cycle < 0)
+            cycle = 0;
+
+        // The same access at the same phase, with the pulse centred in
+        // its cycle
+        start = reference + repeat_time * ($floor(($realtime - reference) / repeat_time) + 1.0);
+        wait_until(start);
+        address_edge += start - reference;
+        pulse         = address_edge + 2.0 * FAB_HALF * cycle + FAB_HALF - access_width / 2.0;
+        deadline      = fab_edge_after(pulse, 6);
+        for (int i = 0; i < count; i++)
+            u_host.set_entry(i, write, REG_LOOP_LEN, (write && i == last) ? value ^ 32'h0000_5A5A : value);
+        hung = 1'b0;
+        fork
+            u_host.run(count);
+            begin
+                wait_until(pulse);
+                core_rst_n = 1'b0;
+                forget_core_state();
+                #(access_width);
+                release_core_reset();
+            end
+            begin
+                // A hang is ended by a fabric reset, so that the run goes on.
+                wait_until(pulse);
+                edges = 0;
+                while (u_host.run_request && edges < HANG_EDGES) begin
+                    @(posedge fab_clk);
+                    edges++;
+                end
+                #(FAB_HALF / 2.0);
+                if (u_host.run_request) begin
+                    hung      = 1'b1;
+                    fab_rst_n = 1'b0;
+                    wait_fab(2);
+                    fab_rst_n = 1'b1;
+                end
+            end
+        join
+
+        // outcome
+        state    = access_state(cycle, length, paired);
+        okay_due = (cycle >= length - 3);
+        due      = okay_due ? "OKAY" : "ERROR";
+        if (hung || !u_host.list_done[last]) begin
+            outcome = $sformatf("hang, no response %0d fab_clk edges after the reset, ended by a fabric reset",
+                                HANG_EDGES);
+            access_hangs++;
+        end else begin
+            edges = int'($floor((u_host.list_end[last] - pulse) / (2.0 * FAB_HALF))) + 1;
+            if (u_host.list_error[last]) begin
+                outcome = $sformatf("ERROR at edge %0d", edges);
+                access_error++;
+            end else begin
+                outcome = $sformatf("OKAY at edge %0d", edges);
+                access_okay++;
+                if (!write)
+                    outcome = {outcome, $sformatf(" with 0x%08h", u_host.list_rdata[last])};
+            end
+        end
+        passed = !hung && u_host.list_done[last] && u_host.list_error[last] == !okay_due
+                 && (write || u_host.list_error[last] || u_host.list_rdata[last] == value)
+                 && u_host.list_end[last] <= deadline + 0.001 && u_host.list_start[0] == start;
+        if (paired)
+            passed = passed && u_host.list_done[0] && !u_host.list_error[0]
+                     && (write || u_host.list_rdata[0] == value);
+        access_offsets++;
+        if (passed)
+            access_passed++;
+        note($sformatf("access reset: %s mode, %s, %s, +%0.1f ns (cycle %0d of %0d), %s due, %s: %s",
+                       mode, kind, state, pulse - address_edge, cycle, length, due, outcome,
+                       passed ? "pass" : "FAIL"));
+        check(u_host.list_start[0] == start,
+              $sformatf("%s-mode %s with a core reset in %s not started at its reference phase", mode, kind, state));
+        check(!paired || (u_host.list_done[0] && !u_host.list_error[0] && (write || u_host.list_rdata[0] == value)),
+              $sformatf("%s-mode %s ahead of a core reset in REQUEST: done %0b, error %0b, data 0x%08h",
+                        mode, kind, u_host.list_done[0], u_host.list_error[0], u_host.list_rdata[0]));
+        if (hung || !u_host.list_done[last])
+            check(1'b0, $sformatf("%s-mode %s with a core reset in %s: %s", mode, kind, state, outcome));
+        else begin
+            check(u_host.list_error[last] || okay_due,
+                  $sformatf("%s-mode %s with a core reset in %s: OKAY where ERROR is due", mode, kind, state));
+            check(!u_host.list_error[last] || !okay_due,
+                  $sformatf("%s-mode %s with a core reset in %s: ERROR where OKAY is due", mode, kind, state));
+            check(write || u_host.list_error[last] || u_host.list_rdata[last] == value,
+                  $sformatf("%s-mode read with a core reset in %s: OKAY with 0x%08h, 0x%08h due", mode, state,
+                            u_host.list_rdata[last], value));
+            check(u_host.list_end[last] <= deadline + 0.001,
+                  $sformatf("%s-mode %s with a core reset in %s ended at edge %0d after the reset, not by the sixth",
+                            mode, kind, state, edges));
+        end
+
+        // The fabric sees the core from the fourth edge after the release.
+        wait_until(fab_edge_after(core_release_time, 4) + TICK_DELAY);
+        expect_reg(REG_LOOP_LEN, reg_reset(REG_LOOP_LEN),
+                   $sformatf("first access after a %s-mode core reset in a %s in %s", mode, kind, state));
+        check_reset_values($sformatf("after a %s-mode core reset in a %s in %s", mode, kind, state));
+    endtask
+
+    task automatic access_reset_sweep();
+        bit  modes [2];
+        bit  write;
+        int  length;
+        real period;
+
+        case (access_modes)
+            "both":  modes = '{1'b1, 1'b1};
+            "func":  modes = '{1'b1, 1'b0};
+            "test":  modes = '{1'b0, 1'b1};
+            default: begin
+                check(1'b0, $sformatf("unknown +access_modes=%s, expected func, test or both", access_modes));
+                return;
+            end
+        endcase
+        period       = core_period;
+        access_width = 0.25 * core_period;
+
+        for (int mode = 0; mode < 2; mode++) begin
+            if (!modes[mode])
+                continue;
+            wait_fab(2);
+            test_mode = (mode == 1);
+            scan_en   = 1'b0;
+            wait_fab(2);
+            for (int kind = 0; kind < 2; kind++) begin
+                write = (kind == 1);
+
+                // from the address edge to the last WAIT cycle
+                access_reset(write, 1'b0, 1'b0, 0, length);
+                access_reset(write, 1'b0, 1'b0, 1, length);
+                for (int cycle = 2; cycle <= length - 6; cycle++)
+                    access_reset(write, 1'b0, 1'b0, cycle, length);
+
+                // settling cycles and the final cycle, back from the end
+                for (int back = 5; back >= 1; back--)
+                    access_reset(write, 1'b0, 1'b1, back, length);
+
+                // REQUEST, in the second of two back-to-back accesses
+                set_core_period(REQUEST_PERIOD);
+                access_reset(write, 1'b1, 1'b0, 2, length);
+                set_core_period(period);
+            end
+            wait_fab(2);
+            test_mode = 1'b0;
+            wait_fab(2);
+        end
+        note($sformatf("access reset: %0d offsets, %0d passed, %0d ERROR, %0d OKAY, %0d hangs",
+                       access_offsets, access_passed, access_error, access_okay, access_hangs));
+        check(access_offsets > 0, "access reset sweep ran no offset");
+    endtask
+
     task automatic test_core_reset();
         int          prefix;
         logic [31:0] data;
@@ -1730,10 +1999,12 @@ module ttr_monitor_tb;
         realtime     delay;
 
         start_run();
-        time_limit = 3.0e6;
+        time_limit  = 5.0e6;
+        cycle_limit = 800000;
         check_reset_values("after the first reset");
         core_reset_sweep();
         check_reset_values("after the core reset sweep");
+        access_reset_sweep();
 
         // core reset in traffic, with an access in flight
         prefix = (sample_count < 3000) ? sample_count : 3000;
@@ -2716,7 +2987,8 @@ module ttr_monitor_tb;
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("cases=%s", case_root));
         void'($value$plusargs("seed=%d", seed));
-        void'($urandom(seed));
+        void'($value$plusargs("access_modes=%s", access_modes));
+        void'($urandom(process_seed(0)));
         for (int log = 0; log < 2; log++)
             auto_release[log] = 1'b1;
 
