@@ -14,6 +14,10 @@ include flow/config.mk
 export FLOW_DIR FUNC_SDC
 include tools/flow.mk
 
+# The flow places spare-cell groups, so the scan, placed-layout and
+# gating checks require them.
+export EXPECT_SPARES = 1
+
 # ================================================================
 # Folders
 # ================================================================
@@ -23,9 +27,9 @@ SYNTH_DIR     := $(FLOW_ABS)/synth
 VIEWS_DIR     := $(FLOW_ABS)/views
 RESULTS_DIR   := $(FLOW_ABS)/results/$(PLATFORM)/$(DESIGN)/base
 LOG_DIR       := $(FLOW_ABS)/logs/$(PLATFORM)/$(DESIGN)/base
-PICTURE       ?= runs/ttr_monitor_1_1_layout.png
+PICTURE       ?= runs/ttr_monitor_layout.png
 PICTURE_STAGE ?= 6_final
-PICTURE_MARKS ?=
+PICTURE_MARKS ?= $(FLOW_ABS)/reports/$(PLATFORM)/$(DESIGN)/base/spares.csv
 
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ABS) \
@@ -57,7 +61,7 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk
 # ================================================================
 # Stages
 # ================================================================
-.PHONY: all synth floorplan place cts route final views view-files handoff handoff-1.1 handoff-package picture clean power-sources signoff own-checks own-check-faults
+.PHONY: all synth floorplan place cts route final views view-files handoff handoff-package picture clean power-sources signoff own-checks own-check-faults
 
 all: final views picture
 
@@ -77,7 +81,7 @@ floorplan: synth
 	  $(RESULTS_DIR)/2_floorplan.odb,$(LAYOUT) do-floorplan,$(STAMP_DIR)/synth)
 
 place: floorplan
-	$(call stage,place,flow/pins.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS),\
+	$(call stage,place,flow/pins.tcl flow/pin_shapes.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spares.tcl eco/place.tcl $(FLOW_SETTINGS),\
 	  $(RESULTS_DIR)/3_place.odb,$(LAYOUT) do-place,$(STAMP_DIR)/floorplan)
 
 cts: place
@@ -139,18 +143,15 @@ view-files:
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_EXTRA   ?=
 HANDOFF_SIM_TARGET ?= handoff-sim
-SIGNOFF_RECORD  ?= runs/17_release.rst
-SIGNOFF_EXCERPT ?= runs/17_signoff_excerpt.txt
+SIGNOFF_RECORD  ?= runs/20_release.rst
+SIGNOFF_EXCERPT ?= runs/20_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
-# make handoff builds the package of the current release, 1.2, from the
-# ECO's layout (eco.mk). Release 1.1's package stays buildable here.
-handoff: eco-handoff
-
-handoff-1.1: views
+# The spare groups' places go with the views.
+handoff: views
 	$(MAKE) --no-print-directory handoff-sim
-	$(MAKE) --no-print-directory handoff-package HANDOFF_DIR=build/handoff_1_1
+	$(MAKE) --no-print-directory handoff-package HANDOFF_EXTRA=$(PICTURE_MARKS)
 
 handoff-package:
 	rm -rf $(HANDOFF_DIR)
@@ -211,17 +212,14 @@ power-sources: final
 # ================================================================
 # Sign-off
 # ================================================================
-# Both levels from a clean build: release 1.1's layout and release
-# 1.2's ECO on it, each to GDS with its views, the sign-off command on
-# each, and the project's own checks of each.
+# The block from a clean build to GDS with its views, the sign-off
+# command on it, and the project's own checks.
 SIGNOFF_OUT ?= build/signoff/ttr_monitor
 
-signoff: final views picture power-sources eco-views eco-picture
+signoff: final views picture power-sources
 	signoff run signoff/ttr_monitor.toml --out $(SIGNOFF_OUT); \
 	status=$$?; \
-	signoff run signoff/ttr_monitor_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # The gating report runs last, so that a free register without a
@@ -229,6 +227,9 @@ signoff: final views picture power-sources eco-views eco-picture
 own-checks:
 	$(MAKE) --no-print-directory insertion-delay
 	$(MAKE) --no-print-directory equivalence-routed
+	$(MAKE) --no-print-directory reset-structure
+	$(MAKE) --no-print-directory reset-structure STRUCTURE_DEF=$(ROUTED_DEF) STRUCTURE_DIR=$(CI_DIR)/structure_routed
+	$(MAKE) --no-print-directory reset-decisions
 	$(MAKE) --no-print-directory check-placed
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory reset-x
@@ -243,6 +244,8 @@ own-checks:
 # Each own check rejects its known bad input.
 own-check-faults:
 	$(MAKE) --no-print-directory script-faults
+	$(MAKE) --no-print-directory reset-structure-fault
+	$(MAKE) --no-print-directory reset-decisions-fault
 	$(MAKE) --no-print-directory scan-shift-fault
 	$(MAKE) --no-print-directory reset-x-fault
 	$(MAKE) --no-print-directory clock-gating-fault
@@ -261,8 +264,8 @@ clean:
 # Landing checks and equivalence
 # ================================================================
 include ci.mk
+include reset.mk
 include eco.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
-include tools/equivalence/eco.mk
 include tools/sim.mk

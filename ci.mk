@@ -12,34 +12,28 @@ CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 PLACED_DEF  := $(CI_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-signoff ci-eco-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
+.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
         clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault \
         worst-paths overflow-map worst-paths-faults overflow-map-faults
 
 # ================================================================
 # Landing
 # ================================================================
-# Sources and bench first, then the flow through placement, the placed
-# layout's own checks, equivalence with the RTL and the early sign-off
-# of the constraints on the placed layout.
+# Sources and bench first, then the flow through placement, the checks
+# of the core reset's samplers on the netlist, the placed layout's own
+# checks, equivalence with the RTL and the early sign-off of the
+# constraints on the placed layout.
 ci:
 	$(MAKE) --no-print-directory ci-signoff
-	$(MAKE) --no-print-directory ci-eco-signoff
 	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory reset-structure
+	$(MAKE) --no-print-directory reset-decisions
 	$(MAKE) --no-print-directory check-placed
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory ci-early
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
-
-# The ECO's source checks, so that a patch that no longer applies or a
-# test that fails on the patched copy stops the landing
-ECO_SIGNOFF_CONFIG     := signoff/ttr_monitor_eco.toml
-CI_ECO_SIGNOFF_CHECKS ?= lock,design,bench
-
-ci-eco-signoff: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_eco
 
 ci-early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early

@@ -104,10 +104,14 @@ foreach {inst x y} [wanted_positions $::eco_cells $new_net_names] {
 }
 close $cone_place
 
+# A layout whose flow placed the spare groups keeps them.
 step spares
-source $eco_dir/spares.tcl
-set groups [add_spare_groups $spare_columns $spare_rows $spare_cells $out/spares.csv]
-puts "ECO: $groups spare groups, [llength $::spare_instances] cells"
+set ::spare_instances {}
+if {[$block findInst spare_0_flop] eq "NULL"} {
+  source $eco_dir/spares.tcl
+  set groups [add_spare_groups $spare_columns $spare_rows $spare_cells $out/spares.csv]
+  puts "ECO: $groups spare groups, [llength $::spare_instances] cells"
+}
 
 # Every start cell is locked while the placer legalises the new ones.
 step legalise

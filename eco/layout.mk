@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# layout.mk  Release 1.2 ECO on release 1.1's routed layout
+# layout.mk  ECO on the block's routed layout
 # ---------------------------------------------------------------
 
 # The ECO starts from the routed database of 'make final' and the new

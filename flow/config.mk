@@ -103,6 +103,7 @@ export MAX_ROUTING_LAYER    = Metal5
 # ================================================================
 export PRE_IO_PLACEMENT_TCL           = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/spares.tcl
 export IO_PLACER_H                    = Metal3
 export IO_PLACER_V                    = Metal2
 

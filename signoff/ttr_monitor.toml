@@ -23,8 +23,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # ================================================================
 # Faults
 # ================================================================
-# Each patch undoes the fix of one design review finding, C2, C4 and C1
-# in turn, and the bench must fail on it.
+# Each patch undoes the fix of one design review finding, C2, C4, C1
+# and R21 in turn, and the bench must fail on it. The last one undoes
+# R22, which no simulation shows, and the structural check must name
+# the state bit that the core reset can split.
 [[fault]]
 patch = "tests/faults/held_access_reset.patch"
 fails = "bench"
@@ -36,6 +38,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/no_pair_slip.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/test_mode_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/state_codes.patch"
+build   = "make synth"
+command = "make reset-structure"
+says    = "FAIL u_ahb_slave.state[1]"
 
 # ================================================================
 # Power

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------
-# structure.mk  Samplers of the core reset's fabric copy
+# reset.mk  Samplers of the core reset's fabric copy
 # ---------------------------------------------------------------
 
 STRUCTURE_DIR      = $(CI_DIR)/structure
-STRUCTURE_NETLIST ?= $(ECO_NETLIST)
+STRUCTURE_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: reset-structure reset-structure-fault
 
@@ -28,48 +28,63 @@ reset-structure:
 # ================================================================
 # Faulty input
 # ================================================================
-# Release 1.1's synthesized netlist, whose slave moves from WAIT to
-# SETTLE in all three state bits, must fail on state bit 1.
+# The RTL with release 1.1's state codes and shared response decode
+# (tests/faults/state_codes.patch), synthesized by the flow's own
+# script, must fail on state bit 1.
+FAULT_RTL_DIR    := $(CI_DIR)/faults/state_codes
+FAULT_RTL_FILES  := $(addprefix $(FAULT_RTL_DIR)/,$(RTL_FILES))
+FAULT_NETLIST    := $(FAULT_RTL_DIR)/$(DESIGN).v
+
+reset-structure-fault: RTL_FILES = $(FAULT_RTL_FILES)
+
 reset-structure-fault:
-	@mkdir -p $(STRUCTURE_DIR)
-	$(STRUCTURE_ENV) STRUCTURE_NETLIST=$(SYNTH_NETLIST) \
+	rm -rf $(FAULT_RTL_DIR)
+	mkdir -p $(FAULT_RTL_DIR)
+	cp -r rtl $(FAULT_RTL_DIR)/
+	patch -p1 -s -d $(FAULT_RTL_DIR) < tests/faults/state_codes.patch
+	$(call synth_command,$(FAULT_NETLIST),$(FAULT_RTL_DIR)/$(DESIGN).rpt) > $(FAULT_RTL_DIR)/synth.log 2>&1
+	$(STRUCTURE_ENV) STRUCTURE_NETLIST=$(FAULT_NETLIST) \
 	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure_fault.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|reset structure:)' $(STRUCTURE_DIR)/reset_structure_fault.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL u_ahb_slave\.state\[1\] ' $(STRUCTURE_DIR)/reset_structure_fault.log; then \
-	  echo "reset-structure-fault: release 1.1 rejected on state bit 1, as it must"; \
+	  echo "reset-structure-fault: release 1.1's state codes rejected on state bit 1, as it must"; \
 	else \
-	  echo "reset-structure-fault: release 1.1 was not rejected on state bit 1"; exit 1; \
+	  echo "reset-structure-fault: release 1.1's state codes were not rejected on state bit 1"; exit 1; \
 	fi
 
 # ================================================================
 # Decisions of the slave's state machine
 # ================================================================
-# The patched slave's flops are turned into inputs and outputs, and a
-# SAT proof shows that the bridge inputs, which a core reset clears at
-# once, change at most one bit of the next state, between legal codes,
-# and never the next HREADYOUT or HRESP. Release 1.1's slave must fail.
+# The slave's flops are turned into inputs and outputs, and a SAT proof
+# shows that the bridge inputs, which a core reset clears at once,
+# change at most one bit of the next state, between legal codes, and
+# never the next HREADYOUT or HRESP. The slave with release 1.1's state
+# codes must fail.
 DECISIONS_ENV = DECISIONS_GATE=rtl/ttr_clock_gate.v DECISIONS_CELL=tests/reset/ttr_clock_gate_cell.v \
                 DECISIONS_MITER=tests/reset/ttr_slave_decisions.v
 
 .PHONY: reset-decisions reset-decisions-fault
 
-reset-decisions: eco-source
+reset-decisions:
 	@mkdir -p $(STRUCTURE_DIR)
-	$(DECISIONS_ENV) DECISIONS_SLAVE=$(ECO_SOURCE_DIR)/rtl/ttr_ahb_slave.v \
+	$(DECISIONS_ENV) DECISIONS_SLAVE=rtl/ttr_ahb_slave.v \
 	  yosys -c scripts/reset_decisions.tcl > $(STRUCTURE_DIR)/reset_decisions.log 2>&1; \
 	status=$$?; \
 	grep -E 'SAT proof finished|proof did fail|ERROR' $(STRUCTURE_DIR)/reset_decisions.log; \
 	test $$status -eq 0 && grep -q 'SAT proof finished - no model found: SUCCESS' $(STRUCTURE_DIR)/reset_decisions.log
 
+DECISIONS_FAULT_SLAVE = $(STRUCTURE_DIR)/ttr_ahb_slave_state_codes.v
+
 reset-decisions-fault:
 	@mkdir -p $(STRUCTURE_DIR)
-	$(DECISIONS_ENV) DECISIONS_SLAVE=rtl/ttr_ahb_slave.v \
+	patch -s -o $(DECISIONS_FAULT_SLAVE) rtl/ttr_ahb_slave.v < tests/faults/state_codes.patch
+	$(DECISIONS_ENV) DECISIONS_SLAVE=$(DECISIONS_FAULT_SLAVE) \
 	  yosys -c scripts/reset_decisions.tcl > $(STRUCTURE_DIR)/reset_decisions_fault.log 2>&1; \
 	status=$$?; \
 	grep -E '^ +\\(state|idle_a|idle_b|done_a|done_b) ' $(STRUCTURE_DIR)/reset_decisions_fault.log; \
 	if [ $$status -ne 0 ] && grep -q 'proof did fail' $(STRUCTURE_DIR)/reset_decisions_fault.log; then \
-	  echo "reset-decisions-fault: release 1.1's slave rejected, as it must"; \
+	  echo "reset-decisions-fault: the slave with release 1.1's state codes rejected, as it must"; \
 	else \
-	  echo "reset-decisions-fault: release 1.1's slave was not rejected"; exit 1; \
+	  echo "reset-decisions-fault: the slave with release 1.1's state codes was not rejected"; exit 1; \
 	fi
