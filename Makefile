@@ -262,6 +262,7 @@ clean:
 # ================================================================
 include ci.mk
 include eco.mk
+include power.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
 include tools/equivalence/eco.mk
