@@ -15,7 +15,7 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones handoff-sim
-.PHONY: handoff-trace handoff-trace-fault
+.PHONY: handoff-trace handoff-trace-fault power-loads
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
@@ -249,3 +249,26 @@ handoff-trace-fault:
 	else \
 	  echo "$@: the comparison did not fail on the deliberate bug"; exit 1; \
 	fi
+
+# ================================================================
+# Register loads in the workload run
+# ================================================================
+# The power analysis writes a probe of the gated registers that it
+# finds in the level's routed netlist, and the bench's workload run on
+# the RTL counts their loads. The period is the one the sign-off's
+# activity run used.
+LOADS_SIM_DIR := $(SIM_DIR)/loads
+LOADS_OPTIONS := +test=workload +period_ns=7.14
+
+power-loads:
+	rm -rf $(LOADS_SIM_DIR)
+	mkdir -p $(LOADS_SIM_DIR)
+	python3 scripts/power_analysis.py --signoff $(POWER_SIGNOFF_DIR) --out $(LOADS_SIM_DIR) \
+	  --write-probe $(LOADS_SIM_DIR)/ttr_load_probe.sv
+	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(LOADS_SIM_DIR)/ttr_load_probe.sv \
+	  > $(LOADS_SIM_DIR)/files.f
+	$(SIM_COMMAND) -f $(LOADS_SIM_DIR)/files.f --top ttr_monitor_tb $(LOADS_OPTIONS) \
+	  +load_counts=$(LOADS_SIM_DIR)/loads.txt > $(LOADS_SIM_DIR)/workload.log 2>&1 \
+	  || { tail -20 $(LOADS_SIM_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(LOADS_SIM_DIR)/workload.log || { tail -20 $(LOADS_SIM_DIR)/workload.log; exit 1; }
+	grep -h -E '^FIGURE cycles|checks passed' $(LOADS_SIM_DIR)/workload.log
