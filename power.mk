@@ -6,7 +6,7 @@ POWER_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 POWER_DIR         := build/power
 POWER_LOADS       ?=
 
-.PHONY: power-analysis power-analysis-fault
+.PHONY: power-analysis power-analysis-loads power-analysis-fault
 
 # ================================================================
 # Report
@@ -17,6 +17,10 @@ POWER_LOADS       ?=
 power-analysis:
 	python3 scripts/power_analysis.py --signoff $(POWER_SIGNOFF_DIR) --out $(POWER_DIR) \
 	  $(if $(POWER_LOADS),--loads $(POWER_LOADS))
+
+power-analysis-loads:
+	$(MAKE) --no-print-directory power-loads
+	$(MAKE) --no-print-directory power-analysis POWER_LOADS=$(LOADS_SIM_DIR)/loads.txt
 
 # ================================================================
 # Faulty inputs

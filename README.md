@@ -137,6 +137,15 @@ and the netlist view, and passes only when the block's outputs are equal;
 for each mode and corner, an SDC with every value resolved into
 `build/flow/views`.
 
+`make power-analysis` splits the power of one sign-off level by class,
+unit, clock-tree level and clock gate, and bounds how often each gated
+register loads a new value. It reads the level's folder given in
+`POWER_SIGNOFF_DIR` (the block's by default) and writes a report and
+two CSV tables into `build/power`. `make power-analysis-loads` adds the
+loads counted in the testbench's workload run, and
+`make power-analysis-fault` shows the script rejecting a cut power table
+and a missing activity file.
+
 `make handoff` builds release 1.2's views from the ECO's layout and
 collects the package for the chip's top-level owner in `build/handoff`:
 the views, the places of the spare cells, the testbench's hand-off run
