@@ -266,6 +266,7 @@ clean:
 include ci.mk
 include reset.mk
 include eco.mk
+include power.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
 include tools/sim.mk
