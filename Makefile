@@ -100,7 +100,9 @@ final: route
 # Hand-off views
 # ================================================================
 # Each corner's Liberty comes from a session of its own, since with two
-# corners loaded the fast view takes the slow clock-to-output. Each
+# corners loaded the fast view takes the slow clock-to-output. The
+# abstract's footprint, without antenna figures, is compared with the
+# chip's view (views/ttr_monitor.lef) at sign-off. Each
 # mode's constraints are written again for each corner with every value
 # resolved, because a port delay counted from the clock pin holds that
 # corner's clock arrival.
@@ -116,7 +118,7 @@ views: final
 	$(MAKE) --no-print-directory view-files
 
 view-files:
-	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN)_fast.lib,\
+	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl scripts/lef_footprint.py $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN).footprint.lef,\
 	  mkdir -p $(VIEWS_DIR) && \
 	  grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC) && \
 	  for corner in $(VIEW_CORNERS); do \
@@ -132,7 +134,8 @@ view-files:
 	        > $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    done; \
 	  done && \
-	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds,$(VIEWS_AFTER))
+	  cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds && \
+	  python3 scripts/lef_footprint.py $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN).footprint.lef,$(VIEWS_AFTER))
 
 # ================================================================
 # Hand-off package

@@ -51,6 +51,7 @@ placed-def:
 # signoff/pending lists check_placed. The shift constraints are checked
 # on the same layout in a session of their own.
 CHECK_ENV = CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)' CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
+            CHECK_PIN_SHAPES=flow/pin_shapes.tcl \
             MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
             CHECK_DIE_AREA='$(DIE_AREA)' CHECK_CORE_AREA='$(CORE_AREA)'
 
@@ -224,6 +225,7 @@ script-faults: placed-def
 	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
+	grep -q 'FAULT  pin ahb_haddr\[0\] at Metal2 899.420 ' $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
 	SPARE_LEFS='$(CHECK_LEFS)' SPARE_BASE_DEF=$(PLACED_DEF) SPARE_EXTRA_FLOP=1 SPARE_DEF=$(CI_DIR)/faults/3_place_spares.def \
 	  openroad -exit -no_init tests/cases/spare_cells.tcl > $(CI_DIR)/faults/spare_cells.log 2>&1

@@ -633,6 +633,50 @@ if {!$wrong_side} {
   pass "every pin on its edge"
 }
 
+# Drop-in pins
+# Given CHECK_PIN_SHAPES (flow/pin_shapes.tcl), every signal pin must
+# have exactly the layer and rectangle listed there.
+if {[info exists ::env(CHECK_PIN_SHAPES)]} {
+  set ::wanted_pins {}
+  proc pin_shape {name layer x0 y0 x1 y1} {
+    dict set ::wanted_pins $name [list $layer $x0 $y0 $x1 $y1]
+  }
+  source $::env(CHECK_PIN_SHAPES)
+  set moved_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] \
+          [format %.3f [um [$box xMin]]] [format %.3f [um [$box yMin]]] \
+          [format %.3f [um [$box xMax]]] [format %.3f [um [$box yMax]]]]
+      }
+    }
+    set wanted {}
+    if {[dict exists $::wanted_pins $name]} {
+      lassign [dict get $::wanted_pins $name] layer x0 y0 x1 y1
+      set wanted [list [list $layer [format %.3f $x0] [format %.3f $y0] [format %.3f $x1] [format %.3f $y1]]]
+    }
+    if {$shapes ne $wanted} {
+      if {$moved_pins < 10} {
+        fault "pin $name at [join $shapes {, }], [expr {[llength $wanted] ? [join $wanted] : {no place}}] expected"
+      }
+      incr moved_pins
+    }
+  }
+  if {[dict size $::wanted_pins] == 0} {
+    fault "no pin shapes in $::env(CHECK_PIN_SHAPES)"
+  } elseif {$moved_pins} {
+    fault "$moved_pins pins away from their places in $::env(CHECK_PIN_SHAPES)"
+  } else {
+    pass "every signal pin at its place in $::env(CHECK_PIN_SHAPES) ([dict size $::wanted_pins] pins)"
+  }
+}
+
 # North pins between the power log banks, south pins between the
 # Doppler log banks
 foreach {span first second edge} [list $north_span u_plog0 u_plog1 north $south_span u_dlog0 u_dlog1 south] {
@@ -732,7 +776,10 @@ proc is_buffer {master} {
 }
 
 # Next stop of the chain behind a net: a scan flop, a latch or a scan
-# output, searched through buffers and inverters.
+# output, searched through buffers and inverters. Timing-driven
+# placement buffers a flop's output for its functional loads, and the
+# scan data input can sit behind nine such cells, so the search goes
+# 16 deep. The bound only stops a loop.
 proc next_stops {net depth} {
   set stops {}
   foreach bterm [$net getBTerms] {
@@ -751,7 +798,7 @@ proc next_stops {net depth} {
       lappend stops [list flop $inst]
     } elseif {$pin eq "D" && [is_latch $master]} {
       lappend stops [list latch $inst]
-    } elseif {[is_buffer $master] && $depth < 8} {
+    } elseif {[is_buffer $master] && $depth < 16} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend stops {*}[next_stops [$output getNet] [expr {$depth + 1}]]

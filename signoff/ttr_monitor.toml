@@ -21,6 +21,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
 
 # ================================================================
+# Drop-in view
+# ================================================================
+# The chip places this block by release 1.2's abstract view. The
+# footprint that make views writes from the current layout must equal
+# it, so a moved pin or a changed outline fails.
+[[rebuilt]]
+committed = "views/ttr_monitor.lef"
+built     = "build/flow/views/ttr_monitor.footprint.lef"
+
+# ================================================================
 # Faults
 # ================================================================
 # Each patch undoes the fix of one design review finding, C2, C4, C1

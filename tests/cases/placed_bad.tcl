@@ -33,6 +33,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One AHB pin moved by one track along the north edge
+set moved_pin [lindex [[$block findBTerm {ahb_haddr[0]}] getBPins] 0]
+foreach box [$moved_pin getBoxes] {
+  set layer [$box getTechLayer]
+  set x0 [expr {[$box xMin] + 480}]
+  set x1 [expr {[$box xMax] + 480}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+}
+odb::dbBPin_destroy $moved_pin
+set moved_pin [odb::dbBPin_create [$block findBTerm {ahb_haddr[0]}]]
+odb::dbBox_create $moved_pin $layer $x0 $y0 $x1 $y1
+$moved_pin setPlacementStatus FIRM
+
 # Die grown by one site to the east, off the frozen outline
 $die set_xhi [expr {[$die xMax] + 480}]
 $block setDieArea $die
