@@ -121,12 +121,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/sram_clock.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 
-# The SRAM clock pins run ahead of their registers. In this core the
-# tree reaches the registers in about 1.5 ns, so an advance of 1.0 ns
-# made the tree builder pad the free core_clk trunk with 100 buffers
-# (1.2 mW); 0.8 ns needs half of them, and hold repair covers the rest
-# of the SRAM input hold.
-export SRAM_CLOCK_ADVANCE_NS  = 0.8
+# The SRAM clock pins leave core_clk before the tree and are fed from
+# the core_clk pin by a branch of their own after it (sram_clock.tcl,
+# cts.tcl). The registers keep their natural latency, where a latency
+# target on the SRAM pins had the tree builder delay them with some 300
+# buffers in release 1.2.
 
 # Liberty's fanout limit of 8 binds the clock nets too. The tree
 # builder's own options in the tools' make include repeat it.

@@ -1,25 +1,34 @@
 # ---------------------------------------------------------------
-# sram_clock.tcl  Early clock for the SRAMs ahead of the tree
+# sram_clock.tcl  SRAM clock pins off the register tree
 # ---------------------------------------------------------------
-# The SRAM clock pins are clocked SRAM_CLOCK_ADVANCE_NS ahead of their
-# interface registers. That meets most of the SRAMs' input hold of up
-# to 1.4 ns at the slow corner and lengthens the 5.34 ns read path
-# window, at the cost of the ample input setup margin. The advance is
-# given as a negative latency on each clock pin, which the tree builder
-# turns into real skew and then takes off again.
+# The eight SRAM clock pins (port A and B of each survivor SRAM, port A
+# of each log SRAM) leave core_clk for a net of their own before the
+# tree is built, so the tree balances the registers alone at their
+# natural latency. The clock tree hook then feeds that net from the
+# core_clk pin through a short tree of its own, which puts the SRAM
+# clocks ahead of their interface registers.
 
-set advance $::env(SRAM_CLOCK_ADVANCE_NS)
-set pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+set block     [ord::get_db_block]
+set sram_net  [odb::dbNet_create $block sram_clock]
+set sram_pins 0
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
-    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
-      lappend pins [get_pins [$inst getName]/$name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    if {[[$iterm getNet] getName] ne "core_clk"} {
+      utl::error FLW 30 "[$inst getName]/$name is not on core_clk."
+    }
+    $iterm disconnect
+    $iterm connect $sram_net
+    incr sram_pins
   }
 }
-set_clock_latency [expr {-$advance}] $pins
-puts "SRAM clock pins advanced by $advance ns: [llength $pins]"
+if {$sram_pins != 8} {
+  utl::error FLW 31 "Found $sram_pins SRAM clock pins on core_clk, not 8."
+}
+puts "SRAM clock pins moved to sram_clock: $sram_pins"

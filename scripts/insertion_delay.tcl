@@ -110,6 +110,28 @@ foreach clock [all_clocks] {
     set memory_delays [lsort -real -index 0 $memory_delays]
     puts [format "%-9s memory pins %2d  %.3f to %.3f ns" $name [llength $memory_delays] \
             [lindex $memory_delays 0 0] [lindex $memory_delays end 0]]
+
+    # Lead of each SRAM clock pin on the mean register latency. A pin
+    # that is not ahead has lost its branch.
+    set register_sum 0.0
+    set registers 0
+    foreach sink $delays {
+      if {[lsearch -exact -index 1 $memory_delays [lindex $sink 1]] < 0} {
+        set register_sum [expr {$register_sum + [lindex $sink 0]}]
+        incr registers
+      }
+    }
+    set register_mean [expr {$register_sum / $registers}]
+    puts [format "%-9s register mean   %.3f ns over %d sinks" $name $register_mean $registers]
+    foreach sink $memory_delays {
+      lassign $sink late pin
+      set lead [expr {$register_mean - $late}]
+      puts [format "%-9s lead %.3f ns at %s (%.3f ns)" $name $lead $pin $late]
+      if {$lead <= 0.0} {
+        puts [format "FAIL %s memory pin %s is not ahead of the registers" $name $pin]
+        incr failed
+      }
+    }
   }
 
   foreach sink $delays {
