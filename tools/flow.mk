@@ -38,8 +38,8 @@ endef
 # ================================================================
 # The stock flow runs its OpenROAD steps in the layout tool. The tree
 # builder's own options replace the flow's cluster settings, so the
-# leaf fanout of 8 is given again, and the latency set on the SRAM
-# clock pins ahead of the tree is built as real skew.
-CTS_ARGS := -sink_clustering_size 8 -repair_clock_nets -latency_as_skew
+# leaf fanout of 8 is given again. The SRAM clock branch is built with
+# the same options.
+CTS_ARGS := -sink_clustering_size 8 -repair_clock_nets
 
 LAYOUT_ARGS := OPENROAD_EXE=$(OPENROAD_EXE) CTS_ARGS='$(CTS_ARGS)'
