@@ -265,4 +265,5 @@ include eco.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
 include tools/equivalence/eco.mk
+include tools/equivalence/power.mk
 include tools/sim.mk
