@@ -272,4 +272,5 @@ include eco.mk
 include power.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
+include tools/equivalence/power.mk
 include tools/sim.mk
