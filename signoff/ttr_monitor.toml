@@ -21,6 +21,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
 
 # ================================================================
+# Power
+# ================================================================
+# Release 1.3 recovers 10% of release 1.2's power on the workload
+# (17.95 mW in run 20), with every limit still met.
+[[goal]]
+figure = "power_mw"
+max    = 16.1
+
+# ================================================================
 # Drop-in view
 # ================================================================
 # The chip places this block by release 1.2's abstract view. The
