@@ -130,31 +130,17 @@ module ttr_regs #(
   reg [6:0] status;
   reg [6:0] irq_enable;
 
-  // Registers of five or seven bits and the freeze bit keep their load
-  // enable. Every wider register has a gate of its own.
+  // The freeze bit keeps its load enable
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freeze        <= 1'b0;
-      irq_enable    <= 7'd0;
-      carrier_shift <= 5'd0;
-      sub_shift     <= 5'd0;
-      symbol_shift  <= 5'd0;
-      soft_shift    <= 5'd0;
-    end else if (main_write) begin
-      case (main_index)
-        5'h02: freeze        <= write_data[0];
-        5'h04: irq_enable    <= write_data[6:0];
-        5'h0B: carrier_shift <= write_data[4:0];
-        5'h0F: sub_shift     <= write_data[4:0];
-        5'h13: symbol_shift  <= write_data[4:0];
-        5'h14: soft_shift    <= write_data[4:0];
-        default: ;
-      endcase
+      freeze <= 1'b0;
+    end else if (main_write & (main_index == 5'h02)) begin
+      freeze <= write_data[0];
     end
   end
 
-  // Gates of the wide registers, by word index
-  localparam [31:0] MAIN_GATED = 32'h00E7_77E0;
+  // Gates of the written registers, by word index
+  localparam [31:0] MAIN_GATED = 32'h00FF_FFF0;
 
   wire [31:0] main_clk;
 
@@ -174,6 +160,14 @@ module ttr_regs #(
       end
     end
   endgenerate
+
+  always @(posedge main_clk[5'h04] or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= 7'd0;
+    end else begin
+      irq_enable <= write_data[6:0];
+    end
+  end
 
   always @(posedge main_clk[5'h05] or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,6 +217,14 @@ module ttr_regs #(
     end
   end
 
+  always @(posedge main_clk[5'h0B] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_shift <= 5'd0;
+    end else begin
+      carrier_shift <= write_data[4:0];
+    end
+  end
+
   always @(posedge main_clk[5'h0C] or negedge rst_n) begin
     if (!rst_n) begin
       sub_frequency <= 32'd0;
@@ -247,6 +249,14 @@ module ttr_regs #(
     end
   end
 
+  always @(posedge main_clk[5'h0F] or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_shift <= 5'd0;
+    end else begin
+      sub_shift <= write_data[4:0];
+    end
+  end
+
   always @(posedge main_clk[5'h10] or negedge rst_n) begin
     if (!rst_n) begin
       symbol_frequency <= 32'd0;
@@ -268,6 +278,22 @@ module ttr_regs #(
       symbol_gain_2 <= 16'd0;
     end else begin
       symbol_gain_2 <= write_data[15:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h13] or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_shift <= 5'd0;
+    end else begin
+      symbol_shift <= write_data[4:0];
+    end
+  end
+
+  always @(posedge main_clk[5'h14] or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_shift <= 5'd0;
+    end else begin
+      soft_shift <= write_data[4:0];
     end
   end
 
@@ -487,15 +513,31 @@ module ttr_regs #(
     dump_copy
   };
 
-  wire [6:0] status_clear = (main_write & (main_index == 5'h03)) ? write_data[6:0] : 7'd0;
+  wire       status_write = main_write & (main_index == 5'h03);
+  wire [6:0] status_clear = status_write ? write_data[6:0] : 7'd0;
+  wire       status_clk;
+
+  ttr_clock_gate u_status_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (status_write | (status_set != 7'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= 7'd0;
+    end else begin
+      status <= (status & ~status_clear) | status_set;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= 7'd0;
-      irq    <= 1'b0;
+      irq <= 1'b0;
     end else begin
-      status <= (status & ~status_clear) | status_set;
-      irq    <= |(status & irq_enable);
+      irq <= |(status & irq_enable);
     end
   end
 
