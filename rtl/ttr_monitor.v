@@ -152,6 +152,7 @@ module ttr_monitor #(
   ) u_sample_in (
     .clk      (core_clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .freeze   (freeze),
     .dc_i     (dc_i),
     .dc_q     (dc_q),

@@ -9,6 +9,7 @@ module ttr_sample_in #(
 ) (
   input  wire              clk,
   input  wire              rst_n,
+  input  wire              scan_en,
   input  wire              freeze,
   input  wire [15:0]       dc_i,
   input  wire [15:0]       dc_q,
@@ -27,12 +28,29 @@ module ttr_sample_in #(
       sample_i <= 16'd0;
       sample_q <= 16'd0;
       strobe   <= {COPIES{1'b0}};
-      frozen   <= {COPIES{1'b0}};
     end else begin
       sample_i <= dc_i;
       sample_q <= dc_q;
       strobe   <= {COPIES{dc_valid}};
-      frozen   <= {COPIES{freeze}};
+    end
+  end
+
+  // Freeze copies, clocked only while one differs from the freeze bit
+  wire frozen_clk;
+
+  ttr_clock_gate u_frozen_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (frozen != {COPIES{freeze}}),
+    .scan_en   (scan_en),
+    .gated_clk (frozen_clk)
+  );
+
+  always @(posedge frozen_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frozen <= {COPIES{1'b0}};
+    end else begin
+      frozen <= {COPIES{freeze}};
     end
   end
 

@@ -11,7 +11,6 @@
 set reasons {
   u_sample_in.sample_[iq]        "sample input register, loaded in every core cycle"
   u_sample_in.strobe             "sample strobe copies, loaded in every core cycle"
-  u_sample_in.frozen             "freeze copies, loaded in every core cycle"
   u_core_reset_sync.*            "reset synchronizer"
   u_core_reset_fab_sync.*        "reset synchronizer"
   u_fab_reset_core_sync.*        "reset synchronizer"
