@@ -63,18 +63,37 @@ module ttr_stream_out (
   assign head = storage[8*read_pointer +: 8];
 
   // Pointers and fill
-  always @(posedge clk or negedge rst_n) begin
+  wire write_clk;
+  wire fill_clk;
+
+  ttr_clock_gate u_write_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  ttr_clock_gate u_fill_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (push | move),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clk)
+  );
+
+  always @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
-      stored        <= 4'd0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == LAST_PLACE) ? 4'd0 : write_pointer + 4'd1;
-      end
-      if (move) begin
-        read_pointer <= (read_pointer == LAST_PLACE) ? 4'd0 : read_pointer + 4'd1;
-      end
+      write_pointer <= (write_pointer == LAST_PLACE) ? 4'd0 : write_pointer + 4'd1;
+    end
+  end
+
+  always @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= 4'd0;
+    end else begin
       stored <= stored + {3'd0, push} - {3'd0, move};
     end
   end
@@ -98,6 +117,15 @@ module ttr_stream_out (
       dec_data <= 8'd0;
     end else begin
       dec_data <= head;
+    end
+  end
+
+  // Read pointer, on the port register's gate
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 4'd0;
+    end else begin
+      read_pointer <= (read_pointer == LAST_PLACE) ? 4'd0 : read_pointer + 4'd1;
     end
   end
 
