@@ -53,21 +53,35 @@ module ttr_viterbi (
 
   wire traceback_due = (step_count[4:0] == 5'd31) & (traceback_on | (step_count == 8'd95));
 
+  wire cycle_clk;
+
+  ttr_clock_gate u_cycle_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (step_request | step_busy),
+    .scan_en   (scan_en),
+    .gated_clk (cycle_clk)
+  );
+
+  always @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_busy  <= 1'b0;
+      step_cycle <= 3'd0;
+    end else if (step_request) begin
+      step_busy  <= 1'b1;
+      step_cycle <= 3'd0;
+    end else begin
+      step_busy  <= ~step_done;
+      step_cycle <= step_cycle + 3'd1;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_busy    <= 1'b0;
-      step_cycle   <= 3'd0;
       traceback_on <= 1'b0;
       select       <= 1'b0;
       surv_write   <= 1'b0;
     end else begin
-      if (step_request) begin
-        step_busy  <= 1'b1;
-        step_cycle <= 3'd0;
-      end else if (step_busy) begin
-        step_busy  <= ~step_done;
-        step_cycle <= step_cycle + 3'd1;
-      end
       if (step_done & traceback_due) begin
         traceback_on <= 1'b1;
       end

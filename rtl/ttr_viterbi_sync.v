@@ -35,21 +35,46 @@ module ttr_viterbi_sync (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_half     <= 1'b0;
-      held_symbol   <= 3'd0;
+      pair_half <= 1'b0;
+    end else if (accept) begin
+      pair_half <= ~pair_half;
+    end
+  end
+
+  wire held_clk;
+  wire pair_clk;
+
+  ttr_clock_gate u_held_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (accept & ~pair_half),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  ttr_clock_gate u_pair_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (pair_done),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_symbol <= 3'd0;
+    end else begin
+      held_symbol <= soft_symbol;
+    end
+  end
+
+  always @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_symbol  <= 3'd0;
       second_symbol <= 3'd0;
     end else begin
-      if (accept) begin
-        pair_half <= ~pair_half;
-      end
-      if (accept & ~pair_half) begin
-        held_symbol <= soft_symbol;
-      end
-      if (pair_done) begin
-        first_symbol  <= held_symbol;
-        second_symbol <= soft_symbol;
-      end
+      first_symbol  <= held_symbol;
+      second_symbol <= soft_symbol;
     end
   end
 

@@ -56,7 +56,17 @@ module ttr_viterbi_traceback (
   end
 
   // Read data is usable two cycles after its address
-  always @(posedge clk or negedge rst_n) begin
+  wire fetch_clk;
+
+  ttr_clock_gate u_fetch_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read | (fetch != 2'd0) | (fetch_last != 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch      <= 2'd0;
       fetch_last <= 2'd0;
@@ -70,12 +80,22 @@ module ttr_viterbi_traceback (
   // Bit 5 of the next state, bit 4 of this one, is the decoded bit of the
   // next older step. Of the 95 bits pushed, the last 32 remain, which are
   // steps t-64 to t-95 with t-95 in bit 31.
-  always @(posedge clk or negedge rst_n) begin
+  wire state_clk;
+
+  ttr_clock_gate u_state_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (start | fetch[1]),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= 6'd0;
     end else if (start) begin
       state <= start_state;
-    end else if (fetch[1]) begin
+    end else begin
       state <= {state[4:0], read_data[state]};
     end
   end
@@ -102,18 +122,26 @@ module ttr_viterbi_traceback (
   end
 
   // Byte output
-  always @(posedge clk or negedge rst_n) begin
+  wire byte_clk;
+
+  ttr_clock_gate u_byte_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (fetch_last[1] | byte_event),
+    .scan_en   (scan_en),
+    .gated_clk (byte_clk)
+  );
+
+  always @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_event <= 1'b0;
       byte_count <= 2'd0;
+    end else if (fetch_last[1]) begin
+      byte_event <= 1'b1;
+      byte_count <= 2'd0;
     end else begin
-      if (fetch_last[1]) begin
-        byte_event <= 1'b1;
-        byte_count <= 2'd0;
-      end else if (byte_event) begin
-        byte_event <= (byte_count != 2'd3);
-        byte_count <= byte_count + 2'd1;
-      end
+      byte_event <= (byte_count != 2'd3);
+      byte_count <= byte_count + 2'd1;
     end
   end
 
