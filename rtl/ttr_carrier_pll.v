@@ -231,7 +231,19 @@ module ttr_carrier_pll #(
 
   wire signed [15:0] error_next = saturate_error(error_wide);
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  // Only the error load at step 7 reads the shifted sum, so it loads only
+  // from the last sample of a loop period and holds in between.
+  wire shift_clk;
+
+  ttr_clock_gate u_shift_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & loop_flag[7]),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n)
       shifted_sum <= 29'sd0;
     else
@@ -262,25 +274,27 @@ module ttr_carrier_pll #(
   wire signed [31:0] filter_frequency;
   wire signed [31:0] filter_rate;
   wire signed [31:0] filter_correction;
+  wire               filter_correction_load;
   wire               filter_done;
 
   ttr_loop_filter #(
     .RATE (1)
   ) u_loop_filter (
-    .clk        (clk),
-    .sample_clk (gated_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .enable     (enable),
-    .update     (update_step == 5'd12),
-    .error      (loop_error),
-    .gain_1     (gain_1),
-    .gain_2     (gain_2),
-    .gain_3     (gain_3),
-    .frequency  (filter_frequency),
-    .rate       (filter_rate),
-    .correction (filter_correction),
-    .done       (filter_done)
+    .clk             (clk),
+    .sample_clk      (gated_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .update          (update_step == 5'd12),
+    .error           (loop_error),
+    .gain_1          (gain_1),
+    .gain_2          (gain_2),
+    .gain_3          (gain_3),
+    .frequency       (filter_frequency),
+    .rate            (filter_rate),
+    .correction      (filter_correction),
+    .correction_load (filter_correction_load),
+    .done            (filter_done)
   );
 
   assign carrier_correction = filter_correction;
@@ -310,42 +324,64 @@ module ttr_carrier_pll #(
   end
 
   // Byte selection
-  reg [7:0] ratio_byte;
-  reg       byte_valid;
-  reg       byte_high;
-  reg [2:0] byte_tone;
+  wire [7:0] ratio_byte_next = select_high ? selected_ratio[15:8] : selected_ratio[7:0];
+  reg  [7:0] ratio_byte;
+  reg        byte_valid;
+  reg        byte_high;
+  reg  [2:0] byte_tone;
+  reg        operand_moved;
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ratio_byte <= 8'd0;
-      byte_valid <= 1'b0;
-      byte_high  <= 1'b0;
-      byte_tone  <= 3'd0;
+      ratio_byte    <= 8'd0;
+      byte_valid    <= 1'b0;
+      byte_high     <= 1'b0;
+      byte_tone     <= 3'd0;
+      operand_moved <= 1'b0;
     end else begin
-      ratio_byte <= select_high ? selected_ratio[15:8] : selected_ratio[7:0];
-      byte_valid <= select_valid;
-      byte_high  <= select_high;
-      byte_tone  <= select_tone;
+      ratio_byte    <= ratio_byte_next;
+      byte_valid    <= select_valid;
+      byte_high     <= select_high;
+      byte_tone     <= select_tone;
+      operand_moved <= (ratio_byte_next != ratio_byte) | filter_correction_load;
     end
   end
 
   // Partial product
+  // Both operands change only at enabled edges, the byte above and the
+  // correction at the filter's load. The product therefore loads only at
+  // the enabled edge after either changed, and keeps the value it had
+  // when it loaded at every enabled edge.
   wire signed [39:0] wide_correction = {{8{filter_correction[31]}}, filter_correction};
   wire signed [39:0] wide_byte       = {32'd0, ratio_byte};
+  wire               product_clk;
 
   reg signed [39:0] aid_product;
   reg               product_valid;
   reg               product_high;
   reg        [2:0]  product_tone;
 
+  ttr_clock_gate u_product_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & operand_moved),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n)
+      aid_product <= 40'sd0;
+    else
+      aid_product <= wide_correction * wide_byte;
+  end
+
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      aid_product   <= 40'sd0;
       product_valid <= 1'b0;
       product_high  <= 1'b0;
       product_tone  <= 3'd0;
     end else begin
-      aid_product   <= wide_correction * wide_byte;
       product_valid <= byte_valid;
       product_high  <= byte_high;
       product_tone  <= byte_tone;

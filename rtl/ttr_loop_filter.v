@@ -20,6 +20,7 @@ module ttr_loop_filter #(
   output reg  signed [31:0] frequency,
   output wire signed [31:0] rate,
   output reg  signed [31:0] correction,
+  output wire               correction_load,
   output reg                done
 );
 
@@ -141,6 +142,8 @@ module ttr_loop_filter #(
       done            <= correction_step;
     end
   end
+
+  assign correction_load = correction_step;
 
   wire frequency_clk;
   wire correction_clk;

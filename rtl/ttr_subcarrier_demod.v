@@ -424,39 +424,41 @@ module ttr_subcarrier_demod (
   ttr_loop_filter #(
     .RATE (0)
   ) u_sub_loop (
-    .clk        (clk),
-    .sample_clk (gated_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .enable     (enable),
-    .update     (update_delay[2]),
-    .error      (costas_error),
-    .gain_1     (sub_gain_1),
-    .gain_2     (sub_gain_2),
-    .gain_3     (16'sd0),
-    .frequency  (),
-    .rate       (),
-    .correction (sub_correction),
-    .done       ()
+    .clk             (clk),
+    .sample_clk      (gated_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .update          (update_delay[2]),
+    .error           (costas_error),
+    .gain_1          (sub_gain_1),
+    .gain_2          (sub_gain_2),
+    .gain_3          (16'sd0),
+    .frequency       (),
+    .rate            (),
+    .correction      (sub_correction),
+    .correction_load (),
+    .done            ()
   );
 
   ttr_loop_filter #(
     .RATE (0)
   ) u_symbol_loop (
-    .clk        (clk),
-    .sample_clk (gated_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .enable     (enable),
-    .update     (update_delay[1]),
-    .error      (timing_error),
-    .gain_1     (symbol_gain_1),
-    .gain_2     (symbol_gain_2),
-    .gain_3     (16'sd0),
-    .frequency  (),
-    .rate       (),
-    .correction (symbol_correction),
-    .done       ()
+    .clk             (clk),
+    .sample_clk      (gated_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .update          (update_delay[1]),
+    .error           (timing_error),
+    .gain_1          (symbol_gain_1),
+    .gain_2          (symbol_gain_2),
+    .gain_3          (16'sd0),
+    .frequency       (),
+    .rate            (),
+    .correction      (symbol_correction),
+    .correction_load (),
+    .done            ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
