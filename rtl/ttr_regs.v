@@ -35,6 +35,7 @@ module ttr_regs #(
   output reg  [15:0]              sub_gain_2,
   output reg  [4:0]               sub_shift,
   output reg  [31:0]              symbol_frequency,
+  output wire                     symbol_frequency_write,
   output reg  [15:0]              symbol_gain_1,
   output reg  [15:0]              symbol_gain_2,
   output reg  [4:0]               symbol_shift,
@@ -256,6 +257,8 @@ module ttr_regs #(
       sub_shift <= write_data[4:0];
     end
   end
+
+  assign symbol_frequency_write = main_write & (main_index == 5'h10);
 
   always @(posedge main_clk[5'h10] or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,6 +15,7 @@ module ttr_subcarrier_demod (
   input  wire signed [15:0] sub_gain_2,
   input  wire        [4:0]  sub_shift,
   input  wire        [31:0] symbol_frequency,
+  input  wire               symbol_frequency_write,
   input  wire signed [15:0] symbol_gain_1,
   input  wire signed [15:0] symbol_gain_2,
   input  wire        [4:0]  symbol_shift,
@@ -80,6 +81,7 @@ module ttr_subcarrier_demod (
 
   wire signed [31:0] sub_correction;
   wire signed [31:0] symbol_correction;
+  wire               symbol_correction_load;
   wire signed [11:0] sub_sine;
   wire signed [11:0] sub_cosine;
 
@@ -93,10 +95,33 @@ module ttr_subcarrier_demod (
   );
 
   // Increment limited to 0 ... 2^30 without wrapping
+  // The increment follows its operands at the next enabled edge. It loads
+  // only at the first enabled edge after a write of the symbol frequency
+  // or a load of the symbol loop's correction, which gives it the same
+  // value in every cycle. The write can fall between enabled edges, so
+  // the flag runs on the free clock.
   wire signed [33:0] increment_sum = {2'b00, symbol_frequency} + {{2{symbol_correction[31]}}, symbol_correction};
   reg         [30:0] increment;
+  reg                increment_due;
+  wire               increment_clk;
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment_due <= 1'b0;
+    end else begin
+      increment_due <= symbol_frequency_write | (enable & symbol_correction_load) | (increment_due & ~enable);
+    end
+  end
+
+  ttr_clock_gate u_increment_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (enable & increment_due),
+    .scan_en   (scan_en),
+    .gated_clk (increment_clk)
+  );
+
+  always @(posedge increment_clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= 31'd0;
     end else if (increment_sum[33]) begin
@@ -457,7 +482,7 @@ module ttr_subcarrier_demod (
     .frequency       (),
     .rate            (),
     .correction      (symbol_correction),
-    .correction_load (),
+    .correction_load (symbol_correction_load),
     .done            ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
