@@ -543,7 +543,7 @@ every TopMetal1 pin would hide the drop.
 The core tree starts at the ``core_clk`` pin on the west edge, runs a
 buffered trunk to the centre of its sinks and fans out in a balanced tree.
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit behind the
-wrapper ``ttr_clock_gate``. Every register group of eight or more flops
+wrapper ``ttr_clock_gate``. Every register group of four or more flops
 that shares an enable has a gate of its own, fed from the root clock of
 its domain and opened by exactly the condition under which the group may
 change. The group then carries no load enable. The datapath units are
@@ -553,7 +553,9 @@ decoder's metric, decision and result registers are gated by its step
 enables, the register file by each register's write or event, the
 loggers, stream FIFO and SRAM read-data registers by their write or read,
 and the bridge and AHB slave by their capture conditions, the fabric-side
-ones on ``fab_clk``. At ``TONE_COUNT`` = 3 the netlist holds 110 gates.
+ones on ``fab_clk``. The decoder's held symbol has a gate although it
+holds three flops, because it loads in about 4% of the workload's
+cycles. At ``TONE_COUNT`` = 3 the netlist holds 128 gates.
 
 A gate's enable must be settled before its clock pin rises, and that pin
 sits earlier in the tree than the flops, so every enable is taken from
@@ -562,10 +564,21 @@ steps one enabled edge later from registered flags. The carrier loop
 index is such a group, and it is exact because the loop length register
 stores no value below 32 (section 3).
 
+Two registers follow operands that change only at enabled edges or at a
+host write, and load only at the first enabled edge after one of them
+changed: the tone-aid product of the carrier loop, flagged by a change of
+its ratio byte or a load of the loop correction, and the symbol increment
+of the demodulator, flagged by a write of ``SYM_FREQ`` or a load of the
+symbol loop's correction. Both keep the value that a load at every
+enabled edge would give. The shifted loop sum of the carrier phase
+detector is read only by the error load, so it loads only from the last
+sample of a loop period.
+
 Groups that stay on the free clock are the sample input registers, which
-load in every core cycle, the strobe and freeze copies that form the
-enable, the synchronizers and reset synchronizers, and control registers
-of fewer than eight flops. The project's clock gating report lists, per
+load in every core cycle, the strobe copies that form the enable,
+the synchronizers and reset synchronizers, and control registers of fewer
+than four flops. The freeze copies are gated by a difference between any
+copy and the freeze bit. The project's clock gating report lists, per
 unit, the flops behind a gate and those on the free clock with the reason
 for each, and fails on a free register without one. The fanout limit of 8
 binds the tree. The insertion delay
