@@ -10,12 +10,35 @@ POWER_FAULT_PATCH         ?= tools/equivalence/power_fault.patch
 
 .PHONY: power-equivalence power-equivalence-fault
 
-# The references, gates and job files come from the steps of eco.mk,
-# with its thread count.
+POWER_EQUIVALENCE_THREADS ?= 4
 
 # ================================================================
 # Steps
 # ================================================================
+# $(1) reference, $(2) sources, $(3) log
+define power_gate_reference
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	  -o $(1) $(2) > $(3) 2>&1
+endef
+
+# The checker takes no word-level cells in its candidate, so an RTL side
+# becomes one-bit gates as read, before any optimization. Every register
+# stays under its own name, equal and constant ones too. The file name
+# must end in .gates.v, which selects the generic gates.
+# $(1) netlist, $(2) sources, $(3) log
+define power_gates
+	gatesyn --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	  --registers keep --same-polarity --block --threads $(POWER_EQUIVALENCE_THREADS) \
+	  --dump blast=$(1) --stop-after blast $(2) > $(3) 2>&1
+endef
+
+# $(1) working folder, $(2) job template
+define power_job
+	cp $(2) $(1)/job.yaml
+	echo "liberty_files: [$(subst $(equivalence_space),$(equivalence_comma)$(equivalence_space),$(strip $(EQUIVALENCE_LIBS)))]" >> $(1)/job.yaml
+	echo "threads: $(POWER_EQUIVALENCE_THREADS)" >> $(1)/job.yaml
+endef
+
 # Release 1.2's RTL, taken from git
 define power_reference
 	test -n "$(realpath build)" || { echo "power-equivalence: no build folder"; exit 1; }
@@ -38,9 +61,9 @@ endef
 define power_elaboration
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	$(call eco_reference,$(1)/in/ref.v,$(2),$(1)/ref.log,)
-	$(call eco_gates,$(1)/in/rtl.gates.v,$(2),$(1)/gates.log)
-	$(call eco_job,$(1),tools/equivalence/power_elaboration.yaml)
+	$(call power_gate_reference,$(1)/in/ref.v,$(2),$(1)/ref.log)
+	$(call power_gates,$(1)/in/rtl.gates.v,$(2),$(1)/gates.log)
+	$(call power_job,$(1),tools/equivalence/power_elaboration.yaml)
 	$(call power_check,$(1),0,power-equivalence)
 endef
 
@@ -52,7 +75,7 @@ define power_function
 	cp $(3) $(1)/in/release.v
 	cp $(4) $(1)/in/release.v.boxes
 	cp $(2) $(1)/in/candidate.v
-	$(call eco_job,$(1),tools/equivalence/power_function.yaml)
+	$(call power_job,$(1),tools/equivalence/power_function.yaml)
 endef
 
 # ================================================================
@@ -78,9 +101,9 @@ power-equivalence-fault:
 	mkdir -p $(POWER_FAULT_DIR)
 	cp -r rtl $(POWER_FAULT_DIR)/
 	patch -p1 --no-backup-if-mismatch -s -d $(POWER_FAULT_DIR) < $(POWER_FAULT_PATCH)
-	$(call eco_reference,$(POWER_FAULT_DIR)/release_ref.v,$(POWER_REFERENCE_DIR)/rtl/*.v,$(POWER_FAULT_DIR)/release_ref.log,)
-	$(call eco_gates,$(POWER_FAULT_DIR)/release.gates.v,$(POWER_REFERENCE_DIR)/rtl/*.v,$(POWER_FAULT_DIR)/release.log)
-	$(call eco_gates,$(POWER_FAULT_DIR)/candidate.gates.v,$(addprefix $(POWER_FAULT_DIR)/,$(RTL_FILES)),$(POWER_FAULT_DIR)/candidate.log)
+	$(call power_gate_reference,$(POWER_FAULT_DIR)/release_ref.v,$(POWER_REFERENCE_DIR)/rtl/*.v,$(POWER_FAULT_DIR)/release_ref.log,)
+	$(call power_gates,$(POWER_FAULT_DIR)/release.gates.v,$(POWER_REFERENCE_DIR)/rtl/*.v,$(POWER_FAULT_DIR)/release.log)
+	$(call power_gates,$(POWER_FAULT_DIR)/candidate.gates.v,$(addprefix $(POWER_FAULT_DIR)/,$(RTL_FILES)),$(POWER_FAULT_DIR)/candidate.log)
 	$(call power_function,$(POWER_FAULT_DIR)/job,$(POWER_FAULT_DIR)/candidate.gates.v,\
 	  $(POWER_FAULT_DIR)/release.gates.v,$(POWER_FAULT_DIR)/release_ref.v.boxes)
 	$(call power_check,$(POWER_FAULT_DIR)/job,1,power-equivalence-fault)
