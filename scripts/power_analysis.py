@@ -27,7 +27,7 @@ CLOCK_PORTS = ["core_clk", "fab_clk"]
 
 # Names the flow gives to the cells it adds between registers
 UNNAMED = re.compile(r"^(_\d+_|rebuffer\d+|fanout\d+|hold\d+|load_slew\d+|max_cap\d+|max_length\d+|wire\d+|"
-                     r"split\d+|eco_\d+|eco_fanout_\d+)$")
+                     r"split\d+|remap\d+|clone\d+|eco_\d+|eco_fanout_\d+)$")
 
 
 def fail(message):
