@@ -40,6 +40,11 @@ endef
 # builder's own options replace the flow's cluster settings, so the
 # leaf fanout of 8 is given again. The SRAM clock branch is built with
 # the same options.
-CTS_ARGS := -sink_clustering_size 8 -repair_clock_nets
+# The tree aims at 180 ps of slew at the register clock pins at the slow
+# corner, about 130 ps at the typical one where the limit of 150 ps is
+# judged. With its default aim the tree gave 66 ps there and drove
+# fanouts of seven or fewer with 16x buffers, which took half the power
+# of the free tree.
+CTS_ARGS := -sink_clustering_size 8 -repair_clock_nets -max_slew 0.18
 
 LAYOUT_ARGS := OPENROAD_EXE=$(OPENROAD_EXE) CTS_ARGS='$(CTS_ARGS)'
