@@ -78,7 +78,7 @@ DECISIONS_FAULT_SLAVE = $(STRUCTURE_DIR)/ttr_ahb_slave_state_codes.v
 
 reset-decisions-fault:
 	@mkdir -p $(STRUCTURE_DIR)
-	patch -s -o $(DECISIONS_FAULT_SLAVE) rtl/ttr_ahb_slave.v < tests/faults/state_codes.patch
+	patch -s -o - rtl/ttr_ahb_slave.v < tests/faults/state_codes.patch > $(DECISIONS_FAULT_SLAVE)
 	$(DECISIONS_ENV) DECISIONS_SLAVE=$(DECISIONS_FAULT_SLAVE) \
 	  yosys -c scripts/reset_decisions.tcl > $(STRUCTURE_DIR)/reset_decisions_fault.log 2>&1; \
 	status=$$?; \
