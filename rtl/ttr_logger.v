@@ -44,6 +44,28 @@ module ttr_logger #(
   reg        dropping;
   reg  [7:0] write_address;
   reg  [1:0] release_pending;
+  reg        read_pending;
+  reg        read_bank;
+  reg        read_issued;
+
+  // ---------------------------------------------------------------
+  // Flag gate
+  // ---------------------------------------------------------------
+
+  // The bank and read flags change only at an entry, a release write or a
+  // host read, and while a pulse flag set by one of them is still high.
+  wire read_request = host_read | read_pending;
+  wire flag_load    = entry_valid | (bank_release != 2'b00) | read_request | read_issued
+                    | host_data_valid | full_event | overflow_event;
+  wire flag_clk;
+
+  ttr_clock_gate u_flag_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (flag_load),
+    .scan_en   (scan_en),
+    .gated_clk (flag_clk)
+  );
 
   // ---------------------------------------------------------------
   // Bank control
@@ -58,7 +80,7 @@ module ttr_logger #(
 
   wire [1:0] current_mask = current_bank ? 2'b10 : 2'b01;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_first     <= 1'b1;
       dropping        <= 1'b0;
@@ -140,15 +162,10 @@ module ttr_logger #(
 
   // A read that meets a write to the same bank waits one cycle. Entries
   // never arrive in two successive cycles, so one cycle is enough.
-  reg  read_pending;
-  reg  read_bank;
-  reg  read_issued;
-
-  wire read_request = host_read | read_pending;
   wire read_blocked = write_entry & (current_bank == host_bank);
   wire read_go      = read_request & ~read_blocked;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending    <= 1'b0;
       read_bank       <= 1'b0;
