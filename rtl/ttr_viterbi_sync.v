@@ -27,13 +27,26 @@ module ttr_viterbi_sync (
   reg  [9:0]  window_count;
   reg  [15:0] window_sum;
 
+  // Flag gate
+  // The pairing and slip flags change only at a symbol, at the end of a
+  // step, or while a slip pulse is high.
+  wire flag_clk;
+
+  ttr_clock_gate u_flag_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (symbol_event | step_done | slip_event),
+    .scan_en   (scan_en),
+    .gated_clk (flag_clk)
+  );
+
   // Pairing
   wire accept    = symbol_event & ~discard;
   wire pair_done = accept & pair_half;
 
   assign step_request = pair_done;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_half <= 1'b0;
     end else if (accept) begin
@@ -86,7 +99,7 @@ module ttr_viterbi_sync (
   wire        window_end = (count_next >= sync_window);
   wire        slip_now   = step_done & window_on & window_end & (sum_next > sync_threshold);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_event <= 1'b0;
     end else begin
@@ -121,7 +134,7 @@ module ttr_viterbi_sync (
   // Slip
   // The window closes in the last cycle of its step. The next step's pair can
   // complete in that same cycle, so a slip found now also arms the discard.
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_armed <= 1'b0;
       discard    <= 1'b0;
