@@ -545,7 +545,7 @@ buffered trunk to the centre of its sinks and fans out in a balanced tree.
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit behind the
 wrapper ``ttr_clock_gate``. Every register group of four or more flops
 that shares an enable has a gate of its own, fed from the root clock of
-its domain and opened by exactly the condition under which the group may
+its domain, or from a gate in front of it, and opened by exactly the condition under which the group may
 change. The group then carries no load enable. The datapath units are
 gated by the internal enable, and their groups that change only at a dump,
 a loop update or a symbol by that enable ANDed with the event. The
@@ -555,7 +555,17 @@ loggers, stream FIFO and SRAM read-data registers by their write or read,
 and the bridge and AHB slave by their capture conditions, the fabric-side
 ones on ``fab_clk``. The decoder's held symbol has a gate although it
 holds three flops, because it loads in about 4% of the workload's
-cycles. At ``TONE_COUNT`` = 3 the netlist holds 128 gates.
+cycles.
+
+Small flag groups share a gate opened by the union of their load
+conditions and keep their own hold conditions. Each logger has one for
+its bank and read flags, and the decoder one for its pairing and slip
+flags. The decoder's select, survivor write and traceback flags run on
+its step gate, because they are low or hold whenever no step is busy. The
+gates of the stream FIFO are fed from one more gate, opened by the union
+of their enables and the load of ``dec_valid``, so that the free tree ends
+there while the FIFO is idle. At ``TONE_COUNT`` = 3 the netlist holds 132
+gates.
 
 A gate's enable must be settled before its clock pin rises, and that pin
 sits earlier in the tree than the flops, so every enable is taken from
@@ -572,7 +582,8 @@ of the demodulator, flagged by a write of ``SYM_FREQ`` or a load of the
 symbol loop's correction. Both keep the value that a load at every
 enabled edge would give. The shifted loop sum of the carrier phase
 detector is read only by the error load, so it loads only from the last
-sample of a loop period.
+sample of a loop period. The argument for each is given in the TT&R
+monitor clock gating changes.
 
 Groups that stay on the free clock are the sample input registers, which
 load in every core cycle, the strobe copies that form the enable,
