@@ -33,20 +33,6 @@ module ttr_stream_out (
 
   assign drop_event = byte_event & full;
 
-  // FIFO gate
-  // The slot, pointer, fill and port gates take their clock from this one.
-  // Its enable is the union of theirs and the valid flag's load, so the free
-  // tree stops here while the FIFO is idle.
-  wire fifo_clk;
-
-  ttr_clock_gate u_fifo_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (push | move | pop),
-    .scan_en   (scan_en),
-    .gated_clk (fifo_clk)
-  );
-
   // Storage
   genvar k;
   generate
@@ -55,7 +41,7 @@ module ttr_stream_out (
       reg [7:0] place;
 
       ttr_clock_gate u_place_gate (
-        .clk       (fifo_clk),
+        .clk       (clk),
         .rst_n     (rst_n),
         .enable    (push & (write_pointer == k)),
         .scan_en   (scan_en),
@@ -81,7 +67,7 @@ module ttr_stream_out (
   wire fill_clk;
 
   ttr_clock_gate u_write_gate (
-    .clk       (fifo_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .enable    (push),
     .scan_en   (scan_en),
@@ -89,7 +75,7 @@ module ttr_stream_out (
   );
 
   ttr_clock_gate u_fill_gate (
-    .clk       (fifo_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .enable    (push | move),
     .scan_en   (scan_en),
@@ -119,7 +105,7 @@ module ttr_stream_out (
   wire data_clk;
 
   ttr_clock_gate u_data_gate (
-    .clk       (fifo_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .enable    (move),
     .scan_en   (scan_en),
@@ -143,7 +129,7 @@ module ttr_stream_out (
     end
   end
 
-  always @(posedge fifo_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
     end else if (move) begin
