@@ -127,8 +127,6 @@ Gate                                      Enable                                
                                                                                       ``slip_armed``, ``slip_event``
 ``u_viterbi.u_cycle_clock_gate``          step request or step busy, as before        ``select``, ``surv_write`` and
                                                                                       ``traceback_on`` added
-``u_stream_out.u_fifo_gate``              push, move or pop                           ``dec_valid``, and the clocks of the
-                                                                                      18 FIFO gates
 ========================================  ==========================================  ========================================
 
 Each of these registers holds whenever its gate is closed. For the logger,
@@ -139,12 +137,15 @@ cycle in which it falls. The Viterbi's ``select`` and ``surv_write``
 follow ``normalize`` and the survivor write step, which are low in the
 last cycle of a step, so both are low whenever ``step_busy`` is low, and
 their next state is then low as well. ``traceback_on`` changes only at a
-step's end. The FIFO gate's enable contains the enable of every gate it
-feeds, so a slot, pointer or port gate opens exactly as before, and
-``dec_valid`` changes only at a move or a pop. No register is added, and
-none takes another value in any cycle.
+step's end. No register is added, and none takes another value in any
+cycle.
 
 The logger flags are exercised by ``log_overflow``, ``collisions`` and
-every run that reads a log, the pairing and slip flags by ``slip`` and
-``sync_margin``, and the FIFO gate by ``backpressure`` and every run that
-checks the stream.
+every run that reads a log, and the pairing and slip flags by ``slip``
+and ``sync_margin``.
+
+A gate in front of the 18 gates of the output FIFO, opened by the union
+of their enables, was tried and taken out again. It saved power, but the
+equivalence checker found no partner for the FIFO gates behind it and
+ended without an answer, so the comparison with release 1.2 would no
+longer cover the FIFO.
