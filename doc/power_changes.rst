@@ -125,24 +125,24 @@ Gate                                      Enable                                
                                                                                       event pulses, 13 flops each
 ``u_viterbi.u_sync.u_flag_clock_gate``    symbol, end of step, slip event             ``pair_half``, ``discard``,
                                                                                       ``slip_armed``, ``slip_event``
-``u_viterbi.u_cycle_clock_gate``          step request or step busy, as before        ``select``, ``surv_write`` and
-                                                                                      ``traceback_on`` added
 ========================================  ==========================================  ========================================
 
 Each of these registers holds whenever its gate is closed. For the logger,
 pairing and slip flags this follows from the registers' own next-state
 logic: with every term of the enable low, each next state equals the
 present one, and a pulse flag that is high keeps its gate open for the
-cycle in which it falls. The Viterbi's ``select`` and ``surv_write``
-follow ``normalize`` and the survivor write step, which are low in the
-last cycle of a step, so both are low whenever ``step_busy`` is low, and
-their next state is then low as well. ``traceback_on`` changes only at a
-step's end. No register is added, and none takes another value in any
-cycle.
+cycle in which it falls. No register is added, and none takes another
+value in any cycle.
 
 The logger flags are exercised by ``log_overflow``, ``collisions`` and
 every run that reads a log, and the pairing and slip flags by ``slip``
 and ``sync_margin``.
+
+The Viterbi decoder's ``select``, ``surv_write`` and ``traceback_on`` were
+moved onto its step gate and taken back to the free clock. They hold
+there only because ``select`` and ``surv_write`` are low whenever no step
+is busy, a property of the reachable states, and the equivalence checker
+found no answer for it in the comparison with release 1.2.
 
 A gate in front of the 18 gates of the output FIFO, opened by the union
 of their enables, was tried and taken out again. It saved power, but the

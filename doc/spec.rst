@@ -560,9 +560,7 @@ cycles.
 Small flag groups share a gate opened by the union of their load
 conditions and keep their own hold conditions. Each logger has one for
 its bank and read flags, and the decoder one for its pairing and slip
-flags. The decoder's select, survivor write and traceback flags run on
-its step gate, because they are low or hold whenever no step is busy. At
-``TONE_COUNT`` = 3 the netlist holds 131 gates.
+flags. At ``TONE_COUNT`` = 3 the netlist holds 131 gates.
 
 A gate's enable must be settled before its clock pin rises, and that pin
 sits earlier in the tree than the flops, so every enable is taken from

@@ -76,9 +76,7 @@ module ttr_viterbi (
     end
   end
 
-  // Select and the survivor write are low whenever no step is busy, so
-  // these flags hold on the step gate as they would on the free clock.
-  always @(posedge cycle_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       traceback_on <= 1'b0;
       select       <= 1'b0;
