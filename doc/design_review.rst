@@ -257,3 +257,56 @@ both are legal, and the next ``HREADYOUT`` and ``HRESP`` are equal. The
 proof succeeds on release 1.2's slave. On release 1.1's it fails, and
 the counterexample is WAIT (011) with ``bridge_done`` 1 against 0, which
 gives SETTLE (100) against WAIT, three bits apart.
+
+7. Review of the release 1.3 plan
+=================================
+
+The plan for release 1.3, power recovery in a new layout of release 1.2's
+function, was reviewed by reading the requirements and the whole plan,
+with no run. The plan was corrected for each finding except where the
+table says otherwise.
+
+====  =========================================================  ========  ===============================================================  ==============================================
+Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
+====  =========================================================  ========  ===============================================================  ==============================================
+R29   with the ECO level retired nothing holds the outline and   serious   the outline, macro places and grid are kept, every signal pin    the rebuilt check in the release run (run 23),
+      pins: the pin placer sets places from the cells, so a new            takes release 1.2's layer and rectangle from                     make check-placed in CI, which fails on a pin
+      placement moves and reorders pins, and a new outline                 flow/pin_shapes.tcl and the pin placer places none; release      moved by one track
+      moves everything the chip connects to                                1.2's abstract LEF is committed as the chip's view and
+                                                                           compared with release 1.3's by the rebuilt check
+R30   the power figure must be measured alike before and after   minor     rejected in part: the sign-off command's power check does run    the before-and-after table of run 23, with
+                                                                           the workload on the final netlist; the bench is locked, the      workload_ns equal to run 20's
+                                                                           goal is on its power_mw, and the split by unit is summed from
+                                                                           its per-instance figures to power_mw
+R31   the SRAM clock lead is on eight pins, not six, and the     serious   all eight pins (port A and B of each survivor SRAM) leave the    sign-off hold at both corners in both modes,
+      delay that meets their input hold at the slow corner is              register tree and get a branch of their own from the core_clk    make insertion-delay with each pin's lead
+      not slack to recover                                                 pin, with one lead for all; hold repair keeps the delay the      (runs 22 and 23)
+                                                                           SRAM inputs need
+R32   an equivalence with test_mode held, or a new enable from   minor     make power-equivalence compares rtl/ with release 1.2's RTL      make power-equivalence and its fault, make
+      a signal that the core reset clears at once, could undo              with only scan_en held; no new enable comes from the fabric      reset-structure on release 1.3's netlists,
+      release 1.2's fix unseen                                             half; make reset-structure runs on release 1.3's netlists        bench core_reset on the routed netlist
+R33   logic that only saves power can make mutants equivalent    minor     where a gate is added the hold multiplexer goes, so its enable   the mutant check on release 1.3's RTL with the
+                                                                           is functional; a mutant that a gate makes equivalent is listed   locked bench (section 7.1)
+                                                                           with its reason
+====  =========================================================  ========  ===============================================================  ==============================================
+
+7.1 Registers that the power changes touch
+------------------------------------------
+
+Most new clock gates replace a hold multiplexer, and ``make
+power-equivalence`` proves those registers equal to release 1.2's with
+only ``scan_en`` held. Three changes move a load or add a register: the
+carrier loop's shifted sum now loads once per loop period, and the
+tone-aid product and the symbol increment load only after an operand
+moved, flagged by ``operand_moved`` and ``increment_due``. The document
+"TT&R monitor clock gating changes" gives the argument for each, in both
+modes, and names the bench runs that exercise them. The proof compares a
+copy in which these three are taken back.
+
+The logger flags and the decoder's pairing and slip flags share a gate
+opened by the union of their load conditions, so each keeps its own hold
+condition, and a mutant that forces such an enable to 1 changes no
+register and would survive. In the mutant check on the form kept, one
+drawn mutant of a new gate (the reset term of the traceback's fetch gate
+inverted) was proved equivalent for that reason, and the two survivors
+are release 1.2's (run 22).
