@@ -13,10 +13,11 @@ STRUCTURE_LINES = '^(reset net|cleared|gate|note|synchronizer|excused|masked|FAI
 # ================================================================
 # Check
 # ================================================================
-# Given STRUCTURE_DEF (a routed layout written as DEF), the layout is
-# read in place of the netlist. A run that stopped before its result
-# shows the end of its log.
-reset-structure:
+# The netlist is synthesized first where it is not up to date, so the
+# check also runs in an empty build folder. Given STRUCTURE_DEF (a routed
+# layout written as DEF), the layout is read in place of the netlist. A
+# run that stopped before its result shows the end of its log.
+reset-structure: synth
 	@mkdir -p $(STRUCTURE_DIR)
 	$(STRUCTURE_ENV) $(if $(STRUCTURE_DEF),STRUCTURE_DEF=$(STRUCTURE_DEF),STRUCTURE_NETLIST=$(STRUCTURE_NETLIST)) \
 	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure.log 2>&1; \
