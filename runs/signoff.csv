@@ -1,19 +1,19 @@
 name,figure,value
 ttr_monitor,bench_cycles,53508
 ttr_monitor,bench_samples_per_cycle,1
-ttr_monitor,cell_area_um2,762393
+ttr_monitor,cell_area_um2,787794
 ttr_monitor,core_area_um2,2.30134e+06
 ttr_monitor,die_area_um2,2.37374e+06
-ttr_monitor,excepted_endpoints,378
+ttr_monitor,excepted_endpoints,382
 ttr_monitor,exceptions,32
-ttr_monitor,hold_slack_ns,0.083697
+ttr_monitor,hold_slack_ns,0.084301
 ttr_monitor,max_delays_ns,7.14
 ttr_monitor,period_ns,7.14
-ttr_monitor,power_mw,17.9389
-ttr_monitor,setup_slack_ns,0.448063
-ttr_monitor,synth_cells,43500
-ttr_monitor,timed_endpoints,28078
-ttr_monitor,wire_length_um,2.48865e+06
+ttr_monitor,power_mw,15.5343
+ttr_monitor,setup_slack_ns,0.369581
+ttr_monitor,synth_cells,44240
+ttr_monitor,timed_endpoints,28133
+ttr_monitor,wire_length_um,2.61251e+06
 ttr_monitor_eco,bench_cycles,53508
 ttr_monitor_eco,bench_samples_per_cycle,1
 ttr_monitor_eco,cell_area_um2,779818
