@@ -450,11 +450,16 @@ Instance                    Macro                                 Size (um)     
 ==========================  ====================================  ================  =======================================
 
 The survivor SRAMs' clock-to-output time is 5.34 ns at the slow corner, and
-their input hold reaches 1.4 ns, so each SRAM clock pin is clocked 0.8 ns
-ahead of its interface registers. Hold repair covers the rest of the input
-hold. A larger advance makes the tree builder pad the free ``core_clk``
-trunk, because in this core the tree reaches the registers in about
-1.5 ns.
+the address hold reaches 1.38 ns, so the eight SRAM clock pins (port A and
+B of each survivor SRAM, port A of each log SRAM) are clocked about 0.9 ns
+ahead of the registers. With about 0.3 ns of clock to output from the
+flops, a lead of 1.1 ns would need no hold delay at all, and hold repair
+covers what the lead leaves, 0.2 to 0.3 ns on the worst pins. The read path needs no lead: at none it keeps
+0.47 ns after the derated access, the wire and the register's setup. The
+input setup of the SRAMs, at most 0.97 ns on the enables, leaves several
+ns at any lead that the tree can give. The pins get the lead from a branch
+of their own (section 9), not from a latency target, which the tree
+builder met by delaying every register.
 
 7. Floorplan
 ============
@@ -542,6 +547,14 @@ every TopMetal1 pin would hide the drop.
 
 The core tree starts at the ``core_clk`` pin on the west edge, runs a
 buffered trunk to the centre of its sinks and fans out in a balanced tree.
+The SRAM clock pins are left out of it. A buffer beside the ``core_clk``
+pin drives them through a short tree of their own, which reaches them
+about 0.9 ns before the mean register at the slow corner (0.89 to
+1.02 ns on the eight pins). The tree aims
+at 180 ps of slew at the register clock pins at the slow corner, about
+130 ps at the typical corner where the limit of 150 ps applies; sharper
+edges cost large buffers on the free part of the tree, which runs in
+every cycle.
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit behind the
 wrapper ``ttr_clock_gate``. Every register group of four or more flops
 that shares an enable has a gate of its own, fed from the root clock of
@@ -623,7 +636,7 @@ table.
 Path                                       Available
 =========================================  ===================================================
 register to register, core                 7.14 ns less 0.2 ns uncertainty and 5% OCV, about 6.6 ns
-SRAM clock to output register              7.14 + 0.8 - 5.34 - 0.2 = 2.4 ns after the access, less 5% OCV
+SRAM clock to output register              7.14 + 0.9 - 5.34 - 0.2 = 2.5 ns after the access, less 5% OCV
 ``dc_*`` pin to input register             7.14 - 3.2 - 0.2 = 3.74 ns
 output register to ``dec_*``, ``irq``      7.14 - 2.9 - 0.2 = 4.04 ns
 AHB inputs to register                     20 - 10 - 0.5 = 9.5 ns
