@@ -146,8 +146,8 @@ view-files:
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_EXTRA   ?=
 HANDOFF_SIM_TARGET ?= handoff-sim
-SIGNOFF_RECORD  ?= runs/20_release.rst
-SIGNOFF_EXCERPT ?= runs/20_signoff_excerpt.txt
+SIGNOFF_RECORD  ?= runs/24_release.rst
+SIGNOFF_EXCERPT ?= runs/24_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 

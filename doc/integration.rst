@@ -13,18 +13,22 @@ clocks are asynchronous. The block has a functional mode (``func``) and a
 scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
 are TopMetal1 straps, and TopMetal2 belongs to the chip.
 
-This is release 1.2, an ECO on release 1.1's routed layout that changes
-how the AHB slave sees a core reset (section 8) and seeds spare cells
-for later metal-only changes (section 12). Every placed cell, pin and
-clock-tree sink of release 1.1 stands where it stood, so the pins, the
-outline, the power grid and the feed points are release 1.1's. The
-insertion delays, skews, scan chains, hand-off run and spare cells below
-were measured again on release 1.2 (run 20). The other figures are those
-of release 1.1 (run 17, and the power windows of section 5 and the
-coarser feed of section 6 on run 16's layout), which the ECO moved by
-less than the precision given: the release 1.2 sign-off reads the same
-worst setup and hold slack within 1 ps, 17.945 mW against 17.94 mW, and
-the same IR drop. Each figure names its run.
+This is release 1.3, a new implementation of release 1.2's function that
+draws less power. It keeps release 1.2's outline, signal pins, macro
+places, power grid and feed points, and its abstract view is unchanged,
+so it is a drop-in for release 1.2. The placement, the clock trees and
+the routing are new. The SRAM clock pins have a clock branch of their
+own (section 3), the clock tree aims at a slower slew, 21 more register
+groups are gated by their load conditions, and the spare-cell groups are
+placed by the flow (section 12). On the workload the block draws
+15.53 mW against 17.95 mW in release 1.2 (section 5).
+
+The figures come from the layout of commit ca36ae9 (final DEF md5
+8f7dc30b). Run 23 signed it off and recorded its figures, and run 24
+rebuilt commit c26e6d6 from a clean checkout to the same final DEF and
+ran the project's own checks on it. Each figure names its run. A few
+figures were not measured again on release 1.3, and these are marked as
+release 1.1's or 1.2's where they are given.
 
 1. Views
 ========
@@ -62,18 +66,18 @@ Port delays count from the clock edge at the block's own clock pin
 mean clock arrival at the block's registers. Each delay in the files is
 therefore the budget plus the clock arrival, at that corner, of the
 register nearest the mean: the late arrival for ``-max`` and the early
-arrival for ``-min``. Because that arrival differs by up to 1.25 ns
+arrival for ``-min``. Because that arrival differs by about 1 ns
 between the corners, each corner has its own file, to be used with the
-Liberty view of the same corner. The arrivals of run 17 are given in the
+Liberty view of the same corner. The arrivals of run 24 are given in the
 following table, and each file lists its own in its header.
 
 ==============  ==========  =====================  =====================
 Clock           Corner      Early, ``-min`` (ns)   Late, ``-max`` (ns)
 ==============  ==========  =====================  =====================
-``core_clk``    slow        1.624                  1.795
-``core_clk``    fast        0.686                  0.758
-``fab_clk``     slow        0.791                  0.874
-``fab_clk``     fast        0.355                  0.392
+``core_clk``    slow        1.538                  1.700
+``core_clk``    fast        0.675                  0.746
+``fab_clk``     slow        1.003                  1.108
+``fab_clk``     fast        0.428                  0.473
 ==============  ==========  =====================  =====================
 
 On the routed layout of run 10 the files gave every port the slack that
@@ -90,20 +94,25 @@ small top, times it with the functional constraints of its corner, and
 compares the setup and hold slack of every budgeted port with that of
 the routed layout with its SPEF. The check fails on a difference above
 20 ps or on a check that only one side times. The largest differences
-of run 17 are given in the following table, in ps. None is above 20 ps,
+of run 24 are given in the following table, in ps. None is above 20 ps,
 and all 264 checks of each corner agree.
 
 =========================================  ======  ==========  ==========  ==========  ==========
 Ports                                      Timed   Setup slow  Hold slow   Setup fast  Hold fast
 =========================================  ======  ==========  ==========  ==========  ==========
-``dc_i``, ``dc_q``, ``dc_valid``           33      4.5         3.7         3.9         3.3
-``dec_ready``                              1       3.9         3.3         2.8         2.5
-``dec_data``, ``dec_valid``, ``irq``       10      1.6         1.1         0.8         0.6
-AHB inputs                                 53      3.6         2.4         2.6         2.0
-AHB outputs                                34      3.3         1.9         2.0         1.5
-``fab_rst_n``                              1       1.8         2.1         1.4         1.7
+``dc_i``, ``dc_q``, ``dc_valid``           33      1.0         1.1         0.8         0.9
+``dec_ready``                              1       5.8         5.1         4.4         3.8
+``dec_data``, ``dec_valid``, ``irq``       10      2.1         1.3         1.2         0.7
+AHB inputs                                 53      18.4        17.0        17.0        16.7
+AHB outputs                                34      2.2         1.3         1.0         0.5
+``fab_rst_n``                              1       1.0         1.5         0.4         0.6
 =========================================  ======  ==========  ==========  ==========  ==========
 
+The AHB inputs come closest to the limit. On ``ahb_hwdata[8]`` the view
+gives 18.4 ps less setup slack and 17.0 ps more hold slack than the
+layout at the slow corner, against 8.06 ns of setup and 0.88 ns of hold
+slack. Eleven other write-data inputs differ by 9.7 to 14.8 ps, and the
+AHB inputs other than the write data by less than 2 ps.
 ``ahb_htrans[0]`` is read by no register and is timed on neither side.
 The views hold no arc for ``core_rst_n`` and the scan pins, which only a
 ``set_max_delay`` bounds in the functional mode, and the model leaves
@@ -114,10 +123,19 @@ shift mode is timed on the netlist with its SPEF.
 ------------
 
 ``make check-abstract`` checks the LEF against the pin edges and layers
-of section 2 and the supply layer of section 6. In run 17 every signal
+of section 2 and the supply layer of section 6. In run 24 every signal
 pin lies on its edge on Metal2 or Metal3, the supply pins lie on
 TopMetal1 only, an obstruction covers the whole outline on each of
 Metal1 to Metal5 (and on TopMetal1), and nothing lies on TopMetal2.
+
+The abstract that the chip places is ``views/ttr_monitor.lef``, release
+1.2's abstract without its antenna figures. ``make views`` writes the
+same footprint (outline, pins with their layers and rectangles, and
+obstructions) from each release's own abstract, and the sign-off command
+compares the two, so a moved pin or a changed outline fails sign-off.
+In runs 23 and 24 the footprint of release 1.3 equals the committed
+view. The antenna figures follow the routing inside the block and come
+with the hand-off views of each release.
 
 2. Pins
 =======
@@ -128,10 +146,12 @@ the gap between the power-log banks on the north edge, and the scan pins
 sit in the gap between the Doppler-log banks on the south edge. The
 signal pins are Metal3 pins on the west and east edges and Metal2 pins on
 the north and south edges. The position is the pin's centre along its
-edge, in um from the die's lower left corner, as placed in the routed DEF
-of run 17, the same as in runs 14 to 16. The north pins lie between x = 816.48 and 1063.36 um, and the
-south pins in the same span, which is the gap between the log banks less
-their 20 um halos.
+edge, in um from the die's lower left corner. The flow fixes every signal
+pin at release 1.2's layer and rectangle before the pin placer runs, so
+the positions are those of runs 14 to 20, and in run 24 the placed-layout
+check found all 154 signal pins at their places. The north pins lie
+between x = 816.48 and 1063.36 um, and the south pins in the same span,
+which is the gap between the log banks less their 20 um halos.
 
 Each budget is the delay outside the block, counted from the clock edge
 at the block's registers, that is from the mean arrival of section 3. It
@@ -190,42 +210,67 @@ the constraints. The supply straps are described in section 6.
 shift both must come from one tester clock in phase, at 25 MHz. The
 insertion delay of each clock, SRAM clock pins included, is at most 2.7 ns
 at the slow corner, to match the down-converter's and fabric's trees.
-The clock gates (``sg13g2_slgcp_1``) are part of the ``core_clk`` tree,
-not sinks.
+The 131 clock gates (``sg13g2_slgcp_1``, 125 on ``core_clk`` and 6 on
+``fab_clk``) are part of the trees, not sinks. In run 24 they clock
+5,333 of the 5,412 flops, and every free flop has a recorded reason.
+
+The ``core_clk`` tree has two parts. The eight SRAM clock pins (port A
+and B of each survivor SRAM, port A of each log SRAM) are taken off the
+register tree before it is built. A root buffer beside the ``core_clk``
+pin (``sram_clock_root``) drives them through a short branch of their
+own, so they are clocked ahead of the registers, and the register tree
+is balanced at its natural latency. The tree builder aims at 180 ps of
+slew at the slow corner. The sign-off command reads 109 ps at the
+typical corner in run 23, against the limit of 150 ps.
 
 ``make insertion-delay`` times the routed layout with its SPEF and the
 functional constraints, and measures the late arrival of every sink at
-the slow and at the fast corner. The results of release 1.2's layout
-(run 20) are given in the following table, in ns, with the late arrival of
-the register nearest the mean (section 1.1) for comparison. Release 1.1's
-(run 17) are given after it where they differ.
+the slow and at the fast corner. The results of run 24 are given in the
+following table, in ns. The mean is taken over the register clock pins
+of ``core_clk``.
 
-=============  ======  =====  ==============  ==============  ==============  ==================
-Clock          Corner  Sinks  Latest sink     Earliest sink   Mean register   SRAM clock pins
-=============  ======  =====  ==============  ==============  ==============  ==================
-``core_clk``   slow    5,241  1.888           0.969           1.795           0.969 to 1.015
-``core_clk``   fast    5,241  0.813           0.429           0.758           0.429 to 0.445
-``fab_clk``    slow    178    0.902           0.874           0.875           none
-``fab_clk``    fast    178    0.401           0.384           0.392           none
-=============  ======  =====  ==============  ==============  ==============  ==================
+=============  ======  =====  ===========  =============  ==========  ===============
+Clock          Corner  Sinks  Latest sink  Earliest sink  Mean        SRAM clock pins
+=============  ======  =====  ===========  =============  ==========  ===============
+``core_clk``   slow    5,243  1.833        0.704          1.719       0.704 to 0.829
+``core_clk``   fast    5,243  0.793        0.331          0.747       0.331 to 0.379
+``fab_clk``    slow    178    1.136        1.104          none        none
+``fab_clk``    fast    178    0.489        0.465          none        none
+=============  ======  =====  ===========  =============  ==========  ===============
 
-Every sink lies within 2.7 ns in run 20, the latest 0.81 ns below the
-limit. In release 1.1 the latest sinks were 1.879 and 0.809 ns on
-``core_clk`` and 0.900 and 0.400 ns on ``fab_clk``, and the latest SRAM
-clock pin 1.014 ns, so the ECO's rerouted trunks moved them by 9 ps at
-most. The latest ``fab_clk`` sink at both corners is the scan lockup
-latch. The 117 spare flops have their clock pins tied and are not sinks.
-The sign-off command's skew at the port registers in run 20 is 51 ps on
-``core_clk`` and 11 ps on ``fab_clk`` at the slow corner, against 500 and
-600 ps allowed.
+Every sink lies within 2.7 ns in run 24, the latest 0.87 ns below the
+limit. The latest ``fab_clk`` sink is the scan lockup latch at the slow
+corner and an AHB write-data register at the fast one. The 117 spare
+flops have their clock pins tied and are not sinks. The sign-off
+command's skew at the port registers in run 23 is 76 ps on ``core_clk``
+and 22 ps on ``fab_clk`` at the slow corner, against 500 and 600 ps
+allowed.
 
-The eight SRAM clock pins are clocked ahead of the registers on purpose,
-because the survivor SRAMs' clock-to-output time is 5.34 ns at the slow
-corner and their input hold reaches 1.4 ns. The tree builder is asked for
-0.8 ns. Against the register nearest the mean, the advance in run 17 is
-0.78 to 0.83 ns at the slow corner and 0.31 to 0.33 ns at the fast one.
-A top-level tree that is balanced at the block's clock pins must count
-the arrivals of this table as the block's own insertion delay.
+The SRAM clock pins lead the registers on purpose. The SRAMs' address
+input needs up to 1.38 ns of hold at the slow corner, the lead covers
+most of it, and hold repair covers the rest. The read path needs no lead
+(TT&R monitor block specification, section 6). The lead of each pin, the
+mean register arrival less the pin's own, is given in the following
+table, in ns.
+
+======================  ==========  ==========
+SRAM clock pin          Slow        Fast
+======================  ==========  ==========
+``u_surv0``, port A     0.898       0.376
+``u_surv0``, port B     0.897       0.376
+``u_surv1``, port A     0.896       0.375
+``u_surv1``, port B     0.896       0.376
+``u_dlog0``, port A     0.899       0.372
+``u_dlog1``, port A     1.015       0.415
+``u_plog0``, port A     0.890       0.368
+``u_plog1``, port A     0.915       0.380
+======================  ==========  ==========
+
+Release 1.2 clocked the SRAM pins about 0.8 ns ahead of the register
+nearest the mean through a latency target, which the tree builder met
+by delaying the registers. A top-level tree that is balanced at the
+block's clock pins must count the arrivals of the first table as the
+block's own insertion delay.
 
 4. Sample latency
 =================
@@ -247,7 +292,7 @@ section 4, and is within the limit of 8 that the station's calibration
 requires. Because the dump boundaries are counted at stage 1, a change of
 this latency would show in every accumulated value, and every dump of
 every bench run matched the reference model bit for bit on the routed
-netlist of run 17.
+netlist of run 23.
 
 5. Power
 ========
@@ -255,22 +300,50 @@ netlist of run 17.
 The sign-off power is computed at the typical corner (typ_1p20V_25C,
 1.2 V), because the power configuration names no corner. The power check
 simulates the workload run of the testbench on the routed netlist, takes
-the toggle count and high time of every net (100% of the 177,950 pins
-annotated), and times the routed layout with the typical SPEF of the
-sign-off extraction. Glitches are not counted, because the simulation has
-no cell delays. The workload lasts 382.04 us. Its samples stream at one
-per core cycle from about 21 us to about 150 us, and after them the host
-reads the logs while the datapath clocks are gated off.
+the toggle count and high time of every net (100% of the 182,165 pins
+annotated in run 23), and times the routed layout with the typical SPEF
+of the sign-off extraction. Glitches are not counted, because the
+simulation has no cell delays. The workload lasts 382.04 us. Its samples
+stream at one per core cycle from about 21 us to about 150 us, and after
+them the host reads the logs while the datapath clocks are gated off.
 
-The power of the whole workload and of shorter windows of it is given in
-the following table. Each window was computed by the sign-off command's
-own power and IR checks, on a copy of the configuration with
-``power.from_ns`` and ``power.to_ns`` set to the window, so every figure
-comes from the same simulation, layout and corner. The current is the
-power over 1.2 V, and it flows in VDD and back in VSS alike.
+The power of the whole workload is given in the following table by
+class, as the sign-off report of run 23 gives it, with release 1.2's
+figures of run 20 beside it. The current is the power over 1.2 V, and it
+flows in VDD and back in VSS alike.
+
+====================  ====================  ====================
+Class                 Release 1.3 (mW)      Release 1.2 (mW)
+====================  ====================  ====================
+clock                 3.488                 5.097
+sequential            7.410                 8.237
+combinational         4.461                 4.436
+SRAMs                 0.175                 0.175
+total                 15.534                17.945
+current, each rail    12.9 mA               15.0 mA
+====================  ====================  ====================
+
+Of release 1.3's total, 10.119 mW is internal power of the cells,
+5.404 mW switching power of the nets and 0.011 mW leakage. The saving of
+2.41 mW (13.4%) lies in the clock and the registers. In the power
+analysis of run 23 the free part of the ``core_clk`` tree, ahead of the
+clock gates, holds 78 buffers and draws 1.68 mW, against 187 cells and
+3.22 mW in release 1.2, because the
+registers are no longer delayed to let the SRAM clock pins lead them and
+the tree uses smaller buffers at its slew aim. The 21 added gates close
+the clock of register groups in the cycles in which they would only hold
+their value.
+
+The sign-off figure is an average that includes the long idle tail of the
+workload. Windows of it were computed on release 1.1's layout of run 16
+and were not computed again on release 1.2 or 1.3. Each window was
+computed by the sign-off command's own power and IR checks, on a copy of
+the configuration with ``power.from_ns`` and ``power.to_ns`` set to the
+window, so every figure of the following table comes from the same
+simulation, layout and corner.
 
 =================================  ===================  ==========  ==========  ==========  ============
-Window (run 16)                    Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
+Window (release 1.1, run 16)       Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
 =================================  ===================  ==========  ==========  ==========  ============
 whole workload, sign-off figure    0 to 382.04          17.94       5.10        0.17        14.9
 samples streaming                  30.00 to 145.00      42.72       8.16        1.29        35.6
@@ -279,21 +352,15 @@ between dumps 40 and 41            95.02 to 95.42       41.46       8.09        
 host reading the logs              160.00 to 380.00     5.00        3.53        0.01        4.2
 =================================  ===================  ==========  ==========  ==========  ============
 
-The sign-off figure is an average that includes the long idle tail of the
-workload. While samples stream, the block draws 42.7 mW. The highest
-window found is the 400 ns around a dump, at 43.2 mW, so the peak current
-of each rail is taken as 36.0 mA. This figure is an estimate in three
-ways. It is the mean over a window of 56 core cycles, so the current
-within a cycle, which peaks at the clock edges, is higher and was not
-computed. Only the five windows of the table were computed, and windows
-around other events (loop updates, tracebacks, log writes) were not
-searched. Glitch power is left out. The leakage is 0.01 mW at this corner,
-and the power at the slow and fast corners was not computed.
-
-Release 1.0 drew 0.4 mW less around dump 40 (42.8 mW), most of it in the
-clock. In the smaller core the tree builder delays the registers behind
-the SRAM clock pins with 82 buffers on the free ``core_clk`` trunk,
-against 41 in release 1.0 (record of run 16).
+While samples stream, release 1.1 drew 42.7 mW. Its highest window is the
+400 ns around a dump, at 43.2 mW, so the peak current of each rail is
+taken as release 1.1's 36.0 mA until the windows are computed on release
+1.3. This figure is an estimate in three ways. It is the mean over a
+window of 56 core cycles, so the current within a cycle, which peaks at
+the clock edges, is higher and was not computed. Only the five windows
+of the table were computed, and windows around other events (loop
+updates, tracebacks, log writes) were not searched. Glitch power is left
+out. The power at the slow and fast corners was not computed.
 
 6. Power grid
 =============
@@ -311,27 +378,35 @@ alternating VDD and VSS at a 100 um pitch, so that each net is fed every
 200 um along every TopMetal1 strap of that net (168 feed points for VDD at
 y = 50 + 200 k um and 144 for VSS at y = 150 + 200 k um). The sign-off
 command's IR check computed the static drop of each rail with only these
-points as ideal supplies. To show what a coarser chip grid does, the same
-check ran on a copy of the configuration with the feed points of a 200 um
-strap pitch (72 points on each net). The results are given in the
-following table, the first row from run 17 and the others from run 16.
+points as ideal supplies. The results of release 1.3 (run 23) are given
+in the following table with the release 1.1 figures on record. To show
+what a coarser chip grid does, the same check ran on release 1.1 with the
+feed points of a 200 um strap pitch (72 points on each net), and on the
+streaming window of section 5. These were not computed again on release
+1.2 or 1.3.
 
-=====================  ==========  ======================  ======================
-Power                  Pitch (um)  Worst drop, VDD         Worst drop, VSS
-=====================  ==========  ======================  ======================
-17.94 mW, workload     100         0.056% (0.68 mV)        0.039% (0.47 mV)
-17.94 mW, workload     200         0.065% (0.78 mV)        0.047% (0.56 mV)
-42.72 mW, streaming    100         0.093% (1.12 mV)        0.057% (0.69 mV)
-42.72 mW, streaming    200         0.116% (1.39 mV)        0.071% (0.85 mV)
-=====================  ==========  ======================  ======================
+==============================  ==========  ======================  ======================
+Power                           Pitch (um)  Worst drop, VDD         Worst drop, VSS
+==============================  ==========  ======================  ======================
+15.53 mW, workload (run 23)     100         0.090% (1.08 mV)        0.053% (0.63 mV)
+17.94 mW, workload (run 17)     100         0.056% (0.68 mV)        0.039% (0.47 mV)
+17.94 mW, workload (run 16)     200         0.065% (0.78 mV)        0.047% (0.56 mV)
+42.72 mW, streaming (run 16)    100         0.093% (1.12 mV)        0.057% (0.69 mV)
+42.72 mW, streaming (run 16)    200         0.116% (1.39 mV)        0.071% (0.85 mV)
+==============================  ==========  ======================  ======================
 
-The worst VDD drops lie near the west core edge, where the first VDD strap
+The worst drops lie at the west core edge, where the first VDD strap
 stands 77 um inside the core and the Metal1 rails are fed from one side
-only. Doubling the pitch raises the worst drop by 16% to 25%, and at 200
-um it stays below 0.12%, because the TopMetal1 straps carry the current
-along the block. The static drop limit of 3% on each rail is the block's
-own share. The chip's drop from its pads to the TopMetal2 straps adds to
-it, so the chip budget must leave room for both.
+only. In release 1.3 the worst drop of both rails lies in the row of the
+SRAM clock branch's root buffer (``sram_clock_root``, an
+``sg13g2_buf_16`` beside the ``core_clk`` pin at y = 514 um), which
+switches in every cycle. The next worst VDD drop, 1.07 mV, lies at the
+same edge at y = 862 um. East of x = 100 um the worst drop is 0.47 mV on
+VDD and 0.37 mV on VSS. In release 1.1 doubling the pitch raised the
+worst drop by 16% to 25%, and at 200 um it stayed below 0.12%, because
+the TopMetal1 straps carry the current along the block. The static drop limit of 3% on each rail is the
+block's own share. The chip's drop from its pads to the TopMetal2 straps
+adds to it, so the chip budget must leave room for both.
 
 7. Fill
 =======
@@ -339,8 +414,8 @@ it, so the chip budget must leave room for both.
 The rows are filled with the kit's filler cells, without decap. The block
 carries no metal or active fill, and the kit's density rules were not run on
 it, so the chip's fill step must cover the block's area and its density check
-must include it. The main and extra DRC rules ran on the block's GDS without
-fill and found no marker in run 17.
+must include it. The kit's DRC rules ran on the block's GDS without fill and
+found no marker in run 23.
 
 8. Resets
 =========
@@ -391,22 +466,22 @@ shift both resets must be held high.
 =======
 
 Every flop is a scan flop, stitched into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains of release 1.2 (run 20),
-as traced in the routed netlist by ``make scan-shift``, are given in the
-following table. They are release 1.1's, since the ECO changed no scan
-connection.
+``scan_in[i]`` to ``scan_out[i]``. The chains of release 1.3, as traced
+in the routed netlist by ``make scan-shift`` in run 24, are given in the
+following table.
 
 =======  ======  ============  =================================================
 Chain    Flops   Lockup latch  Content
 =======  ======  ============  =================================================
 0        677     1             the fabric-domain flops, then core flops
-1        677     0             core flops
-2 to 7   676     0             core flops
+1 to 3   677     0             core flops
+4 to 7   676     0             core flops
 =======  ======  ============  =================================================
 
-The chains hold all 5,410 flops of the logic, and the longest holds 0.1%
-more than the shortest. The 117 spare flops (section 12) are on no chain. In chain 0 the fabric-domain flops are followed by a lockup
-latch, transparent while ``fab_clk`` is low, and then by the core flops.
+The chains hold all 5,412 flops of the logic, two more than in release
+1.2, and the longest holds 0.1% more than the shortest. The 117 spare flops (section 12) are on no chain.
+In chain 0 the fabric-domain flops are followed by a lockup latch,
+transparent while ``fab_clk`` is low, and then by the core flops.
 No chain inverts, so ``scan_out[i]`` gives back the data shifted into
 ``scan_in[i]``.
 
@@ -422,21 +497,20 @@ The tester applies the following shift protocol.
 - A full load or unload takes 677 shift cycles.
 
 ``scan_en`` is also the test enable of every clock gate, so every gate
-passes the clock during shift. In run 20 every chain passed the flush
+passes the clock during shift. In run 24 every chain passed the flush
 test on the routed netlist, the sequence 0011... of 681 or 680 bits at
 25 MHz.
 
 10. Known limitations
 =====================
 
-None of the following fails a check of run 20. Each is given with the
-figure that bounds it.
+None of the following fails a check of run 23 or run 24. Each is given
+with the figure that bounds it.
 
-- Two of the 30 mutants of the full set survive in run 20 (28 caught,
-  93%), and one of the 20 of the control set (19 caught, 95%). The
-  survivors leave out the reset of ``u_demod.mid7`` and of the first
-  acknowledge synchronizer flop, and load the decoder's symbol pair in
-  every cycle. The bench README argues that none of them can change a
+- Two of the 30 mutants of the full set survive in run 23 (28 caught,
+  93%), and all 20 of the control set are caught. The survivors leave
+  out the reset of ``u_demod.mid7`` and of the first acknowledge
+  synchronizer flop. The bench README argues that neither can change a
   port within the specification.
 - The symbol loop cannot follow a beacon with fewer than four samples per
   symbol, the limit of ``SYM_FREQ`` (0x40000000). At one sample per core
@@ -448,34 +522,39 @@ figure that bounds it.
   3-tone block is signed off. The 4-tone design was synthesized to 49,567
   logic cells in run 01 and laid out in the trial run 02, both before the
   clock gates.
-- The block holds 41,074 logic cells and 5,410 registers after synthesis,
-  32% more than the estimate of about 31,000 cells. Placed, without fill,
-  release 1.1 holds 50,095 cells of 762,393 um2 (run 17), and release 1.2
-  51,291 cells of 779,818 um2 with the ECO's cells and the spares (run 20).
+- The block holds 41,622 logic cells and 5,412 registers after synthesis
+  (run 23), 34% more than the estimate of about 31,000 cells. Placed,
+  without fill, release 1.3 holds 52,698 cells of 787,794 um2 with the
+  spares, against 51,291 cells of 779,818 um2 in release 1.2 (run 20).
+- The power windows and the peak current of section 5, and the IR drop
+  at a 200 um strap pitch and in the streaming window of section 6, are
+  release 1.1's figures and were not computed on release 1.3. The cycle
+  count of the four-state hand-off run in section 11 is release 1.2's.
 - The testbench's core reset sweep reaches the slave's REQUEST state only
   with ``core_clk`` slowed to 60 ns for one pair of accesses, and places
   one pulse in the middle of each ``fab_clk`` cycle at one clock phase.
-- Release 1.1's frozen testbench seeds only its main process, so in the
-  four-state simulator ``+seed`` does not change its random traffic. The
-  release 1.2 testbench seeds every process from ``+seed``.
 
 11. Hand-off package
 ====================
 
-``make handoff`` builds release 1.2's views and collects in
-``build/handoff`` the views of section 1, the places of the spare
-cells (``views/spares.csv``), the testbench's hand-off run on the netlist
-view with its log, case and a note on how to run it again, the record and
-sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. ``make handoff-1.1``
-builds release 1.1's package in ``build/handoff_1_1``. For release 1.2 the
-hand-off run passed on the ECO's netlist view in 35,847 core cycles with
-2,048 checks, in the four-state simulator with the kit's cell models. The
-sign-off command's runs of the same case in Verilator, on the RTL and on
-both netlists, passed in 35,852 cycles with 2,048 checks (run 20). In
-release 1.1 the figures were 35,838 and 35,807 cycles.
+``make handoff`` builds release 1.3's views from the block's own layout
+and collects in ``build/handoff`` the views of section 1, the places of
+the spare cells (``views/spares.csv``), the testbench's hand-off run on
+the netlist view with its log, case and a note on how to run it again,
+the record and sign-off excerpt of the signing run, the documents, and
+``MANIFEST.sha256`` with the checksum of every file. The packages of
+releases 1.1 and 1.2 are built by ``make handoff`` at their commits,
+4ce6f8c and c46e356. For release 1.3 the sign-off command's runs of the
+hand-off case in Verilator, on the RTL and on both netlists, passed in
+35,852 cycles with 2,048 checks (run 23). The hand-off run on the
+netlist view in the four-state simulator with the kit's cell models was
+not made on release 1.3 in runs 23 and 24. The figure of that run given
+here is release 1.2's (run 20), 35,847 core cycles with 2,048 checks, and
+the package holds the log of the run that ``make handoff`` makes on
+release 1.3's netlist view.
 
-The difference lies in the testbench's stimulus, not in the block. The
+The cycle counts of the two simulators differ because of the
+testbench's stimulus, not the block, as was shown on release 1.1. The
 bench draws its strobe bursts, its pin data between strobes and
 ``dec_ready`` from ``$urandom``, and the two simulators give different
 sequences. The first pin to differ is ``dec_ready`` at core cycle 2,959,
@@ -491,14 +570,15 @@ and comparisons on the netlist view and passes only when every replay
 gives the recording run's outputs, and ``make handoff-trace-fault`` shows
 the comparison failing on a copy of the RTL with one decoded bit
 inverted. Both passed on the release 1.1 netlist view, and were not run
-again on release 1.2's, whose bench now seeds every process from
-``+seed``.
+again on release 1.2's or 1.3's.
 
 12. Spare cells
 ===============
 
-Release 1.2 re-spun every layer, so it also seeds spare-cell groups for
-later changes in metal alone. The groups are given in the following table.
+Release 1.3 keeps release 1.2's spare-cell groups for later changes in
+metal alone, in new places. The flow places them on free sites after
+detailed placement and fixes them there, so the later steps leave them
+where they are. The groups are given in the following table.
 
 ==============================  ==================================================
 Item                            Value
@@ -515,21 +595,24 @@ cells and area                  1,170 cells, 17,195 um2 (0.75% of the core)
 names                           ``spare_G_ROLE``, G the group, ROLE ``inv0``,
                                 ``inv1``, ``nand2``, ``nor2``, ``a21o``, ``mux2``,
                                 ``buf``, ``flop``, ``tiehi``, ``tielo``
-reach                           every point of the core outside the SRAMs lies
-                                within 104.5 um of a group's centre
+reach                           every point of the core outside the SRAMs and
+                                their halos lies within 100 um of the mean place
+                                of a group's cells (run 23)
 ==============================  ==================================================
 
 Every input of a group, the flop's clock and reset included, is tied to
 the group's ``tielo`` cell on the net ``spare_G_tie_lo``. Outputs are
 open, and the ``tiehi`` output is free for a change that needs a 1. The
 flop is therefore held in reset and has no clock, and it is on no scan
-chain. The gates carry a don't-touch attribute, so that no repair step
-removes them. The grid points that fell on an SRAM or its halo (44 of
-117) took the nearest free sites, so the rows along the macros keep
-their share. The place of every cell is in ``views/spares.csv`` of the
-hand-off package. The spares are reported apart from the logic, and the
-project's scan, placed-layout and clock-gating checks name them as an
-exception.
+chain. The gates carry a don't-touch attribute and the tie nets are kept
+from repair, so that no repair step removes or buffers them. In run 23
+the mean place of the cells of each of the 73 groups whose grid point
+lies on free core is within 8 um of that point. The 44 groups whose
+point fell on an SRAM or its halo took the nearest free sites, 20 to
+105 um away, so the rows along the macros keep their share. The place of every cell is in ``views/spares.csv`` of the
+hand-off package, which replaces release 1.2's list. The spares are
+reported apart from the logic, and the project's scan, placed-layout and
+clock-gating checks name them as an exception.
 
 A metal-only change uses them on the routed database as follows.
 

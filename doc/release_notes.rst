@@ -6,7 +6,85 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is a new implementation of release 1.2's function that draws
+15.53 mW on the testbench's workload against 17.95 mW, with every target
+of the specification still met. It is a drop-in for release 1.2: the
+outline, every pin's layer and rectangle, the macro places, the power grid
+and its feed points are release 1.2's, and release 1.2's abstract view is
+rebuilt unchanged. Placement, clock trees and routing are new. The
+signing run is run 24, a new clone of commit c26e6d6 built with ``make
+signoff`` into an empty build folder with the locked limits beside it.
+
+1.1 Changes
+-----------
+
+The changes against release 1.2 are given in the following table. Each
+saving was measured on a layout of its own in run 22.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Sources                    release 1.2's RTL and bench patches folded into
+                           ``rtl/`` and ``tb/``; the bench is the locked one
+SRAM clock                 the eight SRAM clock pins leave the register tree
+                           and get a branch of their own from the
+                           ``core_clk`` pin, about 0.9 ns ahead of the mean
+                           register at the slow corner (1.22 mW saved)
+Clock gates                21 gates enabled by the load condition of rarely
+                           loading registers, 131 in all; hold multiplexers
+                           removed where a gate replaces them (1.21 mW)
+Clock tree                 aims at 180 ps of slew at register clock pins at
+                           the slow corner, 109 ps at the typical one against
+                           the limit of 150 ps (0.79 mW)
+Pins and outline           taken from release 1.2's layout; the pin placer
+                           places none; the sign-off's ``rebuilt`` check
+                           compares the abstract's footprint with
+                           ``views/ttr_monitor.lef``
+Spare cells                the same 117 groups, placed by the flow after
+                           detailed placement
+ECO level                  ``ttr_monitor_eco`` retired; its structural reset
+                           check and decision proof run on the block
+=========================  ====================================================
+
+No port changes. Two registers are added, ``u_carrier_pll.operand_moved``
+and ``u_demod.increment_due``, and three registers load in other cycles
+than before or only after an operand moved, with every port's behaviour
+kept ("TT&R monitor clock gating changes").
+
+1.2 Sign-off
+------------
+
+Run 24 gave SIGNOFF PASS with ``lock``, ``rebuilt`` and ``goals``
+passing, every own check passing, and ``--release`` passing on the same
+build. Its final DEF equals run 23's, from which the figures were
+recorded. The main figures against release 1.2 are given in the
+following table.
+
+=======================  ==================  ==================
+Figure                   Release 1.2         Release 1.3
+=======================  ==================  ==================
+power, workload          17.945 mW           15.534 mW
+clock power              5.097 mW            3.488 mW
+setup, func slow         +0.447 ns           +0.370 ns
+hold, worst (fast)       +0.084 ns           +0.084 ns
+core insertion, slow     1.888 ns            1.833 ns
+IR drop, worst rail      0.056%              0.090%
+cell area                779,818 um2         787,794 um2
+=======================  ==================  ==================
+
+1.3 Open points
+---------------
+
+Global routing leaves 42 gcell edges over the capacity that the layer
+adjustments allow (2 in release 1.1), all with free tracks, and detailed
+routing ends clean. The worst hold slack is +0.084 ns. The other open
+points of release 1.2 stand, except the seed fault of release 1.1's frozen
+bench, which is no longer at the head of the project.
+
+2. Release 1.2
 ==============
 
 Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
@@ -19,7 +97,7 @@ signing run is run 20 of the table of runs, a new clone of commit 104c362
 built with ``make signoff`` into an empty build folder with the locked
 limits beside it, which signed off both levels.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.1 are given in the following table.
@@ -54,7 +132,7 @@ No register or port is added by the change. The RTL change adds one gate
 (the request's condition) and moves one flop's input, and the recoded
 state machine keeps its three bits.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 20 gave SIGNOFF PASS on both levels with the lock compared:
@@ -79,7 +157,7 @@ IR drop, worst rail                0.056%              0.056%
 placed cells                       50,095              51,291
 =================================  ==================  ==================
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 The following points are open in release 1.2. None fails a check.
@@ -116,7 +194,7 @@ The following points are open in release 1.2. None fails a check.
 Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
 any later commit still gives its final DEF.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -126,7 +204,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -164,7 +242,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -188,7 +266,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -212,7 +290,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -224,7 +302,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-3.1 Delivered
+4.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -248,7 +326,7 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -259,7 +337,7 @@ build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-3.3 Open points
+4.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

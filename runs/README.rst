@@ -39,6 +39,10 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 18     e06a3e8   bench          n/a         n/a       n/a         n/a       n/a        n/a             ``18_core_reset_test.rst``
 19     179f827   ECO sign-off   +0.447      0         +0.084      0 (ECO)   0          779,818         ``19_eco.rst``
 20     104c362   sign-off pass  +0.447      0         +0.084      0 (ECO)   0          779,818         ``20_release.rst``
+21     1175a49   power check    +0.514      0         +0.081      n/a       not run    n/a             ``21_power_base.rst``
+22     ca36ae9   power checks   +0.370      0         +0.084      n/a       not run    n/a             ``22_power_changes.rst``
+23     5fb15c4   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``23_recorded.rst``
+24     c26e6d6   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``24_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -76,21 +80,32 @@ beside it. Its figures in the table are those of the ECO level, whose
 area includes the spare cells and whose global route was incremental;
 its block level gave release 1.1's figures of run 17 again.
 
+Runs 21 to 24 are release 1.3, a new layout of release 1.2's function
+for lower power. Run 21 rebuilt release 1.2 from its commit, folded its
+patches and analysed the power of a base layout with release 1.2's
+settings. Run 22 made the power changes one at a time, each on a layout
+of its own with the sign-off command's power, slack and clocks checks;
+the row gives the form kept. Run 23 built that form in the working build
+folder and recorded its figures, and run 24 rebuilt it from a new clone
+with the locked limits beside it. Their final DEF files are equal byte
+for byte.
+
 2. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of run 16 for ``ttr_monitor``,
-written by the sign-off command with ``--record``, since the new outline
-(run 14) and then the smaller SRAM clock advance moved them by more than
-2%, and those of run 19 for ``ttr_monitor_eco``. Runs 17 and 20 met them
-again, and later runs are held to them within 2%. The figures of run 11
-that they replace are in the git history of the file.
+``signoff.csv`` holds the main figures of run 23 for ``ttr_monitor``,
+written by the sign-off command with ``--record``, since release 1.3's
+new layout moved power, setup slack and area by more than 2%. Run 24 met
+them again, and later runs are held to them within 2%. The rows of
+``ttr_monitor_eco`` are those of run 19; that level retired with release
+1.3 and no configuration reads them. Earlier figures are in the git
+history of the file.
 
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of release 1.2 (run 19),
-drawn by ``make eco-picture`` with the spare groups marked in yellow.
-``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, drawn
-by ``make picture``, and ``ttr_monitor_placed.png`` the placed layout of
-run 14, which runs 16 and 17 share.
+``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23 and
+24), drawn by ``make picture`` with the spare groups marked in yellow.
+``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, and
+``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and
+17 share.
