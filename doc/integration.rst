@@ -528,8 +528,7 @@ with the figure that bounds it.
   spares, against 51,291 cells of 779,818 um2 in release 1.2 (run 20).
 - The power windows and the peak current of section 5, and the IR drop
   at a 200 um strap pitch and in the streaming window of section 6, are
-  release 1.1's figures and were not computed on release 1.3. The cycle
-  count of the four-state hand-off run in section 11 is release 1.2's.
+  release 1.1's figures and were not computed on release 1.3.
 - The testbench's core reset sweep reaches the slave's REQUEST state only
   with ``core_clk`` slowed to 60 ns for one pair of accesses, and places
   one pulse in the middle of each ``fab_clk`` cycle at one clock phase.
@@ -546,12 +545,11 @@ the record and sign-off excerpt of the signing run, the documents, and
 releases 1.1 and 1.2 are built by ``make handoff`` at their commits,
 4ce6f8c and c46e356. For release 1.3 the sign-off command's runs of the
 hand-off case in Verilator, on the RTL and on both netlists, passed in
-35,852 cycles with 2,048 checks (run 23). The hand-off run on the
-netlist view in the four-state simulator with the kit's cell models was
-not made on release 1.3 in runs 23 and 24. The figure of that run given
-here is release 1.2's (run 20), 35,847 core cycles with 2,048 checks, and
-the package holds the log of the run that ``make handoff`` makes on
-release 1.3's netlist view.
+35,852 cycles with 2,048 checks (runs 23 and 24). ``make handoff`` on
+run 24's build ran the hand-off case on release 1.3's netlist view in the
+four-state simulator with the kit's cell models, which passed in 35,847
+core cycles with 2,048 checks, and collected 32 files whose manifest
+checks.
 
 The cycle counts of the two simulators differ because of the
 testbench's stimulus, not the block, as was shown on release 1.1. The

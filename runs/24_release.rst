@@ -131,6 +131,15 @@ marker.
 5. Not covered
 ==============
 
-Metal fill and density were not run, as in every release. The hand-off
-package is built by ``make handoff`` from this build (section 11 of the
-integration notes).
+Metal fill and density were not run, as in every release.
+
+6. Hand-off package
+===================
+
+After the records were committed (a538be9), the clone was brought to that
+commit and ``make handoff`` ran on the same build, whose views were up to
+date. The hand-off case on the netlist view in the four-state simulator
+passed in 35,847 core cycles with 2,048 checks, and the package in
+``build/handoff`` holds 32 files whose ``MANIFEST.sha256`` checks
+(``sha256sum -c``). The sign-off command's runs of the same case in
+Verilator on the RTL and both netlists took 35,852 cycles.

@@ -23,6 +23,8 @@ with the locked limits beside it, gave SIGNOFF PASS on `ttr_monitor`**
 passed. The release bars of the sign-off command (`--release`) on the same
 build also gave SIGNOFF PASS. Run 24's final DEF equals that of run 23, from
 which `runs/signoff.csv` was recorded, and all figures below come from it.
+`make handoff` on the same build gave release 1.3's package (32 files,
+manifest checked).
 
 Release 1.3 is a new implementation of release 1.2's function for lower
 power, and a drop-in for release 1.2: the outline, every pin's layer and
@@ -65,7 +67,7 @@ were signed off by the runs named. A rebuild of c46e356 in run 21 gave run
 | Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift`, run 24 |
 | Size (estimate) | about 31,000 cells | 41,622 logic cells at `TONE_COUNT` = 3 | sign-off size, run 24 |
 | Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 24 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | pass on the RTL and both netlists | bench `handoff` run, run 24 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,852 cycles, pass, on the RTL and both netlists (Verilator); 35,847 cycles on the netlist view in the four-state simulator | bench `handoff` run and `make handoff`, run 24 |
 | DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 24 |
 
 The split of the power by class and unit, each change's saving and slack
