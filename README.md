@@ -121,7 +121,7 @@ the core reset's samplers and the slave's decision proof on the netlist,
 the project's own layout checks (pins at release 1.2's places among them),
 the equivalence of the placed netlist with the RTL and the early sign-off
 of the constraints. `.ci/run` installs what it needs and calls it; from a
-new clone of 245681b with an empty HOME it passed in 4 min 22 s.
+new clone of 3b68b53 with an empty HOME it passed in 5 min 3 s.
 
 `make signoff` rebuilds the block from a clean checkout to GDS with its
 views, picture and IR feed points, runs the sign-off command and the
