@@ -49,6 +49,7 @@ gates and gated trees              1.812 mW               1.730 mW
 ``u_carrier_pll``                  0.852 mW               0.706 mW
 ``workload_ns``                    382,044.173            382,044.173
 clock gates                        110                    131
+tree cells, free/gates/gated       187 / 104 / 1,062      78 / 125 / 1,002
 SRAM clock lead, slow / fast       0.8 ns asked; 0.78 to  0.89 to 1.02 ns /
                                    0.83 ns in run 16      0.37 to 0.42 ns
 setup, func slow / typ / fast      +0.447 / +2.351 /      +0.370 / +2.522 /
@@ -72,7 +73,8 @@ cell area                          779,818 um2            787,794 um2
 final utilization                  58.4%                  58.8%
 =================================  =====================  =====================
 
-The SRAM lead of release 1.2 in the table is the advance against the
+The tree cells are those of ``core_clk``: ahead of the gates, the gates
+(fabric gates apart), and behind them. The SRAM lead of release 1.2 in the table is the advance against the
 register nearest the mean, as run 16 measured it; release 1.3's is taken
 against the mean register latency. Each change's own saving and
 slack cost are in the record of run 22. Against release 1.2 the block
