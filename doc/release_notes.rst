@@ -78,9 +78,9 @@ cell area                779,818 um2         787,794 um2
 1.3 Open points
 ---------------
 
-Global routing leaves 42 gcell edges over the capacity that the layer
-adjustments allow (2 in release 1.1), all with free tracks, and detailed
-routing ends clean. The worst hold slack is +0.084 ns. The other open
+Global routing leaves 124 overflowed edges in 52 gcells (one in release
+1.1), most of them in the pin ring east of ``u_surv1``, all with free
+tracks, and detailed routing ends clean. The worst hold slack is +0.084 ns. The other open
 points of release 1.2 stand, except the seed fault of release 1.1's frozen
 bench, which is no longer at the head of the project.
 

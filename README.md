@@ -85,9 +85,10 @@ correlators, to 20,000 random cycles.
 
 Open points, none of which fails a sign-off check:
 
-- Global routing leaves 42 gcell edges over the capacity that the layer
-  adjustments allow (87 tracks, all with free tracks, against 2 edges in
-  release 1.1); detailed routing ends with no violation.
+- Global routing leaves 124 overflowed edges in 52 gcells (`make
+  overflow-map`, one in release 1.1), 95 of them in the pin ring east of
+  `u_surv1`, all with free tracks; detailed routing ends with no
+  violation. The count follows the placement (run 24's record).
 - The worst hold slack, +0.084 ns at the fast corner into a survivor
   SRAM's data path, is thin; it is what hold repair left with its margin
   of 0.1 ns.
