@@ -2,15 +2,30 @@
 # Makefile  Build of ttr_monitor from RTL to hand-off views
 # ---------------------------------------------------------------
 
-DESIGN    := ttr_monitor
-NUM_CORES ?= 6
-FLOW_DIR  ?= build/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+# ================================================================
+# Level
+# ================================================================
+# LEVEL=ttr_monitor_t4 builds and checks the four-tone derivative, with
+# the settings of t4/level.mk, in build folders of its own.
+LEVEL ?= ttr_monitor
+ifeq ($(LEVEL),ttr_monitor_t4)
+include t4/level.mk
+else ifneq ($(LEVEL),ttr_monitor)
+$(error LEVEL is ttr_monitor or ttr_monitor_t4, not $(LEVEL))
+endif
+
+DESIGN         ?= ttr_monitor
+FLOW_CONFIG    ?= flow/config.mk
+FLOW_DIR       ?= build/flow
+RTL_FILES      ?= $(sort $(wildcard rtl/*.v))
+SIGNOFF_CONFIG ?= signoff/ttr_monitor.toml
+BUILD_SUFFIX   ?=
+NUM_CORES      ?= 6
 
 SIGNOFF_SDC_DIR ?= /opt/signoff
 PYTHON_EXE      ?= python3
 
-include flow/config.mk
+include $(FLOW_CONFIG)
 export FLOW_DIR FUNC_SDC
 include tools/flow.mk
 
@@ -27,12 +42,12 @@ SYNTH_DIR     := $(FLOW_ABS)/synth
 VIEWS_DIR     := $(FLOW_ABS)/views
 RESULTS_DIR   := $(FLOW_ABS)/results/$(PLATFORM)/$(DESIGN)/base
 LOG_DIR       := $(FLOW_ABS)/logs/$(PLATFORM)/$(DESIGN)/base
-PICTURE       ?= runs/ttr_monitor_layout.png
+PICTURE       ?= runs/$(DESIGN)_layout.png
 PICTURE_STAGE ?= 6_final
 PICTURE_MARKS ?= $(FLOW_ABS)/reports/$(PLATFORM)/$(DESIGN)/base/spares.csv
 
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ABS) \
+         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_ABS) \
          NUM_CORES=$(NUM_CORES) $(LAYOUT_ARGS)
 
 # ================================================================
@@ -56,7 +71,7 @@ fi; \
 test -f $(STAMP_DIR)/$(1)
 endef
 
-FLOW_SETTINGS = flow/config.mk tools/flow.mk
+FLOW_SETTINGS = flow/config.mk tools/flow.mk $(LEVEL_SETTINGS)
 
 # ================================================================
 # Stages
@@ -143,7 +158,8 @@ view-files:
 # The views, the hand-off simulation of the netlist view, the record
 # and sign-off excerpt of the signing run, the documents and a manifest
 # of checksums. The signing run is named here.
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_DIR     ?= build/handoff$(BUILD_SUFFIX)
+HANDOFF_CASE    ?= handoff
 HANDOFF_EXTRA   ?=
 HANDOFF_SIM_TARGET ?= handoff-sim
 SIGNOFF_RECORD  ?= runs/24_release.rst
@@ -162,7 +178,7 @@ handoff-package:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
 	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF_DIR)/views/)
 	cp $(HANDOFF_SIM_DIR)/handoff.log $(HANDOFF_SIM_DIR)/files.f $(HANDOFF_SIM_DIR)/command.txt $(HANDOFF_DIR)/simulation/
-	cp -r tests/cases/handoff $(HANDOFF_DIR)/simulation/cases/
+	cp -r tests/cases/$(HANDOFF_CASE) $(HANDOFF_DIR)/simulation/cases/
 	grep -q '^BENCH PASS' $(HANDOFF_DIR)/simulation/handoff.log
 	{ echo "Hand-off simulation of $(DESIGN), commit $$(git describe --always --dirty)"; \
 	  echo; \
@@ -173,7 +189,7 @@ handoff-package:
 	  echo "cell and SRAM models. To run it again, check out the commit and run"; \
 	  echo "'make $(HANDOFF_SIM_TARGET)' in the project's root, which writes $(HANDOFF_SIM_DIR)."; \
 	  echo "The simulator's command is in command.txt, the files it read in"; \
-	  echo "files.f, and cases/handoff holds the case that the bench reads."; \
+	  echo "files.f, and cases/$(HANDOFF_CASE) holds the case that the bench reads."; \
 	} > $(HANDOFF_DIR)/simulation/README.txt
 	cp $(SIGNOFF_RECORD) $(SIGNOFF_EXCERPT) $(HANDOFF_DIR)/signoff/
 	cp -r doc $(HANDOFF_DIR)/doc
@@ -209,7 +225,7 @@ power-sources: final
 	echo 'write_def $(FLOW_ABS)/power/6_final.def' >> $(FLOW_ABS)/power/write_def.tcl
 	$(OPENROAD_EXE) -exit -no_init $(FLOW_ABS)/power/write_def.tcl > $(FLOW_ABS)/power/write_def.log 2>&1
 	SOURCE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' SOURCE_DEF=$(FLOW_ABS)/power/6_final.def \
-	SOURCE_TOML=signoff/ttr_monitor.power.toml \
+	SOURCE_TOML=signoff/$(DESIGN).power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl > $(FLOW_ABS)/power/power_sources.log 2>&1
 
 # ================================================================
@@ -217,10 +233,10 @@ power-sources: final
 # ================================================================
 # The block from a clean build to GDS with its views, the sign-off
 # command on it, and the project's own checks.
-SIGNOFF_OUT ?= build/signoff/ttr_monitor
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 signoff: final views picture power-sources
-	signoff run signoff/ttr_monitor.toml --out $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -270,6 +286,7 @@ include ci.mk
 include reset.mk
 include eco.mk
 include power.mk
+include derivative.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
 include tools/equivalence/power.mk

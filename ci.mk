@@ -2,14 +2,17 @@
 # ci.mk  Landing checks and the project's own layout checks
 # ---------------------------------------------------------------
 
-CI_DIR            := build/ci
-SIGNOFF_CONFIG    := signoff/ttr_monitor.toml
+CI_DIR            := build/ci$(BUILD_SUFFIX)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage,faults
 
 CHECK_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)
 CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 
 PLACED_DEF  := $(CI_DIR)/3_place.def
+
+# The block's pins must keep release 1.2's shapes.
+CHECK_PIN_SHAPES ?= flow/pin_shapes.tcl
+CHECK_OUTLINE    ?=
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
 .PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
@@ -51,7 +54,7 @@ placed-def:
 # signoff/pending lists check_placed. The shift constraints are checked
 # on the same layout in a session of their own.
 CHECK_ENV = CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS='$(CHECK_LIBS)' CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
-            CHECK_PIN_SHAPES=flow/pin_shapes.tcl \
+            $(if $(CHECK_PIN_SHAPES),CHECK_PIN_SHAPES=$(CHECK_PIN_SHAPES)) $(CHECK_OUTLINE) \
             MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
             CHECK_DIE_AREA='$(DIE_AREA)' CHECK_CORE_AREA='$(CORE_AREA)'
 

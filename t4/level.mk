@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------
+# level.mk  Settings of the four-tone derivative ttr_monitor_t4
+# ---------------------------------------------------------------
+
+DESIGN         := ttr_monitor_t4
+FLOW_CONFIG    := t4/flow/config.mk
+FLOW_DIR       ?= build/flow_t4
+BUILD_SUFFIX   := _t4
+SIGNOFF_CONFIG := signoff/ttr_monitor_t4.toml
+
+# The block's units with the derivative's own top, written from the
+# block's top by make derivative-files
+RTL_FILES := $(filter-out rtl/ttr_monitor.v,$(sort $(wildcard rtl/*.v))) t4/rtl/ttr_monitor_t4.v
+
+# The flow settings and hooks of the derivative's own
+LEVEL_SETTINGS := t4/flow/config.mk $(sort $(wildcard t4/flow/*.tcl))
+
+# Benches and cases at four tones
+TONES          := 4
+CASE_SUFFIX    := _t4
+HANDOFF_CASE   := handoff_t4
+BENCH_FILES    := t4/tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
+
+# Layout picture and sign-off record of the derivative
+PICTURE         := runs/ttr_monitor_t4_layout.png
+
+# The placed-layout check holds the derived outline, and the pins to
+# their regions only.
+CHECK_PIN_SHAPES :=
