@@ -15,12 +15,14 @@ COPIES = [
     ('tests/reset/ttr_reset_x_tb.sv', 't4/tests/ttr_reset_x_tb.sv', 'bench'),
     ('tests/scan/ttr_scan_shift_tb.sv', 't4/tests/ttr_scan_shift_tb.sv', 'bench'),
     ('tests/trace/ttr_replay_tb.sv', 't4/tests/ttr_replay_tb.sv', 'bench'),
+    ('tests/faults/test_mode_reset.patch', 't4/tests/test_mode_reset.patch', 'patch'),
 ]
 
 INSTANCE = re.compile(r'^(\s*)ttr_monitor dut \($')
 MODULE = re.compile(r'^module ttr_monitor #\($')
 TONES = re.compile(r'^  parameter TONE_COUNT = 3$')
 BANNER = re.compile(r'^// ttr_monitor\.v  ')
+PATCH_FILE = re.compile(r'^(---|\+\+\+) ([ab])/rtl/ttr_monitor\.v(\s.*)?$')
 
 
 def derive(lines, kind):
@@ -38,6 +40,9 @@ def derive(lines, kind):
         elif kind == 'top' and TONES.match(text):
             line = '  parameter TONE_COUNT = 4\n'
             counts['tones'] = counts.get('tones', 0) + 1
+        elif kind == 'patch' and PATCH_FILE.match(text):
+            line = PATCH_FILE.sub(r'\1 \2/t4/rtl/ttr_monitor_t4.v\3', text) + '\n'
+            counts['file'] = counts.get('file', 0) + 1
         elif kind == 'top' and BANNER.match(text):
             line = TOP_BANNER
             counts['banner'] = counts.get('banner', 0) + 1
@@ -51,6 +56,9 @@ def allowed(source, copy, kind):
     if kind == 'bench':
         return copy.replace('ttr_monitor_t4 dut (', 'ttr_monitor dut (') == source and \
             re.match(r'^\s*ttr_monitor dut \(\n$', source) is not None
+    if kind == 'patch':
+        return PATCH_FILE.match(source) is not None and \
+            copy == source.replace('/rtl/ttr_monitor.v', '/t4/rtl/ttr_monitor_t4.v', 1)
     if BANNER.match(source):
         return copy == TOP_BANNER
     if source == 'module ttr_monitor #(\n':
@@ -60,7 +68,7 @@ def allowed(source, copy, kind):
     return False
 
 
-EXPECTED = {'bench': {'instance': 1}, 'top': {'module': 1, 'tones': 1, 'banner': 1}}
+EXPECTED = {'bench': {'instance': 1}, 'top': {'module': 1, 'tones': 1, 'banner': 1}, 'patch': {'file': 2}}
 
 
 def main():

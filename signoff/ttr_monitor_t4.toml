@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------
+# ttr_monitor_t4.toml  Sign-off configuration of the derivative
+# ---------------------------------------------------------------
+
+include = ["signoff/ttr_monitor_t4.limits.toml", "signoff/ttr_monitor.common.toml"]
+design  = "t4/design.json"
+
+[files]
+synth = "build/flow_t4/results/ihp-sg13g2/ttr_monitor_t4/base/1_2_yosys.v"
+def   = "build/flow_t4/results/ihp-sg13g2/ttr_monitor_t4/base/6_final.def"
+gds   = "build/flow_t4/results/ihp-sg13g2/ttr_monitor_t4/base/6_final.gds"
+
+# ================================================================
+# Scan
+# ================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
+
+# ================================================================
+# Faults
+# ================================================================
+# The block's faults, on the units that the derivative shares with it.
+# Each patch undoes the fix of one design review finding, C2, C4, C1
+# and R21 in turn, and the bench must fail on it at four tones. The
+# last one undoes R22, and the structural check on the derivative's
+# netlist must name the state bit that the core reset can split.
+[[fault]]
+patch = "tests/faults/held_access_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_kept_on_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_pair_slip.patch"
+fails = "bench"
+
+[[fault]]
+patch = "t4/tests/test_mode_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/state_codes.patch"
+build   = "make synth LEVEL=ttr_monitor_t4"
+command = "make reset-structure LEVEL=ttr_monitor_t4"
+says    = "FAIL u_ahb_slave.state[1]"
