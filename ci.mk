@@ -17,7 +17,7 @@ SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
 .PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
         clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault \
-        worst-paths overflow-map worst-paths-faults overflow-map-faults
+        worst-paths overflow-map worst-paths-faults overflow-map-faults outline-fault
 
 # ================================================================
 # Landing
@@ -239,6 +239,23 @@ script-faults: placed-def
 	grep -q 'MISS   1 of .* scan flops off the chains: u_extra_flop$$' $(CI_DIR)/faults/check_placed_spares.log
 	grep -q 'ok     spares: [1-9][0-9]* flops excluded from the chains' $(CI_DIR)/faults/check_placed_spares.log
 	@echo "check_placed: extra flop rejected beside the spares"
+
+# A derived outline (CHECK_RING given) must reject a die whose pin ring
+# is two sites wider than the ring named.
+outline-fault: placed-def
+	@mkdir -p $(CI_DIR)/faults
+	test -n "$(CHECK_OUTLINE)" || { echo "outline-fault: this level has no derived outline"; exit 1; }
+	BAD_DEF=$(CI_DIR)/faults/3_place_ring.def PLACED_DEF=$(PLACED_DEF) CHECK_LEFS='$(CHECK_LEFS)' \
+	  openroad -exit -no_init tests/faults/wider_ring.tcl > $(CI_DIR)/faults/wider_ring.log 2>&1
+	$(CHECK_ENV) CHECK_DEF=$(CI_DIR)/faults/3_place_ring.def CHECK_SDC=$(FUNC_SDC) \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(CI_DIR)/faults/check_placed_ring.log 2>&1; \
+	status=$$?; \
+	grep -E '^MISS +die' $(CI_DIR)/faults/check_placed_ring.log; \
+	if [ $$status -ne 0 ] && grep -q '^MISS   die .* is not the core with the pin ring' $(CI_DIR)/faults/check_placed_ring.log; then \
+	  echo "outline-fault: the wider ring was rejected, as it must"; \
+	else \
+	  echo "outline-fault: the wider ring was not rejected"; exit 1; \
+	fi
 
 # The first clock gate by name is bypassed in a copy of the routed
 # layout: its loads go onto the free clock at its input. The report must

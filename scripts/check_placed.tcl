@@ -354,11 +354,37 @@ set die_width   [um [$die dx]]
 set die_height  [um [$die dy]]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - 1.5) > 0.03} {
-  miss [format "die %.1f x %.1f um, aspect %.3f against 1.5" $die_width $die_height $aspect]
+set site_um [um [[lindex [$block getRows] 0] getSpacing]]
+set row_um  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Given CHECK_RING (x and y in um), the outline is derived: the core is
+# 1.5:1 within one row and one site, and the die is the core with the
+# ring on every side. Otherwise the die's aspect is held to 1.5.
+if {[info exists ::env(CHECK_RING)]} {
+  set aspect [expr {$core_width / $core_height}]
+  set off [expr {abs($core_width - 1.5 * $core_height)}]
+  if {$off > $site_um + 1.5 * $row_um + 1e-6} {
+    miss [format "core %.2f x %.2f um, aspect %.4f, %.2f um off 1.5 in width, more than one row and one site" \
+            $core_width $core_height $aspect $off]
+  } else {
+    pass [format "core %.2f x %.2f um, aspect %.4f" $core_width $core_height $aspect]
+  }
+  lassign $::env(CHECK_RING) ring_x ring_y
+  set ring [format "%.3f %.3f %.3f %.3f" [expr {[um [$core xMin]] - $ring_x}] [expr {[um [$core yMin]] - $ring_y}] \
+              [expr {[um [$core xMax]] + $ring_x}] [expr {[um [$core yMax]] + $ring_y}]]
+  set outline [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+  if {$outline ne $ring} {
+    miss "die $outline is not the core with the pin ring ($ring)"
+  } else {
+    pass "die $outline is the core with the pin ring of $ring_x x $ring_y um"
+  }
 } else {
-  pass [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height $aspect]
+  set aspect [expr {$die_width / $die_height}]
+  if {abs($aspect - 1.5) > 0.03} {
+    miss [format "die %.1f x %.1f um, aspect %.3f against 1.5" $die_width $die_height $aspect]
+  } else {
+    pass [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height $aspect]
+  }
 }
 
 # The outline is frozen in the flow settings, so the layout must carry
@@ -401,10 +427,18 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - 52.0) > 1.0} {
-  miss [format "starting utilization %.1f%% against 52%% +- 1 (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+  lassign $::env(CHECK_UTILIZATION) low high
 } else {
-  pass [format "starting utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+  set low 51.0
+  set high 53.0
+}
+if {$utilization < $low || $utilization > $high} {
+  miss [format "starting utilization %.2f%% outside %.1f%% to %.1f%% (cells %.0f um2, macros %.0f um2)" \
+          $utilization $low $high $cell_area $macro_area]
+} else {
+  pass [format "starting utilization %.2f%% within %.1f%% to %.1f%% (cells %.0f um2, macros %.0f um2)" \
+          $utilization $low $high $cell_area $macro_area]
 }
 
 # ================================================================

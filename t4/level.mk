@@ -27,3 +27,4 @@ PICTURE         := runs/ttr_monitor_t4_layout.png
 # The placed-layout check holds the derived outline, and the pins to
 # their regions only.
 CHECK_PIN_SHAPES :=
+CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'

@@ -16,9 +16,9 @@ export DESIGN_NICKNAME = ttr_monitor_t4
 # ================================================================
 # Floorplan
 # ================================================================
-# The outline holds the first synthesis of the derivative (687,026 um2
+# The outline holds the first synthesis of the derivative (687,195 um2
 # of cells with the six SRAMs' 565,255 um2) at 52%: a 1.5:1 core of
-# 3,969 sites by 336 rows, 51.75% full, inside the block's pin ring of
+# 3,969 sites by 336 rows, 51.76% full, inside the block's pin ring of
 # 25 sites and 3 rows on each side. The specification derives it.
 export DIE_AREA  = 0 0 1929.120 1292.760
 export CORE_AREA = 12.000 11.340 1917.120 1281.420
