@@ -287,6 +287,7 @@ include reset.mk
 include eco.mk
 include power.mk
 include derivative.mk
+include cases.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk
 include tools/equivalence/power.mk
