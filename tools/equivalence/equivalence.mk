@@ -4,7 +4,7 @@
 
 # The checker refuses paths through a link and inputs in its working
 # folder, so it runs in the real build folder with inputs one below.
-EQUIVALENCE_DIR     = $(realpath build)/equivalence
+EQUIVALENCE_DIR     = $(realpath build)/equivalence$(BUILD_SUFFIX)
 EQUIVALENCE_THREADS ?= $(NUM_CORES)
 EQUIVALENCE_LIBS     = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 
