@@ -231,15 +231,42 @@ power-sources: final
 # ================================================================
 # Sign-off
 # ================================================================
-# The block from a clean build to GDS with its views, the sign-off
-# command on it, and the project's own checks.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# Each level from a clean build to GDS with its views, the sign-off
+# command on it, and the project's own checks. The block must rebuild
+# release 1.3's final DEF exactly.
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_t4
+RELEASED_DEF_MD5 := 8f7dc30bd87ca4e656a3451b27d57b23
 
-signoff: final views picture power-sources
+.PHONY: signoff-level released-def
+
+signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	  if [ $$level = ttr_monitor ]; then $(MAKE) --no-print-directory released-def || status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-level: final views picture power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+released-def:
+	test "$(DESIGN)" = ttr_monitor
+	@md5=$$(md5sum < $(RESULTS_DIR)/6_final.def | cut -c1-32); \
+	if [ "$$md5" = "$(RELEASED_DEF_MD5)" ]; then \
+	  echo "released-def: final DEF md5 $$md5, release 1.3's"; \
+	else \
+	  echo "released-def: final DEF md5 $$md5 differs from release 1.3's $(RELEASED_DEF_MD5)"; exit 1; \
+	fi
+
+# Checks of one level only: the block's bench at four and five tones,
+# and the derivative's copies and outline.
+LEVEL_CHECKS       ?= bench-tones
+LEVEL_CHECK_FAULTS ?=
 
 # The gating report runs last, so that a free register without a
 # reason stops no other check.
@@ -252,7 +279,7 @@ own-checks:
 	$(MAKE) --no-print-directory check-placed
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory reset-x
-	$(MAKE) --no-print-directory bench-tones
+	$(foreach check,$(LEVEL_CHECKS),$(MAKE) --no-print-directory $(check) &&) true
 	$(MAKE) --no-print-directory view-timing
 	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory worst-paths
@@ -272,6 +299,7 @@ own-check-faults:
 	$(MAKE) --no-print-directory check-abstract-fault
 	$(MAKE) --no-print-directory worst-paths-faults
 	$(MAKE) --no-print-directory overflow-map-faults
+	$(foreach check,$(LEVEL_CHECK_FAULTS),$(MAKE) --no-print-directory $(check) &&) true
 
 # ================================================================
 # Clean

@@ -15,23 +15,33 @@ CHECK_PIN_SHAPES ?= flow/pin_shapes.tcl
 CHECK_OUTLINE    ?=
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
+.PHONY: ci ci-level ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
         clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault \
         worst-paths overflow-map worst-paths-faults overflow-map-faults outline-fault
 
 # ================================================================
 # Landing
 # ================================================================
-# Sources and bench first, then the flow through placement, the checks
-# of the core reset's samplers on the netlist, the placed layout's own
-# checks, equivalence with the RTL and the early sign-off of the
-# constraints on the placed layout.
+# The derivative's copies and the cases against their generator first,
+# then at each level the sources and bench, the flow through placement,
+# the checks of the core reset's samplers on the netlist, the placed
+# layout's own checks, equivalence with the RTL and the early sign-off
+# of the constraints on the placed layout.
+CI_LEVELS       ?= ttr_monitor ttr_monitor_t4
+CI_LEVEL_FAULTS ?=
+
 ci:
+	$(MAKE) --no-print-directory derivative-check
+	$(MAKE) --no-print-directory cases-check
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory ci-level LEVEL=$(level) &&) true
+
+ci-level:
 	$(MAKE) --no-print-directory ci-signoff
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory reset-structure
 	$(MAKE) --no-print-directory reset-decisions
 	$(MAKE) --no-print-directory check-placed
+	$(foreach check,$(CI_LEVEL_FAULTS),$(MAKE) --no-print-directory $(check) &&) true
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory ci-early
 

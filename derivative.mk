@@ -19,7 +19,7 @@ derivative-check:
 	python3 scripts/derivative_copies.py --check
 
 # A copy of the bench with one more line changed must be rejected.
-DERIVATIVE_FAULT_DIR := build/ci/faults/derivative
+DERIVATIVE_FAULT_DIR := $(CI_DIR)/faults/derivative
 
 derivative-check-fault:
 	@mkdir -p $(DERIVATIVE_FAULT_DIR)

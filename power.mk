@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 POWER_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
-POWER_DIR         := build/power
+POWER_DIR         := build/power$(BUILD_SUFFIX)
 POWER_LOADS       ?=
 
 .PHONY: power-analysis power-analysis-loads power-analysis-fault

@@ -33,6 +33,7 @@ reset-structure: synth
 # (tests/faults/state_codes.patch), synthesized by the flow's own
 # script, must fail on state bit 1.
 FAULT_RTL_DIR    := $(CI_DIR)/faults/state_codes
+SOURCE_RTL_FILES := $(RTL_FILES)
 FAULT_RTL_FILES  := $(addprefix $(FAULT_RTL_DIR)/,$(RTL_FILES))
 FAULT_NETLIST    := $(FAULT_RTL_DIR)/$(DESIGN).v
 
@@ -41,7 +42,7 @@ reset-structure-fault: RTL_FILES = $(FAULT_RTL_FILES)
 reset-structure-fault:
 	rm -rf $(FAULT_RTL_DIR)
 	mkdir -p $(FAULT_RTL_DIR)
-	cp -r rtl $(FAULT_RTL_DIR)/
+	cp --parents $(SOURCE_RTL_FILES) $(FAULT_RTL_DIR)/
 	patch -p1 -s -d $(FAULT_RTL_DIR) < tests/faults/state_codes.patch
 	$(call synth_command,$(FAULT_NETLIST),$(FAULT_RTL_DIR)/$(DESIGN).rpt) > $(FAULT_RTL_DIR)/synth.log 2>&1
 	$(STRUCTURE_ENV) STRUCTURE_NETLIST=$(FAULT_NETLIST) \

@@ -28,3 +28,12 @@ PICTURE         := runs/ttr_monitor_t4_layout.png
 # their regions only.
 CHECK_PIN_SHAPES :=
 CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'
+
+# Own checks of this level only
+LEVEL_CHECKS       := derivative-check
+LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault
+
+# Landing checks of this level: the bench's runs without mutants and
+# coverage, which the full sign-off runs, and the outline's fault
+CI_SIGNOFF_CHECKS := lock,design,bench
+CI_LEVEL_FAULTS   := outline-fault
