@@ -2,7 +2,8 @@
 # ttr_monitor_t4.toml  Sign-off configuration of the derivative
 # ---------------------------------------------------------------
 
-include = ["signoff/ttr_monitor_t4.limits.toml", "signoff/ttr_monitor.common.toml"]
+include = ["signoff/ttr_monitor_t4.limits.toml", "signoff/ttr_monitor_t4.power.toml",
+           "signoff/ttr_monitor.common.toml"]
 design  = "t4/design.json"
 
 [files]
@@ -18,6 +19,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
+
+# ================================================================
+# Drop-in view
+# ================================================================
+# The derivative's first abstract view, from release 1.4's layout. The
+# footprint that make views writes must equal it, so that a later
+# release of the derivative keeps its outline and pins.
+[[rebuilt]]
+committed = "views/ttr_monitor_t4.lef"
+built     = "build/flow_t4/views/ttr_monitor_t4.footprint.lef"
 
 # ================================================================
 # Faults
@@ -48,3 +59,10 @@ patch   = "tests/faults/state_codes.patch"
 build   = "make synth LEVEL=ttr_monitor_t4"
 command = "make reset-structure LEVEL=ttr_monitor_t4"
 says    = "FAIL u_ahb_slave.state[1]"
+
+# ================================================================
+# Power
+# ================================================================
+# Feed points as at the block, where the chip's TopMetal2 straps cross
+# the derivative's TopMetal1 supply pins, in
+# signoff/ttr_monitor_t4.power.toml (make power-sources).
