@@ -643,3 +643,99 @@ AHB inputs to register                     20 - 10 - 0.5 = 9.5 ns
 register to AHB outputs                    20 - 9 - 0.5 = 10.5 ns
 crossing and reset paths                   ``set_max_delay`` of at most 7.14 ns
 =========================================  ===================================================
+
+12. Four-tone derivative
+========================
+
+``ttr_monitor_t4`` is the block at ``TONE_COUNT`` = 4, laid out as a hard
+macro of its own. Its ports, clocks, modes, budgets, power grid plan,
+clock plan and scan plan are those of ``ttr_monitor``. Its top module is
+written by make from ``ttr_monitor.v`` with only the module name and the
+tone count changed, so every instance name below the top, and every name
+that the constraints and checks use, is the block's. The units' RTL is
+shared. The derivative's top, its copies of the testbenches and its flow
+settings stand in ``t4/``, outside the block's synthesis input.
+
+12.1 Outline
+------------
+
+The outline is derived as in section 7, from the first synthesis of the
+derivative with its clock gates. That netlist holds 687,195 um2 of cells,
+counted from the cells' LEF sizes as the placed-layout check counts them
+(687,026 um2 in the synthesis report's Liberty areas), so the core needs
+(687,195 + 565,255) / 0.52 = 2,408,558 um2. Its height at 1.5:1 is
+1,267.2 um, rounded up to 336 rows (1,270.08 um). The width is 1.5 times
+that height, 3,969 sites (1,905.12 um), so the core is 1.5:1 exactly and
+51.76% full. The die is the core with the block's pin ring of 25 sites and
+3 rows on each side. The following table gives the outline.
+
+=======  ====================================  ===================
+Outline  Corners (um)                          Size (um)
+=======  ====================================  ===================
+Die      (0, 0) to (1929.12, 1292.76)          1,929.12 x 1,292.76
+Core     (12.00, 11.34) to (1917.12, 1281.42)  1,905.12 x 1,270.08
+=======  ====================================  ===================
+
+The die covers 2,493,889 um2. The placed-layout check holds the starting
+utilization between 51.5% and 52.0% of the netlist in the layout, the core
+to 1.5:1 within one row and one site, and the die to the core plus the
+ring. A change of the RTL that moves the utilization out of that window
+needs the outline derived again.
+
+12.2 Floorplan
+--------------
+
+The arrangement by data flow is the block's (section 7): power logs along
+the north edge around the AHB pins, Doppler logs along the south edge
+around the scan pins, survivor SRAMs in the east half of the middle band
+with the Viterbi decoder between them, sample input and mixer at the west
+edge, the carrier PLL next to them, the four correlators in the centre and
+the output stream at the east edge. The SRAMs are placed as given in the
+following table, with the block's halos.
+
+==========  =====  ====================
+Instance    Orient Lower left (um)
+==========  =====  ====================
+``u_plog0`` R0     (12.00, 1160.46)
+``u_plog1`` R0     (1132.32, 1160.46)
+``u_dlog0`` MX     (12.00, 11.34)
+``u_dlog1`` MX     (1132.32, 11.34)
+``u_surv0`` R0     (1194.72, 793.80)
+``u_surv1`` MX     (1194.72, 355.32)
+==========  =====  ====================
+
+Nets between the logic above and below a survivor SRAM pass beside it
+from north to south, which only the vertical layers Metal2 and Metal4 can
+carry, because the SRAM blocks Metal1 to Metal4 over its area. Global routing leaves
+0.35 of Metal2's tracks and 0.85 of Metal4's, at 0.48 um pitch on both, so
+a vertical channel carries 2.50 tracks per um. The block's 12 um pin ring
+east of ``u_surv1`` gave 30 tracks to the 32 nets that passed it there.
+Each survivor SRAM of the derivative therefore stands 19.20 um from the
+core's east edge: 32 nets at 2.50 tracks per um need 12.8 um, and half as
+much again is kept for access to the pins of the cells at the channel's
+ends, rounded up to whole sites. A placement blockage keeps cells out of
+each channel over the SRAM's height and its pin halo.
+
+The pins are placed by the pin placer within the regions given in the
+following table, each on the edge of its interface and between the SRAMs'
+halos. Horizontal pins are on Metal3 and vertical pins on Metal2.
+
+==========  ===========================================  ======================
+Edge        Ports                                        Region (um)
+==========  ===========================================  ======================
+north       ``fab_clk``, ``fab_rst_n``, ``ahb_*``        x 816.48 to 1112.32
+south       ``scan_en``, ``test_mode``, ``scan_*``       x 816.48 to 1112.32
+west        ``core_clk``, ``core_rst_n``, ``dc_*``       y 150.12 to 1140.46
+east        ``dec_*``, ``irq``                           y 512.29 to 773.80
+==========  ===========================================  ======================
+
+12.3 Power, clock and scan
+--------------------------
+
+The grid follows section 8 in the derivative's core: 24 pairs of
+TopMetal1 straps from x = 64.32 um and 20 pairs of Metal5 straps, at the
+block's pitches. The clock trees follow section 9. The SRAM clock branch
+gives the eight SRAM clock pins a lead over the mean register that
+follows from the depth of the register tree in this core, and the
+insertion-delay check reports it for each pin. The scan plan of section
+10 gives eight chains of 735 and 736 flops.
