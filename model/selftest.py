@@ -3,11 +3,16 @@
 # selftest.py  Hand-calculated checks of the reference model
 # ---------------------------------------------------------------
 
+import argparse
 import random
 import sys
 
 import ttr_model as model
 from stimulus import encode
+
+parser = argparse.ArgumentParser()
+parser.add_argument('--tones', type=int, default=3, choices=(3, 4, 5))
+TONES = parser.parse_args().tones
 
 failures = []
 
@@ -83,13 +88,16 @@ check('mix saturation low', model.mix(-32768, -32768, 0), (-2048, -2041))
 # Input (0, 1024) at phase 0 gives yq = 2096128 / 2^15 = 63.97, so 64,
 # and QS(1) = 32 * 64 = 2048 = e(1) with no shift. With K1 = 32767, K2 = 1
 # and K3 = 2: rate = 4096, freq = 2048 + 4096 = 6144,
-# C(1) = 6144 + 2048 * 32767 = 67112960, CT(0,1) = C(1) * 0x8000 / 2^24 = 131080.
-writes = [(0x014, 32), (0x018, 2), (0x01C, 0), (0x020, 32767), (0x024, 1), (0x028, 2),
-          (0x02C, 0), (0x104, 0x8000)]
+# C(1) = 6144 + 2048 * 32767 = 67112960. TONE_AID_j is 0x8000 >> j, so
+# CT(j,1) = C(1) * 2^(15 - j) / 2^24 = 131080, 65540, 32770, 16385, and
+# 8192.5 for tone 4, which rounds up.
+TONE_CORRECTIONS = [131080, 65540, 32770, 16385, 8193]
+writes = [(0x014, 32), (0x018, 2), (0x01C, 0), (0x020, 32767), (0x024, 1), (0x028, 2), (0x02C, 0)]
+writes += [(model.tone_address('TONE_AID', j), 0x8000 >> j) for j in range(TONES)]
 samples = [(0, 1024)] * 96
-run = model.TtrMonitor(1, writes).run(samples)
+run = model.TtrMonitor(TONES, writes).run(samples)
 check('loop update 1 freq and rate', run.doppler[0], (6144, 4096))
-check('loop update 1 correction', run.state[0], (67112960, [131080]))
+check('loop update 1 correction', run.state[0], (67112960, TONE_CORRECTIONS[:TONES]))
 
 # C(1) is in force from sample 48, so phase(n) = (n - 48) * C(1) for n >= 48.
 expected_qs = 0
@@ -193,6 +201,44 @@ log.update(['a'])
 log.update(['b'])
 check('read in the write cycle', log.read(0, 1), 'b')
 
+# Power banks of 256 words in groups of one entry per tone: the dumps and
+# entries a bank holds, the dumps that fill the banks and the drops of the
+# 208 dumps of log_overflow without a release. Only at four tones does a
+# dump write entry 255.
+POWER_BANKS = {
+    3: (85, 255, [85, 170], 38),
+    4: (64, 256, [64, 128], 80),
+    5: (51, 255, [51, 102], 106),
+}
+bank_dumps, bank_entries, full_at, dropped = POWER_BANKS[TONES]
+log = model.Logger(TONES, 256 // TONES)
+outcome = [log.update([(m, j) for j in range(TONES)]) for m in range(1, 209)]
+check('power bank entries', len(log.banks[0]), bank_entries)
+check('power banks full', [m for m, o in enumerate(outcome, 1) if o == 'full'], full_at)
+check('power dumps dropped', log.dropped, dropped)
+check('last power entry of bank 0', log.read(0, bank_entries - 1), (bank_dumps, TONES - 1))
+check('last power entry of bank 1', log.read(1, bank_entries - 1), (2 * bank_dumps, TONES - 1))
+
+# The 70 dumps of the workload case fill a bank only at four tones and more
+log = model.Logger(TONES, 256 // TONES)
+outcome = [log.update([(m, j) for j in range(TONES)]) for m in range(1, 71)]
+check('workload dumps fill a power bank', [m for m, o in enumerate(outcome, 1) if o == 'full'],
+      [bank_dumps] if bank_dumps <= 70 else [])
+
+# ---------------------------------------------------------------
+# Tone registers
+# ---------------------------------------------------------------
+
+registers = model.Registers(TONES)
+registers.write(model.tone_address('TONE_AID', TONES - 1), 0x12345)
+check('last TONE_AID holds 16 bits', registers.tone_aid[TONES - 1], 0x2345)
+try:
+    registers.write(model.tone_address('TONE_FREQ', TONES), 1)
+    past_last = 'written'
+except ValueError:
+    past_last = 'refused'
+check('no TONE_FREQ past the last tone', past_last, 'refused')
+
 # ---------------------------------------------------------------
 # Status and interrupt
 # ---------------------------------------------------------------
@@ -213,6 +259,6 @@ check('event and clear of a clear bit', (status.status, status.cycle()), (1, 1))
 # ---------------------------------------------------------------
 
 if failures:
-    print('%d checks failed' % len(failures))
+    print('%d checks failed at %d tones' % (len(failures), TONES))
     sys.exit(1)
-print('all checks passed')
+print('all checks passed at %d tones' % TONES)
