@@ -8,6 +8,10 @@
 module ttr_replay_tb;
 
   localparam realtime SETTLE_TIME = 20.0;
+  localparam realtime CORE_HALF   = 3.57;
+  localparam realtime FAB_HALF    = 10.0;
+  localparam int      RESET_EDGES = 4;
+  localparam int      HANG_EDGES  = 100;
 
   // ---------------------------------------------------------------
   // Pins
@@ -95,6 +99,54 @@ module ttr_replay_tb;
       $fdisplay(response_file, "F %0d %h %b %b", picoseconds(), ahb_hrdata, ahb_hreadyout, ahb_hresp);
 
   // ---------------------------------------------------------------
+  // Tone count
+  // ---------------------------------------------------------------
+
+  // Once the record has closed, the bench runs both clocks itself, resets
+  // the block and reads its INFO register over AHB. Pins change and are
+  // sampled at the falling fab_clk edge.
+  task automatic read_tones();
+    int waits;
+
+    fork
+      forever #(CORE_HALF) core_clk = ~core_clk;
+      forever #(FAB_HALF) fab_clk = ~fab_clk;
+    join_none
+
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    dc_valid   = 1'b0;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    repeat (RESET_EDGES) @(negedge fab_clk);
+    core_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
+    repeat (RESET_EDGES) @(negedge fab_clk);
+
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = 14'h004;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    @(negedge fab_clk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    waits      = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < HANG_EDGES) begin
+      @(negedge fab_clk);
+      waits++;
+    end
+
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || $isunknown(ahb_hrdata))
+      $display("INFO read failed: ahb_hreadyout %b, ahb_hresp %b, ahb_hrdata %h after %0d cycles",
+               ahb_hreadyout, ahb_hresp, ahb_hrdata, waits);
+    else
+      $display("INFO tone count %0d", ahb_hrdata);
+  endtask
+
+  // ---------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------
 
@@ -174,6 +226,9 @@ module ttr_replay_tb;
     $display("replay: %0d rows, last at %0d ps", rows, now);
     if (response_file != 0)
       $fclose(response_file);
+    response_file = 0;
+
+    read_tones();
     $finish;
   end
 

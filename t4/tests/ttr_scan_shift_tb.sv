@@ -11,20 +11,41 @@ module ttr_scan_shift_tb;
 
   localparam realtime PERIOD = 40.0;
 
+  localparam int RESET_CYCLES  = 4;
+  localparam int SETTLE_CYCLES = 8;
+  localparam int HANG_CYCLES   = 100;
+
+  localparam logic [1:0] IDLE   = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
   // ---------------------------------------------------------------
   // Tester clock and pins
   // ---------------------------------------------------------------
 
-  logic       tester_clk = 1'b0;
-  logic [7:0] scan_in    = 8'd0;
-  wire  [7:0] scan_out;
+  logic        tester_clk = 1'b0;
+  logic [7:0]  scan_in    = 8'd0;
+  wire  [7:0]  scan_out;
+  logic        scan_en    = 1'b1;
+  logic        test_mode  = 1'b1;
+  logic        core_rst_n = 1'b1;
+  logic        fab_rst_n  = 1'b1;
+  logic        hsel       = 1'b0;
+  logic [13:0] haddr      = 14'd0;
+  logic [1:0]  htrans     = IDLE;
+  logic        data_phase = 1'b0;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
 
   always #(PERIOD / 2.0) tester_clk = ~tester_clk;
+
+  // The only slave on the bus drives HREADY in its own data phases
+  wire hready = data_phase ? hreadyout : 1'b1;
 
   // Both clocks come from the tester clock in phase
   ttr_monitor_t4 dut (
     .core_clk      (tester_clk),
-    .core_rst_n    (1'b1),
+    .core_rst_n    (core_rst_n),
     .dc_i          (16'd0),
     .dc_q          (16'd0),
     .dc_valid      (1'b0),
@@ -33,19 +54,19 @@ module ttr_scan_shift_tb;
     .dec_ready     (1'b0),
     .irq           (),
     .fab_clk       (tester_clk),
-    .fab_rst_n     (1'b1),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (14'd0),
-    .ahb_htrans    (2'd0),
+    .fab_rst_n     (fab_rst_n),
+    .ahb_hsel      (hsel),
+    .ahb_haddr     (haddr),
+    .ahb_htrans    (htrans),
     .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'd0),
+    .ahb_hsize     (3'd2),
     .ahb_hwdata    (32'd0),
-    .ahb_hready    (1'b1),
-    .ahb_hrdata    (),
-    .ahb_hreadyout (),
-    .ahb_hresp     (),
-    .scan_en       (1'b1),
-    .test_mode     (1'b1),
+    .ahb_hready    (hready),
+    .ahb_hrdata    (hrdata),
+    .ahb_hreadyout (hreadyout),
+    .ahb_hresp     (hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -63,6 +84,48 @@ module ttr_scan_shift_tb;
     end
     return logic'((cycle >> 1) & 1);
   endfunction
+
+  // ---------------------------------------------------------------
+  // Tone count
+  // ---------------------------------------------------------------
+
+  // After the shift the block is reset in functional mode and its INFO
+  // register read over AHB. Pins change and are sampled at the falling
+  // edge, so the slave takes the address phase at the rising edge after.
+  task automatic read_tones();
+    int waits;
+
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    repeat (RESET_CYCLES) @(negedge tester_clk);
+    core_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
+    repeat (SETTLE_CYCLES) @(negedge tester_clk);
+
+    hsel   = 1'b1;
+    haddr  = 14'h004;
+    htrans = NONSEQ;
+    @(negedge tester_clk);
+    hsel       = 1'b0;
+    htrans     = IDLE;
+    data_phase = 1'b1;
+    waits      = 0;
+    while (hreadyout !== 1'b1 && waits < HANG_CYCLES) begin
+      @(negedge tester_clk);
+      waits++;
+    end
+
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || $isunknown(hrdata)) begin
+      $display("INFO read failed: ahb_hreadyout %b, ahb_hresp %b, ahb_hrdata %h after %0d cycles",
+               hreadyout, hresp, hrdata, waits);
+    end else begin
+      $display("INFO tone count %0d", hrdata);
+    end
+    @(negedge tester_clk);
+    data_phase = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------
   // Shift and compare
@@ -117,6 +180,8 @@ module ttr_scan_shift_tb;
         scan_in[c] = sequence_bit(c, cycle);
       end
     end
+
+    read_tones();
 
     // Report
     failed_chains = 0;

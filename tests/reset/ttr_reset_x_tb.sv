@@ -148,7 +148,8 @@ module ttr_reset_x_tb;
   // AHB read
   // ---------------------------------------------------------------
 
-  int reads = 0;
+  int          reads = 0;
+  logic [31:0] last_read;
 
   task automatic ahb_read(input logic [13:0] address, output logic [31:0] data, output logic error);
     int waits;
@@ -179,8 +180,9 @@ module ttr_reset_x_tb;
     if ($isunknown(hrdata)) begin
       report($sformatf("ahb_hrdata is %h at the end of the read of 0x%03h", hrdata, address));
     end
-    data  = hrdata;
-    error = hresp;
+    data      = hrdata;
+    error     = hresp;
+    last_read = hrdata;
     reads++;
     #(DRIVE_DELAY);
     data_phase = 1'b0;
@@ -222,6 +224,7 @@ module ttr_reset_x_tb;
 
     expect_read(14'h000, 32'h5454_5201,  "ID");
     expect_read(14'h004, dut.TONE_COUNT, "INFO");
+    $display("INFO tone count %0d", last_read);
     expect_read(14'h00C, 32'd0,          "STATUS");
     expect_read(14'h014, 32'd1024,       "LOOP_LEN");
     expect_read(14'h018, 32'd16,         "DUMP_LOOPS");
