@@ -20,6 +20,12 @@ TONES          := 4
 CASE_SUFFIX    := _t4
 HANDOFF_CASE   := handoff_t4
 BENCH_FILES    := t4/tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
+RESET_X_BENCH  := t4/tests/ttr_reset_x_tb.sv
+SCAN_BENCH     := t4/tests/ttr_scan_shift_tb.sv
+REPLAY_BENCH   := t4/tests/ttr_replay_tb.sv
+
+# The hand-off package says how to run its simulation again
+HANDOFF_SIM_TARGET := handoff-sim LEVEL=ttr_monitor_t4
 
 # Layout picture and sign-off record of the derivative
 PICTURE         := runs/ttr_monitor_t4_layout.png
