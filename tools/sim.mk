@@ -2,11 +2,18 @@
 # sim.mk  Scan shift, reset, tone-count and hand-off simulations
 # ---------------------------------------------------------------
 
-SIM_DIR      := build/sim
+SIM_DIR      := build/sim$(BUILD_SUFFIX)
 BENCH_FILES  ?= tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
 SIM_THREADS  ?= 2
 SIM_EXE      := poppy
 SIM_COMMAND   = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -DFUNCTIONAL
+
+# Own benches, tone count and case suffix of the level
+RESET_X_BENCH ?= tests/reset/ttr_reset_x_tb.sv
+SCAN_BENCH    ?= tests/scan/ttr_scan_shift_tb.sv
+REPLAY_BENCH  ?= tests/trace/ttr_replay_tb.sv
+TONES         ?= 3
+CASE_SUFFIX   ?=
 
 KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -15,13 +22,29 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones handoff-sim
-.PHONY: handoff-trace handoff-trace-fault power-loads
+.PHONY: handoff-trace handoff-trace-fault power-loads info-tones-fault log-events log-events-fault
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
 define sim_run
 $(SIM_COMMAND) -f $(2) $(3) --top $(1) > $(4) 2>&1; \
 status=$$?; cat $(4); exit $$status
+endef
+
+# Tone count of the level against the one in log $(1). An own bench
+# reads the INFO register and prints "INFO tone count N". The
+# testbench names its case's count, case $(2), and its runs fail where
+# the design's tone count differs from the case's.
+define info_tones
+tones=$$(sed -n 's/^INFO tone count \([0-9][0-9]*\)$$/\1/p' $(1) | sort -u | paste -s -d ' '); \
+echo "$(notdir $(1)): INFO tone count $${tones:-missing}, level $(TONES)"; \
+test "$$tones" = "$(TONES)"
+endef
+
+define case_tones
+line=$$(grep -m1 -o -E 'case $(2): [0-9]+ samples, [0-9]+ tones' $(1)); \
+echo "$(notdir $(1)): $${line:-no line of case $(2)}, level $(TONES) tones"; \
+test "$${line##* samples, }" = "$(TONES) tones"
 endef
 
 # Inverse run for a deliberate bug: it passes only when bench $(1)
@@ -58,9 +81,10 @@ endef
 
 scan-shift:
 	$(scan_chains)
-	printf '%s\n' tests/scan/ttr_scan_shift_tb.sv $(SCAN_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	printf '%s\n' $(SCAN_BENCH) $(SCAN_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  > $(SCAN_SIM_DIR)/files.f
 	$(call sim_run,ttr_scan_shift_tb,$(SCAN_SIM_DIR)/files.f,$(SCAN_OPTIONS),$(SCAN_SIM_DIR)/scan_shift.log)
+	@$(call info_tones,$(SCAN_SIM_DIR)/scan_shift.log)
 
 scan-shift-fault:
 	$(scan_chains)
@@ -70,7 +94,7 @@ scan-shift-fault:
 	test $$? -eq 1 && grep -q '^1 scan flops off the chains: u_extra_flop$$' $(SCAN_SIM_DIR)/fault/scan_chains.log
 	@echo "scan chains: flop off the chains rejected, spare passed over"
 	tclsh tests/faults/scan_cut.tcl $(SCAN_NETLIST) $(SCAN_CUT)
-	printf '%s\n' tests/scan/ttr_scan_shift_tb.sv $(SCAN_CUT) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	printf '%s\n' $(SCAN_BENCH) $(SCAN_CUT) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  > $(SCAN_SIM_DIR)/fault/files.f
 	$(call sim_run_fault,ttr_scan_shift_tb,$(SCAN_SIM_DIR)/fault/files.f,$(SCAN_OPTIONS),$(SCAN_SIM_DIR)/fault/scan_shift.log,SCAN SHIFT FAIL)
 
@@ -82,28 +106,50 @@ RESET_PATCH   := tests/faults/dec_valid_no_reset.patch
 
 reset-x:
 	@mkdir -p $(RESET_SIM_DIR)
-	printf '%s\n' tests/reset/ttr_reset_x_tb.sv $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	printf '%s\n' $(RESET_X_BENCH) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  > $(RESET_SIM_DIR)/files.f
 	$(call sim_run,ttr_reset_x_tb,$(RESET_SIM_DIR)/files.f,,$(RESET_SIM_DIR)/reset_x.log)
+	@$(call info_tones,$(RESET_SIM_DIR)/reset_x.log)
 
 reset-x-fault:
 	rm -rf $(RESET_SIM_DIR)/fault
-	mkdir -p $(RESET_SIM_DIR)/fault/rtl
-	cp $(RTL_FILES) $(RESET_SIM_DIR)/fault/rtl/
+	mkdir -p $(RESET_SIM_DIR)/fault
+	cp --parents $(RTL_FILES) $(RESET_SIM_DIR)/fault/
 	patch -p1 -d $(RESET_SIM_DIR)/fault < $(RESET_PATCH)
-	printf '%s\n' tests/reset/ttr_reset_x_tb.sv $(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)) \
+	printf '%s\n' $(RESET_X_BENCH) $(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)) \
 	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) > $(RESET_SIM_DIR)/fault/files.f
 	$(call sim_run_fault,ttr_reset_x_tb,$(RESET_SIM_DIR)/fault/files.f,,$(RESET_SIM_DIR)/fault/reset_x.log,RESET X FAIL)
+
+# The block's reset run held to four tones: the run passes, and the
+# comparison of its INFO register with the level's count must fail.
+TONES_FAULT_DIR := $(SIM_DIR)/faults/tones
+
+info-tones-fault:
+	rm -rf $(TONES_FAULT_DIR)
+	mkdir -p $(TONES_FAULT_DIR)
+	$(MAKE) --no-print-directory reset-x LEVEL=ttr_monitor TONES=4 SIM_DIR=$(TONES_FAULT_DIR) \
+	  > $(TONES_FAULT_DIR)/make.log 2>&1; \
+	status=$$?; \
+	grep -E '^(RESET X|reset_x.log:)' $(TONES_FAULT_DIR)/make.log; \
+	if [ $$status -ne 0 ] && grep -q '^RESET X PASS' $(TONES_FAULT_DIR)/make.log \
+	   && grep -q '^reset_x.log: INFO tone count 3, level 4$$' $(TONES_FAULT_DIR)/make.log; then \
+	  echo "$@: the block's three tones were rejected at a level of four, as they must"; \
+	else \
+	  echo "$@: the block's three tones were not rejected at a level of four"; exit 1; \
+	fi
 
 # ================================================================
 # Testbench at four and five tones
 # ================================================================
 # The bench takes the tone count from its case, and the block stands in
 # it with its default parameters. A copy of the bench sets TONE_COUNT;
-# the grep stops the run if the copy missed the instance.
+# the grep stops the run if the copy missed the instance. The check is
+# the block's at every level, so it reads the block's bench and RTL.
 TONES_SIM_DIR := $(SIM_DIR)/tones
 TONES_COUNTS  := 4 5
 TONES_RUNS    := handoff log_overflow short_dumps
+TONES_BENCH   := tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
+TONES_RTL     := $(sort $(wildcard rtl/*.v))
 
 bench-tones:
 	rm -rf $(TONES_SIM_DIR)
@@ -111,15 +157,16 @@ bench-tones:
 	set -e; \
 	for tones in $(TONES_COUNTS); do \
 	  bench=$(TONES_SIM_DIR)/ttr_monitor_tb_t$$tones.sv; \
-	  sed "s/^\( *\)ttr_monitor dut (/\1ttr_monitor #(.TONE_COUNT($$tones)) dut (/" $(word 1,$(BENCH_FILES)) > $$bench; \
+	  sed "s/^\( *\)ttr_monitor dut (/\1ttr_monitor #(.TONE_COUNT($$tones)) dut (/" $(word 1,$(TONES_BENCH)) > $$bench; \
 	  grep -q "ttr_monitor #(.TONE_COUNT($$tones)) dut (" $$bench; \
-	  printf '%s\n' $$bench $(word 2,$(BENCH_FILES)) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  printf '%s\n' $$bench $(word 2,$(TONES_BENCH)) $(TONES_RTL) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	    > $(TONES_SIM_DIR)/files_t$$tones.f; \
 	  for run in $(TONES_RUNS); do \
 	    log=$(TONES_SIM_DIR)/$${run}_t$$tones.log; \
 	    $(SIM_COMMAND) -f $(TONES_SIM_DIR)/files_t$$tones.f --top ttr_monitor_tb \
 	      +test=$$run +case=$${run}_t$$tones > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -q '^BENCH PASS' $$log || { tail -20 $$log; exit 1; }; \
+	    grep -q -E "case $${run}_t$$tones: [0-9]+ samples, $$tones tones" $$log || { tail -20 $$log; exit 1; }; \
 	    echo "$$run at $$tones tones: $$(grep -h 'checks passed' $$log)"; \
 	  done; \
 	done
@@ -132,7 +179,7 @@ bench-tones:
 # beside the log, so that the package can say how to run it again.
 HANDOFF_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 HANDOFF_SIM_DIR := $(SIM_DIR)/handoff
-HANDOFF_OPTIONS  = -nospecify +test=handoff
+HANDOFF_OPTIONS  = -nospecify +test=handoff +case=$(HANDOFF_CASE)
 
 handoff-sim:
 	test -f $(HANDOFF_NETLIST) || { echo "$(HANDOFF_NETLIST) is missing: run the layout first"; exit 1; }
@@ -145,6 +192,7 @@ handoff-sim:
 	  > $(HANDOFF_SIM_DIR)/handoff.log 2>&1 || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
 	grep -q '^BENCH PASS' $(HANDOFF_SIM_DIR)/handoff.log || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
 	grep -h -E '^FIGURE cycles|checks passed' $(HANDOFF_SIM_DIR)/handoff.log
+	@$(call case_tones,$(HANDOFF_SIM_DIR)/handoff.log,$(HANDOFF_CASE))
 
 # ================================================================
 # Hand-off run traced in poppy and Verilator
@@ -159,9 +207,9 @@ handoff-sim:
 # fails the target only when it can't run.
 TRACE_SIM_DIR   := $(SIM_DIR)/trace
 TRACE_PROBE     := tests/trace/ttr_trace_probe.sv
-TRACE_REPLAY    := tests/trace/ttr_replay_tb.sv
-TRACE_BENCH     := tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
-TRACE_OPTIONS   := +test=handoff
+TRACE_REPLAY     = $(REPLAY_BENCH)
+TRACE_BENCH      = $(BENCH_FILES)
+TRACE_OPTIONS    = +test=handoff +case=$(HANDOFF_CASE)
 REPLAY_TOP      := --top ttr_replay_tb
 TRACE_COMPARE   := python3 tests/trace/compare_responses.py
 VERILATOR_COMMAND = verilator --binary --timing -DFUNCTIONAL --threads 1 -j $(SIM_THREADS) \
@@ -171,18 +219,21 @@ VERILATOR_COMMAND = verilator --binary --timing -DFUNCTIONAL --threads 1 -j $(SI
 trace_records = +cycle_trace=$(2)/$(1).cycles +stimulus=$(2)/$(1).stimulus +response=$(2)/$(1).responses
 
 # Bench command $(1) traced as run $(2) in folder $(3). The run must
-# end BENCH PASS; its figures are printed.
+# end BENCH PASS at the level's tone count; its figures are printed.
 define trace_run
 $(1) $(TRACE_OPTIONS) $(call trace_records,$(2),$(3)) > $(3)/$(2).log 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
 grep -q '^BENCH PASS' $(3)/$(2).log || { tail -20 $(3)/$(2).log; exit 1; }
 @echo "$(2): $$(grep -h -E '^FIGURE cycles|checks passed' $(3)/$(2).log | tr '\n' ' ')"
+@$(call case_tones,$(3)/$(2).log,$(HANDOFF_CASE))
 endef
 
-# Replay command $(1) of run $(2)'s pins as run $(3) in folder $(4)
+# Replay command $(1) of run $(2)'s pins as run $(3) in folder $(4). The
+# replayed block's INFO register must give the level's tone count.
 define trace_replay
 $(1) +stimulus=$(4)/$(2).stimulus +response=$(4)/$(3).responses > $(4)/$(3).log 2>&1 \
   || { tail -20 $(4)/$(3).log; exit 1; }
 @echo "$(3): $$(grep -h '^replay:' $(4)/$(3).log)"
+@$(call info_tones,$(4)/$(3).log)
 endef
 
 handoff-trace:
@@ -230,8 +281,8 @@ TRACE_PATCH     := tests/faults/dec_data_low_bit.patch
 
 handoff-trace-fault:
 	rm -rf $(TRACE_FAULT_DIR)
-	mkdir -p $(TRACE_FAULT_DIR)/rtl
-	cp $(RTL_FILES) $(TRACE_FAULT_DIR)/rtl/
+	mkdir -p $(TRACE_FAULT_DIR)
+	cp --parents $(RTL_FILES) $(TRACE_FAULT_DIR)/
 	patch -p1 -d $(TRACE_FAULT_DIR) < $(TRACE_PATCH)
 	printf '%s\n' $(TRACE_BENCH) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(TRACE_PROBE) \
 	  > $(TRACE_FAULT_DIR)/rtl.f
@@ -258,7 +309,7 @@ handoff-trace-fault:
 # the RTL counts their loads. The period is the one the sign-off's
 # activity run used.
 LOADS_SIM_DIR := $(SIM_DIR)/loads
-LOADS_OPTIONS := +test=workload +period_ns=7.14
+LOADS_OPTIONS := +test=workload +case=workload$(CASE_SUFFIX) +period_ns=7.14
 
 power-loads:
 	rm -rf $(LOADS_SIM_DIR)
@@ -272,3 +323,63 @@ power-loads:
 	  || { tail -20 $(LOADS_SIM_DIR)/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(LOADS_SIM_DIR)/workload.log || { tail -20 $(LOADS_SIM_DIR)/workload.log; exit 1; }
 	grep -h -E '^FIGURE cycles|checks passed' $(LOADS_SIM_DIR)/workload.log
+	@$(call case_tones,$(LOADS_SIM_DIR)/workload.log,workload$(CASE_SUFFIX))
+
+# ================================================================
+# Power logger events of the workload and collisions runs
+# ================================================================
+# The bench's workload and collisions runs on the RTL with a module that
+# counts the power logger's events by hierarchical name. From four tones
+# a bank holds 64 dumps, so the workload's 70 dumps fill a bank, and the
+# last entry written is 255, which the collisions run reads in the cycle
+# that writes it. Each run must pass, and the target fails where a count
+# that it names is zero.
+EVENTS_SIM_DIR := $(SIM_DIR)/events
+EVENTS_MODULE  := tests/events/ttr_log_events.sv
+
+# Run $(1) on case $(1)$(CASE_SUFFIX)
+define log_events_run
+$(SIM_COMMAND) -f $(EVENTS_SIM_DIR)/files.f --top ttr_monitor_tb +test=$(1) +case=$(1)$(CASE_SUFFIX) \
+  > $(EVENTS_SIM_DIR)/$(1).log 2>&1 || { tail -20 $(EVENTS_SIM_DIR)/$(1).log; exit 1; }
+grep -q '^BENCH PASS' $(EVENTS_SIM_DIR)/$(1).log || { tail -20 $(EVENTS_SIM_DIR)/$(1).log; exit 1; }
+@echo "$(1): $$(grep -h -E '^FIGURE cycles|checks passed' $(EVENTS_SIM_DIR)/$(1).log | tr '\n' ' ')"
+@$(call case_tones,$(EVENTS_SIM_DIR)/$(1).log,$(1)$(CASE_SUFFIX))
+@grep -h '^LOG EVENTS' $(EVENTS_SIM_DIR)/$(1).log || { echo "$(1): no LOG EVENTS line"; exit 1; }
+endef
+
+# Count $(2) of run $(1), which sets status to 1 where it is zero
+define log_events_count
+count=$$(grep -h '^LOG EVENTS' $(EVENTS_SIM_DIR)/$(1).log | sed -n 's/.*$(2) \([0-9][0-9]*\).*/\1/p'); \
+echo "$(1): $(2) $${count:-missing}"; \
+[ -n "$$count" ] && [ "$$count" -gt 0 ] || status=1
+endef
+
+log-events:
+	rm -rf $(EVENTS_SIM_DIR)
+	mkdir -p $(EVENTS_SIM_DIR)
+	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(EVENTS_MODULE) \
+	  > $(EVENTS_SIM_DIR)/files.f
+	$(call log_events_run,workload)
+	$(call log_events_run,collisions)
+	@status=0; \
+	$(call log_events_count,workload,power bank fills); \
+	$(call log_events_count,collisions,read in its write cycle); \
+	exit $$status
+
+# At the block's three tones neither event can happen, so the target
+# must fail there and name both counts.
+EVENTS_FAULT_DIR := $(SIM_DIR)/faults/events
+
+log-events-fault:
+	rm -rf $(EVENTS_FAULT_DIR)
+	mkdir -p $(EVENTS_FAULT_DIR)
+	$(MAKE) --no-print-directory log-events LEVEL=ttr_monitor SIM_DIR=$(EVENTS_FAULT_DIR) \
+	  > $(EVENTS_FAULT_DIR)/make.log 2>&1; \
+	status=$$?; \
+	grep -E '^(workload|collisions):' $(EVENTS_FAULT_DIR)/make.log; \
+	if [ $$status -ne 0 ] && grep -q '^workload: power bank fills 0$$' $(EVENTS_FAULT_DIR)/make.log \
+	   && grep -q '^collisions: read in its write cycle 0$$' $(EVENTS_FAULT_DIR)/make.log; then \
+	  echo "$@: the block's runs were rejected on both counts, as they must"; \
+	else \
+	  echo "$@: the block's runs were not rejected on both counts"; exit 1; \
+	fi
