@@ -511,14 +511,20 @@ with the figure that bounds it.
   93%), and all 20 of the control set are caught. The survivors leave
   out the reset of ``u_demod.mid7`` and of the first acknowledge
   synchronizer flop. The bench README argues that neither can change a
-  port within the specification.
+  port within the specification. The four-tone derivative
+  ``ttr_monitor_t4``, with its twelve runs on the ``_t4`` cases, leaves
+  the same two survivors of its full draw (28 of 30 caught) and catches
+  all 20 of its control draw. Both flops lie in units that the
+  derivative shares unchanged, and the argument does not depend on the
+  tone count, so no further test was written for them.
 - The symbol loop cannot follow a beacon with fewer than four samples per
   symbol, the limit of ``SYM_FREQ`` (0x40000000). At one sample per core
   cycle that is at most 35 Msymbol/s.
 - The kit's density rules were not run and the block carries no metal
   fill. The chip's fill step must cover the whole die of 2.37 mm2.
-- At 4 and 5 tones only three bench runs are simulated (hand-off,
-  overflow and short dumps), against twelve at 3 tones, and only the
+- At 5 tones only three bench runs are simulated (hand-off, overflow
+  and short dumps), against twelve at 3 tones and at 4 tones, where the
+  derivative ``ttr_monitor_t4`` runs them on its own cases. Only the
   3-tone block is signed off. The 4-tone design was synthesized to 49,567
   logic cells in run 01 and laid out in the trial run 02, both before the
   clock gates.
