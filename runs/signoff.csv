@@ -29,3 +29,18 @@ ttr_monitor_eco,setup_slack_ns,0.447225
 ttr_monitor_eco,synth_cells,44374
 ttr_monitor_eco,timed_endpoints,28079
 ttr_monitor_eco,wire_length_um,2.49719e+06
+ttr_monitor_t4,bench_cycles,58642
+ttr_monitor_t4,bench_samples_per_cycle,1
+ttr_monitor_t4,cell_area_um2,846341
+ttr_monitor_t4,core_area_um2,2.41965e+06
+ttr_monitor_t4,die_area_um2,2.49389e+06
+ttr_monitor_t4,excepted_endpoints,378
+ttr_monitor_t4,exceptions,32
+ttr_monitor_t4,hold_slack_ns,0.082597
+ttr_monitor_t4,max_delays_ns,7.14
+ttr_monitor_t4,period_ns,7.14
+ttr_monitor_t4,power_mw,15.9156
+ttr_monitor_t4,setup_slack_ns,0.598153
+ttr_monitor_t4,synth_cells,47691
+ttr_monitor_t4,timed_endpoints,30498
+ttr_monitor_t4,wire_length_um,2.70559e+06

@@ -36,8 +36,9 @@ CHECK_PIN_SHAPES :=
 CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'
 
 # Own checks of this level only
-LEVEL_CHECKS       := derivative-check
-LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault
+LEVEL_CHECKS       := derivative-check cases-check log-events
+LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault cases-check-fault model-selftest-fault \
+                      log-events-fault info-tones-fault
 
 # Landing checks of this level: the bench's runs without mutants and
 # coverage, which the full sign-off runs, and the outline's fault
