@@ -24,6 +24,8 @@ define run_equivalence
 	EQUIVALENCE_DEF=$(abspath $(2)) EQUIVALENCE_NETLIST=$(1)/in/layout.v \
 	  openroad -exit -no_init tools/equivalence/netlist.tcl > $(1)/netlist.log 2>&1
 	cp tools/equivalence/layout.yaml $(1)/job.yaml
+	echo "verilog_design1_top: $(DESIGN)" >> $(1)/job.yaml
+	echo "verilog_design2_top: $(DESIGN)" >> $(1)/job.yaml
 	echo "liberty_files: [$(subst $(equivalence_space),$(equivalence_comma)$(equivalence_space),$(strip $(EQUIVALENCE_LIBS)))]" >> $(1)/job.yaml
 	echo "threads: $(EQUIVALENCE_THREADS)" >> $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; \
