@@ -217,7 +217,9 @@ overflow-map: routed-def
 # Faulty inputs
 # ================================================================
 # Each own check must reject a known bad input. This target passes
-# only when all do.
+# only when all do. The damaged layout moves one pin by a track, which
+# the block's pin shapes reject; a level without them must reject the
+# east pins that the wider die leaves inside its edge.
 script-faults: placed-def
 	@mkdir -p $(CI_DIR)/faults
 	INSERTION_LEFS='$(CHECK_LEFS)' INSERTION_LIBS='$(CHECK_LIBS)' \
@@ -238,7 +240,8 @@ script-faults: placed-def
 	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
-	grep -q 'FAULT  pin ahb_haddr\[0\] at Metal2 899.420 ' $(CI_DIR)/faults/check_placed.log
+	$(if $(CHECK_PIN_SHAPES),grep -q 'FAULT  pin ahb_haddr\[0\] at Metal2 899.420 ',grep -q 'MISS   dec_data\[0\] on the inside edge, east expected') \
+	  $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
 	SPARE_LEFS='$(CHECK_LEFS)' SPARE_BASE_DEF=$(PLACED_DEF) SPARE_EXTRA_FLOP=1 SPARE_DEF=$(CI_DIR)/faults/3_place_spares.def \
 	  openroad -exit -no_init tests/cases/spare_cells.tcl > $(CI_DIR)/faults/spare_cells.log 2>&1
