@@ -23,7 +23,12 @@ groups are gated by their load conditions, and the spare-cell groups are
 placed by the flow (section 12). On the workload the block draws
 15.53 mW against 17.95 mW in release 1.2 (section 5).
 
-The figures come from the layout of commit ca36ae9 (final DEF md5
+Release 1.4 adds the four-tone derivative ``ttr_monitor_t4``, a second
+hard macro with the same ports and its own outline (section 13), and
+keeps ``ttr_monitor`` as release 1.3 released it, rebuilt to the same
+final DEF. Sections 1 to 12 describe ``ttr_monitor``.
+
+The block's figures come from the layout of commit ca36ae9 (final DEF md5
 8f7dc30b). Run 23 signed it off and recorded its figures, and run 24
 rebuilt commit c26e6d6 from a clean checkout to the same final DEF and
 ran the project's own checks on it. Each figure names its run. A few
@@ -524,10 +529,9 @@ with the figure that bounds it.
   fill. The chip's fill step must cover the whole die of 2.37 mm2.
 - At 5 tones only three bench runs are simulated (hand-off, overflow
   and short dumps), against twelve at 3 tones and at 4 tones, where the
-  derivative ``ttr_monitor_t4`` runs them on its own cases. Only the
-  3-tone block is signed off. The 4-tone design was synthesized to 49,567
-  logic cells in run 01 and laid out in the trial run 02, both before the
-  clock gates.
+  derivative ``ttr_monitor_t4`` runs them on its own cases. The 3-tone
+  block and the 4-tone derivative are signed off, and no 5-tone design
+  was synthesized.
 - The block holds 41,622 logic cells and 5,412 registers after synthesis
   (run 23), 34% more than the estimate of about 31,000 cells. Placed,
   without fill, release 1.3 holds 52,698 cells of 787,794 um2 with the
@@ -632,3 +636,101 @@ A metal-only change uses them on the routed database as follows.
 - Run the sign-off command with a ``[frozen]`` table that keeps the base
   layers and the placement against this release, and the timing and
   equivalence checks of the changed function.
+
+13. Four-tone derivative
+========================
+
+``ttr_monitor_t4`` is the block with four ranging tones, delivered in
+release 1.4 as a hard macro of its own beside ``ttr_monitor``. Its ports,
+pin layers, clocks, modes, constraints and budgets are the block's, and
+its views are built by ``make views LEVEL=ttr_monitor_t4`` into
+``build/flow_t4/views`` under the cell name ``ttr_monitor_t4``, so both
+macros can stand in one library. The register map is the block's, with a
+fourth tone's registers and ``INFO`` reading 4 (interface description).
+The derivative's abstract view is ``views/ttr_monitor_t4.lef``, which its
+later releases must rebuild. The figures below come from run 27 unless
+another run is named.
+
+13.1 Outline and pins
+---------------------
+
+The die is 1,929.12 x 1,292.76 um (2,493,889 um2) and the core
+(12.00, 11.34) to (1917.12, 1281.42) um. The pins are on the block's
+edges and layers but not at its places, since the pin placer places them
+within the regions of the following table.
+
+==========  ===========================================  ======================  ========
+Edge        Ports                                        Pins within (um)        Layer
+==========  ===========================================  ======================  ========
+north       ``fab_clk``, ``fab_rst_n``, ``ahb_*``        x 817.44 to 1105.44     Metal2
+south       ``scan_en``, ``test_mode``, ``scan_*``       x 816.48 to 1112.16     Metal2
+west        ``core_clk`` (y 610.26), ``core_rst_n``,     y 150.78 to 785.82      Metal3
+            ``dc_*``
+east        ``dec_*``, ``irq``                           y 512.82 to 773.22      Metal3
+==========  ===========================================  ======================  ========
+
+13.2 Power grid and feed points
+-------------------------------
+
+The grid is the block's plan in the derivative's core: 24 VSS and 24 VDD
+TopMetal1 straps of 4.0 um at 75.6 um per pair over the full core height,
+the first VSS strap centred at x = 64.32 um, and 20 pairs of Metal5
+straps. It was analysed as the block was, with the chip's horizontal
+TopMetal2 straps alternating VDD and VSS at a 100 um pitch, which gives
+168 feed points on VDD at y = 50 + 200 k um and 144 on VSS at
+y = 150 + 200 k um (``signoff/ttr_monitor_t4.power.toml``). The static
+drop on the workload is 0.063% (0.758 mV) on VDD and 0.046% (0.549 mV)
+on VSS, both at the west core edge.
+
+13.3 Clocks
+-----------
+
+The clock plan is the block's (section 3). The register tree is deeper
+in the larger core, so the SRAM clock pins lead the mean register by
+more than in the block. The insertion delays and leads measured by
+``make insertion-delay`` are given in the following table.
+
+====================================  ==========  ==========
+Figure                                Slow        Fast
+====================================  ==========  ==========
+``core_clk``, latest sink             2.048 ns    0.884 ns
+``core_clk``, mean register           1.975 ns    0.847 ns
+``fab_clk``, latest sink              0.999 ns    0.423 ns
+SRAM clock pins                       0.714 to    0.323 to
+                                      0.735 ns    0.331 ns
+lead, ``u_dlog0``, port A             1.261 ns    0.523 ns
+lead, ``u_dlog1``, port A             1.258 ns    0.523 ns
+lead, ``u_plog0``, port A             1.260 ns    0.523 ns
+lead, ``u_plog1``, port A             1.254 ns    0.519 ns
+lead, ``u_surv0``, port A and B       1.240 ns    0.516 ns
+lead, ``u_surv1``, port A and B       1.242 ns    0.518 ns
+====================================  ==========  ==========
+
+The skew at the port registers is 77 ps on ``core_clk`` and 49 ps on
+``fab_clk`` at the slow corner.
+
+13.4 Power
+----------
+
+The specification gives no power target for the derivative. On its own
+workload, the four-tone case of the testbench's workload run (58,642 core
+cycles, 418.7 us), the sign-off command gives 15.916 mW at the typical
+corner: 3.509 mW in the clock, 7.565 mW in the registers, 4.690 mW in
+combinational logic and 0.152 mW in the SRAMs. The split by unit from
+``make power-analysis`` sums to that figure. A tone correlator draws
+1.216 to 1.330 mW, 7.6% to 8.4% of the total, and the four together
+5.062 mW (31.8%). In release 1.3's block each of the three draws 1.352 to
+1.417 mW (8.7% to 9.1%) on the three-tone workload (53,508 cycles,
+382.0 us). The four-tone workload runs 10% longer, so the same work per
+tone gives a lower mean power: over its workload a correlator uses
+530 nJ in the derivative and 526 nJ in the block.
+
+13.5 Views and hand-off
+-----------------------
+
+``make handoff LEVEL=ttr_monitor_t4`` builds the derivative's views and
+collects its package in ``build/handoff_t4``, with the testbench's
+hand-off run on the netlist view reading the four-tone case
+``handoff_t4``. The spare-cell groups follow section 12 in the
+derivative's core, 117 groups on a 13 x 9 grid. The timing views are
+written and checked as in section 1, one corner per session.

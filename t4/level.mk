@@ -40,7 +40,8 @@ LEVEL_CHECKS       := derivative-check cases-check log-events
 LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault cases-check-fault model-selftest-fault \
                       log-events-fault info-tones-fault
 
-# Landing checks of this level: the bench's runs without mutants and
-# coverage, which the full sign-off runs, and the outline's fault
-CI_SIGNOFF_CHECKS := lock,design,bench
+# Landing checks of this level: the bench, its mutants and coverage
+# without the planted faults, which the full sign-off runs, and the
+# outline's fault
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_LEVEL_FAULTS   := outline-fault
