@@ -362,15 +362,16 @@ worst-paths-faults: routed-def
 	test $$? -eq 1 && grep -q '^FAIL no port matches scan_input\*' $(CI_DIR)/faults/worst_paths_from.log
 	@echo "worst paths: ports that match nothing rejected"
 
-# The overflow map rejects a damaged congestion report and one whose
-# count differs from the log's.
+# The overflow map rejects a damaged congestion report, and the final
+# report with one more edge than the log counts.
 overflow-map-faults: routed-def
 	@mkdir -p $(CI_DIR)/faults
 	python3 scripts/overflow_map.py --report tests/cases/overflow_bad.rpt --def $(ROUTED_DEF) \
 	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_box.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL unreadable bbox' $(CI_DIR)/faults/overflow_box.log
 	@echo "overflow map: damaged report rejected"
-	python3 scripts/overflow_map.py --report $(REPORT_DIR)/congestion_post_recover_power.rpt --def $(ROUTED_DEF) \
+	cat $(REPORT_DIR)/congestion.rpt tests/cases/overflow_extra.rpt > $(CI_DIR)/faults/congestion_extra.rpt
+	python3 scripts/overflow_map.py --report $(CI_DIR)/faults/congestion_extra.rpt --def $(ROUTED_DEF) \
 	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_count.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL .* overflowed edges and' $(CI_DIR)/faults/overflow_count.log
-	@echo "overflow map: report of another route rejected"
+	@echo "overflow map: report with an edge the log does not count rejected"
