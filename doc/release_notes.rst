@@ -6,7 +6,71 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds ``ttr_monitor_t4``, the monitor with four ranging tones,
+as a second hard macro with the block's ports and its own outline, and
+keeps ``ttr_monitor`` as release 1.3 released it. Both macros come from
+one RTL commit, whose units are release 1.3's. No bench run failed at
+four tones, so the RTL is unchanged and the block's final DEF equals that
+of runs 23 and 24. The signing run is run 28, a new clone built with
+``make signoff`` into an empty build folder with the locked limits
+beside it, which signs off both levels.
+
+1.1 Changes
+-----------
+
+The changes against release 1.3 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Derivative                 ``ttr_monitor_t4`` at ``TONE_COUNT`` = 4, its top
+                           written by ``make derivative-files`` from the
+                           block's with only its name and tone count changed;
+                           own flow settings, sign-off configuration, build
+                           folders and hand-off package (``LEVEL=ttr_monitor_t4``)
+Outline                    1,929.12 x 1,292.76 um, a 1.5:1 core at 51.76% of
+                           the derivative's gated netlist (specification,
+                           section 12)
+Floorplan                  the block's arrangement, with a channel of 19.20 um
+                           east of each survivor SRAM kept free of cells, and
+                           pins placed within edge regions
+Abstract view              ``views/ttr_monitor_t4.lef``, which later releases
+                           of the derivative must rebuild
+Verification               four-tone cases from the reference model, checked
+                           with the locked ones against the generator; copies
+                           of the benches checked against their sources; every
+                           own run checks the tone count that the design
+                           reports; bank fills and entry-255 collisions counted
+Checks                     the placed-layout check holds the derived outline;
+                           ``make signoff`` signs off both levels and compares
+                           the block's final DEF with release 1.3's
+``ttr_monitor``            unchanged: RTL, constraints, flow settings and final
+                           DEF (md5 8f7dc30b) are release 1.3's
+=========================  ====================================================
+
+1.2 Sign-off
+------------
+
+Run 27 gave SIGNOFF PASS on the derivative in the working build folder
+and recorded its figures, and the integration notes give those that the
+chip needs (section 13). Run 28 is the signing run of both levels.
+
+1.3 Open points
+---------------
+
+- Global routing of the derivative leaves one edge of Metal2 one track
+  above its adjusted capacity, with free tracks, in a dense cluster of the
+  mixer's adders (run 26); detailed routing ends with no violation.
+- The derivative's survivor channels did not decide its overflow: a trial
+  without them also ended with one edge, none beside an SRAM (run 26).
+- The derivative's bench copy and four-tone cases are held by the
+  project's own checks, not by the lock.
+- The open points of release 1.3 stand for both macros.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is a new implementation of release 1.2's function that draws
@@ -18,7 +82,7 @@ rebuilt unchanged. Placement, clock trees and routing are new. The
 signing run is run 24, a new clone of commit c26e6d6 built with ``make
 signoff`` into an empty build folder with the locked limits beside it.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.2 are given in the following table. Each
@@ -54,7 +118,7 @@ and ``u_demod.increment_due``, and three registers load in other cycles
 than before or only after an operand moved, with every port's behaviour
 kept ("TT&R monitor clock gating changes").
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 24 gave SIGNOFF PASS with ``lock``, ``rebuilt`` and ``goals``
@@ -75,7 +139,7 @@ IR drop, worst rail      0.056%              0.090%
 cell area                779,818 um2         787,794 um2
 =======================  ==================  ==================
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 Global routing leaves 124 overflowed edges in 52 gcells (one in release
@@ -84,7 +148,7 @@ tracks, and detailed routing ends clean. The worst hold slack is +0.084 ns. The 
 points of release 1.2 stand, except the seed fault of release 1.1's frozen
 bench, which is no longer at the head of the project.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
@@ -97,7 +161,7 @@ signing run is run 20 of the table of runs, a new clone of commit 104c362
 built with ``make signoff`` into an empty build folder with the locked
 limits beside it, which signed off both levels.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.1 are given in the following table.
@@ -132,7 +196,7 @@ No register or port is added by the change. The RTL change adds one gate
 (the request's condition) and moves one flop's input, and the recoded
 state machine keeps its three bits.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 20 gave SIGNOFF PASS on both levels with the lock compared:
@@ -157,7 +221,7 @@ IR drop, worst rail                0.056%              0.056%
 placed cells                       50,095              51,291
 =================================  ==================  ==================
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 The following points are open in release 1.2. None fails a check.
@@ -194,7 +258,7 @@ The following points are open in release 1.2. None fails a check.
 Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
 any later commit still gives its final DEF.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -204,7 +268,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -242,7 +306,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -266,7 +330,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-3.3 Open points
+4.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -290,7 +354,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -302,7 +366,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-4.1 Delivered
+5.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -326,18 +390,18 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
 main and extra DRC rules. The project's own checks passed, and the
 placed-layout check reported one target missed, the starting utilization
-(section 2.3). The release bars of the sign-off command, run on the same
+(section 5.3). The release bars of the sign-off command, run on the same
 build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-4.3 Open points
+5.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

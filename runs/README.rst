@@ -2,15 +2,15 @@
 .. README.rst  Table of runs of ttr_monitor
 .. ---------------------------------------------------------------
 
-=================
-Runs of the block
-=================
+==========================
+Runs of the two macros
+==========================
 
 1. Table of runs
 ================
 
-Each run that decided something is listed in the following table, with a
-record of its own. Slacks are at the slow corner (1.08 V, 125 C) in the
+Each run that decided something is listed in the following tables, one
+for each level, with a record of its own. Slacks are at the slow corner (1.08 V, 125 C) in the
 functional mode, with 5% OCV and the specification's uncertainties. Hold is
 the worst of the slow and fast corners. Overflow is the count of
 overflowed global-route edges, and DRC the count of markers. Area is the
@@ -43,6 +43,17 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 22     ca36ae9   power checks   +0.370      0         +0.084      n/a       not run    n/a             ``22_power_changes.rst``
 23     5fb15c4   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``23_recorded.rst``
 24     c26e6d6   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``24_release.rst``
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+
+The runs of the four-tone derivative ``ttr_monitor_t4`` are given in the
+following table, with the same columns.
+
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC        Area (um2)      Record
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+25     2aecda2   synthesis      -1.68 est.  -425.3    n/a         n/a       n/a        687,026         ``25_t4_synthesis.rst``
+26     30cc07e   global route   n/a         n/a       n/a         1         not run    n/a             ``26_t4_floorplan.rst``
+27     59feaa0   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``27_t4_recorded.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -90,13 +101,19 @@ folder and recorded its figures, and run 24 rebuilt it from a new clone
 with the locked limits beside it. Their final DEF files are equal byte
 for byte.
 
+Runs 25 to 28 are release 1.4. Run 25 synthesized the derivative, whose
+netlist set its outline, and run 26 judged its floorplan at global route
+with and without the channels beside the survivor SRAMs. Run 27 laid it
+out in the working build folder and recorded its figures.
+
 2. Recorded figures
 ===================
 
 ``signoff.csv`` holds the main figures of run 23 for ``ttr_monitor``,
 written by the sign-off command with ``--record``, since release 1.3's
 new layout moved power, setup slack and area by more than 2%. Run 24 met
-them again, and later runs are held to them within 2%. The rows of
+them again, and later runs are held to them within 2%. The rows of ``ttr_monitor_t4``
+are those of run 27. The rows of
 ``ttr_monitor_eco`` are those of run 19; that level retired with release
 1.3 and no configuration reads them. Earlier figures are in the git
 history of the file.
@@ -104,8 +121,11 @@ history of the file.
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23 and
-24), drawn by ``make picture`` with the spare groups marked in yellow.
+``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23
+and 24), drawn by ``make picture`` with the spare groups marked in
+yellow, and ``ttr_monitor_t4_layout.png`` the final layout of the
+derivative (run 27), drawn by ``make picture
+LEVEL=ttr_monitor_t4``.
 ``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, and
 ``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and
 17 share.

@@ -45,3 +45,6 @@ LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault cases-check-fault mod
 # outline's fault
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_LEVEL_FAULTS   := outline-fault
+
+# Sign-off excerpt of the signing run in the hand-off package
+SIGNOFF_EXCERPT := runs/28_t4_signoff_excerpt.txt

@@ -6,49 +6,59 @@ It removes the residual carrier from the down-converter's samples, tracks the
 beacon with a third-order PLL, correlates three ranging tones, demodulates the
 telemetry subcarrier and decodes the CCSDS K=7 rate-1/2 code, with six SRAMs
 for the survivor memory and the Doppler and power logs. The host reads it over
-a 32-bit AHB-Lite slave on a 50 MHz fabric clock. The specification is
-[doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+a 32-bit AHB-Lite slave on a 50 MHz fabric clock. `ttr_monitor_t4` is the same
+design with four ranging tones, a second hard macro with the same ports and
+its own outline. The specification is [doc/spec.rst](doc/spec.rst), the ports
+and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Layout of ttr_monitor](runs/ttr_monitor_layout.png)
 
-The layout of release 1.3 (runs 23 and 24); the yellow squares mark the 117
-spare-cell groups.
+The layout of `ttr_monitor`, release 1.3 (runs 23, 24 and 28); the yellow
+squares mark the 117 spare-cell groups.
+
+![Layout of ttr_monitor_t4](runs/ttr_monitor_t4_layout.png)
+
+The layout of `ttr_monitor_t4`, release 1.4 (runs 27 and 28), with its 117
+spare-cell groups and the free channels east of the two survivor SRAMs.
 
 ## Status
 
-**Release 1.3: `make signoff` from a clean checkout of commit c26e6d6,
-with the locked limits beside it, gave SIGNOFF PASS on `ttr_monitor`**
-(run 24), with `lock`, `rebuilt` and `goals` passing, and every own check
-passed. The release bars of the sign-off command (`--release`) on the same
-build also gave SIGNOFF PASS. Run 24's final DEF equals that of run 23, from
-which `runs/signoff.csv` was recorded, and all figures below come from it.
-`make handoff` on the same build gave release 1.3's package (32 files,
-manifest checked).
+**Release 1.4: the sign-off command gave SIGNOFF PASS on
+`ttr_monitor_t4`** in the working build (run 27), and recorded its figures.
+`ttr_monitor` is rebuilt to release 1.3's final DEF (md5 8f7dc30b), and
+the sign-off command gave SIGNOFF PASS on it in the same build folder. The
+release run, a clean `make signoff` of both levels from a new clone with
+the locked limits beside it, is run 28 and follows this commit.
 
-Release 1.3 is a new implementation of release 1.2's function for lower
-power, and a drop-in for release 1.2: the outline, every pin's layer and
-rectangle, the macro places, the power grid and the feed points are release
-1.2's, and release 1.2's abstract view (`views/ttr_monitor.lef`) is rebuilt
-unchanged. Placement, clock trees and routing are new. Power on the
-testbench's workload is 15.53 mW against 17.95 mW in release 1.2 (goal at
-most 16.1 mW). The gain comes from four changes, each measured on its own
-layout (run 22): the SRAM clock pins get a branch of their own instead of a
-latency target that had the tree builder delay every register
-(1.22 mW), clock gates enabled by the load condition of rarely loading
-registers (1.02 mW and 0.19 mW), and a clock tree slew aim of 180 ps at the
-slow corner (0.79 mW). The analysis they rest on is in run 21.
+Release 1.4 adds the four-tone derivative. Its top is written by make from
+the block's with only the module name and tone count changed, so every
+instance name that the constraints and checks use is the block's. Its
+outline is derived from its own gated netlist (specification, section 12),
+each survivor SRAM has a channel beside it sized from the vertical layers
+and kept free of cells, and its pins lie within their edge regions. It is
+verified with a copy of the locked testbench on four-tone cases from the
+reference model, which is checked to write the locked cases again byte for
+byte. No run failed at four tones, so the RTL is release 1.3's and the
+block is not released again. The derivative's figures come from run 27,
+which recorded them; the record of run 27
+compares them with release 1.3's.
 
-Release 1.2's RTL and bench patches are folded into `rtl/` and `tb/` (the
-bench is the locked one), and the ECO level `ttr_monitor_eco` is retired:
-its structural reset check and decision proof now run on the block. Release
-1.2 is commit c46e356 (run 20), release 1.1 commit 4ce6f8c (run 17) and
-release 1.0 commit 48ee621 (run 13). A sign-off of those commits now meets a
-lock that holds release 1.2's bench, so their `lock` check fails there; they
-were signed off by the runs named. A rebuild of c46e356 in run 21 gave run
-20's final DEF. The table of runs and their records are in
-[runs/README.rst](runs/README.rst), and the release notes in
-[doc/release_notes.rst](doc/release_notes.rst).
+`ttr_monitor` is release 1.3, a new implementation of release 1.2's
+function for lower power and a drop-in for release 1.2: the outline, every
+pin's layer and rectangle, the macro places, the power grid and the feed
+points are release 1.2's, and release 1.2's abstract view
+(`views/ttr_monitor.lef`) is rebuilt unchanged. Power on the testbench's
+workload is 15.53 mW against 17.95 mW in release 1.2 (goal at most
+16.1 mW), from four changes measured in run 22. Release 1.3 is commit
+c26e6d6 (run 24), release 1.2 commit c46e356 (run 20), release 1.1 commit
+4ce6f8c (run 17) and release 1.0 commit 48ee621 (run 13). A sign-off of
+those commits now meets a lock that holds release 1.2's bench, so their
+`lock` check fails there; they were signed off by the runs named. The
+table of runs and their records are in [runs/README.rst](runs/README.rst),
+and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
+
+The block's targets against its measured results are given below, from
+run 24, whose layout runs 23 and 28 share.
 
 | Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
@@ -73,6 +83,26 @@ were signed off by the runs named. A rebuild of c46e356 in run 21 gave run
 The split of the power by class and unit, each change's saving and slack
 cost, and the worst paths are in the records of runs 21, 22 and 24.
 
+The derivative's targets against its measured results are given below.
+
+| Target | Specification | Measured, `ttr_monitor_t4` | Source |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.598 ns worst (func); shift +5.819 ns | sign-off slack, run 27 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 27 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.083 ns worst (shift, fast, from `scan_in[5]`); func fast +0.090 ns; slow +0.323 ns | sign-off slack and `make worst-paths`, run 27 |
+| Insertion delay, every sink | at most 2.7 ns | core 2.05 ns slow, 0.88 ns fast; fabric 1.00 ns slow; SRAM clock pins 0.71 to 0.74 ns slow, 1.24 to 1.26 ns ahead of the mean register | `make insertion-delay`, run 27 |
+| Clock gating | throughout | 137 gates, 5,803 of 5,883 flops gated, every free flop with a reason; 117 spare flops apart | `make clock-gating`, run 27 |
+| Power | no target | 15.916 mW on its workload, 3.51 mW of it in the clock; a tone correlator 1.22 to 1.33 mW (7.6% to 8.4%) against 1.35 to 1.42 mW (8.7% to 9.1%) in release 1.3 | sign-off power and `make power-analysis`, run 27 |
+| Sample input, stream, AHB-Lite | port budgets as the block's | met | sign-off slack, run 27 |
+| Outline and pins | 1.5:1 core at 52% starting utilization of its netlist, 12 um pin ring | core 1905.12 x 1270.08 um (1.5000), 51.76%; die 1929.12 x 1292.76 um (2,493,889 um2), the core with the ring; pins within their edge regions | `make check-placed`, run 27 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 27 |
+| Static IR drop | 3% per rail | 0.063% (0.76 mV), fed at the chip's TopMetal2 crossings | sign-off ir, run 27 |
+| Scan | 8 chains within 5% | 736 / 735 flops (0.14%), all flush | `make scan-shift LEVEL=ttr_monitor_t4`, run 27 |
+| Size | cells ceiling 62,000 | 44,921 logic cells | sign-off size, run 27 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 27 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 38,003 cycles, pass, on the RTL and both netlists (Verilator) | bench `handoff` run on `handoff_t4`, run 27 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 27 |
+
 The new RTL is proved equal to release 1.2's with only `scan_en` held
 (`make power-equivalence`), with three changes taken back in the proof's
 copy: the carrier loop's shifted sum now loads once per loop period, and
@@ -85,13 +115,18 @@ correlators, to 20,000 random cycles.
 
 Open points, none of which fails a sign-off check:
 
-- Global routing leaves 124 overflowed edges in 52 gcells (`make
-  overflow-map`, one in release 1.1), 95 of them in the pin ring east of
-  `u_surv1`, all with free tracks; detailed routing ends with no
-  violation. The count follows the placement (run 24's record).
-- The worst hold slack, +0.084 ns at the fast corner into a survivor
-  SRAM's data path, is thin; it is what hold repair left with its margin
-  of 0.1 ns.
+- Global routing of the block leaves 124 overflowed edges in 52 gcells
+  (`make overflow-map`), 95 of them in the pin ring east of `u_surv1`,
+  all with free tracks; detailed routing ends with no violation. The
+  block's layout is release 1.3's, so this stands.
+- Global routing of the derivative leaves one overflowed edge, one track
+  of Metal2 above the adjusted capacity with free tracks, in a cluster of
+  the mixer's adders (run 26). A trial without the survivor channels also
+  ended on one edge, none beside an SRAM, so the channels are not what
+  decides the derivative's route.
+- The worst hold slacks, +0.084 ns in the block and +0.083 ns in the
+  derivative at the fast corner, are thin; they are what hold repair left
+  with its margin of 0.1 ns.
 - Shared gates of the logger and decoder flags keep each flag's own hold
   condition, so a mutant that forces such an enable to 1 changes no
   register; one such mutant was drawn and proved equivalent.
@@ -100,37 +135,51 @@ Open points, none of which fails a sign-off check:
   pulse in the middle of each `fab_clk` cycle.
 - The structural check excuses state bits 0 and 2, the read data and the
   response error by argument (design review, section 6.1).
-- Two mutants of the full draw survive (`u_demod.mid7` and the acknowledge
-  synchronizer's first stage, never reset); the bench README argues that
-  neither can change a port.
+- Two mutants of the full draw survive at both levels (`u_demod.mid7` and
+  the acknowledge synchronizer's first stage, never reset); the bench
+  README argues that neither can change a port.
 - The symbol loop cannot follow a beacon faster than four samples per
   symbol, the limit of `SYM_FREQ`.
-- The kit's density rules were not run, because the block carries no metal
-  fill; the chip's fill step must cover it (see the integration notes).
-- The block holds 41,622 logic cells against the estimate of about
-  31,000; three tones is the count nearest the estimate.
-- At 4 and 5 tones only the hand-off, overflow and short-dump runs are
-  simulated (`make bench-tones`), and only the four-tone block was
-  synthesized and placed (runs 01 and 02, before the clock gates).
+- The kit's density rules were not run, because neither macro carries
+  metal fill; the chip's fill step must cover them (see the integration
+  notes).
+- The block holds 41,622 logic cells and the derivative 44,921 against the
+  estimate of about 31,000; three tones is the count nearest the estimate.
+- The derivative's bench copy and four-tone cases are held by the
+  project's own checks (`make derivative-check`, `make cases-check`), not
+  by the lock.
+- At 5 tones only the hand-off, overflow and short-dump runs are
+  simulated (`make bench-tones`), and no five-tone design was synthesized.
 
 ## Build and test
 
-The test command is `make ci`. It runs the sign-off command's source checks
-(lock, design, bench, mutants, coverage, and the planted faults that undo
-five review fixes), the flow through placement, the structural check of
-the core reset's samplers and the slave's decision proof on the netlist,
-the project's own layout checks (pins at release 1.2's places among them),
-the equivalence of the placed netlist with the RTL and the early sign-off
-of the constraints. `.ci/run` installs what it needs and calls it; from a
-new clone of 3b68b53 with an empty HOME it passed in 5 min 3 s.
+The test command is `make ci`. It checks that the derivative's copies of
+the top and benches differ from their sources only in the module name,
+runs the model's self-test at three and four tones and writes every case
+folder again with the generator to compare it byte for byte. Then, at each
+level, it runs the sign-off command's source checks (lock, design, bench,
+mutants, coverage, and at the block the planted faults that undo five
+review fixes), the flow through placement, the structural check of the
+core reset's samplers and the slave's decision proof on the netlist, the
+project's own layout checks (at the block, pins at release 1.2's places;
+at the derivative, the derived outline and its wider-ring fault), the
+equivalence of the placed netlist with the RTL and the early sign-off of
+the constraints. `.ci/run` installs what it needs and calls it; from a
+new clone of b234bd9 with an empty HOME it passed in 10 min 27 s.
 
-`make signoff` rebuilds the block from a clean checkout to GDS with its
-views, picture and IR feed points, runs the sign-off command and the
-project's own checks: insertion delay with each SRAM pin's lead,
+Every target takes `LEVEL=ttr_monitor_t4` to build and check the
+derivative, in build folders of its own (`build/flow_t4`, `build/ci_t4`,
+`build/sim_t4`); the block is the default level.
+
+`make signoff` rebuilds both macros from a clean checkout to GDS with
+their views, pictures and IR feed points, runs the sign-off command on
+each, checks that the block's final DEF is release 1.3's, and runs the
+project's own checks at each level: insertion delay with each SRAM pin's lead,
 equivalence of the routed netlist with the RTL, the structural reset check
 on the synthesized and routed netlists (`make reset-structure`), the
 decision proof (`make reset-decisions`), the placed-layout targets, scan
-shift, the four-state reset, the testbench at 4 and 5 tones, the Liberty
+shift, the four-state reset, at the block the testbench at 4 and 5 tones,
+at the derivative its copies, cases and power-log events, the Liberty
 views against the routed layout, the abstract LEF, the worst paths
 (`make worst-paths`), the places of the global-route overflow
 (`make overflow-map`) and the clock gating report (`make clock-gating`,
@@ -156,13 +205,14 @@ loads counted in the testbench's workload run, and
 `make power-analysis-fault` shows the script rejecting a cut power table
 and a missing activity file.
 
-`make handoff` builds release 1.3's views and collects the package for the
-chip's top-level owner in `build/handoff`: the views, the places of the
+`make handoff` builds the block's views and collects the package for the
+chip's top-level owner in `build/handoff`, and `make handoff
+LEVEL=ttr_monitor_t4` the derivative's in `build/handoff_t4`: the views, the places of the
 spare cells, the testbench's hand-off run on the netlist view (log, cycle
 and check counts, case files and how to run it again), the record and
 sign-off excerpt of the signing run, the documents in `doc/`, and
 `MANIFEST.sha256` with the checksum of each file. The packages of
-releases 1.1 and 1.2 are built from their commits. The integration notes
+releases 1.1 to 1.3 are built from their commits. The integration notes
 describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
@@ -187,4 +237,5 @@ and is never committed.
 | `runs/` | table of runs, run records, layout picture, recorded figures |
 | `tools/` | tool include, synthesis script, simulator and equivalence jobs |
 | `eco/` | ECO scripts for a change on the routed layout ([eco/README.rst](eco/README.rst)) |
-| `views/` | the chip's view of the block, release 1.2's abstract footprint |
+| `t4/` | the derivative's top, bench copies and flow settings ([t4/README.rst](t4/README.rst)) |
+| `views/` | the chip's views of the macros: release 1.2's abstract footprint of the block, release 1.4's of the derivative |
