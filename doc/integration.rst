@@ -674,8 +674,8 @@ east        ``dec_*``, ``irq``                           y 512.82 to 773.22     
 
 The grid is the block's plan in the derivative's core: 24 VSS and 24 VDD
 TopMetal1 straps of 4.0 um at 75.6 um per pair over the full core height,
-the first VSS strap centred at x = 64.32 um, and 20 pairs of Metal5
-straps. It was analysed as the block was, with the chip's horizontal
+the VSS straps centred at x = 76.32 + 75.6 k um and the VDD straps at
+x = 114.12 + 75.6 k um (k = 0 to 23), and 20 pairs of Metal5 straps. It was analysed as the block was, with the chip's horizontal
 TopMetal2 straps alternating VDD and VSS at a 100 um pitch, which gives
 168 feed points on VDD at y = 50 + 200 k um and 144 on VSS at
 y = 150 + 200 k um (``signoff/ttr_monitor_t4.power.toml``). The static

@@ -733,8 +733,8 @@ east        ``dec_*``, ``irq``                           y 512.29 to 773.80
 --------------------------
 
 The grid follows section 8 in the derivative's core: 24 pairs of
-TopMetal1 straps from x = 64.32 um and 20 pairs of Metal5 straps, at the
-block's pitches. The clock trees follow section 9. The SRAM clock branch
+TopMetal1 straps, the outer ones 64.32 um and 64.20 um inside the west and
+east core edges, and 20 pairs of Metal5 straps, at the block's pitches. The clock trees follow section 9. The SRAM clock branch
 gives the eight SRAM clock pins a lead over the mean register that
 follows from the depth of the register tree in this core, and the
 insertion-delay check reports it for each pin. The scan plan of section
