@@ -325,7 +325,7 @@ Ref   Failing case                                               Severity  Fix o
 R34   a wrapper's extra hierarchy level would make the block's   serious   the derivative's top is written by make from ttr_monitor.v with  make derivative-check in make ci; the
       named constraints, crossing rows, structural check,                  only its module name, banner and TONE_COUNT changed (make        derivative's placed-layout check and sign-off
       gating exceptions and planted faults match nothing                   derivative-files), so every instance name equals the block's;    crossings with every constraint matched (runs
-                                                                           make derivative-check fails on any other difference              27 and 28)
+                                                                           make derivative-check fails on any other difference              27 and 29)
 R35   the project's own benches would test the three-tone block  serious   one make rule writes every bench copy under t4/ with only the    make derivative-check and its fault (a copy
       at the derivative's level, and the hand-off run would                instance's module name changed, checked in make ci; every run    with one more line changed); the tone-count
       load the three-tone case                                             at the derivative names its _t4 case and checks the tone count   check in each derivative run, and make info-
@@ -341,7 +341,7 @@ R37   the channel rule counted layers that cannot carry nets     serious   each 
 R38   a four-tone fix of the logger would change the three-tone  serious   the derivative's files stay out of the block's synthesis input;  make log-events: 1 power bank filled in
       block, whose DEF must stay release 1.3's                             make signoff compares the block's final DEF with release 1.3's   workload_t4, entry 255 read in its write cycle
                                                                            md5; no run failed at four tones, so the RTL is unchanged        once in collisions_t4, both runs passing; make
-                                                                                                                                            released-def in the release run (run 28)
+                                                                                                                                            released-def in the release run (run 29)
 R39   the outline was held only by a die aspect and a one-point  minor     the placed-layout check holds the die to the core plus the ring  make outline-fault (a ring two sites wider)
       utilization window, so a wider pin ring would pass                   and the utilization between 51.5% and 52.0% at the derivative
 R40   an aspect check on the die within one row cannot pass an   minor     the ratio is checked on the core, within one row and one site;   make check-placed at the derivative

@@ -14,7 +14,7 @@ as a second hard macro with the block's ports and its own outline, and
 keeps ``ttr_monitor`` as release 1.3 released it. Both macros come from
 one RTL commit, whose units are release 1.3's. No bench run failed at
 four tones, so the RTL is unchanged and the block's final DEF equals that
-of runs 23 and 24. The signing run is run 28, a new clone built with
+of runs 23 and 24. The signing run is run 29, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off both levels.
 
@@ -56,7 +56,7 @@ Checks                     the placed-layout check holds the derived outline;
 
 Run 27 gave SIGNOFF PASS on the derivative in the working build folder
 and recorded its figures, and the integration notes give those that the
-chip needs (section 13). Run 28 is the signing run of both levels.
+chip needs (section 13). Run 29 is the signing run of both levels.
 
 1.3 Open points
 ---------------

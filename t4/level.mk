@@ -4,7 +4,7 @@
 
 DESIGN         := ttr_monitor_t4
 FLOW_CONFIG    := t4/flow/config.mk
-FLOW_DIR       ?= build/flow_t4
+FLOW_DIR       := build/flow_t4
 BUILD_SUFFIX   := _t4
 SIGNOFF_CONFIG := signoff/ttr_monitor_t4.toml
 
@@ -47,4 +47,4 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_LEVEL_FAULTS   := outline-fault
 
 # Sign-off excerpt of the signing run in the hand-off package
-SIGNOFF_EXCERPT := runs/28_t4_signoff_excerpt.txt
+SIGNOFF_EXCERPT := runs/29_t4_signoff_excerpt.txt

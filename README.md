@@ -18,7 +18,7 @@ squares mark the 117 spare-cell groups.
 
 ![Layout of ttr_monitor_t4](runs/ttr_monitor_t4_layout.png)
 
-The layout of `ttr_monitor_t4`, release 1.4 (runs 27 and 28), with its 117
+The layout of `ttr_monitor_t4`, release 1.4 (run 27), with its 117
 spare-cell groups and the free channels east of the two survivor SRAMs.
 
 ## Status
@@ -28,7 +28,7 @@ spare-cell groups and the free channels east of the two survivor SRAMs.
 `ttr_monitor` is rebuilt to release 1.3's final DEF (md5 8f7dc30b), and
 the sign-off command gave SIGNOFF PASS on it in the same build folder. The
 release run, a clean `make signoff` of both levels from a new clone with
-the locked limits beside it, is run 28 and follows this commit.
+the locked limits beside it, follows this commit.
 
 Release 1.4 adds the four-tone derivative. Its top is written by make from
 the block's with only the module name and tone count changed, so every
