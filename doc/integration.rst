@@ -648,8 +648,8 @@ its views are built by ``make views LEVEL=ttr_monitor_t4`` into
 macros can stand in one library. The register map is the block's, with a
 fourth tone's registers and ``INFO`` reading 4 (interface description).
 The derivative's abstract view is ``views/ttr_monitor_t4.lef``, which its
-later releases must rebuild. The figures below come from run 27 unless
-another run is named.
+later releases must rebuild. The figures below come from run 27, whose
+final DEF run 29 rebuilt, unless another run is named.
 
 13.1 Outline and pins
 ---------------------

@@ -54,9 +54,15 @@ Checks                     the placed-layout check holds the derived outline;
 1.2 Sign-off
 ------------
 
-Run 27 gave SIGNOFF PASS on the derivative in the working build folder
-and recorded its figures, and the integration notes give those that the
-chip needs (section 13). Run 29 is the signing run of both levels.
+Run 29 gave SIGNOFF PASS on both levels, with ``lock``, ``rebuilt`` and
+``record`` passing, every own check passing at both levels, and the
+block's final DEF equal to release 1.3's. The release bars of the
+sign-off command (``--release``) on the same build also gave SIGNOFF PASS
+on both. The derivative's final DEF equals that of run 27, which
+recorded its figures, and the integration notes give those that the chip
+needs (section 13). Run 28, the first clean run, built the derivative in
+the block's flow folder, so its sign-off found no layout; the level now
+sets its own folder.
 
 1.3 Open points
 ---------------

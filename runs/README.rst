@@ -43,6 +43,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 22     ca36ae9   power checks   +0.370      0         +0.084      n/a       not run    n/a             ``22_power_changes.rst``
 23     5fb15c4   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``23_recorded.rst``
 24     c26e6d6   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``24_release.rst``
+28     4c48c43   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
+29     390aaea   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the four-tone derivative ``ttr_monitor_t4`` are given in the
@@ -54,6 +56,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 25     2aecda2   synthesis      -1.68 est.  -425.3    n/a         n/a       n/a        687,026         ``25_t4_synthesis.rst``
 26     30cc07e   global route   n/a         n/a       n/a         1         not run    n/a             ``26_t4_floorplan.rst``
 27     59feaa0   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``27_t4_recorded.rst``
+28     4c48c43   sign-off fail  n/a         n/a       n/a         n/a       not run    n/a             ``29_release.rst``
+29     390aaea   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``29_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -104,7 +108,12 @@ for byte.
 Runs 25 to 28 are release 1.4. Run 25 synthesized the derivative, whose
 netlist set its outline, and run 26 judged its floorplan at global route
 with and without the channels beside the survivor SRAMs. Run 27 laid it
-out in the working build folder and recorded its figures.
+out in the working build folder and recorded its figures. Runs 28 and 29
+rebuilt both macros from new clones with the locked limits beside them.
+Run 28 built the derivative in the block's flow folder, so its sign-off
+found no layout; run 29 is the release run. In both the block's final
+DEF equals that of runs 23 and 24, and in run 29 the derivative's equals
+that of run 27.
 
 2. Recorded figures
 ===================
@@ -113,7 +122,7 @@ out in the working build folder and recorded its figures.
 written by the sign-off command with ``--record``, since release 1.3's
 new layout moved power, setup slack and area by more than 2%. Run 24 met
 them again, and later runs are held to them within 2%. The rows of ``ttr_monitor_t4``
-are those of run 27. The rows of
+are those of run 27, which run 29 met again. The rows of
 ``ttr_monitor_eco`` are those of run 19; that level retired with release
 1.3 and no configuration reads them. Earlier figures are in the git
 history of the file.
@@ -121,10 +130,10 @@ history of the file.
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23
-and 24), drawn by ``make picture`` with the spare groups marked in
+``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23,
+24, 28 and 29), drawn by ``make picture`` with the spare groups marked in
 yellow, and ``ttr_monitor_t4_layout.png`` the final layout of the
-derivative (run 27), drawn by ``make picture
+derivative (runs 27 and 29), drawn by ``make picture
 LEVEL=ttr_monitor_t4``.
 ``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, and
 ``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and

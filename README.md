@@ -13,22 +13,24 @@ and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Layout of ttr_monitor](runs/ttr_monitor_layout.png)
 
-The layout of `ttr_monitor`, release 1.3 (runs 23, 24 and 28); the yellow
+The layout of `ttr_monitor`, release 1.3 (runs 23, 24 and 29); the yellow
 squares mark the 117 spare-cell groups.
 
 ![Layout of ttr_monitor_t4](runs/ttr_monitor_t4_layout.png)
 
-The layout of `ttr_monitor_t4`, release 1.4 (run 27), with its 117
+The layout of `ttr_monitor_t4`, release 1.4 (runs 27 and 29), with its 117
 spare-cell groups and the free channels east of the two survivor SRAMs.
 
 ## Status
 
-**Release 1.4: the sign-off command gave SIGNOFF PASS on
-`ttr_monitor_t4`** in the working build (run 27), and recorded its figures.
-`ttr_monitor` is rebuilt to release 1.3's final DEF (md5 8f7dc30b), and
-the sign-off command gave SIGNOFF PASS on it in the same build folder. The
-release run, a clean `make signoff` of both levels from a new clone with
-the locked limits beside it, follows this commit.
+**Release 1.4: `make signoff` from a clean checkout of commit 390aaea,
+with the locked limits beside it, gave SIGNOFF PASS on `ttr_monitor` and
+on `ttr_monitor_t4`** (run 29), with `lock`, `rebuilt` and `record`
+passing at both levels, every own check passed at both, and the block's
+final DEF equal to release 1.3's (md5 8f7dc30b). The release bars of the
+sign-off command (`--release`) on the same build also gave SIGNOFF PASS
+on both. `make handoff` and `make handoff LEVEL=ttr_monitor_t4` on the
+same build gave one package for each macro (run 29's record).
 
 Release 1.4 adds the four-tone derivative. Its top is written by make from
 the block's with only the module name and tone count changed, so every
@@ -40,7 +42,8 @@ verified with a copy of the locked testbench on four-tone cases from the
 reference model, which is checked to write the locked cases again byte for
 byte. No run failed at four tones, so the RTL is release 1.3's and the
 block is not released again. The derivative's figures come from run 27,
-which recorded them; the record of run 27
+which recorded them, and run 29 met them again on the same final DEF;
+the record of run 27
 compares them with release 1.3's.
 
 `ttr_monitor` is release 1.3, a new implementation of release 1.2's
@@ -58,7 +61,7 @@ table of runs and their records are in [runs/README.rst](runs/README.rst),
 and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
 The block's targets against its measured results are given below, from
-run 24, whose layout runs 23 and 28 share.
+run 24, whose layout runs 23 and 29 share.
 
 | Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
