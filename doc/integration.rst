@@ -546,14 +546,16 @@ with the figure that bounds it.
 11. Hand-off package
 ====================
 
-``make handoff`` builds release 1.3's views from the block's own layout
+``make handoff`` builds the block's views from its own layout
 and collects in ``build/handoff`` the views of section 1, the places of
 the spare cells (``views/spares.csv``), the testbench's hand-off run on
 the netlist view with its log, case and a note on how to run it again,
 the record and sign-off excerpt of the signing run, the documents, and
 ``MANIFEST.sha256`` with the checksum of every file. The packages of
-releases 1.1 and 1.2 are built by ``make handoff`` at their commits,
-4ce6f8c and c46e356. For release 1.3 the sign-off command's runs of the
+releases 1.1, 1.2 and 1.3 are built by ``make handoff`` at their
+commits, 4ce6f8c, c46e356 and c26e6d6. In release 1.4 (run 29) the block's
+package again held 32 files and its hand-off case passed in 35,847 core
+cycles with 2,048 checks; section 13.5 gives the derivative's. For release 1.3 the sign-off command's runs of the
 hand-off case in Verilator, on the RTL and on both netlists, passed in
 35,852 cycles with 2,048 checks (runs 23 and 24). ``make handoff`` on
 run 24's build ran the hand-off case on release 1.3's netlist view in the
@@ -731,6 +733,8 @@ tone gives a lower mean power: over its workload a correlator uses
 ``make handoff LEVEL=ttr_monitor_t4`` builds the derivative's views and
 collects its package in ``build/handoff_t4``, with the testbench's
 hand-off run on the netlist view reading the four-tone case
-``handoff_t4``. The spare-cell groups follow section 12 in the
+``handoff_t4``. On run 29's build it passed in 37,947 core cycles with
+2,071 checks, and the package holds 32 files whose manifest checks. The
+spare-cell groups follow section 12 in the
 derivative's core, 117 groups on a 13 x 9 grid. The timing views are
 written and checked as in section 1, one corner per session.

@@ -155,3 +155,21 @@ of ``make signoff`` ran them and found no marker.
 
 Metal fill and density were not run on either macro, as in every release.
 The derivative's global route ends on one overflowed edge (run 26).
+
+7. Hand-off packages
+====================
+
+After the records were committed (d3b9dfa), the clone was brought to that
+commit and ``make handoff`` and ``make handoff LEVEL=ttr_monitor_t4`` ran
+on the same build, whose views were up to date. Each package holds 32
+files whose ``MANIFEST.sha256`` checks (``sha256sum -c``). The hand-off
+case on each netlist view in the four-state simulator passed as given in
+the following table, beside the sign-off command's runs of the same case
+in Verilator on the RTL and both netlists.
+
+==================  ======================================  =====================
+Macro               Four-state simulator, netlist view      Verilator
+==================  ======================================  =====================
+``ttr_monitor``     35,847 cycles, 2,048 checks, pass       35,852 cycles
+``ttr_monitor_t4``  37,947 cycles, 2,071 checks, pass       38,003 cycles
+==================  ======================================  =====================

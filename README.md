@@ -103,7 +103,7 @@ The derivative's targets against its measured results are given below.
 | Scan | 8 chains within 5% | 736 / 735 flops (0.14%), all flush | `make scan-shift LEVEL=ttr_monitor_t4`, run 27 |
 | Size | cells ceiling 62,000 | 44,921 logic cells | sign-off size, run 27 |
 | Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 27 |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 38,003 cycles, pass, on the RTL and both netlists (Verilator) | bench `handoff` run on `handoff_t4`, run 27 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 38,003 cycles, pass, on the RTL and both netlists (Verilator); 37,947 cycles on the netlist view in the four-state simulator | bench `handoff` run on `handoff_t4`, run 27, and `make handoff LEVEL=ttr_monitor_t4`, run 29 |
 | DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 27 |
 
 The new RTL is proved equal to release 1.2's with only `scan_en` held
@@ -168,7 +168,7 @@ project's own layout checks (at the block, pins at release 1.2's places;
 at the derivative, the derived outline and its wider-ring fault), the
 equivalence of the placed netlist with the RTL and the early sign-off of
 the constraints. `.ci/run` installs what it needs and calls it; from a
-new clone of b234bd9 with an empty HOME it passed in 10 min 27 s.
+new clone of d3b9dfa with an empty HOME it passed in 11 min 37 s.
 
 Every target takes `LEVEL=ttr_monitor_t4` to build and check the
 derivative, in build folders of its own (`build/flow_t4`, `build/ci_t4`,
