@@ -41,10 +41,10 @@ and kept free of cells, and its pins lie within their edge regions. It is
 verified with a copy of the locked testbench on four-tone cases from the
 reference model, which is checked to write the locked cases again byte for
 byte. No run failed at four tones, so the RTL is release 1.3's and the
-block is not released again. The derivative's figures come from run 27,
-which recorded them, and run 29 met them again on the same final DEF;
-the record of run 27
-compares them with release 1.3's.
+block is not released again. The derivative's figures come from run 27
+(commit 59feaa0), which recorded them, and run 29 (commit 390aaea) met
+them again on the same final DEF; the record of run 29 compares them
+with release 1.3's.
 
 `ttr_monitor` is release 1.3, a new implementation of release 1.2's
 function for lower power and a drop-in for release 1.2: the outline, every
@@ -61,7 +61,7 @@ table of runs and their records are in [runs/README.rst](runs/README.rst),
 and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
 The block's targets against its measured results are given below, from
-run 24, whose layout runs 23 and 29 share.
+run 24 (commit c26e6d6), whose layout runs 23 and 29 share.
 
 | Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
