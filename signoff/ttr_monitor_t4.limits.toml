@@ -79,3 +79,10 @@ input_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline fixed at release 1.4: 1.5:1 core at 52% starting utilization
+# of the gated four-tone netlist (687,195 um2 cells + 565,255 um2 SRAMs),
+# 1,905.12 x 1,270.08 um inside a 12 um pin ring; 1,929.12 x 1,292.76 um die
+[[goal]]
+figure = "die_area_um2"
+max = 2495000

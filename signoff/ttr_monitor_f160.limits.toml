@@ -1,0 +1,81 @@
+# TT&R monitor 160 MHz speed grade limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 6.25
+
+# clocks by mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+
+# drivers and loads, every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# sample input, west edge
+[[timing.port]]
+name = "dc_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+# decoded stream and interrupt, east edge
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+# AHB-Lite slave, north edge
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 9.0]
+
+# AHB reset, released synchronously to fab_clk
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+# sustained throughput of the workload run
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 1.0
