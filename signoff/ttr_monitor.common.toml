@@ -1,21 +1,10 @@
 # ---------------------------------------------------------------
-# ttr_monitor.common.toml  Modes, budgets and exceptions of both levels
+# ttr_monitor.common.toml  Budgets and exceptions of every level
 # ---------------------------------------------------------------
 
 # Four times the default time-outs, since the deck check with the kit's
 # extra rules took 22 minutes on this die in run 05.
 patience = 4
-
-# ================================================================
-# Modes
-# ================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/ttr_monitor.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ttr_monitor.shift.sdc"]
 
 # ================================================================
 # Shift mode port budgets

@@ -12,6 +12,17 @@ def   = "build/flow/results/ihp-sg13g2/ttr_monitor/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/ttr_monitor/base/6_final.gds"
 
 # ================================================================
+# Modes
+# ================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ttr_monitor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ttr_monitor.shift.sdc"]
+
+# ================================================================
 # Scan
 # ================================================================
 [[inserted]]
