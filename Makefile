@@ -6,12 +6,16 @@
 # Level
 # ================================================================
 # LEVEL=ttr_monitor_t4 builds and checks the four-tone derivative, with
-# the settings of t4/level.mk, in build folders of its own.
+# the settings of t4/level.mk, and LEVEL=ttr_monitor_f160 the 160 MHz
+# speed grade, with those of f160/level.mk, each in build folders of
+# its own.
 LEVEL ?= ttr_monitor
 ifeq ($(LEVEL),ttr_monitor_t4)
 include t4/level.mk
+else ifeq ($(LEVEL),ttr_monitor_f160)
+include f160/level.mk
 else ifneq ($(LEVEL),ttr_monitor)
-$(error LEVEL is ttr_monitor or ttr_monitor_t4, not $(LEVEL))
+$(error LEVEL is ttr_monitor, ttr_monitor_t4 or ttr_monitor_f160, not $(LEVEL))
 endif
 
 DESIGN         ?= ttr_monitor
@@ -315,6 +319,7 @@ include reset.mk
 include eco.mk
 include power.mk
 include derivative.mk
+include closure.mk
 include cases.mk
 include tools/equivalence/equivalence.mk
 include tools/equivalence/endpoints.mk

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------
+# level.mk  Settings of the 160 MHz speed grade ttr_monitor_f160
+# ---------------------------------------------------------------
+
+DESIGN         := ttr_monitor_f160
+FLOW_CONFIG    := f160/flow/config.mk
+FLOW_DIR       := build/flow_f160
+BUILD_SUFFIX   := _f160
+SIGNOFF_CONFIG := signoff/ttr_monitor_f160.toml
+
+# Constraints at 6.25 ns, written from the block's by make
+# derivative-files
+FUNC_SDC  := f160/constraints/ttr_monitor.func.sdc
+SHIFT_SDC := f160/constraints/ttr_monitor.shift.sdc
+CORE_PERIOD := 6.25
+
+# The block's units with the speed grade's own top
+RTL_FILES := $(filter-out rtl/ttr_monitor.v,$(sort $(wildcard rtl/*.v))) f160/rtl/ttr_monitor_f160.v
+
+# The flow settings and hooks of the speed grade's own
+LEVEL_SETTINGS := f160/flow/config.mk $(sort $(wildcard f160/flow/*.tcl)) f160/constraints/ttr_monitor.layout.sdc
+
+# Benches and cases at three tones, with the core clock at 6.25 ns
+TONES          := 3
+BENCH_FILES    := f160/tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
+RESET_X_BENCH  := f160/tests/ttr_reset_x_tb.sv
+SCAN_BENCH     := f160/tests/ttr_scan_shift_tb.sv
+REPLAY_BENCH   := f160/tests/ttr_replay_tb.sv
+
+HANDOFF_SIM_TARGET := handoff-sim LEVEL=ttr_monitor_f160
+
+PICTURE := runs/ttr_monitor_f160_layout.png
+
+# The placed-layout check holds the derived outline, and the pins to
+# their regions only.
+CHECK_PIN_SHAPES :=
+CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'
+
+LEVEL_CHECKS       := derivative-check
+LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault
+
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+CI_LEVEL_FAULTS   := outline-fault

@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------
+# ttr_monitor_f160.toml  Sign-off configuration of the speed grade
+# ---------------------------------------------------------------
+
+include = ["signoff/ttr_monitor_f160.limits.toml", "signoff/ttr_monitor_f160.power.toml",
+           "signoff/ttr_monitor.common.toml"]
+design  = "f160/design.json"
+
+[files]
+synth = "build/flow_f160/results/ihp-sg13g2/ttr_monitor_f160/base/1_2_yosys.v"
+def   = "build/flow_f160/results/ihp-sg13g2/ttr_monitor_f160/base/6_final.def"
+gds   = "build/flow_f160/results/ihp-sg13g2/ttr_monitor_f160/base/6_final.gds"
+
+# ================================================================
+# Modes
+# ================================================================
+[[mode]]
+name = "func"
+sdc  = ["f160/constraints/ttr_monitor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["f160/constraints/ttr_monitor.shift.sdc"]
+
+# ================================================================
+# Scan
+# ================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
+
+# ================================================================
+# Faults
+# ================================================================
+# The block's faults, on the units that the speed grade shares with it.
+# Each patch undoes the fix of one design review finding, C2, C4, C1
+# and R21 in turn, and the bench must fail on it with the core clock at
+# 6.25 ns. The last one undoes R22, and the structural check on the
+# speed grade's netlist must name the state bit that the core reset
+# can split.
+[[fault]]
+patch = "tests/faults/held_access_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_kept_on_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_pair_slip.patch"
+fails = "bench"
+
+[[fault]]
+patch = "f160/tests/test_mode_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/state_codes.patch"
+build   = "make synth LEVEL=ttr_monitor_f160"
+command = "make reset-structure LEVEL=ttr_monitor_f160"
+says    = "FAIL u_ahb_slave.state[1]"
+
+# ================================================================
+# Power
+# ================================================================
+# Feed points as at the block, where the chip's TopMetal2 straps cross
+# the speed grade's TopMetal1 supply pins, in
+# signoff/ttr_monitor_f160.power.toml (make power-sources).
