@@ -14,6 +14,8 @@ SCAN_BENCH    ?= tests/scan/ttr_scan_shift_tb.sv
 REPLAY_BENCH  ?= tests/trace/ttr_replay_tb.sv
 TONES         ?= 3
 CASE_SUFFIX   ?=
+CORE_PERIOD   ?= 7.14
+PERIOD_OPTION  = +period_ns=$(CORE_PERIOD)
 
 KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -22,7 +24,7 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
                   $(IHP_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones handoff-sim
-.PHONY: handoff-trace handoff-trace-fault power-loads info-tones-fault log-events log-events-fault
+.PHONY: handoff-trace handoff-trace-fault power-loads info-tones-fault info-period-fault log-events log-events-fault
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
@@ -39,6 +41,25 @@ define info_tones
 tones=$$(sed -n 's/^INFO tone count \([0-9][0-9]*\)$$/\1/p' $(1) | sort -u | paste -s -d ' '); \
 echo "$(notdir $(1)): INFO tone count $${tones:-missing}, level $(TONES)"; \
 test "$$tones" = "$(TONES)"
+endef
+
+# Core period $(2) of the level against the one in log $(1). An own
+# bench prints "INFO core period T ns" with two decimals, and the
+# testbench names core_clk's period with three in its run line. Each is
+# compared at its bench's precision.
+define info_period
+period=$$(sed -n 's/^INFO core period \([0-9.][0-9.]*\) ns$$/\1/p' $(1) | sort -u | paste -s -d ' '); \
+level=$$(printf '%.2f' '$(2)') || exit 1; \
+echo "$(notdir $(1)): INFO core period $${period:-missing} ns, level $$level ns"; \
+test "$$period" = "$$level"
+endef
+
+define bench_period
+period=$$(sed -n 's/.* run [a-z_]*, case [A-Za-z0-9_]*, core_clk \([0-9.][0-9.]*\) ns, .*/\1/p' $(1) \
+  | sort -u | paste -s -d ' '); \
+level=$$(printf '%.3f' '$(2)') || exit 1; \
+echo "$(notdir $(1)): core_clk $${period:-missing} ns, level $$level ns"; \
+test "$$period" = "$$level"
 endef
 
 define case_tones
@@ -108,8 +129,9 @@ reset-x:
 	@mkdir -p $(RESET_SIM_DIR)
 	printf '%s\n' $(RESET_X_BENCH) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  > $(RESET_SIM_DIR)/files.f
-	$(call sim_run,ttr_reset_x_tb,$(RESET_SIM_DIR)/files.f,,$(RESET_SIM_DIR)/reset_x.log)
+	$(call sim_run,ttr_reset_x_tb,$(RESET_SIM_DIR)/files.f,$(PERIOD_OPTION),$(RESET_SIM_DIR)/reset_x.log)
 	@$(call info_tones,$(RESET_SIM_DIR)/reset_x.log)
+	@$(call info_period,$(RESET_SIM_DIR)/reset_x.log,$(CORE_PERIOD))
 
 reset-x-fault:
 	rm -rf $(RESET_SIM_DIR)/fault
@@ -118,7 +140,8 @@ reset-x-fault:
 	patch -p1 -d $(RESET_SIM_DIR)/fault < $(RESET_PATCH)
 	printf '%s\n' $(RESET_X_BENCH) $(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)) \
 	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) > $(RESET_SIM_DIR)/fault/files.f
-	$(call sim_run_fault,ttr_reset_x_tb,$(RESET_SIM_DIR)/fault/files.f,,$(RESET_SIM_DIR)/fault/reset_x.log,RESET X FAIL)
+	$(call sim_run_fault,ttr_reset_x_tb,$(RESET_SIM_DIR)/fault/files.f,$(PERIOD_OPTION),$(RESET_SIM_DIR)/fault/reset_x.log,RESET X FAIL)
+	@$(call info_period,$(RESET_SIM_DIR)/fault/reset_x.log,$(CORE_PERIOD))
 
 # The block's reset run held to four tones: the run passes, and the
 # comparison of its INFO register with the level's count must fail.
@@ -136,6 +159,47 @@ info-tones-fault:
 	  echo "$@: the block's three tones were rejected at a level of four, as they must"; \
 	else \
 	  echo "$@: the block's three tones were not rejected at a level of four"; exit 1; \
+	fi
+
+# The speed grade's reset run with core_clk at the block's 7.14 ns: the
+# run passes, and the comparison of its period with the level's 6.25 ns
+# must fail. So must the same log without its period line, and the
+# testbench's hand-off run on the RTL at 7.14 ns.
+PERIOD_FAULT_DIR := $(SIM_DIR)/faults/period
+
+info-period-fault:
+	rm -rf $(PERIOD_FAULT_DIR)
+	mkdir -p $(PERIOD_FAULT_DIR)/handoff
+	$(MAKE) --no-print-directory reset-x LEVEL=ttr_monitor_f160 PERIOD_OPTION=+period_ns=7.14 \
+	  SIM_DIR=$(PERIOD_FAULT_DIR) > $(PERIOD_FAULT_DIR)/make.log 2>&1; \
+	status=$$?; \
+	grep -E '^(INFO core period|RESET X|reset_x.log:)' $(PERIOD_FAULT_DIR)/make.log; \
+	if [ $$status -ne 0 ] && grep -q '^RESET X PASS' $(PERIOD_FAULT_DIR)/make.log \
+	   && grep -q '^reset_x.log: INFO core period 7.14 ns, level 6.25 ns$$' $(PERIOD_FAULT_DIR)/make.log; then \
+	  echo "$@: the reset run at 7.14 ns was rejected at a level of 6.25 ns, as it must"; \
+	else \
+	  echo "$@: the reset run at 7.14 ns was not rejected at a level of 6.25 ns"; exit 1; \
+	fi
+	grep -v '^INFO core period' $(PERIOD_FAULT_DIR)/reset/reset_x.log > $(PERIOD_FAULT_DIR)/no_period.log
+	( $(call info_period,$(PERIOD_FAULT_DIR)/no_period.log,6.25) ) > $(PERIOD_FAULT_DIR)/no_period.out 2>&1; \
+	status=$$?; cat $(PERIOD_FAULT_DIR)/no_period.out; \
+	if [ $$status -ne 0 ] && grep -q '^no_period.log: INFO core period missing ns, level 6.25 ns$$' $(PERIOD_FAULT_DIR)/no_period.out; then \
+	  echo "$@: the log without a period line was rejected, as it must"; \
+	else \
+	  echo "$@: the log without a period line was not rejected"; exit 1; \
+	fi
+	{ printf '%s\n' f160/tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv; tail -n +2 $(PERIOD_FAULT_DIR)/reset/files.f; } \
+	  > $(PERIOD_FAULT_DIR)/handoff/files.f
+	$(SIM_COMMAND) -f $(PERIOD_FAULT_DIR)/handoff/files.f --top ttr_monitor_tb +test=handoff +case=handoff \
+	  +period_ns=7.14 > $(PERIOD_FAULT_DIR)/handoff/handoff.log 2>&1 \
+	  || { tail -20 $(PERIOD_FAULT_DIR)/handoff/handoff.log; exit 1; }
+	grep -q '^BENCH PASS' $(PERIOD_FAULT_DIR)/handoff/handoff.log || { tail -20 $(PERIOD_FAULT_DIR)/handoff/handoff.log; exit 1; }
+	( $(call bench_period,$(PERIOD_FAULT_DIR)/handoff/handoff.log,6.25) ) > $(PERIOD_FAULT_DIR)/handoff/check.out 2>&1; \
+	status=$$?; cat $(PERIOD_FAULT_DIR)/handoff/check.out; \
+	if [ $$status -ne 0 ] && grep -q '^handoff.log: core_clk 7.140 ns, level 6.250 ns$$' $(PERIOD_FAULT_DIR)/handoff/check.out; then \
+	  echo "$@: the testbench's run at 7.14 ns was rejected at a level of 6.25 ns, as it must"; \
+	else \
+	  echo "$@: the testbench's run at 7.14 ns was not rejected at a level of 6.25 ns"; exit 1; \
 	fi
 
 # ================================================================
@@ -179,7 +243,7 @@ bench-tones:
 # beside the log, so that the package can say how to run it again.
 HANDOFF_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 HANDOFF_SIM_DIR := $(SIM_DIR)/handoff
-HANDOFF_OPTIONS  = -nospecify +test=handoff +case=$(HANDOFF_CASE)
+HANDOFF_OPTIONS  = -nospecify +test=handoff +case=$(HANDOFF_CASE) $(PERIOD_OPTION)
 
 handoff-sim:
 	test -f $(HANDOFF_NETLIST) || { echo "$(HANDOFF_NETLIST) is missing: run the layout first"; exit 1; }
@@ -193,6 +257,7 @@ handoff-sim:
 	grep -q '^BENCH PASS' $(HANDOFF_SIM_DIR)/handoff.log || { tail -20 $(HANDOFF_SIM_DIR)/handoff.log; exit 1; }
 	grep -h -E '^FIGURE cycles|checks passed' $(HANDOFF_SIM_DIR)/handoff.log
 	@$(call case_tones,$(HANDOFF_SIM_DIR)/handoff.log,$(HANDOFF_CASE))
+	@$(call bench_period,$(HANDOFF_SIM_DIR)/handoff.log,$(CORE_PERIOD))
 
 # ================================================================
 # Hand-off run traced in poppy and Verilator
@@ -209,7 +274,7 @@ TRACE_SIM_DIR   := $(SIM_DIR)/trace
 TRACE_PROBE     := tests/trace/ttr_trace_probe.sv
 TRACE_REPLAY     = $(REPLAY_BENCH)
 TRACE_BENCH      = $(BENCH_FILES)
-TRACE_OPTIONS    = +test=handoff +case=$(HANDOFF_CASE)
+TRACE_OPTIONS    = +test=handoff +case=$(HANDOFF_CASE) $(PERIOD_OPTION)
 REPLAY_TOP      := --top ttr_replay_tb
 TRACE_COMPARE   := python3 tests/trace/compare_responses.py
 VERILATOR_COMMAND = verilator --binary --timing -DFUNCTIONAL --threads 1 -j $(SIM_THREADS) \
@@ -219,21 +284,25 @@ VERILATOR_COMMAND = verilator --binary --timing -DFUNCTIONAL --threads 1 -j $(SI
 trace_records = +cycle_trace=$(2)/$(1).cycles +stimulus=$(2)/$(1).stimulus +response=$(2)/$(1).responses
 
 # Bench command $(1) traced as run $(2) in folder $(3). The run must
-# end BENCH PASS at the level's tone count; its figures are printed.
+# end BENCH PASS at the level's tone count and core period; its figures
+# are printed.
 define trace_run
 $(1) $(TRACE_OPTIONS) $(call trace_records,$(2),$(3)) > $(3)/$(2).log 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
 grep -q '^BENCH PASS' $(3)/$(2).log || { tail -20 $(3)/$(2).log; exit 1; }
 @echo "$(2): $$(grep -h -E '^FIGURE cycles|checks passed' $(3)/$(2).log | tr '\n' ' ')"
 @$(call case_tones,$(3)/$(2).log,$(HANDOFF_CASE))
+@$(call bench_period,$(3)/$(2).log,$(CORE_PERIOD))
 endef
 
 # Replay command $(1) of run $(2)'s pins as run $(3) in folder $(4). The
-# replayed block's INFO register must give the level's tone count.
+# replayed block's INFO register must give the level's tone count, and
+# the bench must name the level's core period.
 define trace_replay
-$(1) +stimulus=$(4)/$(2).stimulus +response=$(4)/$(3).responses > $(4)/$(3).log 2>&1 \
+$(1) $(PERIOD_OPTION) +stimulus=$(4)/$(2).stimulus +response=$(4)/$(3).responses > $(4)/$(3).log 2>&1 \
   || { tail -20 $(4)/$(3).log; exit 1; }
 @echo "$(3): $$(grep -h '^replay:' $(4)/$(3).log)"
 @$(call info_tones,$(4)/$(3).log)
+@$(call info_period,$(4)/$(3).log,$(CORE_PERIOD))
 endef
 
 handoff-trace:
@@ -309,7 +378,7 @@ handoff-trace-fault:
 # the RTL counts their loads. The period is the one the sign-off's
 # activity run used.
 LOADS_SIM_DIR := $(SIM_DIR)/loads
-LOADS_OPTIONS := +test=workload +case=workload$(CASE_SUFFIX) +period_ns=7.14
+LOADS_OPTIONS  = +test=workload +case=workload$(CASE_SUFFIX) $(PERIOD_OPTION)
 
 power-loads:
 	rm -rf $(LOADS_SIM_DIR)
@@ -324,6 +393,7 @@ power-loads:
 	grep -q '^BENCH PASS' $(LOADS_SIM_DIR)/workload.log || { tail -20 $(LOADS_SIM_DIR)/workload.log; exit 1; }
 	grep -h -E '^FIGURE cycles|checks passed' $(LOADS_SIM_DIR)/workload.log
 	@$(call case_tones,$(LOADS_SIM_DIR)/workload.log,workload$(CASE_SUFFIX))
+	@$(call bench_period,$(LOADS_SIM_DIR)/workload.log,$(CORE_PERIOD))
 
 # ================================================================
 # Power logger events of the workload and collisions runs
