@@ -8,7 +8,6 @@
 module ttr_replay_tb;
 
   localparam realtime SETTLE_TIME = 20.0;
-  localparam realtime CORE_HALF   = 3.57;
   localparam realtime FAB_HALF    = 10.0;
   localparam int      RESET_EDGES = 4;
   localparam int      HANG_EDGES  = 100;
@@ -43,6 +42,8 @@ module ttr_replay_tb;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
   logic        ahb_hready;
+
+  realtime     core_period = 7.14;
 
   // The testbench ties HREADY to the slave's HREADYOUT. The recorded
   // HREADY column is therefore read but not driven.
@@ -109,7 +110,7 @@ module ttr_replay_tb;
     int waits;
 
     fork
-      forever #(CORE_HALF) core_clk = ~core_clk;
+      forever #(core_period / 2.0) core_clk = ~core_clk;
       forever #(FAB_HALF) fab_clk = ~fab_clk;
     join_none
 
@@ -167,6 +168,11 @@ module ttr_replay_tb;
     logic [1:0]  row_htrans;
     logic [2:0]  row_hsize;
     logic [31:0] row_hwdata;
+
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period <= 0.0)
+      $fatal(1, "replay: core period %0.3f ns is not positive", core_period);
+    $display("INFO core period %0.2f ns", core_period);
 
     if (!$value$plusargs("stimulus=%s", stimulus_name))
       $fatal(1, "replay: +stimulus=FILE is required");

@@ -7,7 +7,6 @@
 
 module ttr_reset_x_tb;
 
-  localparam realtime CORE_PERIOD = 7.14;
   localparam realtime FAB_PERIOD  = 20.0;
   localparam realtime FAB_PHASE   = 3.173;
   localparam realtime DRIVE_DELAY = 1.0;
@@ -26,10 +25,20 @@ module ttr_reset_x_tb;
   // Clocks
   // ---------------------------------------------------------------
 
-  logic core_clk = 1'b0;
-  logic fab_clk  = 1'b0;
+  logic    core_clk    = 1'b0;
+  logic    fab_clk     = 1'b0;
+  realtime core_period = 7.14;
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // The period is read in the clock's own process, so that no edge is
+  // timed from the default.
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period <= 0.0) begin
+      $fatal(1, "core period %0.3f ns is not positive", core_period);
+    end
+    $display("INFO core period %0.2f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #(FAB_PHASE);
