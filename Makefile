@@ -237,10 +237,17 @@ power-sources: final
 # ================================================================
 # Each level from a clean build to GDS with its views, the sign-off
 # command on it, and the project's own checks. The block must rebuild
-# release 1.3's final DEF exactly.
+# release 1.3's final DEF exactly (runs 24 and 29), and the derivative
+# release 1.4's (runs 27 and 29). The speed grade has no released DEF.
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
-SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_t4
-RELEASED_DEF_MD5 := 8f7dc30bd87ca4e656a3451b27d57b23
+SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_t4 ttr_monitor_f160
+RELEASED_LEVELS := ttr_monitor ttr_monitor_t4
+
+# Final DEF md5 and release of each level in RELEASED_LEVELS
+RELEASED_DEF_ttr_monitor    := 8f7dc30bd87ca4e656a3451b27d57b23 1.3
+RELEASED_DEF_ttr_monitor_t4 := 45fc4551eb97e57f9080943e01ee82d7 1.4
+RELEASED_DEF_MD5 = $(word 1,$(RELEASED_DEF_$(DESIGN)))
+RELEASED_DEF_AT  = $(word 2,$(RELEASED_DEF_$(DESIGN)))
 
 .PHONY: signoff-level released-def
 
@@ -248,7 +255,9 @@ signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
-	  if [ $$level = ttr_monitor ]; then $(MAKE) --no-print-directory released-def || status=1; fi; \
+	  case " $(RELEASED_LEVELS) " in \
+	    *" $$level "*) $(MAKE) --no-print-directory released-def LEVEL=$$level || status=1;; \
+	  esac; \
 	done; \
 	exit $$status
 
@@ -259,12 +268,12 @@ signoff-level: final views picture power-sources
 	exit $$status
 
 released-def:
-	test "$(DESIGN)" = ttr_monitor
+	@test -n "$(RELEASED_DEF_MD5)" || { echo "released-def: $(DESIGN) has no released final DEF"; exit 1; }
 	@md5=$$(md5sum < $(RESULTS_DIR)/6_final.def | cut -c1-32); \
 	if [ "$$md5" = "$(RELEASED_DEF_MD5)" ]; then \
-	  echo "released-def: final DEF md5 $$md5, release 1.3's"; \
+	  echo "released-def: final DEF md5 $$md5, release $(RELEASED_DEF_AT)'s"; \
 	else \
-	  echo "released-def: final DEF md5 $$md5 differs from release 1.3's $(RELEASED_DEF_MD5)"; exit 1; \
+	  echo "released-def: final DEF md5 $$md5 differs from release $(RELEASED_DEF_AT)'s $(RELEASED_DEF_MD5)"; exit 1; \
 	fi
 
 # Checks of one level only: the block's bench at four and five tones,

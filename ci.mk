@@ -22,12 +22,12 @@ SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 # ================================================================
 # Landing
 # ================================================================
-# The derivative's copies and the cases against their generator first,
+# The derived levels' copies and the cases against their generator first,
 # then at each level the sources and bench, the flow through placement,
 # the checks of the core reset's samplers on the netlist, the placed
 # layout's own checks, equivalence with the RTL and the early sign-off
 # of the constraints on the placed layout.
-CI_LEVELS       ?= ttr_monitor ttr_monitor_t4
+CI_LEVELS       ?= ttr_monitor ttr_monitor_t4 ttr_monitor_f160
 CI_LEVEL_FAULTS ?=
 
 ci:
