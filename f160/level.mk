@@ -36,8 +36,10 @@ PICTURE := runs/ttr_monitor_f160_layout.png
 CHECK_PIN_SHAPES :=
 CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'
 
-LEVEL_CHECKS       := derivative-check
-LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault
+# Own checks of this level only, with the SRAM clock advance of each
+# pin at this period
+LEVEL_CHECKS       := derivative-check sram-advance
+LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault info-period-fault sram-advance-fault
 
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_LEVEL_FAULTS   := outline-fault

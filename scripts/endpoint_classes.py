@@ -13,7 +13,7 @@ SLACK = re.compile(r'^\s*(-?\d+\.\d+)\s+slack \((VIOLATED|MET)\)')
 NETWORK = re.compile(r'^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock network delay')
 # A cell arc in the data path: an output pin after an input pin
 ARC = re.compile(r'^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)/(\w+) \((\w+)\)$')
-SOURCE_LATENCY = re.compile(r'^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)/(CLK|GATE) \((\w+)\)$')
+EDGE = re.compile(r'^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)')
 
 
 def unit_of(name):
@@ -35,7 +35,7 @@ def paths(text):
         match = START.match(line)
         if match:
             path = {'start': match.group(1), 'end': None, 'slack': None, 'pins': [],
-                    'launch': None, 'capture': None, 'section': 'launch'}
+                    'capture_pins': [], 'capture_edge': None, 'section': 'launch'}
             continue
         if path is None:
             continue
@@ -46,9 +46,13 @@ def paths(text):
         if 'data arrival time' in line and path['section'] == 'launch':
             path['section'] = 'capture'
             continue
+        match = EDGE.match(line)
+        if match and path['section'] == 'capture' and path['capture_edge'] is None:
+            path['capture_edge'] = float(match.group(2))
         match = ARC.match(line)
-        if match and path['section'] == 'launch':
-            path['pins'].append((match.group(3), match.group(4), match.group(5), float(match.group(2))))
+        if match:
+            pin = (match.group(3), match.group(4), match.group(5), float(match.group(2)))
+            path['pins' if path['section'] == 'launch' else 'capture_pins'].append(pin)
         match = SLACK.match(line)
         if match:
             path['slack'] = float(match.group(1))
@@ -56,13 +60,14 @@ def paths(text):
             path = None
 
 
-def latency(pins, section_end):
-    """Clock arrival at the launching register: the arrival at its clock
-    pin, the first pin named CLK in the list."""
-    for instance, pin, cell, arrival in pins:
-        if pin in ('CLK',):
-            return arrival
-    return None
+def clock_arrival(pins):
+    """Clock arrival at a register or SRAM clock pin: the last clock pin
+    of the section, since gates on the way have CLK pins too."""
+    arrival = None
+    for instance, pin, cell, time in pins:
+        if pin in ('CLK', 'A_CLK', 'B_CLK') or pin.endswith('_CLK'):
+            arrival = time
+    return arrival
 
 
 def main():
@@ -86,15 +91,21 @@ def main():
         # Levels: data-path cell outputs after the launch register's
         launch_index = None
         for index, (instance, pin, cell, arrival) in enumerate(path['pins']):
-            if pin == 'CLK':
+            if pin in ('CLK', 'A_CLK', 'B_CLK'):
                 launch_index = index
         data = path['pins'][launch_index + 1:] if launch_index is not None else path['pins']
         outputs = [p for p in data if p[1] in ('X', 'Y', 'Q', 'Q_N', 'GCLK', 'Z', 'A_DOUT', 'B_DOUT')
                    or p[1].startswith(('A_DOUT', 'B_DOUT'))]
         levels = max(0, len(outputs) - 1)
+        # Skew: capture clock arrival after its edge less the launch's
+        launch = clock_arrival(path['pins'][:launch_index + 1] if launch_index is not None else [])
+        capture = clock_arrival(path['capture_pins'])
+        skew = None
+        if launch is not None and capture is not None and path['capture_edge'] is not None:
+            skew = (capture - path['capture_edge']) - launch
         rows.append({'start': path['start'], 'end': path['end'], 'slack': path['slack'],
                      'start_unit': unit_of(path['start']), 'end_unit': unit_of(path['end']),
-                     'levels': levels})
+                     'levels': levels, 'skew': skew})
 
     if not rows and 'No paths found' not in text and text.strip():
         print('FAIL no path of %s could be read' % args.report)
@@ -109,12 +120,14 @@ def main():
     by_unit = collections.defaultdict(list)
     for row in failing:
         by_unit[row['end_unit']].append(row)
-    print('%-22s %6s %8s %7s  %s' % ('end unit', 'count', 'worst', 'levels', 'worst path start'))
+    print('%-16s %6s %8s %7s %15s  %s' % ('end unit', 'count', 'worst', 'levels', 'skew', 'worst path start'))
     for unit, group in sorted(by_unit.items(), key=lambda item: min(r['slack'] for r in item[1])):
         worst = min(group, key=lambda r: r['slack'])
         depth = sorted(r['levels'] for r in group)
-        print('%-22s %6d %8.3f %3d-%-3d  %s' % (unit, len(group), worst['slack'], depth[0], depth[-1],
-                                               worst['start']))
+        skews = sorted(r['skew'] for r in group if r['skew'] is not None)
+        skew = '%+.3f..%+.3f' % (skews[0], skews[-1]) if skews else 'ideal'
+        print('%-16s %6d %8.3f %3d-%-3d %15s  %s' % (unit, len(group), worst['slack'], depth[0], depth[-1],
+                                                    skew, worst['start']))
 
     # By start and end unit
     pairs = collections.Counter((r['start_unit'], r['end_unit']) for r in failing)
