@@ -32,6 +32,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan outputs are tied low in the RTL"
 
 # ================================================================
+# Drop-in view
+# ================================================================
+# The speed grade's first abstract view, from release 1.5's layout. The
+# footprint that make views writes must equal it, so that a later
+# release of the speed grade keeps its outline and pins.
+[[rebuilt]]
+committed = "views/ttr_monitor_f160.lef"
+built     = "build/flow_f160/views/ttr_monitor_f160.footprint.lef"
+
+# ================================================================
 # Faults
 # ================================================================
 # The block's faults, on the units that the speed grade shares with it.

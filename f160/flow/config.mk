@@ -31,3 +31,11 @@ export MACRO_PLACEMENT_TCL = $(F160_DIR)/../t4/flow/macros.tcl
 # Placement
 # ================================================================
 export PRE_IO_PLACEMENT_TCL = $(F160_DIR)/../t4/flow/pins.tcl
+
+# The first layout's global route overflowed five Metal2 edges, four of
+# them under TopMetal1 straps, whose via stacks leave 7 of a cell
+# edge's 17 vertical tracks. The placement density falls from 0.62 to
+# 0.58 and cells under the straps are held to 40%. Either change alone
+# left overflow (3 edges, and 175 with the strap columns at 0.62).
+export PLACE_DENSITY        = 0.58
+export PRE_GLOBAL_PLACE_TCL = $(F160_FLOW_DIR)/strap_columns.tcl
