@@ -348,3 +348,33 @@ R40   an aspect check on the die within one row cannot pass an   minor     the r
       outline derived on the core                                          the outline is derived from the first synthesis, recorded in
                                                                            run 25
 ====  =========================================================  ========  ===============================================================  ==============================================
+
+9. Review of the release 1.5 plan
+=================================
+
+The plan for release 1.5, the 160 MHz speed grade ``ttr_monitor_f160``
+beside the two released macros, was reviewed by reading the requirements,
+the whole plan, the speed grade's limits, the released project and the
+SRAM Liberty files, with no run. The plan was corrected for each finding.
+
+====  =========================================================  ========  ===============================================================  ==============================================
+Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
+====  =========================================================  ========  ===============================================================  ==============================================
+R41   nine set_max_delay 7.14 of the functional constraints and  serious   make derivative-files writes the speed grade's functional,       make derivative-check in make ci and its fault
+      four of the shift constraints would stay at 7.14, failing            shift and layout constraints from the block's with every 7.14    (a copy with the hold uncertainty changed);
+      the longest-bound limit of 6.25 ns, and the common sign-             at 6.25 and nothing else; f160/design.json names them for the    the speed grade's early sign-off in make ci
+      off modes would time the speed grade with the block's                flow, and each level's sign-off configuration names its own      and its sign-off (runs 32 and 33)
+      files                                                                modes
+R42   the project's reset and replay benches fix the core clock  serious   both benches read +period_ns (default 7.14) and print it; make   the speed grade's reset, hand-off and replay
+      at 7.14 ns, so at the speed grade the reset run keeps the            passes CORE_PERIOD to every own run and the hand-off case and    runs at 6.25 ns, and make info-period-fault
+      2.8 clock ratio                                                      fails where the log names another period
+R43   a speed-grade parameter would edit the released macros'    serious   no unit needed replacing: the flow closed 6.25 ns with the       make released-def for both released levels in
+      sources and add mutants that the block cannot kill                   block's units, so the speed grade's top is the block's with its  the release run (run 33); the speed grade's
+                                                                           module name changed and its own files stand in f160/, outside    mutants drawn at its own level
+                                                                           the other levels' file lists
+R44   the port budgets were stated without the uncertainty       minor     the plan gives 2.85 ns for the sample input and 3.15 ns for the  the sign-off port budgets at the speed grade
+                                                                           stream after the 0.2 ns uncertainty, and 2.35 ns for a port      (runs 32 and 33)
+                                                                           register 500 ps early
+R45   the SRAM advance was to be derived from the fast corner's  minor     the lead is judged per pin against the read and input setup at   make sram-advance and its fault (runs 30, 32
+      hold alone, while the slow corner's input hold is larger             the slow corner and the input hold at both corners               and 33)
+====  =========================================================  ========  ===============================================================  ==============================================

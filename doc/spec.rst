@@ -693,16 +693,16 @@ edge, the carrier PLL next to them, the four correlators in the centre and
 the output stream at the east edge. The SRAMs are placed as given in the
 following table, with the block's halos.
 
-==========  =====  ====================
-Instance    Orient Lower left (um)
-==========  =====  ====================
-``u_plog0`` R0     (12.00, 1160.46)
-``u_plog1`` R0     (1132.32, 1160.46)
-``u_dlog0`` MX     (12.00, 11.34)
-``u_dlog1`` MX     (1132.32, 11.34)
-``u_surv0`` R0     (1194.72, 793.80)
-``u_surv1`` MX     (1194.72, 355.32)
-==========  =====  ====================
+===========  ======  ====================
+Instance     Orient  Lower left (um)
+===========  ======  ====================
+``u_plog0``  R0      (12.00, 1160.46)
+``u_plog1``  R0      (1132.32, 1160.46)
+``u_dlog0``  MX      (12.00, 11.34)
+``u_dlog1``  MX      (1132.32, 11.34)
+``u_surv0``  R0      (1194.72, 793.80)
+``u_surv1``  MX      (1194.72, 355.32)
+===========  ======  ====================
 
 Nets between the logic above and below a survivor SRAM pass beside it
 from north to south, which only the vertical layers Metal2 and Metal4 can
@@ -739,3 +739,174 @@ gives the eight SRAM clock pins a lead over the mean register that
 follows from the depth of the register tree in this core, and the
 insertion-delay check reports it for each pin. The scan plan of section
 10 gives eight chains of 735 and 736 flops.
+
+13. 160 MHz speed grade
+=======================
+
+``ttr_monitor_f160`` is the block at three tones with the core clock at
+160 MHz (6.25 ns), laid out as a third hard macro for a chip whose
+down-converter delivers one sample per cycle at that rate. Its ports,
+function, fabric clock, shift mode, uncertainties, port budgets in
+nanoseconds, layers and IR limit are the block's. Its top module is
+written by make from ``ttr_monitor.v`` with only the module name
+changed, so every instance name is the block's, and the units' RTL is
+shared. No unit is replaced for timing (section 13.3). The speed
+grade's top, its copies of the benches and constraints and its flow
+settings stand in ``f160/``, outside the other levels' synthesis input.
+
+13.1 Constraints and budgets
+----------------------------
+
+The functional, shift and layout constraints are written by make from the
+block's with every 7.14 ns value at 6.25 ns and nothing else changed:
+the core period and the ``set_max_delay`` bounds of the resets, the
+bridge crossings, the scan pins and the lockup latch, ten lines in the
+functional file and four in the shift file. The main budgets at the slow
+corner are given in the following table. A port register may sit up to
+0.5 ns before the mean clock arrival, which takes that much from an input
+path.
+
+=========================================  ===================================================
+Path                                       Available
+=========================================  ===================================================
+register to register, core                 6.25 ns less 0.2 ns uncertainty and 5% OCV, about 5.75 ns
+SRAM clock to output register              6.25 + lead - 5.34 - 0.2 = 0.71 ns + lead after the access, less 5% OCV
+``dc_*`` pin to input register             6.25 - 3.2 - 0.2 = 2.85 ns, 2.35 ns at an early register
+output register to ``dec_*``, ``irq``      6.25 - 2.9 - 0.2 = 3.15 ns
+AHB inputs to register                     20 - 10 - 0.5 = 9.5 ns
+register to AHB outputs                    20 - 9 - 0.5 = 10.5 ns
+crossing and reset paths                   ``set_max_delay`` of at most 6.25 ns
+=========================================  ===================================================
+
+The bridge's synchronizers see 3.2 core cycles to a fabric cycle,
+against 2.8 at 140 MHz. The handshake waits for each synchronized edge,
+so the ratio changes only the number of core cycles of an access, and
+the testbench's twelve runs pass at 6.25 ns.
+
+13.2 Outline
+------------
+
+The outline is derived as in section 12.1 from the first synthesis at
+6.25 ns with its clock gates. That netlist holds 630,956 um2 of cells
+(635,876 um2 for the block's netlist at 7.14 ns), so the core needs
+(630,956 + 565,255) / 0.52 = 2,300,406 um2. Its height at 1.5:1 is
+1,238.4 um, rounded up to 328 rows (1,239.84 um). The width is 1.5 times
+that height, 1,859.76 um, rounded up to 3,875 sites (1,860.00 um), so the
+core is 1.5:1 within one site and 51.87% full. The die is the core with
+the block's pin ring. The following table gives the outline.
+
+=======  ====================================  ===================
+Outline  Corners (um)                          Size (um)
+=======  ====================================  ===================
+Die      (0, 0) to (1884.00, 1262.52)          1,884.00 x 1,262.52
+Core     (12.00, 11.34) to (1872.00, 1251.18)  1,860.00 x 1,239.84
+=======  ====================================  ===================
+
+The die covers 2,378,588 um2. The placed-layout check holds the starting
+utilization between 51.5% and 52.0%, the core to 1.5:1 within one row and
+one site, and the die to the core plus the ring.
+
+13.3 Timing closure
+-------------------
+
+Synthesis at the 6.25 ns target met the period without a change of the
+RTL. At placement no setup endpoint failed, and the sign-off of the first
+layout gave +0.172 ns of setup and +0.068 ns of hold (run 30). The block's
+own netlist, synthesized for 7.14 ns and timed at 6.25 ns, fails 224
+endpoints by up to 0.694 ns, 26 to 36 logic levels deep in the carrier
+loop, the demodulator, the mixer and the tone correlators. The synthesis
+target alone therefore closes the period, and no unit is replaced. The
+worst paths launch from registers behind a clock gate, 0.1 to 0.25 ns
+later in the tree than their capture registers. That skew is the first
+margin to take back with useful skew if a later change needs it.
+
+13.4 Floorplan
+--------------
+
+The arrangement by data flow is the block's, with the derivative's
+survivor channels of 19.20 um (section 12.2). The SRAMs are placed as
+given in the following table.
+
+===========  ======  ====================
+Instance     Orient  Lower left (um)
+===========  ======  ====================
+``u_plog0``  R0      (12.00, 1130.22)
+``u_plog1``  R0      (1087.20, 1130.22)
+``u_dlog0``  MX      (12.00, 11.34)
+``u_dlog1``  MX      (1087.20, 11.34)
+``u_surv0``  R0      (1149.60, 774.90)
+``u_surv1``  MX      (1149.60, 347.76)
+===========  ======  ====================
+
+The via stacks from each TopMetal1 strap down to the rails leave 7 of the
+17 vertical Metal2 tracks of a global-routing cell edge under the strap,
+at the router's adjustment. The first layout's global route overflowed
+there, so the cell density under each TopMetal1 strap is held to 40% by a
+partial placement blockage, and the placement density is 0.58 against the
+block's 0.62 (run 31). The pins are placed within the regions of the
+following table, as at the derivative.
+
+==========  ===========================================  ======================
+Edge        Ports                                        Region (um)
+==========  ===========================================  ======================
+north       ``fab_clk``, ``fab_rst_n``, ``ahb_*``        x 816.48 to 1067.20
+south       ``scan_en``, ``test_mode``, ``scan_*``       x 816.48 to 1067.20
+west        ``core_clk``, ``core_rst_n``, ``dc_*``       y 150.12 to 1110.22
+east        ``dec_*``, ``irq``                           y 504.73 to 754.90
+==========  ===========================================  ======================
+
+13.5 Power, clock and scan
+--------------------------
+
+The grid follows section 8 in the speed grade's core: 24 pairs of
+TopMetal1 straps and 20 pairs of Metal5 straps at the block's pitches.
+The clock trees follow section 9, and the SRAM clock branch gives the
+eight SRAM clock pins their lead. The scan plan of section 10 gives eight
+chains of 676 and 677 flops.
+
+13.6 SRAM clock advance
+-----------------------
+
+At 6.25 ns the SRAMs bound the period from both sides. A read leaves
+6.25 + L - 5.34 - 0.2 = 0.71 ns + L after the survivor SRAMs' access at
+the slow corner, less 5% OCV on it (0.27 ns), the wire and the capture
+register's setup, where L is the lead of the SRAM clock pin on the
+registers. Without a lead that is about 0.15 ns, which placement
+measured on the read paths before the tree (run 30). The lead takes as
+much from the paths into the SRAMs' address, data and enable pins, whose
+setup is at most 0.97 ns, and gives as much to their hold, up to 1.38 ns
+at the slow corner and 0.64 ns at the fast one against about 0.3 ns and
+0.15 ns of clock to output from the registers. The lead is therefore
+judged for each pin against the read and input setup at the slow corner
+and the input hold at both corners: it can fall by the smaller of the
+read and hold slacks and rise by the input setup slack. ``make
+sram-advance`` measures it on the routed layout with the sign-off
+command's extraction of each corner.
+
+The SRAM clock branch of section 9 gives every pin a lead of 1.22 to
+1.24 ns at the slow corner and 0.48 to 0.50 ns at the fast corner in
+release 1.5 (run 32). The slow corner's figures for each pin are given
+in the following table, with the range over which the lead could move
+without a failing path.
+
+==========================  ========  ==========  ==========  ==========  ==============
+Pin                         Lead      Read setup  Input       Input hold  Lead range
+                            (ns)      (ns)        setup (ns)  (ns)        (ns)
+==========================  ========  ==========  ==========  ==========  ==============
+``u_dlog0.u_ram/A_CLK``     1.237     1.332       0.723       0.939       0.30 to 1.96
+``u_dlog1.u_ram/A_CLK``     1.244     1.335       0.540       0.504       0.74 to 1.78
+``u_plog0.u_ram/A_CLK``     1.235     1.315       1.388       0.779       0.46 to 2.62
+``u_plog1.u_ram/A_CLK``     1.227     1.259       1.624       0.535       0.69 to 2.85
+``u_surv0.u_ram/A_CLK``     1.217     none        3.639       0.416       0.80 to 4.86
+``u_surv0.u_ram/B_CLK``     1.217     1.194       3.023       1.336       0.02 to 4.24
+``u_surv1.u_ram/A_CLK``     1.219     none        3.633       0.378       0.84 to 4.85
+``u_surv1.u_ram/B_CLK``     1.219     1.155       3.015       1.341       0.06 to 4.23
+==========================  ========  ==========  ==========  ==========  ==============
+
+The survivor SRAMs' port A only writes, so it has no read path. One
+lead for all eight pins can lie between 0.84 ns and 1.78 ns at the slow
+corner, and the branch's 1.22 to 1.24 ns lies inside with at least
+0.38 ns to either end. At the fast corner the input hold slacks are
+0.13 to 0.48 ns, the least into the survivor SRAMs' write ports. The
+lead depends on the hold that repair covers with buffers, so the range
+holds for this layout.
