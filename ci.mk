@@ -370,7 +370,7 @@ overflow-map-faults: routed-def
 	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_box.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL unreadable bbox' $(CI_DIR)/faults/overflow_box.log
 	@echo "overflow map: damaged report rejected"
-	cat $(REPORT_DIR)/congestion.rpt tests/cases/overflow_extra.rpt > $(CI_DIR)/faults/congestion_extra.rpt
+	cat $(wildcard $(REPORT_DIR)/congestion.rpt) tests/cases/overflow_extra.rpt > $(CI_DIR)/faults/congestion_extra.rpt
 	python3 scripts/overflow_map.py --report $(CI_DIR)/faults/congestion_extra.rpt --def $(ROUTED_DEF) \
 	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_count.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL .* overflowed edges and' $(CI_DIR)/faults/overflow_count.log

@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -286,8 +287,11 @@ def main():
     parser.add_argument("--core", nargs=4, type=float, help="core area, x0 y0 x1 y1 in um")
     arguments = parser.parse_args()
 
+    # The router writes no report when its final route has no overflow.
+    # A missing report then stands for an empty one, and the count check
+    # below holds it to the log's final table.
     try:
-        violations = read_report(arguments.report)
+        violations = read_report(arguments.report) if os.path.exists(arguments.report) else []
         layer_totals, directions, capacities = read_log(arguments.log)
         sizes, pin_edges, sites = read_lefs(arguments.lef)
         wanted = {net for violation in violations for net in violation["nets"]}
@@ -300,7 +304,8 @@ def main():
     if edges != sum(layer_totals.values()):
         fail(f"{arguments.report} gives {edges} overflowed edges and {arguments.log} {sum(layer_totals.values())}")
     if not violations:
-        print(f"overflow_map: no overflowed edge in {arguments.report}")
+        source = arguments.report if os.path.exists(arguments.report) else f"{arguments.log}, and no report was written"
+        print(f"overflow_map: no overflowed edge in {source}")
         return 0
 
     core = tuple(arguments.core) if arguments.core else core_box(rows, sites, macros)
