@@ -29,6 +29,21 @@ ttr_monitor_eco,setup_slack_ns,0.447225
 ttr_monitor_eco,synth_cells,44374
 ttr_monitor_eco,timed_endpoints,28079
 ttr_monitor_eco,wire_length_um,2.49719e+06
+ttr_monitor_f160,bench_cycles,57565
+ttr_monitor_f160,bench_samples_per_cycle,1
+ttr_monitor_f160,cell_area_um2,781150
+ttr_monitor_f160,core_area_um2,2.3061e+06
+ttr_monitor_f160,die_area_um2,2.37859e+06
+ttr_monitor_f160,excepted_endpoints,378
+ttr_monitor_f160,exceptions,32
+ttr_monitor_f160,hold_slack_ns,0.062136
+ttr_monitor_f160,max_delays_ns,6.25
+ttr_monitor_f160,period_ns,6.25
+ttr_monitor_f160,power_mw,16.7981
+ttr_monitor_f160,setup_slack_ns,0.1633
+ttr_monitor_f160,synth_cells,43598
+ttr_monitor_f160,timed_endpoints,28131
+ttr_monitor_f160,wire_length_um,2.70065e+06
 ttr_monitor_t4,bench_cycles,58642
 ttr_monitor_t4,bench_samples_per_cycle,1
 ttr_monitor_t4,cell_area_um2,846341
