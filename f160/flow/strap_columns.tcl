@@ -4,9 +4,10 @@
 # Sourced ahead of global placement. The via stacks from each
 # TopMetal1 strap down to the rails take Metal2 tracks along the strap,
 # so a global-routing cell under a strap keeps 7 of the 17 vertical
-# Metal2 tracks of one beside it. In the first layouts every edge that
-# overflowed lay under a strap. A partial placement blockage over each
-# strap holds the cell density there to the share of tracks left.
+# Metal2 tracks of one beside it. In the first layouts seven of the
+# eight edges that overflowed lay under a strap. A partial placement
+# blockage over each strap holds the cell density there to the share of
+# tracks left.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
