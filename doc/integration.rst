@@ -25,8 +25,10 @@ placed by the flow (section 12). On the workload the block draws
 
 Release 1.4 adds the four-tone derivative ``ttr_monitor_t4``, a second
 hard macro with the same ports and its own outline (section 13), and
-keeps ``ttr_monitor`` as release 1.3 released it, rebuilt to the same
-final DEF. Sections 1 to 12 describe ``ttr_monitor``.
+release 1.5 the 160 MHz speed grade ``ttr_monitor_f160``, a third
+(section 14). Both keep ``ttr_monitor`` as release 1.3 released it,
+rebuilt to the same final DEF, and release 1.5 keeps the derivative as
+release 1.4 released it. Sections 1 to 12 describe ``ttr_monitor``.
 
 The block's figures come from the layout of commit ca36ae9 (final DEF md5
 8f7dc30b). Run 23 signed it off and recorded its figures, and run 24
@@ -738,3 +740,122 @@ hand-off run on the netlist view reading the four-tone case
 spare-cell groups follow section 12 in the
 derivative's core, 117 groups on a 13 x 9 grid. The timing views are
 written and checked as in section 1, one corner per session.
+
+14. 160 MHz speed grade
+=======================
+
+``ttr_monitor_f160`` is the block with the core clock at 160 MHz
+(6.25 ns), delivered in release 1.5 as a hard macro of its own beside
+``ttr_monitor`` and ``ttr_monitor_t4``. Its ports, pin layers, register
+map, fabric clock, modes and port budgets in nanoseconds are the
+block's, and ``INFO`` reads 3 tones. Its views are built by ``make views
+LEVEL=ttr_monitor_f160`` into ``build/flow_f160/views`` under the cell
+name ``ttr_monitor_f160``, so the three macros can stand in one library.
+Its abstract view is ``views/ttr_monitor_f160.lef``, which its later
+releases must rebuild. The figures below come from run 32, whose final
+DEF run 33 rebuilt, unless another run is named.
+
+14.1 What the chip provides at 160 MHz
+--------------------------------------
+
+The chip drives ``core_clk`` at 6.25 ns with the down-converter's tree
+matched to the macro's insertion delay (section 14.4). The port budgets
+are the block's in nanoseconds, which leaves the macro a smaller share
+of the period, as given in the following table. The chip must meet the
+outside share at its own corners.
+
+=========================  ====================  =====================================
+Ports                      Outside the macro     Inside the macro at 6.25 ns
+=========================  ====================  =====================================
+``dc_*``                   3.2 ns input delay    2.85 ns after the 0.2 ns uncertainty
+``dec_ready``              2.9 ns input delay    3.15 ns
+``dec_*``, ``irq``         2.9 ns output delay   3.15 ns
+``ahb_*``, ``fab_rst_n``   10 ns in, 9 ns out    9.5 ns and 10.5 ns of the 20 ns fabric period
+=========================  ====================  =====================================
+
+The fabric clock stays at 50 MHz, so the bridge takes 3.2 core cycles to
+a fabric cycle, against 2.8 at 140 MHz. An access then takes more core
+cycles but the same fabric cycles, and the host sees the block's wait
+states. The speed grade's SDC for each mode and corner is in its views.
+
+14.2 Outline and pins
+---------------------
+
+The die is 1,884.00 x 1,262.52 um (2,378,588 um2) and the core
+(12.00, 11.34) to (1872.00, 1251.18) um, 3.84 um wider than the block's.
+The pins are on the block's edges and layers, placed within the regions
+of the following table, not at the block's places.
+
+==========  ===========================================  ======================  ========
+Edge        Ports                                        Pins within (um)        Layer
+==========  ===========================================  ======================  ========
+north       ``fab_clk``, ``fab_rst_n``, ``ahb_*``        x 817.44 to 1066.08     Metal2
+south       ``scan_en``, ``test_mode``, ``scan_*``       x 816.48 to 1067.04     Metal2
+west        ``core_clk`` (y 669.06), ``core_rst_n``,     y 150.78 to 1042.02     Metal3
+            ``dc_*``
+east        ``dec_*``, ``irq``                           y 505.26 to 754.74      Metal3
+==========  ===========================================  ======================  ========
+
+14.3 Power grid and feed points
+-------------------------------
+
+The grid is the block's plan in the speed grade's core: 24 VSS and 24
+VDD TopMetal1 straps of 4.0 um at 75.6 um per pair over the full core
+height, the VSS straps centred at x = 53.76 + 75.6 k um and the VDD
+straps at x = 91.56 + 75.6 k um (k = 0 to 23), and 20 pairs of Metal5
+straps. The grid generator also drew short TopMetal1 segments of both
+nets east of the survivor SRAMs, at x = 1857.38 um and 1864.22 um, which
+are part of the supply pins. It was analysed with the chip's horizontal
+TopMetal2 straps alternating VDD and VSS at a 100 um pitch, which gives
+170 feed points on VDD at y = 50 + 200 k um and 145 on VSS at
+y = 150 + 200 k um, three of them on those segments
+(``signoff/ttr_monitor_f160.power.toml``). The static drop on the
+workload is 0.091% (1.09 mV) on VDD and 0.052% (0.62 mV) on VSS.
+
+14.4 Clocks
+-----------
+
+The clock plan is the block's (section 3). The insertion delays and leads
+measured by ``make insertion-delay`` are given in the following table.
+
+====================================  ==========  ==========
+Figure                                Slow        Fast
+====================================  ==========  ==========
+``core_clk``, latest sink             1.949 ns    0.857 ns
+``core_clk``, mean register           1.864 ns    0.815 ns
+``fab_clk``, latest sink              1.020 ns    0.438 ns
+SRAM clock pins                       0.685 to    0.313 to
+                                      0.705 ns    0.326 ns
+lead, ``u_dlog0``, port A             1.169 ns    0.503 ns
+lead, ``u_dlog1``, port A             1.180 ns    0.500 ns
+lead, ``u_plog0``, port A             1.168 ns    0.502 ns
+lead, ``u_plog1``, port A             1.170 ns    0.491 ns
+lead, ``u_surv0``, port A and B       1.159 ns    0.489 ns
+lead, ``u_surv1``, port A and B       1.162 ns    0.492 ns
+====================================  ==========  ==========
+
+The specification (section 13.6) gives each SRAM pin's lead against the
+slacks that bound it. The skew at the port registers is 141 ps at the
+slow corner.
+
+14.5 Power
+----------
+
+The specification gives no power target for the speed grade. On its
+workload, the testbench's workload run at 6.25 ns (57,565 core cycles,
+359.8 us, 18,000 samples), the sign-off command gives 16.798 mW at the
+typical corner: 3.880 mW in the clock, 7.980 mW in the registers,
+4.763 mW in combinational logic and 0.176 mW in the SRAMs. That is
+335.8 pJ per sample, against 329.7 pJ in the block at 140 MHz on the
+same samples (15.534 mW over 382.0 us). The split by unit is in run 32's
+record.
+
+14.6 Views and hand-off
+-----------------------
+
+``make handoff LEVEL=ttr_monitor_f160`` builds the speed grade's views
+and collects its package in ``build/handoff_f160``, with the testbench's
+hand-off run on the netlist view at ``+period_ns=6.25``. The spare-cell
+groups follow section 12 in the speed grade's core, 117 groups. The
+timing views are written and checked as in section 1, one corner per
+session.

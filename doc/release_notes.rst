@@ -6,7 +6,89 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds ``ttr_monitor_f160``, the monitor at three tones with the
+core clock at 160 MHz (6.25 ns), as a third hard macro with the block's
+ports and its own outline, and keeps ``ttr_monitor`` and
+``ttr_monitor_t4`` as releases 1.3 and 1.4 released them. The speed grade
+met 6.25 ns with the block's RTL synthesized for that period, so no unit
+is replaced and the RTL is unchanged. The signing run is run 33, a new
+clone built with ``make signoff`` into an empty build folder with the
+locked limits beside it, which signs off the three levels.
+
+1.1 Changes
+-----------
+
+The changes against release 1.4 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Speed grade                ``ttr_monitor_f160`` with the core clock at 6.25 ns,
+                           its top written by ``make derivative-files`` from
+                           the block's with only its name changed; own flow
+                           settings, sign-off configuration, build folders and
+                           hand-off package (``LEVEL=ttr_monitor_f160``)
+Constraints                the speed grade's functional, shift and layout
+                           constraints written from the block's with every
+                           7.14 ns value at 6.25 ns; each level's sign-off
+                           configuration names its own modes
+Outline                    1,884.00 x 1,262.52 um, a 1.5:1 core at 51.87% of
+                           the speed grade's gated netlist (specification,
+                           section 13.2)
+Floorplan                  the derivative's arrangement and survivor channels,
+                           a placement density of 0.58 and the cell density
+                           under each TopMetal1 strap held to 40%, so that the
+                           global route ends without overflow
+SRAM clock advance         derived per pin for 6.25 ns from the read and input
+                           setup and the input hold at both corners (``make
+                           sram-advance``, specification, section 13.6)
+Abstract view              ``views/ttr_monitor_f160.lef``, which later releases
+                           of the speed grade must rebuild
+Benches                    the reset and replay benches read the core period
+                           at run time; every own run and the hand-off case at
+                           the speed grade run at 6.25 ns and fail at any
+                           other period
+Checks                     ``make signoff`` signs off the three levels and
+                           compares the block's final DEF with release 1.3's
+                           and the derivative's with release 1.4's; ``make
+                           ci`` adds the speed grade; the overflow map accepts
+                           a route that wrote no congestion report when its
+                           log gives no overflow
+Lock                       the derivative's die goal (at most 2,495,000 um2),
+                           bench copy and four-tone cases are locked
+``ttr_monitor``,           unchanged: RTL, constraints, flow settings and
+``ttr_monitor_t4``         final DEF (md5 8f7dc30b and 45fc4551)
+=========================  ====================================================
+
+1.2 Sign-off
+------------
+
+Run 33 gave SIGNOFF PASS on the three levels, with ``lock``, ``rebuilt``
+and ``record`` passing, every own check passing at each level, the
+block's final DEF equal to release 1.3's and the derivative's equal to
+release 1.4's. The release bars of the sign-off command (``--release``)
+on the same build also gave SIGNOFF PASS on all three. The speed grade's
+final DEF equals that of run 32, which recorded its figures, and the
+integration notes give those that the chip needs (section 14). The
+hand-off case passed on each level's netlist view, at the speed grade in
+38,023 core cycles of 6.25 ns.
+
+1.3 Open points
+---------------
+
+- The speed grade's worst setup slack is +0.163 ns and its worst hold
+  slack +0.062 ns at the fast corner (run 32).
+- The speed grade's route has no overflow only with both floorplan changes;
+  the strap columns at the block's placement density overflowed 175 edges
+  in the survivor channel (run 31).
+- The speed grade's limits hold no outline goal, and its bench and
+  constraint copies are held by the project's own check, not by the lock.
+- The open points of releases 1.3 and 1.4 stand for their macros.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds ``ttr_monitor_t4``, the monitor with four ranging tones,
@@ -18,7 +100,7 @@ of runs 23 and 24. The signing run is run 29, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off both levels.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.3 are given in the following table.
@@ -51,7 +133,7 @@ Checks                     the placed-layout check holds the derived outline;
                            DEF (md5 8f7dc30b) are release 1.3's
 =========================  ====================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 29 gave SIGNOFF PASS on both levels, with ``lock``, ``rebuilt`` and
@@ -64,7 +146,7 @@ needs (section 13). Run 28, the first clean run, built the derivative in
 the block's flow folder, so its sign-off found no layout; the level now
 sets its own folder.
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 - Global routing of the derivative leaves one edge of Metal2 one track
@@ -76,7 +158,7 @@ sets its own folder.
   project's own checks, not by the lock.
 - The open points of release 1.3 stand for both macros.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is a new implementation of release 1.2's function that draws
@@ -88,7 +170,7 @@ rebuilt unchanged. Placement, clock trees and routing are new. The
 signing run is run 24, a new clone of commit c26e6d6 built with ``make
 signoff`` into an empty build folder with the locked limits beside it.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.2 are given in the following table. Each
@@ -124,7 +206,7 @@ and ``u_demod.increment_due``, and three registers load in other cycles
 than before or only after an operand moved, with every port's behaviour
 kept ("TT&R monitor clock gating changes").
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 24 gave SIGNOFF PASS with ``lock``, ``rebuilt`` and ``goals``
@@ -145,7 +227,7 @@ IR drop, worst rail      0.056%              0.090%
 cell area                779,818 um2         787,794 um2
 =======================  ==================  ==================
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 Global routing leaves 124 overflowed edges in 52 gcells (one in release
@@ -154,7 +236,7 @@ tracks, and detailed routing ends clean. The worst hold slack is +0.084 ns. The 
 points of release 1.2 stand, except the seed fault of release 1.1's frozen
 bench, which is no longer at the head of the project.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
@@ -167,7 +249,7 @@ signing run is run 20 of the table of runs, a new clone of commit 104c362
 built with ``make signoff`` into an empty build folder with the locked
 limits beside it, which signed off both levels.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.1 are given in the following table.
@@ -202,7 +284,7 @@ No register or port is added by the change. The RTL change adds one gate
 (the request's condition) and moves one flop's input, and the recoded
 state machine keeps its three bits.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Run 20 gave SIGNOFF PASS on both levels with the lock compared:
@@ -227,7 +309,7 @@ IR drop, worst rail                0.056%              0.056%
 placed cells                       50,095              51,291
 =================================  ==================  ==================
 
-3.3 Open points
+4.3 Open points
 ---------------
 
 The following points are open in release 1.2. None fails a check.
@@ -264,7 +346,7 @@ The following points are open in release 1.2. None fails a check.
 Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
 any later commit still gives its final DEF.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -274,7 +356,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -312,7 +394,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -336,7 +418,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-4.3 Open points
+5.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -360,7 +442,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -372,7 +454,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-5.1 Delivered
+6.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -396,7 +478,7 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -407,7 +489,7 @@ build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-5.3 Open points
+6.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

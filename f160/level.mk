@@ -43,3 +43,6 @@ LEVEL_CHECK_FAULTS := outline-fault derivative-check-fault info-period-fault sra
 
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_LEVEL_FAULTS   := outline-fault
+
+# Sign-off excerpt of the signing run in the hand-off package
+SIGNOFF_EXCERPT := runs/33_f160_signoff_excerpt.txt

@@ -2,9 +2,9 @@
 .. README.rst  Table of runs of ttr_monitor
 .. ---------------------------------------------------------------
 
-==========================
-Runs of the two macros
-==========================
+============================
+Runs of the three macros
+============================
 
 1. Table of runs
 ================
@@ -45,6 +45,7 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 24     c26e6d6   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``24_release.rst``
 28     4c48c43   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
 29     390aaea   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
+33     5042626   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``33_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the four-tone derivative ``ttr_monitor_t4`` are given in the
@@ -58,6 +59,19 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 27     59feaa0   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``27_t4_recorded.rst``
 28     4c48c43   sign-off fail  n/a         n/a       n/a         n/a       not run    n/a             ``29_release.rst``
 29     390aaea   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``29_release.rst``
+33     5042626   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``33_release.rst``
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+
+The runs of the 160 MHz speed grade ``ttr_monitor_f160`` are given in the
+following table, with the same columns, at a core period of 6.25 ns.
+
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC        Area (um2)      Record
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+30     9e96830   sign-off       +0.172      0         +0.068      5         0          n/a             ``30_f160_trial.rst``
+31     f44531e   global route   n/a         n/a       n/a         5 to 0    not run    n/a             ``31_f160_floorplan.rst``
+32     40ac4e7   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``32_f160_recorded.rst``
+33     5042626   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``33_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -115,6 +129,14 @@ found no layout; run 29 is the release run. In both the block's final
 DEF equals that of runs 23 and 24, and in run 29 the derivative's equals
 that of run 27.
 
+Runs 30 to 33 are release 1.5. Run 30 synthesized the block's RTL at
+6.25 ns and laid it out on the speed grade's first outline; the sign-off
+command passed every check but ``record``. Run 31 judged three
+floorplans against it at global route for its overflow. Run 32 laid out
+the kept floorplan in the working build folder and recorded its figures.
+Run 33 rebuilt the three macros from a new clone with the locked limits
+beside them and is the release run.
+
 2. Recorded figures
 ===================
 
@@ -122,7 +144,8 @@ that of run 27.
 written by the sign-off command with ``--record``, since release 1.3's
 new layout moved power, setup slack and area by more than 2%. Run 24 met
 them again, and later runs are held to them within 2%. The rows of ``ttr_monitor_t4``
-are those of run 27, which run 29 met again. The rows of
+are those of run 27, which runs 29 and 33 met again, and the rows of
+``ttr_monitor_f160`` those of run 32. The rows of
 ``ttr_monitor_eco`` are those of run 19; that level retired with release
 1.3 and no configuration reads them. Earlier figures are in the git
 history of the file.
@@ -131,10 +154,11 @@ history of the file.
 ===========
 
 ``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23,
-24, 28 and 29), drawn by ``make picture`` with the spare groups marked in
+24, 28, 29 and 33), drawn by ``make picture`` with the spare groups marked in
 yellow, and ``ttr_monitor_t4_layout.png`` the final layout of the
-derivative (runs 27 and 29), drawn by ``make picture
-LEVEL=ttr_monitor_t4``.
+derivative (runs 27, 29 and 33), drawn by ``make picture
+LEVEL=ttr_monitor_t4``, and ``ttr_monitor_f160_layout.png`` that of the
+speed grade (runs 32 and 33).
 ``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, and
 ``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and
 17 share.
