@@ -7,44 +7,59 @@ beacon with a third-order PLL, correlates three ranging tones, demodulates the
 telemetry subcarrier and decodes the CCSDS K=7 rate-1/2 code, with six SRAMs
 for the survivor memory and the Doppler and power logs. The host reads it over
 a 32-bit AHB-Lite slave on a 50 MHz fabric clock. `ttr_monitor_t4` is the same
-design with four ranging tones, a second hard macro with the same ports and
-its own outline. The specification is [doc/spec.rst](doc/spec.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst).
+design with four ranging tones, and `ttr_monitor_f160` the same design with the
+core clock at 160 MHz; each is a hard macro of its own with the block's ports
+and its own outline. The specification is [doc/spec.rst](doc/spec.rst), the
+ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Layout of ttr_monitor](runs/ttr_monitor_layout.png)
 
-The layout of `ttr_monitor`, release 1.3 (runs 23, 24 and 29); the yellow
+The layout of `ttr_monitor`, release 1.3 (runs 23, 24, 29 and 33); the yellow
 squares mark the 117 spare-cell groups.
 
 ![Layout of ttr_monitor_t4](runs/ttr_monitor_t4_layout.png)
 
-The layout of `ttr_monitor_t4`, release 1.4 (runs 27 and 29), with its 117
+The layout of `ttr_monitor_t4`, release 1.4 (runs 27, 29 and 33), with its 117
 spare-cell groups and the free channels east of the two survivor SRAMs.
+
+![Layout of ttr_monitor_f160](runs/ttr_monitor_f160_layout.png)
+
+The layout of `ttr_monitor_f160`, release 1.5 (runs 32 and 33), with its 117
+spare-cell groups; the vertical stripes are the columns under the TopMetal1
+straps, where the cell density is held to 40%.
 
 ## Status
 
-**Release 1.4: `make signoff` from a clean checkout of commit 390aaea,
-with the locked limits beside it, gave SIGNOFF PASS on `ttr_monitor` and
-on `ttr_monitor_t4`** (run 29), with `lock`, `rebuilt` and `record`
-passing at both levels, every own check passed at both, and the block's
-final DEF equal to release 1.3's (md5 8f7dc30b). The release bars of the
-sign-off command (`--release`) on the same build also gave SIGNOFF PASS
-on both. `make handoff` and `make handoff LEVEL=ttr_monitor_t4` on the
-same build gave one package for each macro (run 29's record).
+**Release 1.5: `make signoff` from a clean checkout of commit 5042626,
+with the locked limits beside it, gave SIGNOFF PASS on `ttr_monitor`,
+`ttr_monitor_t4` and `ttr_monitor_f160`** (run 33), with `lock`,
+`rebuilt` and `record` passing at every level, every own check passed at
+each, the block's final DEF equal to release 1.3's (md5 8f7dc30b) and the
+derivative's equal to release 1.4's (md5 45fc4551). The release bars of
+the sign-off command (`--release`) on the same build also gave SIGNOFF
+PASS on all three. `make handoff` at each level on the same build gave
+one package of 32 files for each macro, whose manifests check (run 33's
+record).
 
-Release 1.4 adds the four-tone derivative. Its top is written by make from
-the block's with only the module name and tone count changed, so every
-instance name that the constraints and checks use is the block's. Its
-outline is derived from its own gated netlist (specification, section 12),
-each survivor SRAM has a channel beside it sized from the vertical layers
-and kept free of cells, and its pins lie within their edge regions. It is
-verified with a copy of the locked testbench on four-tone cases from the
-reference model, which is checked to write the locked cases again byte for
-byte. No run failed at four tones, so the RTL is release 1.3's and the
-block is not released again. The derivative's figures come from run 27
-(commit 59feaa0), which recorded them, and run 29 (commit 390aaea) met
-them again on the same final DEF; the record of run 29 compares them
-with release 1.3's.
+Release 1.5 adds the 160 MHz speed grade. Its top is written by make from
+the block's with only the module name changed, and its functional, shift
+and layout constraints from the block's with every 7.14 ns value at
+6.25 ns. Synthesis at 6.25 ns met the period with the block's RTL, which
+timed at 6.25 ns as synthesized for 7.14 ns fails 224 endpoints by up to
+0.694 ns (run 30), so no unit is replaced and the RTL is unchanged. Its
+outline is derived from its own gated netlist (specification, section
+13), its floorplan is the derivative's with a placement density of 0.58
+and the cell density under each TopMetal1 strap held to 40%, which ends
+the global route without overflow (run 31), and each SRAM clock pin's
+lead is judged against its read and input setup and input hold
+(`make sram-advance`). The testbench and the own benches run with the
+core clock at 6.25 ns. The speed grade's figures come from run 32
+(commit 40ac4e7), which recorded them, and run 33 (commit 5042626) met
+them again on the same final DEF. Run 32's record compares them with the
+block's at 140 MHz.
+
+`ttr_monitor_t4` is release 1.4, unchanged, with four tones (runs 27, 29
+and 33).
 
 `ttr_monitor` is release 1.3, a new implementation of release 1.2's
 function for lower power and a drop-in for release 1.2: the outline, every
@@ -61,7 +76,7 @@ table of runs and their records are in [runs/README.rst](runs/README.rst),
 and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
 The block's targets against its measured results are given below, from
-run 24 (commit c26e6d6), whose layout runs 23 and 29 share.
+run 24 (commit c26e6d6), whose layout runs 23, 29 and 33 share.
 
 | Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
@@ -106,6 +121,32 @@ The derivative's targets against its measured results are given below.
 | Hand-off simulation | at most 50,000 cycles, bit exact | 38,003 cycles, pass, on the RTL and both netlists (Verilator); 37,947 cycles on the netlist view in the four-state simulator | bench `handoff` run on `handoff_t4`, run 27, and `make handoff LEVEL=ttr_monitor_t4`, run 29 |
 | DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 27 |
 
+The speed grade's targets against its measured results are given below.
+Every target of the specification holds with the core clock at 6.25 ns.
+
+| Target | Specification | Measured, `ttr_monitor_f160` | Source |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 6.25 ns, 0.2 ns uncertainty | +0.163 ns worst (func, the register file's read into the bridge); shift +4.669 ns | sign-off slack and `make worst-paths`, run 32 |
+| Fabric clock | 20 ns, 0.5 ns uncertainty | met, within the worst slack above | sign-off slack, run 32 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.062 ns worst (func and shift, fast, a scan path); slow +0.235 ns; scan inputs +0.062 ns | sign-off slack and `make worst-paths`, run 32 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.95 ns slow, 0.86 ns fast; fabric 1.02 ns slow; SRAM clock pins 0.69 to 0.71 ns slow, 1.16 to 1.18 ns ahead of the mean register | `make insertion-delay`, run 32 |
+| SRAM clock advance | derived per pin for 6.25 ns | leads of 1.22 to 1.24 ns at the slow corner inside the range of 0.84 to 1.78 ns that the read and input setup and the input hold of all eight pins allow | `make sram-advance`, run 32 (specification, section 13.6) |
+| Clock gating | throughout | 131 gates, 5,333 of 5,412 flops gated, every free flop with a reason; 117 spare flops apart | `make clock-gating`, run 32 |
+| Power | no target | 16.798 mW on its workload (3.88 mW clock, 7.98 mW registers, 4.76 mW logic, 0.18 mW SRAMs), 335.8 pJ per sample against 329.7 pJ in the block at 140 MHz | sign-off power and `make power-analysis`, run 32 |
+| Sample input, west | 3.2 ns input delay, 2.85 ns left inside | met | sign-off slack, run 32 |
+| Stream and interrupt, east | 2.9 ns output delay, 3.15 ns left inside | met | sign-off slack, run 32 |
+| AHB-Lite, north | 10 ns in, 9 ns out | met | sign-off slack, run 32 |
+| Crossing, reset and scan bounds | longest `set_max_delay` at most 6.25 ns | 6.25 ns in both modes, constraints written from the block's with every 7.14 ns at 6.25 ns | sign-off sdc, run 32; `make derivative-check` |
+| Outline and pins | 1.5:1 core at 52% starting utilization of its netlist, 12 um pin ring | core 1860.00 x 1239.84 um (1.5002, within one site of 1.5:1), 51.87%; die 1884.00 x 1262.52 um (2,378,588 um2); pins within their edge regions | `make check-placed`, run 32 |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | sign-off routing, run 32 |
+| Static IR drop | 3% per rail | 0.091% (1.09 mV), fed at the chip's TopMetal2 crossings | sign-off ir, run 32 |
+| Scan | 8 chains within 5% | 677 / 676 flops (0.15%), all flush | `make scan-shift LEVEL=ttr_monitor_f160`, run 32 |
+| Size | cells ceiling 62,000 | 41,074 logic cells | sign-off size, run 32 |
+| Throughput | 1 sample per cycle | 1.0000 | bench `FIGURE samples_per_cycle`, run 32 |
+| Hand-off simulation | at most 50,000 cycles at 6.25 ns, bit exact | 37,959 cycles, pass, on the RTL and both netlists (Verilator) | bench `handoff` run, run 32 |
+| Global route | no overflow | 0 overflowed edges | `make overflow-map`, run 32 |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | sign-off, run 32 |
+
 The new RTL is proved equal to release 1.2's with only `scan_en` held
 (`make power-equivalence`), with three changes taken back in the proof's
 copy: the carrier loop's shifted sum now loads once per loop period, and
@@ -127,9 +168,21 @@ Open points, none of which fails a sign-off check:
   the mixer's adders (run 26). A trial without the survivor channels also
   ended on one edge, none beside an SRAM, so the channels are not what
   decides the derivative's route.
-- The worst hold slacks, +0.084 ns in the block and +0.083 ns in the
-  derivative at the fast corner, are thin; they are what hold repair left
-  with its margin of 0.1 ns.
+- The worst hold slacks, +0.084 ns in the block, +0.083 ns in the
+  derivative and +0.062 ns in the speed grade at the fast corner, are
+  thin; they are what hold repair left with its margin of 0.1 ns.
+- The speed grade's worst setup slack is +0.163 ns. Its worst paths
+  launch from registers behind a clock gate, 0.1 to 0.25 ns later in the
+  tree than their capture registers; useful skew was not applied, since
+  the flow met the period (run 30).
+- The speed grade's floorplan holds the cell density under each TopMetal1
+  strap to 40% at a placement density of 0.58. Either change alone left
+  overflow, and with the strap columns at the block's density of 0.62 the
+  placer pushed logic into the survivor channel and 175 edges overflowed
+  (run 31), so the route's margin there is narrow.
+- The speed grade uses 1.8% more energy per sample than the block at
+  140 MHz (335.8 pJ against 329.7 pJ), from its clock tree and repair
+  buffers.
 - Shared gates of the logger and decoder flags keep each flag's own hold
   condition, so a mutant that forces such an enable to 1 changes no
   register; one such mutant was drawn and proved equivalent.
@@ -138,26 +191,30 @@ Open points, none of which fails a sign-off check:
   pulse in the middle of each `fab_clk` cycle.
 - The structural check excuses state bits 0 and 2, the read data and the
   response error by argument (design review, section 6.1).
-- Two mutants of the full draw survive at both levels (`u_demod.mid7` and
+- Two mutants of the full draw survive at all three levels (`u_demod.mid7` and
   the acknowledge synchronizer's first stage, never reset); the bench
   README argues that neither can change a port.
 - The symbol loop cannot follow a beacon faster than four samples per
   symbol, the limit of `SYM_FREQ`.
-- The kit's density rules were not run, because neither macro carries
+- The kit's density rules were not run, because no macro carries
   metal fill; the chip's fill step must cover them (see the integration
   notes).
-- The block holds 41,622 logic cells and the derivative 44,921 against the
-  estimate of about 31,000; three tones is the count nearest the estimate.
-- The derivative's bench copy and four-tone cases are held by the
-  project's own checks (`make derivative-check`, `make cases-check`), not
-  by the lock.
+- The block holds 41,622 logic cells, the speed grade 41,074 and the
+  derivative 44,921 against the estimate of about 31,000; three tones is
+  the count nearest the estimate.
+- The speed grade's bench and constraint copies are held by the project's
+  own check (`make derivative-check`), not by the lock; the derivative's
+  bench copy and four-tone cases are locked since release 1.5. The speed
+  grade's limits hold no outline goal yet.
 - At 5 tones only the hand-off, overflow and short-dump runs are
   simulated (`make bench-tones`), and no five-tone design was synthesized.
 
 ## Build and test
 
-The test command is `make ci`. It checks that the derivative's copies of
-the top and benches differ from their sources only in the module name,
+The test command is `make ci`. It checks that the derivative's and the
+speed grade's copies of the top, benches and constraints differ from their
+sources only in the lines named (module names, and each 7.14 ns value at
+6.25 ns in the speed grade's constraints),
 runs the model's self-test at three and four tones and writes every case
 folder again with the generator to compare it byte for byte. Then, at each
 level, it runs the sign-off command's source checks (lock, design, bench,
@@ -165,24 +222,33 @@ mutants, coverage, and at the block the planted faults that undo five
 review fixes), the flow through placement, the structural check of the
 core reset's samplers and the slave's decision proof on the netlist, the
 project's own layout checks (at the block, pins at release 1.2's places;
-at the derivative, the derived outline and its wider-ring fault), the
+at the derivative and the speed grade, the derived outline and its
+wider-ring fault), the
 equivalence of the placed netlist with the RTL and the early sign-off of
-the constraints. `.ci/run` installs what it needs and calls it; from a
-new clone of d3b9dfa with an empty HOME it passed in 11 min 37 s.
+the constraints. At the speed grade the bench, mutants and coverage run
+with the core clock at 6.25 ns. `.ci/run` installs what it needs and calls
+it; from a new clone of 6c026c5 with an empty HOME it passed in 20 min
+14 s for the three levels (the first three minutes beside other runs on
+the machine). Every check named above runs at the speed grade too, so
+none of its checks was moved to `make signoff` for time.
 
 Every target takes `LEVEL=ttr_monitor_t4` to build and check the
-derivative, in build folders of its own (`build/flow_t4`, `build/ci_t4`,
-`build/sim_t4`); the block is the default level.
+derivative and `LEVEL=ttr_monitor_f160` the speed grade, each in build
+folders of its own (`build/flow_t4`, `build/ci_t4`, `build/sim_t4`, and
+`_f160` alike); the block is the default level.
 
-`make signoff` rebuilds both macros from a clean checkout to GDS with
-their views, pictures and IR feed points, runs the sign-off command on
-each, checks that the block's final DEF is release 1.3's, and runs the
+`make signoff` rebuilds the three macros from a clean checkout to GDS
+with their views, pictures and IR feed points, runs the sign-off command
+on each, checks that the block's final DEF is release 1.3's and the
+derivative's release 1.4's, and runs the
 project's own checks at each level: insertion delay with each SRAM pin's lead,
 equivalence of the routed netlist with the RTL, the structural reset check
 on the synthesized and routed netlists (`make reset-structure`), the
 decision proof (`make reset-decisions`), the placed-layout targets, scan
 shift, the four-state reset, at the block the testbench at 4 and 5 tones,
-at the derivative its copies, cases and power-log events, the Liberty
+at the derivative its copies, cases and power-log events, at the speed
+grade its copies, the core period of every own run and each SRAM clock
+pin's lead against its slacks (`make sram-advance`), the Liberty
 views against the routed layout, the abstract LEF, the worst paths
 (`make worst-paths`), the places of the global-route overflow
 (`make overflow-map`) and the clock gating report (`make clock-gating`,
@@ -199,6 +265,10 @@ for each mode and corner, an SDC with every value resolved into
 `build/flow/views`, and the footprint that the sign-off compares with
 `views/ttr_monitor.lef`.
 
+`make endpoint-classes` sorts a stage's setup endpoints under a slack
+(`ENDPOINT_BELOW`, `ENDPOINT_STAGE`) by unit, start, logic depth and clock
+skew, for the records of closure work.
+
 `make power-analysis` splits the power of one sign-off run by class,
 unit, clock-tree level and clock gate, and bounds how often each gated
 register loads a new value. It reads the run's folder given in
@@ -209,13 +279,15 @@ loads counted in the testbench's workload run, and
 and a missing activity file.
 
 `make handoff` builds the block's views and collects the package for the
-chip's top-level owner in `build/handoff`, and `make handoff
-LEVEL=ttr_monitor_t4` the derivative's in `build/handoff_t4`: the views, the places of the
+chip's top-level owner in `build/handoff`, `make handoff
+LEVEL=ttr_monitor_t4` the derivative's in `build/handoff_t4` and `make
+handoff LEVEL=ttr_monitor_f160` the speed grade's in `build/handoff_f160`:
+the views, the places of the
 spare cells, the testbench's hand-off run on the netlist view (log, cycle
 and check counts, case files and how to run it again), the record and
 sign-off excerpt of the signing run, the documents in `doc/`, and
 `MANIFEST.sha256` with the checksum of each file. The packages of
-releases 1.1 to 1.3 are built from their commits. The integration notes
+releases 1.1 to 1.4 are built from their commits. The integration notes
 describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
@@ -241,4 +313,5 @@ and is never committed.
 | `tools/` | tool include, synthesis script, simulator and equivalence jobs |
 | `eco/` | ECO scripts for a change on the routed layout ([eco/README.rst](eco/README.rst)) |
 | `t4/` | the derivative's top, bench copies and flow settings ([t4/README.rst](t4/README.rst)) |
-| `views/` | the chip's views of the macros: release 1.2's abstract footprint of the block, release 1.4's of the derivative |
+| `f160/` | the speed grade's top, bench and constraint copies and flow settings ([f160/README.rst](f160/README.rst)) |
+| `views/` | the chip's views of the macros: release 1.2's abstract footprint of the block, release 1.4's of the derivative, release 1.5's of the speed grade |
