@@ -58,8 +58,11 @@ core clock at 6.25 ns. The speed grade's figures come from run 32
 them again on the same final DEF. Run 32's record compares them with the
 block's at 140 MHz.
 
-`ttr_monitor_t4` is release 1.4, unchanged, with four tones (runs 27, 29
-and 33).
+`ttr_monitor_t4` is release 1.4 (commit 390aaea, run 29), unchanged,
+with four tones (runs 27, 29 and 33). A new clone of 390aaea built both
+release 1.4 DEFs again byte for byte in this release with `make final`;
+its `lock` check now fails against release 1.5's lock, whose derivative
+limits gained the die goal.
 
 `ttr_monitor` is release 1.3, a new implementation of release 1.2's
 function for lower power and a drop-in for release 1.2: the outline, every
