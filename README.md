@@ -61,8 +61,9 @@ block's at 140 MHz.
 `ttr_monitor_t4` is release 1.4 (commit 390aaea, run 29), unchanged,
 with four tones (runs 27, 29 and 33). A new clone of 390aaea built both
 release 1.4 DEFs again byte for byte in this release with `make final`;
-its `lock` check now fails against release 1.5's lock, whose derivative
-limits gained the die goal.
+its `lock` check was not run against release 1.5's lock, whose derivative
+limits gained the die goal and which that commit's copy therefore does
+not match.
 
 `ttr_monitor` is release 1.3, a new implementation of release 1.2's
 function for lower power and a drop-in for release 1.2: the outline, every
