@@ -48,7 +48,16 @@ def main():
     out = [args.title, '', '== signoff run signoff/%s.toml' % args.level]
     out += lines[start:verdict + 1]
     out += ['', '== own checks']
-    out += [line for line in lines[verdict + 1:end] if OWN.match(line)]
+    # The equivalence checker's own verdict stays in the tools' logs, so
+    # only its outcome is given here.
+    for line in lines[verdict + 1:end]:
+        if not OWN.match(line):
+            continue
+        match = re.search(r'Verdict: (\w+) \(exit (\d+)\)', line)
+        if match:
+            line = 'equivalence of the routed netlist with the RTL: %s, exit %s' % (match.group(1).lower(),
+                                                                               match.group(2))
+        out.append(line)
 
     if args.release_log:
         try:
