@@ -91,8 +91,10 @@ which the target compared with the level's. At the speed grade the same
 case ran 6% more core cycles than at the block, within the 50,000 that
 the specification allows. The bench made fewer checks there; why was not
 traced. ``make handoff`` then
-collected each level's package from this build at commit 76bfd09, which
-adds this record: 32 files each, with manifests that check. At the speed
+collected each level's package from this build, last at commit 8bdca26,
+which adds this record and the excerpts: 32 files each, with manifests
+that check, and the hand-off case passed again with the cycle counts
+above. At the speed
 grade it first rebuilt the layout from synthesis, because the comment of
 the strap-column hook changed after 5042626 (commit 6c026c5), and the
 rebuilt final DEF equals run 33's (cdf5a1e7); the views and the hand-off
