@@ -79,3 +79,10 @@ input_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline fixed at release 1.5: 1.5:1 core at 52% starting utilization
+# of the gated netlist at 6.25 ns (630,956 um2 cells + 565,255 um2 SRAMs),
+# 1,860.00 x 1,239.84 um inside a 12 um pin ring; 1,884.00 x 1,262.52 um die
+[[goal]]
+figure = "die_area_um2"
+max = 2380000
