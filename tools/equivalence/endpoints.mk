@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# endpoints.mk  Endpoints that the release 1.2 patch changes
+# endpoints.mk  Endpoints that the revision 2 patch changes
 # ---------------------------------------------------------------
 
 # The two synthesized netlists are compared with registers paired by
@@ -10,11 +10,12 @@ ENDPOINTS_LIST ?= eco/changed_endpoints.txt
 
 .PHONY: eco-endpoints
 
-eco-endpoints: synth eco-synth
+# Run at LEVEL=ttr_monitor_eco, against the block's netlist.
+eco-endpoints: synth
 	rm -rf $(ENDPOINTS_DIR)
 	mkdir -p $(ENDPOINTS_DIR)/in
-	cp $(RESULTS_DIR)/1_2_yosys.v $(ENDPOINTS_DIR)/in/release.v
-	cp $(ECO_NETLIST) $(ENDPOINTS_DIR)/in/patched.v
+	cp build/flow/results/$(PLATFORM)/$(DESIGN)/base/1_2_yosys.v $(ENDPOINTS_DIR)/in/release.v
+	cp $(RESULTS_DIR)/1_2_yosys.v $(ENDPOINTS_DIR)/in/patched.v
 	cp tools/equivalence/endpoints.yaml $(ENDPOINTS_DIR)/job.yaml
 	echo "liberty_files: [$(subst $(equivalence_space),$(equivalence_comma)$(equivalence_space),$(strip $(EQUIVALENCE_LIBS)))]" >> $(ENDPOINTS_DIR)/job.yaml
 	echo "threads: $(EQUIVALENCE_THREADS)" >> $(ENDPOINTS_DIR)/job.yaml
