@@ -6,16 +6,19 @@
 # Level
 # ================================================================
 # LEVEL=ttr_monitor_t4 builds and checks the four-tone derivative, with
-# the settings of t4/level.mk, and LEVEL=ttr_monitor_f160 the 160 MHz
-# speed grade, with those of f160/level.mk, each in build folders of
-# its own.
+# the settings of t4/level.mk, LEVEL=ttr_monitor_f160 the 160 MHz
+# speed grade, with those of f160/level.mk, and LEVEL=ttr_monitor_eco
+# revision 2 of the block, a metal-only change of release 1.3 with the
+# settings of eco/level.mk, each in build folders of its own.
 LEVEL ?= ttr_monitor
 ifeq ($(LEVEL),ttr_monitor_t4)
 include t4/level.mk
 else ifeq ($(LEVEL),ttr_monitor_f160)
 include f160/level.mk
+else ifeq ($(LEVEL),ttr_monitor_eco)
+include eco/level.mk
 else ifneq ($(LEVEL),ttr_monitor)
-$(error LEVEL is ttr_monitor, ttr_monitor_t4 or ttr_monitor_f160, not $(LEVEL))
+$(error LEVEL is ttr_monitor, ttr_monitor_t4, ttr_monitor_f160 or ttr_monitor_eco, not $(LEVEL))
 endif
 
 DESIGN         ?= ttr_monitor
@@ -84,6 +87,10 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk $(LEVEL_SETTINGS)
 
 all: final views picture
 
+ifeq ($(LEVEL),ttr_monitor_eco)
+synth: eco-source
+endif
+
 synth:
 	$(call stage,synth,$(RTL_FILES) $(FUNC_SDC) $(LAYOUT_SDC) $(SYNTH_SCRIPT_FILE) $(FLOW_SETTINGS),$(RESULTS_DIR)/1_synth.odb,\
 	  mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR) && \
@@ -111,9 +118,15 @@ route: cts
 	$(call stage,route,flow/route_layers.tcl $(FLOW_SETTINGS),\
 	  $(RESULTS_DIR)/5_route.odb,$(LAYOUT) do-route,$(STAMP_DIR)/cts)
 
+# Revision 2's final layout is the metal-only change (eco/layout.mk),
+# and its synthesized netlist is compared with it.
+ifeq ($(LEVEL),ttr_monitor_eco)
+final: synth eco-final
+else
 final: route
 	$(call stage,final,$(FLOW_SETTINGS),\
 	  $(RESULTS_DIR)/6_final.gds,$(LAYOUT) do-finish && $(LAYOUT) do-gds,$(STAMP_DIR)/route)
+endif
 
 # ================================================================
 # Hand-off views
@@ -166,8 +179,8 @@ HANDOFF_DIR     ?= build/handoff$(BUILD_SUFFIX)
 HANDOFF_CASE    ?= handoff
 HANDOFF_EXTRA   ?=
 HANDOFF_SIM_TARGET ?= handoff-sim
-SIGNOFF_RECORD  ?= runs/33_release.rst
-SIGNOFF_EXCERPT ?= runs/33_signoff_excerpt.txt
+SIGNOFF_RECORD  ?= runs/36_release.rst
+SIGNOFF_EXCERPT ?= runs/36_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
@@ -237,15 +250,18 @@ power-sources: final
 # ================================================================
 # Each level from a clean build to GDS with its views, the sign-off
 # command on it, and the project's own checks. The block must rebuild
-# release 1.3's final DEF exactly (runs 24 and 29), and the derivative
-# release 1.4's (runs 27 and 29). The speed grade has no released DEF.
+# release 1.3's final DEF exactly (runs 24, 29 and 33), the derivative
+# release 1.4's (runs 27, 29 and 33) and the speed grade release 1.5's
+# (runs 32 and 33). Revision 2 follows the block, whose layout it
+# changes and whose sign-off extraction times its changed paths.
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
-SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_t4 ttr_monitor_f160
-RELEASED_LEVELS := ttr_monitor ttr_monitor_t4
+SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
+RELEASED_LEVELS := ttr_monitor ttr_monitor_t4 ttr_monitor_f160
 
 # Final DEF md5 and release of each level in RELEASED_LEVELS
-RELEASED_DEF_ttr_monitor    := 8f7dc30bd87ca4e656a3451b27d57b23 1.3
-RELEASED_DEF_ttr_monitor_t4 := 45fc4551eb97e57f9080943e01ee82d7 1.4
+RELEASED_DEF_ttr_monitor      := 8f7dc30bd87ca4e656a3451b27d57b23 1.3
+RELEASED_DEF_ttr_monitor_t4   := 45fc4551eb97e57f9080943e01ee82d7 1.4
+RELEASED_DEF_ttr_monitor_f160 := cdf5a1e7fa6026195112cad04f8d1e52 1.5
 RELEASED_DEF_MD5 = $(word 1,$(RELEASED_DEF_$(DESIGN)))
 RELEASED_DEF_AT  = $(word 2,$(RELEASED_DEF_$(DESIGN)))
 

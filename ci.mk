@@ -8,14 +8,17 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage,faults
 CHECK_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)
 CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 
-PLACED_DEF  := $(CI_DIR)/3_place.def
+# The placed layout that the placed-layout check reads. The ECO level
+# has none of its own and reads its final layout.
+PLACED_STAGE ?= 3_place
+PLACED_DEF   := $(CI_DIR)/$(PLACED_STAGE).def
 
 # The block's pins must keep release 1.2's shapes.
 CHECK_PIN_SHAPES ?= flow/pin_shapes.tcl
 CHECK_OUTLINE    ?=
 SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 
-.PHONY: ci ci-level ci-signoff ci-early check-placed placed-def routed-def insertion-delay script-faults \
+.PHONY: ci ci-level ci-signoff ci-early ci-early-synth check-placed placed-def routed-def insertion-delay script-faults \
         clock-gating clock-gating-fault view-timing view-timing-fault check-abstract check-abstract-fault \
         worst-paths overflow-map worst-paths-faults overflow-map-faults outline-fault
 
@@ -27,14 +30,36 @@ SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 # the checks of the core reset's samplers on the netlist, the placed
 # layout's own checks, equivalence with the RTL and the early sign-off
 # of the constraints on the placed layout.
+# Revision 2 places nothing, so its source checks run beside the other
+# levels, into a log of their own that is shown at the end.
 CI_LEVELS       ?= ttr_monitor ttr_monitor_t4 ttr_monitor_f160
+CI_SIDE_LEVELS  ?= ttr_monitor_eco
 CI_LEVEL_FAULTS ?=
 
 ci:
 	$(MAKE) --no-print-directory derivative-check
 	$(MAKE) --no-print-directory cases-check
-	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory ci-level LEVEL=$(level) &&) true
+	mkdir -p build
+	status=0; jobs=; \
+	for level in $(CI_SIDE_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level LEVEL=$$level > build/ci_$$level.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for level in $(CI_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level LEVEL=$$level || { status=1; break; }; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for level in $(CI_SIDE_LEVELS); do echo "==== $$level"; cat build/ci_$$level.log; done; \
+	exit $$status
 
+ifeq ($(LEVEL),ttr_monitor_eco)
+ci-level:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory reset-structure
+	$(MAKE) --no-print-directory ci-early-synth
+else
 ci-level:
 	$(MAKE) --no-print-directory ci-signoff
 	$(MAKE) --no-print-directory place
@@ -44,6 +69,7 @@ ci-level:
 	$(foreach check,$(CI_LEVEL_FAULTS),$(MAKE) --no-print-directory $(check) &&) true
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory ci-early
+endif
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
@@ -51,13 +77,16 @@ ci-signoff:
 ci-early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
+ci-early-synth:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/1_2_yosys.v --out $(CI_DIR)/early
+
 # ================================================================
 # Placed layout
 # ================================================================
 # The layout database is written as DEF, which every tool reads.
 placed-def:
 	@mkdir -p $(CI_DIR)
-	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/3_place.odb $(abspath $(PLACED_DEF)) > $(CI_DIR)/write_def.tcl
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/$(PLACED_STAGE).odb $(abspath $(PLACED_DEF)) > $(CI_DIR)/write_def.tcl
 	$(OPENROAD_EXE) -exit -no_init $(CI_DIR)/write_def.tcl > $(CI_DIR)/write_def.log 2>&1
 
 # Exit 3 means targets missed without a fault. That passes only while
@@ -204,10 +233,12 @@ worst-paths: routed-def
 # The guides hold the last global route, after repair, and give each
 # overflowed edge its layer, which the report leaves out.
 REPORT_DIR := $(FLOW_ABS)/reports/$(PLATFORM)/$(DESIGN)/base
+ROUTE_LOG  ?= $(LOG_DIR)/5_1_grt.log
+ROUTE_GUIDES ?= $(RESULTS_DIR)/route.guide
 
 overflow-map: routed-def
 	python3 scripts/overflow_map.py --report $(REPORT_DIR)/congestion.rpt --def $(ROUTED_DEF) \
-	  --log $(LOG_DIR)/5_1_grt.log --guides $(RESULTS_DIR)/route.guide --lef $(CHECK_LEFS) \
+	  --log $(ROUTE_LOG) $(if $(ROUTE_GUIDES),--guides $(ROUTE_GUIDES)) --lef $(CHECK_LEFS) \
 	  --core $(CORE_AREA) > $(CI_DIR)/overflow_map.log 2>&1; \
 	status=$$?; \
 	grep -E '^(overflow_map|layers|PLACE|FAIL)' $(CI_DIR)/overflow_map.log; \
@@ -367,11 +398,11 @@ worst-paths-faults: routed-def
 overflow-map-faults: routed-def
 	@mkdir -p $(CI_DIR)/faults
 	python3 scripts/overflow_map.py --report tests/cases/overflow_bad.rpt --def $(ROUTED_DEF) \
-	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_box.log 2>&1; \
+	  --log $(ROUTE_LOG) --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_box.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL unreadable bbox' $(CI_DIR)/faults/overflow_box.log
 	@echo "overflow map: damaged report rejected"
 	cat $(wildcard $(REPORT_DIR)/congestion.rpt) tests/cases/overflow_extra.rpt > $(CI_DIR)/faults/congestion_extra.rpt
 	python3 scripts/overflow_map.py --report $(CI_DIR)/faults/congestion_extra.rpt --def $(ROUTED_DEF) \
-	  --log $(LOG_DIR)/5_1_grt.log --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_count.log 2>&1; \
+	  --log $(ROUTE_LOG) --lef $(CHECK_LEFS) > $(CI_DIR)/faults/overflow_count.log 2>&1; \
 	test $$? -eq 1 && grep -q '^FAIL .* overflowed edges and' $(CI_DIR)/faults/overflow_count.log
 	@echo "overflow map: report with an edge the log does not count rejected"

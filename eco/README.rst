@@ -1,49 +1,69 @@
 .. ---------------------------------------------------------------
-.. README.rst  ECO scripts for a change on the routed layout
+.. README.rst  Metal-only change on the block's routed layout
 .. ---------------------------------------------------------------
 
 ECO scripts
 ===========
 
-A logic change after hand-off is made on the routed database that
-``make final`` builds, which is release 1.3's. The scripts here served
-release 1.2, whose change was applied to release 1.1's layout, and are
-kept for the next change. No change is pending, so this folder holds no
-patch and ``make eco-source`` fails.
+A logic change after hand-off is made on the routed layout that
+``make final`` builds at the block, which is release 1.3's (final DEF
+md5 8f7dc30b). The frozen RTL and flow are not edited. The change is
+made from the spare-cell groups that release 1.3 placed, so only metal
+and via masks change. Revision 2 of ``ttr_monitor`` is the level
+``ttr_monitor_eco`` (``make final LEVEL=ttr_monitor_eco``), with the
+settings of ``level.mk``.
 
 1. Steps
 --------
 
 The steps of a change are given in the following table.
 
-===================  =====================================================
-Step                 What it does
-===================  =====================================================
-patch                The RTL and test changes go into ``eco/*.patch``
-                     (``patch -p1`` from the project's root), which
-                     ``make eco-source`` applies to a copy in
-                     ``build/eco/src``.
-endpoints            ``make eco-endpoints`` compares the block's netlist
-                     with the patched copy's, registers paired by name,
-                     and the differing endpoints are written to
-                     ``eco/changed_endpoints.txt``.
-cones                ``make eco-cone`` (``cone_copy.py``) writes the edits
-                     that copy the changed registers' fan-in cones.
-layout               ``make eco-route`` (``eco.tcl`` with ``cone.tcl``
-                     and ``place.tcl``) applies them to the routed
-                     database, sweeps dead gates, places the new cells on
-                     free sites with every other cell locked, and routes
-                     the touched nets incrementally.
-final                ``make eco-final`` writes the report, DEF, SPEF and
-                     GDS in the flow variant ``eco``.
-timing               ``make eco-timing`` times the changed paths in each
-                     mode and corner (``timing.tcl``, ``spef_corner.py``).
-===================  =====================================================
+=================  =======================================================
+Step               What it does
+=================  =======================================================
+patch              The RTL and test changes are ``eco/*.patch``
+                   (``patch -p1``), which ``make eco-source`` applies to a
+                   copy of ``rtl/``, ``tb/`` and ``tests/reset/`` in
+                   ``build/eco/src``.
+synthesis          ``make synth LEVEL=ttr_monitor_eco`` synthesizes the
+                   copy with the frozen script and settings.
+endpoints          ``make eco-endpoints LEVEL=ttr_monitor_eco`` compares
+                   the block's netlist with the copy's, registers paired
+                   by name, and requires the differing endpoints to be
+                   those of ``changed_endpoints.txt``.
+mapping            ``revision2_change.tcl`` gives, for each changed cone,
+                   the spare cells by role, their inputs and the load pins
+                   that move to their outputs, in the routed netlist's
+                   names. It is written by hand from the cones of the
+                   changed endpoints, and the equivalence checks prove it.
+spares and route   ``metal_only.tcl`` picks for each change the spare
+                   group nearest to the drivers and loads that it joins,
+                   makes the connections, and stops if any instance is
+                   added, removed, moved or resized. The touched nets lose
+                   their wiring. In a scratch copy every other net is made
+                   special with its shapes, so that the router neither
+                   moves nor crosses it, and the touched nets are routed on
+                   Metal1 to Metal3. ``splice_nets.py`` puts their wiring
+                   into the patched DEF after checking that every other
+                   line equals release 1.3's.
+final              The patched DEF becomes the flow's last database, and
+                   the flow's report and GDS steps write the final views.
+changed paths      ``make eco-paths LEVEL=ttr_monitor_eco`` times every
+                   path through a touched net and to a changed endpoint
+                   on release 1.3's and revision 2's layouts, each with
+                   its sign-off extraction, in both modes at both corners.
+=================  =======================================================
 
-Release 1.3's flow places the spare-cell groups (``spares.tcl``, sourced
-by ``flow/spares.tcl``), so ``eco.tcl`` adds none to a layout that holds
-them. A metal-only change takes its gates from those groups.
+2. Rules of a metal-only change
+-------------------------------
 
-A change gets a sign-off configuration of its own with a ``[frozen]``
-table against the block's final DEF, as release 1.2's had, and the
-block's own checks are run on its layout.
+No cell is added, so the script has no repair of its own. A net that
+needs a buffer takes the group's spare buffer, and an antenna is
+repaired by a jump to a free higher layer at the gate or by a nearer
+group. The script fails when the router leaves a violation or when
+the antenna check finds one, and the change is then mapped again.
+Logic that a change leaves without loads stays in place.
+
+The spare list of the hand-off (``spares.csv`` beside the views) gives
+the change that used each spare cell, and ``spares.rpt`` in the level's
+``eco`` build folder the groups used and the cells left.

@@ -795,8 +795,8 @@ if {[llength $stray]} {
 # Scan chains
 # ================================================================
 # A chain runs from scan_in[k] through the scan data input (SCD) of
-# each flop, the lockup latch of the fabric segment and any buffers to
-# scan_out[k].
+# each flop, the lockup latch of the fabric segment and any buffers or
+# delay cells to scan_out[k].
 proc is_scan_flop {master} {
   expr {[$master findMTerm SCD] ne "NULL"}
 }
@@ -805,8 +805,11 @@ proc is_latch {master} {
   expr {[$master findMTerm GATE_N] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
 }
 
+# Hold repair puts delay cells on scan paths, which a routed layout
+# holds.
 proc is_buffer {master} {
-  string match {sg13g2_[bi][un][fv]_*} [$master getName]
+  expr {[string match {sg13g2_[bi][un][fv]_*} [$master getName]] ||
+        [string match {sg13g2_dlygate*} [$master getName]]}
 }
 
 # Next stop of the chain behind a net: a scan flop, a latch or a scan

@@ -26,7 +26,31 @@ def footprint(lines):
         kept.append(line.rstrip() + "\n")
     if macros != 1 or not any(line.split()[:1] == ["SIZE"] for line in kept):
         raise ValueError(f"{macros} macros, or no SIZE")
-    return kept
+    return in_pin_order(kept)
+
+
+def in_pin_order(lines):
+    """Signal pins by name, then supply pins by name. The writer lists
+    pins in the database's order, which differs between a layout that
+    the flow built and one read back from its DEF."""
+    first = next((k for k, line in enumerate(lines) if line.split()[:1] == ["PIN"]), None)
+    if first is None:
+        return lines
+    pins = []
+    k = first
+    while k < len(lines) and lines[k].split()[:1] == ["PIN"]:
+        name = lines[k].split()[1]
+        end = k + 1
+        while end < len(lines) and lines[end].split() != ["END", name]:
+            end += 1
+        if end == len(lines):
+            raise ValueError(f"PIN {name} has no END")
+        block = lines[k:end + 1]
+        supply = any(line.split()[:2] in (["USE", "POWER"], ["USE", "GROUND"]) for line in block)
+        pins.append(((supply, name), block))
+        k = end + 1
+    ordered = [line for _, block in sorted(pins, key=lambda pin: pin[0]) for line in block]
+    return lines[:first] + ordered + lines[k:]
 
 
 def main():
