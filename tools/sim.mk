@@ -137,7 +137,7 @@ reset-x-fault:
 	rm -rf $(RESET_SIM_DIR)/fault
 	mkdir -p $(RESET_SIM_DIR)/fault
 	cp --parents $(RTL_FILES) $(RESET_SIM_DIR)/fault/
-	patch -p1 -d $(RESET_SIM_DIR)/fault < $(RESET_PATCH)
+	patch -p1 -d $(RESET_SIM_DIR)/fault/$(RTL_PATCH_ROOT) < $(RESET_PATCH)
 	printf '%s\n' $(RESET_X_BENCH) $(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)) \
 	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) > $(RESET_SIM_DIR)/fault/files.f
 	$(call sim_run_fault,ttr_reset_x_tb,$(RESET_SIM_DIR)/fault/files.f,$(PERIOD_OPTION),$(RESET_SIM_DIR)/fault/reset_x.log,RESET X FAIL)
@@ -352,7 +352,7 @@ handoff-trace-fault:
 	rm -rf $(TRACE_FAULT_DIR)
 	mkdir -p $(TRACE_FAULT_DIR)
 	cp --parents $(RTL_FILES) $(TRACE_FAULT_DIR)/
-	patch -p1 -d $(TRACE_FAULT_DIR) < $(TRACE_PATCH)
+	patch -p1 -d $(TRACE_FAULT_DIR)/$(RTL_PATCH_ROOT) < $(TRACE_PATCH)
 	printf '%s\n' $(TRACE_BENCH) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(TRACE_PROBE) \
 	  > $(TRACE_FAULT_DIR)/rtl.f
 	printf '%s\n' $(TRACE_REPLAY) $(addprefix $(TRACE_FAULT_DIR)/,$(RTL_FILES)) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
