@@ -25,6 +25,8 @@ DESIGN         ?= ttr_monitor
 FLOW_CONFIG    ?= flow/config.mk
 FLOW_DIR       ?= build/flow
 RTL_FILES      ?= $(sort $(wildcard rtl/*.v))
+# Folder in which the RTL's rtl/ stands, where a fault's patch applies
+RTL_PATCH_ROOT ?= .
 SIGNOFF_CONFIG ?= signoff/ttr_monitor.toml
 BUILD_SUFFIX   ?=
 NUM_CORES      ?= 6

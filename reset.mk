@@ -43,7 +43,7 @@ reset-structure-fault:
 	rm -rf $(FAULT_RTL_DIR)
 	mkdir -p $(FAULT_RTL_DIR)
 	cp --parents $(SOURCE_RTL_FILES) $(FAULT_RTL_DIR)/
-	patch -p1 -s -d $(FAULT_RTL_DIR) < tests/faults/state_codes.patch
+	patch -p1 -s -d $(FAULT_RTL_DIR)/$(RTL_PATCH_ROOT) < tests/faults/state_codes.patch
 	$(call synth_command,$(FAULT_NETLIST),$(FAULT_RTL_DIR)/$(DESIGN).rpt) > $(FAULT_RTL_DIR)/synth.log 2>&1
 	$(STRUCTURE_ENV) STRUCTURE_NETLIST=$(FAULT_NETLIST) \
 	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure_fault.log 2>&1; \

@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/ttr_monitor_eco.toml
 
 ECO_SOURCE_DIR := build/eco/src
 RTL_FILES      := $(addprefix $(ECO_SOURCE_DIR)/,$(sort $(wildcard rtl/*.v)))
+RTL_PATCH_ROOT := $(ECO_SOURCE_DIR)
 BENCH_FILES    := $(ECO_SOURCE_DIR)/tb/ttr_monitor_tb.sv $(ECO_SOURCE_DIR)/tb/ttr_ahb_master.sv
 RESET_X_BENCH  := $(ECO_SOURCE_DIR)/tests/reset/ttr_reset_x_tb.sv
 
