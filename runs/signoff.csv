@@ -16,19 +16,19 @@ ttr_monitor,timed_endpoints,28133
 ttr_monitor,wire_length_um,2.61251e+06
 ttr_monitor_eco,bench_cycles,53508
 ttr_monitor_eco,bench_samples_per_cycle,1
-ttr_monitor_eco,cell_area_um2,779818
+ttr_monitor_eco,cell_area_um2,787794
 ttr_monitor_eco,core_area_um2,2.30134e+06
 ttr_monitor_eco,die_area_um2,2.37374e+06
-ttr_monitor_eco,excepted_endpoints,378
+ttr_monitor_eco,excepted_endpoints,382
 ttr_monitor_eco,exceptions,32
-ttr_monitor_eco,hold_slack_ns,0.083698
+ttr_monitor_eco,hold_slack_ns,0.084301
 ttr_monitor_eco,max_delays_ns,7.14
 ttr_monitor_eco,period_ns,7.14
-ttr_monitor_eco,power_mw,17.945
-ttr_monitor_eco,setup_slack_ns,0.447225
-ttr_monitor_eco,synth_cells,44374
-ttr_monitor_eco,timed_endpoints,28079
-ttr_monitor_eco,wire_length_um,2.49719e+06
+ttr_monitor_eco,power_mw,15.5347
+ttr_monitor_eco,setup_slack_ns,0.369692
+ttr_monitor_eco,synth_cells,43371
+ttr_monitor_eco,timed_endpoints,28133
+ttr_monitor_eco,wire_length_um,2.61398e+06
 ttr_monitor_f160,bench_cycles,57565
 ttr_monitor_f160,bench_samples_per_cycle,1
 ttr_monitor_f160,cell_area_um2,781150
