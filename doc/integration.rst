@@ -28,7 +28,11 @@ hard macro with the same ports and its own outline (section 13), and
 release 1.5 the 160 MHz speed grade ``ttr_monitor_f160``, a third
 (section 14). Both keep ``ttr_monitor`` as release 1.3 released it,
 rebuilt to the same final DEF, and release 1.5 keeps the derivative as
-release 1.4 released it. Sections 1 to 12 describe ``ttr_monitor``.
+release 1.4 released it. Release 1.6 replaces ``ttr_monitor`` by its
+revision 2, a metal-only change of release 1.3's layout with the same
+footprint and pins, which stores a stream byte that revision 1 dropped
+(section 15). Sections 1 to 12 describe ``ttr_monitor`` as release 1.3
+built it, and revision 2 keeps it except where section 15 says otherwise.
 
 The block's figures come from the layout of commit ca36ae9 (final DEF md5
 8f7dc30b). Run 23 signed it off and recorded its figures, and run 24
@@ -524,6 +528,15 @@ with the figure that bounds it.
   all 20 of its control draw. Both flops lie in units that the
   derivative shares unchanged, and the argument does not depend on the
   tone count, so no further test was written for them.
+- The macros at revision 1 (``ID`` low byte 0x01), which are the
+  derivative, the speed grade and ``ttr_monitor`` up to release 1.5, drop
+  a decoded byte that arrives in the cycle in which the consumer takes a
+  byte from the full stream FIFO, although a place frees at that edge.
+  The drop is counted in ``STREAM_DROP_COUNT`` and sets
+  ``STREAM_OVERFLOW``, so no byte is lost unseen, and it can occur only
+  while the FIFO holds 16 bytes. A consumer that takes a byte whenever
+  ``dec_valid`` is high never meets it. Revision 2 of ``ttr_monitor``
+  stores such a byte (section 15).
 - The symbol loop cannot follow a beacon with fewer than four samples per
   symbol, the limit of ``SYM_FREQ`` (0x40000000). At one sample per core
   cycle that is at most 35 Msymbol/s.
@@ -634,12 +647,24 @@ A metal-only change uses them on the routed database as follows.
   and the outputs to their nets. A flop taken into use needs its clock
   from the nearest leaf net of its domain and its reset from the
   domain's reset, and stays off the scan chains.
-- Route only the changed nets again: incremental global routing, the
-  wires of every changed net destroyed, and detailed routing. The base
-  layers are unchanged.
-- Run the sign-off command with a ``[frozen]`` table that keeps the base
-  layers and the placement against this release, and the timing and
-  equivalence checks of the changed function.
+- Add no cell. A net that needs a buffer takes the group's spare buffer,
+  and an antenna is repaired by a jump to a free higher layer at the gate
+  or by a nearer group.
+- Route only the touched nets again, on Metal1 to Metal3, with every
+  other net held as special wiring with its shapes, and splice their
+  wiring into the routed layout. The base layers and every layer from
+  Via3 up are unchanged.
+- Run the sign-off command with a ``[frozen]`` table that keeps, against
+  this release, the ports, pins, pin order, outline, placement, base
+  layers, clock tree and the layers Via3 to TopMetal2, with goals of no
+  added, removed, moved or resized cell and of the touched nets as the
+  rerouted nets, and the timing and equivalence checks of the changed
+  function.
+
+Revision 2 (section 15) was made in this way. It used 9 cells of groups
+57 and 102 and left the other 115 groups untouched, and section 15.2
+gives the cells left. Its spare list gives, for each cell, the change
+that used it.
 
 13. Four-tone derivative
 ========================
@@ -859,3 +884,162 @@ hand-off run on the netlist view at ``+period_ns=6.25``. The spare-cell
 groups follow section 12 in the speed grade's core, 117 groups. The
 timing views are written and checked as in section 1, one corner per
 session.
+
+15. Revision 2
+==============
+
+Release 1.6 replaces ``ttr_monitor`` by its revision 2, a metal-only
+change of release 1.3's routed layout (TT&R monitor block specification,
+section 14). A decoded byte that arrives in the cycle in which a byte is
+transferred from the full stream FIFO is stored, where revision 1 dropped
+and counted it, and ``ID`` reads 0x54545202 (TT&R monitor interface
+specification, sections 3 and 5). No other behaviour changes. The
+derivative and the speed grade stay at revision 1 and read 0x54545201.
+The figures below come from the layout of run 34 and the sign-off of run
+35, unless another run is named.
+
+15.1 What changes for the chip
+------------------------------
+
+The top module, the GDS cell and the LEF cell stay ``ttr_monitor``. The
+outline, the signal pins with their layers and rectangles, the macro
+places, the power grid and the feed points are release 1.3's, so the
+chip keeps the abstract view ``views/ttr_monitor.lef`` and the macro's
+place. The sign-off command compares revision 2's footprint with that
+view. Its views are built by ``make views LEVEL=ttr_monitor_eco`` into
+``build/flow_eco/views``, and the chip replaces them as given in the
+following table.
+
+=======================  ============================================  ==========================================
+View                     File in ``build/flow_eco/views``              Change for the chip
+=======================  ============================================  ==========================================
+GDS                      ``ttr_monitor.gds``                           replaced
+Netlist                  ``ttr_monitor.v``                             replaced, 9 spare cells joined
+Liberty, slow corner     ``ttr_monitor_slow.lib``                      replaced
+Liberty, fast corner     ``ttr_monitor_fast.lib``                      replaced
+Parasitics               ``ttr_monitor.spef``                          replaced
+Constraints              ``ttr_monitor.MODE.CORNER.sdc``               unchanged in content
+LEF                      ``ttr_monitor.lef``                           none, the committed abstract stays
+=======================  ============================================  ==========================================
+
+Release 1.3's GDS and revision 2's were compared layer by layer
+(``scripts/gds_layers.py``). The masks that change and those that stay
+are given in the following table.
+
+==================================================================  ==========
+Layers                                                              Mask
+==================================================================  ==========
+Metal1, Via1, Metal2, Via2, Metal3                                  changed
+every layer below Metal1 (the base layers)                          unchanged
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2  unchanged
+==================================================================  ==========
+
+The sign-off command's frozen check compares revision 2's final layout
+with release 1.3's final DEF, and passed on the ports, pins, pin order,
+outline, placement, base layers, clock tree and the layers Via3 to
+TopMetal2. Its figures are given in the following table.
+
+==================  ==========  ==========
+Figure              Revision 2  Goal
+==================  ==========  ==========
+cells_added         0           0
+cells_removed       0           0
+cells_resized       0           0
+cells_moved         0           0
+nets_rerouted       21          21
+==================  ==========  ==========
+
+The 21 rerouted nets are the touched nets, 9 of them new. The sign-off
+command's equivalence check proved revision 2's routed netlist equal to
+the synthesized netlist of the changed RTL (5,412 registers), and the
+project's own equivalence check proved it equal to the changed RTL. The
+22 endpoints whose function changed are listed in the specification,
+section 14.
+
+A consumer that keeps ``dec_ready`` high whenever ``dec_valid`` is high
+sees the same stream from both revisions. A consumer that lets the FIFO
+fill loses no byte in a cycle in which it takes one, so for the same
+traffic ``STREAM_DROP_COUNT`` can read lower on revision 2. Software that
+depends on this reads the revision from ``ID[7:0]``.
+
+15.2 Spare cells
+----------------
+
+Revision 2 used 9 of the 936 logic spares, in 2 of the 117 groups, and
+left the other 115 groups untouched. The cells used are given in the
+following table.
+
+=====  ===================================  ===================================================  ===================
+Group  Place                                Cells used                                           Change
+=====  ===================================  ===================================================  ===================
+102    beside the stream FIFO               ``inv0``, ``inv1``, ``nand2``, ``mux2``              FIFO rule
+57     beside the register file's read      ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``mux2``    ``ID`` low byte
+       decode
+=====  ===================================  ===================================================  ===================
+
+In both groups the cells that the change left keep their inputs on the
+group's tie net, and the ``tiehi`` output stays free. The logic spares
+left for later changes are given in the following table by cell type.
+
+=====================  ======  ======
+Cell                   Left    Placed
+=====================  ======  ======
+``sg13g2_a21o_1``      117     117
+``sg13g2_buf_1``       117     117
+``sg13g2_inv_1``       230     234
+``sg13g2_mux2_1``      115     117
+``sg13g2_nand2_1``     115     117
+``sg13g2_nor2_1``      116     117
+``sg13g2_sdfrbp_1``    117     117
+total                  927     936
+=====================  ======  ======
+
+15.3 Timing, power and IR drop
+------------------------------
+
+The main figures of revision 2 are given in the following table beside
+release 1.3's of run 23.
+
+=========================  ==================  ====================================================
+Figure                     Release 1.3         Revision 2
+=========================  ==================  ====================================================
+setup, func slow           +0.370 ns           +0.370 ns
+hold, worst (fast)         +0.084 ns           +0.084 ns
+core insertion, slow       1.833 ns            1.833 ns
+power, workload            15.534 mW           15.535 mW
+IR drop, VDD               0.090% (1.08 mV)    0.090% (1.08 mV)
+IR drop, VSS               0.053% (0.63 mV)    0.053% (0.63 mV)
+=========================  ==================  ====================================================
+
+``make eco-paths LEVEL=ttr_monitor_eco`` times every path through a
+touched net and to a changed endpoint on release 1.3's layout and on
+revision 2's, each with its own sign-off extraction of the corner. The
+worst slack of those paths is given in the following table, in ns.
+
+==============  =====  ===========  ==========
+View            Check  Release 1.3  Revision 2
+==============  =====  ===========  ==========
+func, slow      setup       +1.079      +0.559
+func, slow      hold        +0.619      +0.749
+func, fast      setup       +3.072      +2.759
+func, fast      hold        +0.216      +0.254
+shift, slow     setup      +33.939     +33.419
+shift, slow     hold        +0.619      +0.749
+shift, fast     setup      +35.932     +35.619
+shift, fast     hold        +0.216      +0.254
+==============  =====  ===========  ==========
+
+The worst setup path through a changed net now runs through the FIFO's
+move term (``_00796_``), which revision 2 brings into the drop and push
+terms, to the enable of the status register's clock gate
+(``u_regs.u_status_gate``) at +0.559 ns, against +2.141 ns before. The
+FIFO place gates' enables take the same term and keep +0.93 to +1.29 ns,
+against +2.14 to +2.68 ns before. Setup in shift mode is against the
+40 ns tester clock. The release 1.3 column holds the nets and endpoints
+that existed before the change; the nine new nets are timed only in
+revision 2.
+
+Revision 2's test changes leave the workload run as it was, so its power
+figure is taken on release 1.3's workload. The power windows, peak
+current and IR figures of sections 5 and 6 that are release 1.1's were
+not computed on revision 2.

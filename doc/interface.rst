@@ -67,9 +67,34 @@ a strobe are ignored.
 byte is transferred at a rising edge of ``core_clk`` with ``dec_valid`` and
 ``dec_ready`` both high. ``dec_valid`` does not depend on ``dec_ready`` and
 stays high, with ``dec_data`` unchanged, until the byte is transferred.
-``dec_valid`` is low during a core reset. The stream has no flow control
-back into the decoder: a byte that finds the 16-byte FIFO full is dropped and
-counted.
+``dec_valid`` is low during a core reset.
+
+The stream has no flow control back into the decoder. Decoded bytes wait
+in a FIFO of 16 bytes, 15 storage places and the port register that drives
+``dec_data``, and leave in the order in which they arrived. A byte arrives
+in the core cycle in which the decoder delivers it and enters the FIFO at
+the ``core_clk`` edge that ends that cycle. The FIFO is full when it holds
+16 bytes, that is with ``dec_valid`` high and 15 bytes waiting behind the
+one on ``dec_data``. The outcome for an arriving byte is given in the
+following table for each revision of the design (section 5).
+
+=======================================  ====================  ====================
+FIFO in the byte's arrival cycle         Revision 2            Revision 1
+=======================================  ====================  ====================
+not full                                 stored                stored
+full, a byte transferred in that cycle   stored                dropped and counted
+full, no transfer (``dec_ready`` low)    dropped and counted   dropped and counted
+=======================================  ====================  ====================
+
+A dropped byte increments ``STREAM_DROP_COUNT`` (saturating) and sets
+``STREAM_OVERFLOW`` at the edge that ends its arrival cycle. In revision 2
+the transfer frees a place at the same edge at which the byte arrives. The
+port register takes the oldest waiting byte, and the storage place that
+held it takes the arriving byte, so the FIFO again holds 16 bytes with the
+arriving byte last, and neither ``STREAM_DROP_COUNT`` nor
+``STREAM_OVERFLOW`` changes. A consumer that keeps ``dec_ready`` high
+whenever ``dec_valid`` is high never lets the FIFO fill, and sees the same
+stream from both revisions.
 
 ``irq`` is the OR of every status bit whose enable in ``IRQ_ENABLE`` is set,
 registered once, so it follows STATUS by one core cycle. It falls at the
@@ -147,7 +172,7 @@ registers read back what was written, after the stated limits.
 ======  ======================  ====  ============  ====================================================================
 Offset  Name                    Type  Reset         Content
 ======  ======================  ====  ============  ====================================================================
-0x000   ``ID``                  RO    0x54545201    block identifier
+0x000   ``ID``                  RO    see text      [31:8] block identifier 0x545452, [7:0] revision
 0x004   ``INFO``                RO    TONE_COUNT    [3:0] number of tone correlators
 0x008   ``CONTROL``             RW    0             [0] ``FREEZE``
 0x00C   ``STATUS``              W1C   0             event bits, table below
@@ -192,6 +217,24 @@ Offset  Name                    Type  Reset         Content
 Tone registers for j at or above ``TONE_COUNT``, and every other offset in
 0x000-0xFFF not in the table, are absent and answer ERROR. ``LOG_ENTRIES``
 resets to ``256 | (floor(256 / TONE_COUNT) * TONE_COUNT) << 16``.
+
+``ID`` reads 0x545452 in bits 31:8 on every macro, and its low byte gives
+the revision of the design. Apart from ``ID``, revision 2 differs from
+revision 1 only in the stream FIFO's rule for a byte that arrives while a
+byte is transferred from the full FIFO (section 3). The value that each
+macro reads is given in the following table.
+
+======================  ============  ========  ==============
+Macro                   Releases      Revision  ``ID``
+======================  ============  ========  ==============
+``ttr_monitor``         1.6           2         0x54545202
+``ttr_monitor``         1.0 to 1.5    1         0x54545201
+``ttr_monitor_t4``      1.4 and 1.5   1         0x54545201
+``ttr_monitor_f160``    1.5           1         0x54545201
+======================  ============  ========  ==============
+
+Software that depends on the stream's behaviour at a full FIFO reads the
+revision from ``ID[7:0]``.
 
 The status bits are given in the following table. Each is set by its event
 and cleared by writing 1 to it. An event in the same cycle as the clearing
@@ -239,7 +282,8 @@ bank swap, release of the other bank           the release is applied before the
 dump, held shadow set                          the dump is missed and counted, the set is unchanged
 dump, count-word or last-word read             the dump falls within the hold and is missed
 survivor port A write, port B read             never the same address, checked by an assertion in the wrapper
-decoded byte, full FIFO                        the byte is dropped and counted
+decoded byte, full FIFO                        revision 2: stored if a byte is transferred in the byte's arrival cycle, otherwise
+                                               dropped and counted; revision 1: dropped and counted (section 3)
 access in flight, core reset                   ERROR, or OKAY when the reset asserts in the access's last three cycles
 access in flight, fabric reset                 the bus is reset; a write whose request the core has sampled takes effect
 shadow set held, fabric reset                  the hold is released

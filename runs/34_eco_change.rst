@@ -7,7 +7,7 @@ Run 34: revision 2 mapped onto spare cells and routed
 =====================================================
 
 Run 34 made revision 2's layout in the working build folder at commit
-9b66d11: ``make final LEVEL=ttr_monitor_eco`` on release 1.3's routed
+50f9c4c: ``make final LEVEL=ttr_monitor_eco`` on release 1.3's routed
 layout, which ``make final`` at the block rebuilt to its final DEF
 (md5 8f7dc30b). The patched copy was synthesized with the frozen script
 and settings (43,371 cells), and ``make eco-endpoints`` found the 22

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 ============================
-Runs of the three macros
+Runs of the macros
 ============================
 
 1. Table of runs
@@ -74,6 +74,18 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 33     5042626   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``33_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
+The runs of revision 2 of ``ttr_monitor``, the level ``ttr_monitor_eco``,
+are given in the following table, with the same columns. Overflow is that
+of the global route of the touched nets, and area includes the spare
+cells, as the block's does.
+
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC        Area (um2)      Record
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+34     50f9c4c   ECO route      n/a         n/a       n/a         0         0 router   n/a             ``34_eco_change.rst``
+35     50f9c4c   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``35_eco_recorded.rst``
+=====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
+
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
 estimate without wires or repair. Run 02 is the same four-tone design laid
 out, and its worst slack is the recovery of the fabric reset into the core.
@@ -136,6 +148,14 @@ floorplans against it at global route for its overflow. Run 32 laid out
 the kept floorplan in the working build folder and recorded its figures.
 Run 33 rebuilt the three macros from a new clone with the locked limits
 beside them and is the release run.
+
+Runs 34 to 36 are release 1.6, revision 2 of the block by a metal-only
+change of release 1.3's layout. Run 34 mapped the change onto spare cells
+and routed the touched nets, after one mapping that would have changed
+Metal4 and Metal5 and one whose route ended on a short. Run 35 signed off
+its layout in the working build folder and recorded its figures, and run
+36 rebuilt the four macros from a new clone with the locked limits beside
+them.
 
 2. Recorded figures
 ===================
