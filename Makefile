@@ -89,8 +89,9 @@ FLOW_SETTINGS = flow/config.mk tools/flow.mk $(LEVEL_SETTINGS)
 
 all: final views picture
 
+# Revision 2's RTL and own benches are the patched copy.
 ifeq ($(LEVEL),ttr_monitor_eco)
-synth: eco-source
+synth handoff-sim reset-x reset-x-fault: eco-source
 endif
 
 synth:
