@@ -13,6 +13,7 @@ OWN = re.compile(
     r'INFO (tone count|core period) |SCAN SHIFT |RESET X |scan_shift\.log: |reset_x\.log: |'
     r'\w+ at [45] tones: |SUMMARY |FROM |overflow_map: |overflow map: |scan chains: |clock gating: |'
     r'view timing: |worst paths: |released-def: |advance: |PIN |ttr_monitor\w* copies: |ok   \S+ equals |'
+    r'eco-endpoints: |changed_paths: |worst (setup|hold) |masks changed |eco faults: |'
     r'FAIL |\S+-fault: |\S+: the )')
 
 
