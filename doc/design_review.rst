@@ -378,3 +378,50 @@ R44   the port budgets were stated without the uncertainty       minor     the p
 R45   the SRAM advance was to be derived from the fast corner's  minor     the lead is judged per pin against the read and input setup at   make sram-advance and its fault (runs 30, 32
       hold alone, while the slow corner's input hold is larger             the slow corner and the input hold at both corners               and 33)
 ====  =========================================================  ========  ===============================================================  ==============================================
+
+10. Review of the release 1.6 plan
+==================================
+
+The plan for release 1.6, revision 2 of ``ttr_monitor`` as a metal-only
+change of release 1.3's routed layout, was reviewed in its first form
+against the requirements, the stream FIFO and register file RTL, the ECO
+scripts and spare groups, the sign-off configuration, the locked
+testbench and the sign-off command's help on frozen layouts and ECOs.
+Nothing was run. The review found the new FIFO rule correct at every fill
+level, in reset, shift and freeze, and the change within one spare group.
+R46 is the behaviour that revision 2 changes, and the other findings
+concern the plan, which was corrected for each. The findings are given in
+the following table with their fixes and the runs that cover them.
+
+====  =========================================================  ========  ===============================================================  ==============================================
+Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
+====  =========================================================  ========  ===============================================================  ==============================================
+R46   a decoded byte that arrives in the cycle in which the      moderate  revision 2 of ttr_monitor, a metal-only change of release 1.3's  the directed check of revision 2's
+      consumer takes a byte from the full stream FIFO is                   layout: the byte is pushed unless the FIFO is full and no byte   backpressure run (stream full-and-take,
+      dropped and counted, although a place frees at that edge             moves out, and dropped only then; ID reads 0x54545202            reached 4 times), which fails on the fault of
+                                                                           (specification, sections 3.12 and 14)                            R49 and on revision 1 (runs 35 and 36)
+R47   release 1.2's ECO route, an incremental global route and   serious   every other net is held as special wiring with its shapes in a   revision 2's sign-off: frozen with Via3 to
+      a detailed route of the changed nets, also moves wires of            scratch copy, the touched nets are routed there on Metal1 to     TopMetal2 in its layers, nets_rerouted exactly
+      other nets and cannot keep a layer, so the masks from                Metal3, and their wiring is spliced into the patched DEF, whose  21 (runs 35 and 36)
+      Via3 up would change                                                 other lines must equal release 1.3's
+R48   the four-state reset bench reads ID against 0x54545201,    serious   revision 2's test patch sets 0x54545202 in the testbench and in  the four-state reset run at revision 2's level
+      so the reset run would fail on revision 2                            the reset bench alike                                            (make reset-x, run 36)
+R49   a directed check that fails on revision 1 shows nothing    moderate  a fault reverts only the FIFO rule and leaves ID at 0x54545202;  the fault in revision 2's sign-off
+      about the FIFO rule, since revision 1 also reads another             the bench must fail on it with the directed check's message      configuration (runs 35 and 36)
+      ID, which the bench checks                                           (FAIL stream full-and-take)
+R50   a fourth level that synthesizes, places and checks as the  moderate  the ECO level runs lock, design, bench, mutants, coverage and    the time of make ci for four levels in the
+      other three do would take make ci past its time                      faults, the structural reset check and the early sign-off on     README (21 min 45 s, run 36)
+                                                                           its synthesized netlist, beside the other levels and without
+                                                                           placement
+R51   release 1.2's ECO script repairs fanout with new buffers   moderate  the metal-only script adds no cell and fails instead: a net      revision 2's sign-off: frozen base_layers,
+      and antennas with new diodes, which adds cells and                   that needs a buffer takes its group's spare buffer, an antenna   cells_added 0 (runs 35 and 36)
+      changes the base layers                                              takes a jump to a free higher layer or a nearer group
+====  =========================================================  ========  ===============================================================  ==============================================
+
+The directed check of R46 brings the FIFO to 16 bytes with ``dec_ready``
+held low, finds the arrival cycle of a byte from the overflow interrupt,
+raises ``dec_ready`` in that cycle only, and requires that byte in the
+stream with no drop counted for it. In its run it reached that case 4
+times. On the fault of R49 it fails with "FAIL stream full-and-take: byte
+arriving in core cycle N, in which the full FIFO gave a byte, was dropped
+and set STREAM_OVERFLOW", with N the cycle of the transfer.

@@ -6,7 +6,99 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 replaces ``ttr_monitor`` by its revision 2, a metal-only
+change of release 1.3's routed layout, and keeps ``ttr_monitor_t4`` and
+``ttr_monitor_f160`` as releases 1.4 and 1.5 released them. Revision 2
+stores a decoded byte that arrives in the cycle in which the consumer
+takes a byte from the full stream FIFO, which revision 1 dropped and
+counted (design review R46), and its ``ID`` reads 0x54545202. It keeps
+release 1.3's footprint, pins, base masks and every mask from Via3 up,
+so the chip replaces its GDS, netlist, Liberty and parasitics and keeps
+its abstract view. The signing run is run 36, a new clone built with
+``make signoff`` into an empty build folder with the locked limits
+beside it, which signs off the four levels.
+
+1.1 Changes
+-----------
+
+The changes against release 1.5 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Revision 2                 level ``ttr_monitor_eco``: the RTL and test patches
+                           of ``eco/`` applied to a copy, synthesized with the
+                           frozen script, and its layout made from release
+                           1.3's final DEF by ``make final
+                           LEVEL=ttr_monitor_eco``; top module, GDS and LEF
+                           cell ``ttr_monitor``
+Stream FIFO                a byte that arrives while a byte leaves the full
+                           FIFO is stored (interface specification, section 3)
+``ID``                     0x54545202; the low byte is the revision
+Spare cells                9 cells of groups 57 and 102 joined, no cell added,
+                           removed, moved or resized; 115 groups untouched
+Wiring                     21 touched nets routed again on Metal1 to Metal3,
+                           every other net's wiring held; masks changed:
+                           Metal1, Via1, Metal2, Via2, Metal3
+Tests                      the ECO's testbench copy expects the new ``ID`` and
+                           its backpressure run checks a transfer from the
+                           full FIFO in a byte's arrival cycle; the four-state
+                           reset bench expects the new ``ID``; a fault reverts
+                           only the FIFO rule
+Checks                     the ECO level's sign-off with a ``[frozen]`` table
+                           against release 1.3's final DEF; own checks of the
+                           changed endpoints, the changed paths' slack before
+                           and after and the changed masks; the placed-layout
+                           check follows hold delay cells on scan paths; the
+                           footprint lists pins in one order
+``make signoff``           four levels; the speed grade's final DEF is compared
+                           with release 1.5's (md5 cdf5a1e7)
+``make ci``                the ECO level's source checks and early sign-off on
+                           its synthesized netlist run beside the other levels
+Lock                       the speed grade's die goal (at most 2,380,000 um2)
+                           and its bench copy are locked
+Released macros            ``ttr_monitor`` release 1.3, ``ttr_monitor_t4`` and
+                           ``ttr_monitor_f160`` unchanged: RTL, constraints,
+                           flow settings and final DEF (md5 8f7dc30b, 45fc4551
+                           and cdf5a1e7)
+=========================  ====================================================
+
+1.2 Sign-off
+------------
+
+Run 36 gave SIGNOFF PASS on the four levels, with ``lock`` passing at
+each and ``frozen`` holding revision 2 to release 1.3's final DEF: no
+cell added, removed, resized or moved, 21 nets rerouted, and every base
+layer and every layer from Via3 up unchanged. Every own check passed at
+each level, and the final DEFs of the block, the derivative and the
+speed grade equal those of releases 1.3, 1.4 and 1.5. Revision 2's final
+DEF equals that of run 35, which recorded its figures. The release bars
+of the sign-off command (``--release``) on the same build gave SIGNOFF
+PASS on all four. The directed check of the ECO's backpressure run
+reached its case 4 times and passed, and the fault that reverts only the
+FIFO rule failed the bench with "FAIL stream full-and-take: byte arriving
+in core cycle N, in which the full FIFO gave a byte, was dropped and set
+STREAM_OVERFLOW". ``make handoff`` at each level on the same build gave one
+package of 32 files for each macro, whose manifests check, and revision
+2's spare list gives the change that used each spare cell.
+
+1.3 Open points
+---------------
+
+- Revision 2's worst changed path has +0.559 ns of setup slack at the slow
+  corner, through the FIFO's move term into the status gate's enable,
+  against +2.141 ns in release 1.3 (run 35).
+- The directed check finds a byte's arrival from the traceback's bursts,
+  256 cycles apart in its run. A changed cadence turns its attempts into
+  misses, and the run then fails as never reached. It adds 22,196 cycles
+  to the backpressure run (45,886 against 23,690).
+- The derivative and the speed grade keep revision 1's drop.
+- The open points of releases 1.3 to 1.5 stand for their macros.
+
+2. Release 1.5
 ==============
 
 Release 1.5 adds ``ttr_monitor_f160``, the monitor at three tones with the
@@ -18,7 +110,7 @@ is replaced and the RTL is unchanged. The signing run is run 33, a new
 clone built with ``make signoff`` into an empty build folder with the
 locked limits beside it, which signs off the three levels.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.4 are given in the following table.
@@ -63,7 +155,7 @@ Lock                       the derivative's die goal (at most 2,495,000 um2),
 ``ttr_monitor_t4``         final DEF (md5 8f7dc30b and 45fc4551)
 =========================  ====================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 33 gave SIGNOFF PASS on the three levels, with ``lock``, ``rebuilt``
@@ -76,7 +168,7 @@ integration notes give those that the chip needs (section 14). The
 hand-off case passed on each level's netlist view, at the speed grade in
 38,023 core cycles of 6.25 ns.
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 - The speed grade's worst setup slack is +0.163 ns and its worst hold
@@ -88,7 +180,7 @@ hand-off case passed on each level's netlist view, at the speed grade in
   constraint copies are held by the project's own check, not by the lock.
 - The open points of releases 1.3 and 1.4 stand for their macros.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 adds ``ttr_monitor_t4``, the monitor with four ranging tones,
@@ -100,7 +192,7 @@ of runs 23 and 24. The signing run is run 29, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off both levels.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.3 are given in the following table.
@@ -133,7 +225,7 @@ Checks                     the placed-layout check holds the derived outline;
                            DEF (md5 8f7dc30b) are release 1.3's
 =========================  ====================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 29 gave SIGNOFF PASS on both levels, with ``lock``, ``rebuilt`` and
@@ -146,7 +238,7 @@ needs (section 13). Run 28, the first clean run, built the derivative in
 the block's flow folder, so its sign-off found no layout; the level now
 sets its own folder.
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 - Global routing of the derivative leaves one edge of Metal2 one track
@@ -158,7 +250,7 @@ sets its own folder.
   project's own checks, not by the lock.
 - The open points of release 1.3 stand for both macros.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is a new implementation of release 1.2's function that draws
@@ -170,7 +262,7 @@ rebuilt unchanged. Placement, clock trees and routing are new. The
 signing run is run 24, a new clone of commit c26e6d6 built with ``make
 signoff`` into an empty build folder with the locked limits beside it.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.2 are given in the following table. Each
@@ -206,7 +298,7 @@ and ``u_demod.increment_due``, and three registers load in other cycles
 than before or only after an operand moved, with every port's behaviour
 kept ("TT&R monitor clock gating changes").
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Run 24 gave SIGNOFF PASS with ``lock``, ``rebuilt`` and ``goals``
@@ -227,7 +319,7 @@ IR drop, worst rail      0.056%              0.090%
 cell area                779,818 um2         787,794 um2
 =======================  ==================  ==================
 
-3.3 Open points
+4.3 Open points
 ---------------
 
 Global routing leaves 124 overflowed edges in 52 gcells (one in release
@@ -236,7 +328,7 @@ tracks, and detailed routing ends clean. The worst hold slack is +0.084 ns. The 
 points of release 1.2 stand, except the seed fault of release 1.1's frozen
 bench, which is no longer at the head of the project.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
@@ -249,7 +341,7 @@ signing run is run 20 of the table of runs, a new clone of commit 104c362
 built with ``make signoff`` into an empty build folder with the locked
 limits beside it, which signed off both levels.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.1 are given in the following table.
@@ -284,7 +376,7 @@ No register or port is added by the change. The RTL change adds one gate
 (the request's condition) and moves one flop's input, and the recoded
 state machine keeps its three bits.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Run 20 gave SIGNOFF PASS on both levels with the lock compared:
@@ -309,7 +401,7 @@ IR drop, worst rail                0.056%              0.056%
 placed cells                       50,095              51,291
 =================================  ==================  ==================
 
-4.3 Open points
+5.3 Open points
 ---------------
 
 The following points are open in release 1.2. None fails a check.
@@ -346,7 +438,7 @@ The following points are open in release 1.2. None fails a check.
 Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
 any later commit still gives its final DEF.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -356,7 +448,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -394,7 +486,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -418,7 +510,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-5.3 Open points
+6.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -442,7 +534,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -454,7 +546,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-6.1 Delivered
+7.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -478,7 +570,7 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -489,7 +581,7 @@ build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-6.3 Open points
+7.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

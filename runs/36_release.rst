@@ -120,9 +120,23 @@ the integration notes, section 15.3. The worst paths of revision 2
 2. Hand-off
 ===========
 
-``make handoff`` at each level on the same build, after the commit that
-added this record, is given in the next commit's version of this
-record.
+``make handoff`` ran at each level on the same build after commit
+d6755d9, which added this record, was pulled into the clone (a record and
+documents only). Each package holds 32 files, and ``sha256sum -c`` on
+each manifest passed. The hand-off case on the netlist views in the
+four-state simulator gave the following results.
+
+==================  ===========  ======  =======================
+Level               Cycles       Checks  Result
+==================  ===========  ======  =======================
+ttr_monitor         35,847       2,048   pass
+ttr_monitor_eco     35,847       2,048   pass
+ttr_monitor_t4      37,947       2,071   pass
+ttr_monitor_f160    38,023       1,903   pass, at 6.25 ns
+==================  ===========  ======  =======================
+
+Revision 2's package carries ``spares.csv`` with the change that used
+each of its 9 spare cells.
 
 3. Not run or open
 ==================
@@ -130,4 +144,7 @@ record.
 The kit's density rules were not run, since no macro carries metal fill.
 The typical-corner setup slack is given but not judged. Revision 2's
 power windows and peak current of the integration notes' sections 5 and
-6 were not computed again. CI_TEXT
+6 were not computed again. ``make ci`` passed from a new clone
+of 8a49412 with an empty HOME in 21 min 45 s for the four levels, its
+first 15 minutes or so beside the speed grade's own checks and release
+bars of this run.

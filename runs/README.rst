@@ -46,6 +46,7 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 28     4c48c43   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
 29     390aaea   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
 33     5042626   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``33_release.rst``
+36     1c4319a   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``36_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the four-tone derivative ``ttr_monitor_t4`` are given in the
@@ -60,6 +61,7 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 28     4c48c43   sign-off fail  n/a         n/a       n/a         n/a       not run    n/a             ``29_release.rst``
 29     390aaea   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``29_release.rst``
 33     5042626   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``33_release.rst``
+36     1c4319a   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``36_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the 160 MHz speed grade ``ttr_monitor_f160`` are given in the
@@ -72,6 +74,7 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 31     f44531e   global route   n/a         n/a       n/a         5 to 0    not run    n/a             ``31_f160_floorplan.rst``
 32     40ac4e7   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``32_f160_recorded.rst``
 33     5042626   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``33_release.rst``
+36     1c4319a   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``36_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of revision 2 of ``ttr_monitor``, the level ``ttr_monitor_eco``,
@@ -84,6 +87,7 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 34     50f9c4c   ECO route      n/a         n/a       n/a         0         0 router   n/a             ``34_eco_change.rst``
 35     50f9c4c   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``35_eco_recorded.rst``
+36     1c4319a   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``36_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis

@@ -9,13 +9,18 @@ for the survivor memory and the Doppler and power logs. The host reads it over
 a 32-bit AHB-Lite slave on a 50 MHz fabric clock. `ttr_monitor_t4` is the same
 design with four ranging tones, and `ttr_monitor_f160` the same design with the
 core clock at 160 MHz; each is a hard macro of its own with the block's ports
-and its own outline. The specification is [doc/spec.rst](doc/spec.rst), the
+and its own outline. Release 1.6 replaces `ttr_monitor` by its revision 2, a
+metal-only change of release 1.3's layout built as the level
+`ttr_monitor_eco`. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Layout of ttr_monitor](runs/ttr_monitor_layout.png)
+![Layout of ttr_monitor, revision 2](runs/ttr_monitor_eco_layout.png)
 
-The layout of `ttr_monitor`, release 1.3 (runs 23, 24, 29 and 33); the yellow
-squares mark the 117 spare-cell groups.
+The layout of `ttr_monitor` revision 2, release 1.6 (runs 34 to 36): release
+1.3's layout with 9 spare cells joined and 21 nets routed again on Metal1 to
+Metal3. The red squares mark the two spare groups used (57 beside the
+register file's read decode, 102 beside the stream FIFO), the yellow ones
+the 115 left. Release 1.3's picture is `runs/ttr_monitor_layout.png`.
 
 ![Layout of ttr_monitor_t4](runs/ttr_monitor_t4_layout.png)
 
@@ -30,9 +35,36 @@ straps, where the cell density is held to 40%.
 
 ## Status
 
-**Release 1.5: `make signoff` from a clean checkout of commit 5042626,
+**Release 1.6: `make signoff` from a clean checkout of commit 1c4319a,
 with the locked limits beside it, gave SIGNOFF PASS on `ttr_monitor`,
-`ttr_monitor_t4` and `ttr_monitor_f160`** (run 33), with `lock`,
+`ttr_monitor_eco`, `ttr_monitor_t4` and `ttr_monitor_f160`** (run 36),
+with `lock` passing at every level and `frozen` holding revision 2 to
+release 1.3's base layers, every own check passing at each level, and
+the final DEFs of the block, the derivative and the speed grade equal to
+releases 1.3, 1.4 and 1.5 (md5 8f7dc30b, 45fc4551, cdf5a1e7).
+The release bars of the sign-off command (`--release`) on the same build
+also gave SIGNOFF PASS on all four, and `make handoff` at each level
+gave one package of 32 files for each macro, whose manifests check;
+the hand-off case passed on revision 2's netlist view in 35,847 cycles
+with 2,048 checks (run 36's record).
+
+Revision 2 (`ID` 0x54545202) stores a decoded byte that arrives in the
+cycle in which the consumer takes a byte from the full stream FIFO, which
+revision 1 dropped and counted (design review R46). It was made as a
+metal-only change of release 1.3's routed layout: 9 spare cells of
+groups 57 and 102 joined, no cell added, removed, moved or resized, and
+the 21 touched nets routed again on Metal1 to Metal3 with every other
+wire held, so the masks of Metal1, Via1, Metal2, Via2 and Metal3 change
+and every other layer is release 1.3's (run 34). The footprint and pins
+are release 1.2's abstract view, which the chip keeps. The directed check
+of the ECO's testbench copy reached the case 4 times, passes on revision
+2 and fails on a copy with only the FIFO rule reverted. Revision 2's
+figures come from run 35 (commit 50f9c4c), which recorded them, and run
+36 met them again. The derivative and the speed grade stay revision 1
+with the documented drop.
+
+Release 1.5 (run 33, commit 5042626) gave SIGNOFF PASS on `ttr_monitor`,
+`ttr_monitor_t4` and `ttr_monitor_f160`, with `lock`,
 `rebuilt` and `record` passing at every level, every own check passed at
 each, the block's final DEF equal to release 1.3's (md5 8f7dc30b) and the
 derivative's equal to release 1.4's (md5 45fc4551). The release bars of
@@ -79,8 +111,25 @@ those commits now meets a lock that holds release 1.2's bench, so their
 table of runs and their records are in [runs/README.rst](runs/README.rst),
 and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
+Revision 2's targets against its measured results are given below. Every
+target of the specification holds as at release 1.3.
+
+| Target | Specification | Measured, revision 2 | Source |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 7.14 ns, 0.2 ns uncertainty | +0.370 ns worst (func); shift +5.698 ns; changed paths +0.559 ns worst, against +1.079 ns before | sign-off slack, run 35; `make eco-paths`, run 35 |
+| Hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.084 ns worst (fast); changed paths +0.254 ns worst, against +0.216 ns before | sign-off slack and `make eco-paths`, run 35 |
+| Insertion delay, every sink | at most 2.7 ns | core 1.83 ns slow, fabric 1.14 ns slow; SRAM clock pins 0.70 to 0.83 ns | `make insertion-delay`, run 35 |
+| Metal-only change | base layers and every layer not needed unchanged | 0 cells added, removed, resized or moved; 21 nets rerouted, all touched; masks changed Metal1, Via1, Metal2, Via2, Metal3 | sign-off frozen and goals, run 35; `make eco-masks`, run 34 |
+| Equivalence | routed netlist equal to the changed RTL | 5,412 registers proved against the patched copy's netlist; own proof against the patched RTL | sign-off equiv, `make equivalence-routed`, run 35 |
+| Power | no target at revision 2 (16.1 mW goal of release 1.3) | 15.535 mW on the workload | sign-off power, run 35 |
+| Static IR drop | 3% per rail | 0.090% (1.08 mV) | sign-off ir, run 35 |
+| Outline, pins, layers, scan, gating, throughput | as release 1.3 | release 1.2's footprint rebuilt; 8 chains of 677 / 676 flops, flush; 1.0000 sample per cycle | sign-off rebuilt, `make scan-shift`, bench, run 35 |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,847 cycles, 2,048 checks, pass, on revision 2's netlist view | `make handoff LEVEL=ttr_monitor_eco`, run 36 |
+| DRC and LVS | clean | 0 markers, LVS pass | sign-off, run 35 |
+
 The block's targets against its measured results are given below, from
-run 24 (commit c26e6d6), whose layout runs 23, 29 and 33 share.
+run 24 (commit c26e6d6), whose layout runs 23, 29, 33 and 36 share. They
+are release 1.3's, which revision 2 replaces in the chip.
 
 | Target | Specification | Measured, release 1.3 | Source |
 |---|---|---|---|
@@ -163,6 +212,16 @@ correlators, to 20,000 random cycles.
 
 Open points, none of which fails a sign-off check:
 
+- Revision 2's changed paths keep +0.559 ns of setup slack at the slow
+  corner, through the FIFO's move term into the status gate's enable,
+  where release 1.3 had +2.141 ns; the FIFO place gates keep +0.93 ns
+  and more (run 35).
+- The directed check times a byte's arrival from the traceback's bursts,
+  256 cycles apart in its run; a changed cadence would turn its attempts
+  into misses, and the run then fails as never reached.
+- The derivative and the speed grade keep revision 1's drop of a byte
+  that arrives as one leaves the full FIFO; it is counted and documented.
+
 - Global routing of the block leaves 124 overflowed edges in 52 gcells
   (`make overflow-map`), 95 of them in the pin ring east of `u_surv1`,
   all with free tracks; detailed routing ends with no violation. The
@@ -195,7 +254,7 @@ Open points, none of which fails a sign-off check:
   pulse in the middle of each `fab_clk` cycle.
 - The structural check excuses state bits 0 and 2, the read data and the
   response error by argument (design review, section 6.1).
-- Two mutants of the full draw survive at all three levels (`u_demod.mid7` and
+- Two mutants of the full draw survive at all four levels (`u_demod.mid7` and
   the acknowledge synchronizer's first stage, never reset); the bench
   README argues that neither can change a port.
 - The symbol loop cannot follow a beacon faster than four samples per
@@ -206,10 +265,10 @@ Open points, none of which fails a sign-off check:
 - The block holds 41,622 logic cells, the speed grade 41,074 and the
   derivative 44,921 against the estimate of about 31,000; three tones is
   the count nearest the estimate.
-- The speed grade's bench and constraint copies are held by the project's
-  own check (`make derivative-check`), not by the lock; the derivative's
-  bench copy and four-tone cases are locked since release 1.5. The speed
-  grade's limits hold no outline goal yet.
+- The speed grade's constraint copies are held by the project's own check
+  (`make derivative-check`), not by the lock; its bench copy and die goal
+  (at most 2,380,000 um2, met at 2,378,588 um2) are locked since release
+  1.6, the derivative's bench copy and four-tone cases since release 1.5.
 - At 5 tones only the hand-off, overflow and short-dump runs are
   simulated (`make bench-tones`), and no five-tone design was synthesized.
 
@@ -231,20 +290,31 @@ wider-ring fault), the
 equivalence of the placed netlist with the RTL and the early sign-off of
 the constraints. At the speed grade the bench, mutants and coverage run
 with the core clock at 6.25 ns. `.ci/run` installs what it needs and calls
-it; from a new clone of 6c026c5 with an empty HOME it passed in 20 min
-14 s for the three levels (the first three minutes beside other runs on
-the machine). Every check named above runs at the speed grade too, so
-none of its checks was moved to `make signoff` for time.
+it; from a new clone of 8a49412 with an empty HOME it passed in 21 min
+45 s for the four levels, of which about the first 15 minutes ran beside
+the speed grade's own checks and release bars of run 36. At revision 2's level (`ttr_monitor_eco`) it runs,
+beside the other levels, the sign-off command's source checks on the
+patched copy (lock, design, bench, mutants, coverage and the fault that
+reverts the FIFO rule), synthesis of the copy, the structural reset check
+and the early sign-off on the synthesized netlist; its layout is made
+from the block's routed one and is not placed in CI. Every check of the
+other levels runs as before, so none was moved to `make signoff` for
+time; revision 2's layout, frozen check and own layout checks run only in
+`make signoff`.
 
 Every target takes `LEVEL=ttr_monitor_t4` to build and check the
-derivative and `LEVEL=ttr_monitor_f160` the speed grade, each in build
-folders of its own (`build/flow_t4`, `build/ci_t4`, `build/sim_t4`, and
-`_f160` alike); the block is the default level.
+derivative, `LEVEL=ttr_monitor_f160` the speed grade and
+`LEVEL=ttr_monitor_eco` revision 2, each in build folders of its own
+(`build/flow_t4`, `build/ci_t4`, `build/sim_t4`, and `_f160` and `_eco`
+alike); the block is the default level. At `LEVEL=ttr_monitor_eco`,
+`make final` applies the patches of `eco/` to a copy, synthesizes it and
+makes the metal-only layout from the block's final DEF
+([eco/README.rst](eco/README.rst)).
 
-`make signoff` rebuilds the three macros from a clean checkout to GDS
+`make signoff` rebuilds the four macros from a clean checkout to GDS
 with their views, pictures and IR feed points, runs the sign-off command
-on each, checks that the block's final DEF is release 1.3's and the
-derivative's release 1.4's, and runs the
+on each, checks that the final DEFs of the block, the derivative and the
+speed grade are those of releases 1.3, 1.4 and 1.5, and runs the
 project's own checks at each level: insertion delay with each SRAM pin's lead,
 equivalence of the routed netlist with the RTL, the structural reset check
 on the synthesized and routed netlists (`make reset-structure`), the
@@ -256,8 +326,11 @@ pin's lead against its slacks (`make sram-advance`), the Liberty
 views against the routed layout, the abstract LEF, the worst paths
 (`make worst-paths`), the places of the global-route overflow
 (`make overflow-map`) and the clock gating report (`make clock-gating`,
-which fails on a free register that has no reason to stay free). Each own
-check is shown rejecting its bad input. `make power-equivalence` compares
+which fails on a free register that has no reason to stay free), and at
+revision 2 the changed endpoints (`make eco-endpoints`), the slack of
+every changed path before and after (`make eco-paths`) and the masks that
+differ from release 1.3's (`make eco-masks`). Each own check is shown
+rejecting its bad input. `make power-equivalence` compares
 the RTL with release 1.2's (from git) with only `scan_en` held, and
 `make power-equivalence-fault` shows it failing on a planted change.
 `make handoff-trace` runs the hand-off case in the four-state simulator
@@ -285,13 +358,16 @@ and a missing activity file.
 `make handoff` builds the block's views and collects the package for the
 chip's top-level owner in `build/handoff`, `make handoff
 LEVEL=ttr_monitor_t4` the derivative's in `build/handoff_t4` and `make
-handoff LEVEL=ttr_monitor_f160` the speed grade's in `build/handoff_f160`:
+handoff LEVEL=ttr_monitor_f160` the speed grade's in `build/handoff_f160`
+and `make handoff LEVEL=ttr_monitor_eco` revision 2's in
+`build/handoff_eco`, whose spare list gives the change that used each
+spare cell:
 the views, the places of the
 spare cells, the testbench's hand-off run on the netlist view (log, cycle
 and check counts, case files and how to run it again), the record and
 sign-off excerpt of the signing run, the documents in `doc/`, and
 `MANIFEST.sha256` with the checksum of each file. The packages of
-releases 1.1 to 1.4 are built from their commits. The integration notes
+releases 1.1 to 1.5 are built from their commits. The integration notes
 describe the views and how their constraints count port delays.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
@@ -315,7 +391,7 @@ and is never committed.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, layout picture, recorded figures |
 | `tools/` | tool include, synthesis script, simulator and equivalence jobs |
-| `eco/` | ECO scripts for a change on the routed layout ([eco/README.rst](eco/README.rst)) |
+| `eco/` | revision 2's patches, spare-cell mapping and metal-only scripts ([eco/README.rst](eco/README.rst)) |
 | `t4/` | the derivative's top, bench copies and flow settings ([t4/README.rst](t4/README.rst)) |
 | `f160/` | the speed grade's top, bench and constraint copies and flow settings ([f160/README.rst](f160/README.rst)) |
 | `views/` | the chip's views of the macros: release 1.2's abstract footprint of the block, release 1.4's of the derivative, release 1.5's of the speed grade |
