@@ -67,3 +67,17 @@ Logic that a change leaves without loads stays in place.
 The spare list of the hand-off (``spares.csv`` beside the views) gives
 the change that used each spare cell, and ``spares.rpt`` in the level's
 ``eco`` build folder the groups used and the cells left.
+
+3. Revision 2's tests
+---------------------
+
+``revision2_tests.patch`` changes the expected ``ID`` of the testbench
+copy and of the four-state reset bench, and adds a phase to the
+backpressure run of the testbench copy, which takes that run from 23,690
+to 45,886 cycles. With the stream held, the phase finds the first byte of
+a traceback's burst from the overflow interrupt, raises ``dec_ready`` in
+the cycle of the next burst's first byte only, and requires that byte in
+the stream with no drop counted. It prints how often it reached that case
+and fails when it never did. ``tests/faults/eco_fifo_rule.patch`` reverts
+only the FIFO rule in the copy, and the sign-off command's faults check
+requires the bench to fail on it with "FAIL stream full-and-take".
