@@ -187,10 +187,15 @@ SIGNOFF_EXCERPT ?= runs/36_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
-# The spare groups' places go with the views.
+# The spare groups' places go with the views, and at revision 2 the
+# summary of the groups and cells that its change used and left.
+ifeq ($(LEVEL),ttr_monitor_eco)
+LEVEL_HANDOFF_EXTRA = $(ECO_LAYOUT_DIR)/spares.rpt
+endif
+
 handoff: views
 	$(MAKE) --no-print-directory handoff-sim
-	$(MAKE) --no-print-directory handoff-package HANDOFF_EXTRA=$(PICTURE_MARKS)
+	$(MAKE) --no-print-directory handoff-package HANDOFF_EXTRA='$(PICTURE_MARKS) $(LEVEL_HANDOFF_EXTRA)'
 
 handoff-package:
 	rm -rf $(HANDOFF_DIR)
