@@ -82,8 +82,9 @@ reached its case 4 times and passed, and the fault that reverts only the
 FIFO rule failed the bench with "FAIL stream full-and-take: byte arriving
 in core cycle N, in which the full FIFO gave a byte, was dropped and set
 STREAM_OVERFLOW". ``make handoff`` at each level on the same build gave one
-package of 32 files for each macro, whose manifests check, and revision
-2's spare list gives the change that used each spare cell.
+package for each macro (32 files, 33 at revision 2), whose manifests
+check, and revision 2's spare list gives the change that used each spare
+cell, with a summary of the groups and cells left.
 
 1.3 Open points
 ---------------

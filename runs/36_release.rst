@@ -123,7 +123,10 @@ the integration notes, section 15.3. The worst paths of revision 2
 ``make handoff`` ran at each level on the same build after commit
 d6755d9, which added this record, was pulled into the clone (a record and
 documents only). Each package holds 32 files, and ``sha256sum -c`` on
-each manifest passed. The hand-off case on the netlist views in the
+each manifest passed. Revision 2's package was made again at commit
+8830e07, which adds the spare summary (``spares.rpt``) beside the spare
+list, with 33 files; every stage was up to date, and its manifest
+passed. The hand-off case on the netlist views in the
 four-state simulator gave the following results.
 
 ==================  ===========  ======  =======================
@@ -136,7 +139,8 @@ ttr_monitor_f160    38,023       1,903   pass, at 6.25 ns
 ==================  ===========  ======  =======================
 
 Revision 2's package carries ``spares.csv`` with the change that used
-each of its 9 spare cells.
+each of its 9 spare cells, and ``spares.rpt`` with the groups used and
+the logic spares left by cell type.
 
 3. Not run or open
 ==================

@@ -44,7 +44,8 @@ the final DEFs of the block, the derivative and the speed grade equal to
 releases 1.3, 1.4 and 1.5 (md5 8f7dc30b, 45fc4551, cdf5a1e7).
 The release bars of the sign-off command (`--release`) on the same build
 also gave SIGNOFF PASS on all four, and `make handoff` at each level
-gave one package of 32 files for each macro, whose manifests check;
+gave one package for each macro (32 files, 33 at revision 2 with its
+spare summary), whose manifests check;
 the hand-off case passed on revision 2's netlist view in 35,847 cycles
 with 2,048 checks (run 36's record).
 
