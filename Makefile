@@ -260,18 +260,20 @@ power-sources: final
 # command on it, and the project's own checks. The block must rebuild
 # release 1.3's final DEF exactly (runs 24, 29 and 33), the derivative
 # release 1.4's (runs 27, 29 and 33) and the speed grade release 1.5's
-# (runs 32 and 33). Revision 2 follows the block, whose layout it
-# changes and whose sign-off extraction times its changed paths.
+# (runs 32 and 33), and revision 2 release 1.6's (runs 35 and 36).
+# Revision 2 follows the block, whose layout it changes and whose
+# sign-off extraction times its changed paths.
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
-RELEASED_LEVELS := ttr_monitor ttr_monitor_t4 ttr_monitor_f160
+RELEASED_LEVELS := ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
 
 # Final DEF md5 and release of each level in RELEASED_LEVELS
 RELEASED_DEF_ttr_monitor      := 8f7dc30bd87ca4e656a3451b27d57b23 1.3
 RELEASED_DEF_ttr_monitor_t4   := 45fc4551eb97e57f9080943e01ee82d7 1.4
 RELEASED_DEF_ttr_monitor_f160 := cdf5a1e7fa6026195112cad04f8d1e52 1.5
-RELEASED_DEF_MD5 = $(word 1,$(RELEASED_DEF_$(DESIGN)))
-RELEASED_DEF_AT  = $(word 2,$(RELEASED_DEF_$(DESIGN)))
+RELEASED_DEF_ttr_monitor_eco  := bf8b8633f6b55cf1f760e3ea344ceb45 1.6
+RELEASED_DEF_MD5 = $(word 1,$(RELEASED_DEF_$(LEVEL)))
+RELEASED_DEF_AT  = $(word 2,$(RELEASED_DEF_$(LEVEL)))
 
 .PHONY: signoff-level released-def
 
@@ -292,7 +294,7 @@ signoff-level: final views picture power-sources
 	exit $$status
 
 released-def:
-	@test -n "$(RELEASED_DEF_MD5)" || { echo "released-def: $(DESIGN) has no released final DEF"; exit 1; }
+	@test -n "$(RELEASED_DEF_MD5)" || { echo "released-def: $(LEVEL) has no released final DEF"; exit 1; }
 	@md5=$$(md5sum < $(RESULTS_DIR)/6_final.def | cut -c1-32); \
 	if [ "$$md5" = "$(RELEASED_DEF_MD5)" ]; then \
 	  echo "released-def: final DEF md5 $$md5, release $(RELEASED_DEF_AT)'s"; \
@@ -321,6 +323,8 @@ own-checks:
 	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory worst-paths
 	$(MAKE) --no-print-directory overflow-map
+	$(MAKE) --no-print-directory power-window-sim
+	$(MAKE) --no-print-directory power-windows
 	$(MAKE) --no-print-directory own-check-faults
 	$(MAKE) --no-print-directory clock-gating
 
@@ -336,6 +340,7 @@ own-check-faults:
 	$(MAKE) --no-print-directory check-abstract-fault
 	$(MAKE) --no-print-directory worst-paths-faults
 	$(MAKE) --no-print-directory overflow-map-faults
+	$(MAKE) --no-print-directory power-windows-fault
 	$(foreach check,$(LEVEL_CHECK_FAULTS),$(MAKE) --no-print-directory $(check) &&) true
 
 # ================================================================

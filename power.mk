@@ -58,3 +58,56 @@ power-analysis-fault:
 	$(call power_fault,cut_line,^FAIL .*instances.tsv line 90001: 3 fields)
 	$(call power_fault,cut_file,^FAIL instances sum to)
 	$(call power_fault,no_activity,^FAIL missing input .*activity.tcl)
+
+# ================================================================
+# Power windows
+# ================================================================
+# The workload's windows of 56 core cycles are ranked by the switched
+# capacitance of the routed netlist's toggles (make power-window-sim),
+# and the sign-off command's power and IR checks compute the spans and
+# the first windows of that ranking on copies of the level's
+# configuration, at the typical corner and at the fast corner.
+WINDOWS_DIR      := build/power_windows$(BUILD_SUFFIX)
+WINDOWS_TOP      ?= 5
+WINDOWS_FAST_TOP ?= 3
+WINDOWS_JOBS     ?= 4
+WINDOWS_SPEF      = $(POWER_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+WINDOWS_RANKING   = python3 scripts/power_windows.py --spef $(WINDOWS_SPEF) \
+                    --liberty $(STDCELL_TYP_LIB) $(SRAM_TYP_LIBS) --period-ns $(CORE_PERIOD) \
+                    --report $(POWER_SIGNOFF_DIR)/report.json --top 10
+
+.PHONY: power-windows power-windows-fault power-window-runs
+
+power-windows:
+	$(WINDOWS_RANKING) --vcd $(WINDOWS_SIM_DIR)/workload.vcd --events $(WINDOWS_SIM_DIR)/events.txt \
+	  --out $(WINDOWS_DIR)/ranking
+
+# A copy of the dump cut at a line boundary about half way must be
+# rejected, since its windows would be ranked on half the workload.
+WINDOWS_FAULT_DIR := $(WINDOWS_DIR)/fault
+
+power-windows-fault:
+	rm -rf $(WINDOWS_FAULT_DIR)
+	mkdir -p $(WINDOWS_FAULT_DIR)
+	size=$$(stat -c %s $(WINDOWS_SIM_DIR)/workload.vcd) && \
+	head -c $$((size / 2)) $(WINDOWS_SIM_DIR)/workload.vcd | head -n -1 > $(WINDOWS_FAULT_DIR)/cut.vcd
+	$(WINDOWS_RANKING) --vcd $(WINDOWS_FAULT_DIR)/cut.vcd --events $(WINDOWS_SIM_DIR)/events.txt \
+	  --out $(WINDOWS_FAULT_DIR)/ranking > $(WINDOWS_FAULT_DIR)/cut.log 2>&1; \
+	status=$$?; cat $(WINDOWS_FAULT_DIR)/cut.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL the dump ends at' $(WINDOWS_FAULT_DIR)/cut.log; then \
+	  echo "$@: the cut dump was rejected, as it must"; \
+	else \
+	  echo "$@: the cut dump was not rejected"; exit 1; \
+	fi
+
+# Each copy runs in a folder of its own, WINDOWS_JOBS at a time. The
+# table fails unless every run gave its power and IR figures.
+power-window-runs:
+	rm -rf $(WINDOWS_DIR)/runs
+	python3 scripts/power_window_runs.py configs --config $(SIGNOFF_CONFIG) \
+	  --spans $(WINDOWS_DIR)/ranking/spans.csv --ranking $(WINDOWS_DIR)/ranking/ranking.csv \
+	  --top $(WINDOWS_TOP) --fast-top $(WINDOWS_FAST_TOP) --out $(WINDOWS_DIR)/runs
+	cut -d' ' -f1,2 $(WINDOWS_DIR)/runs/runs.txt | xargs -P $(WINDOWS_JOBS) -L 1 sh -c \
+	  'signoff run $$1 --only power,ir --out $(WINDOWS_DIR)/runs/$$0/signoff > $(WINDOWS_DIR)/runs/$$0/signoff.log 2>&1; \
+	   tail -1 $(WINDOWS_DIR)/runs/$$0/signoff.log | sed "s/^/$$0: /"'
+	python3 scripts/power_window_runs.py table --out $(WINDOWS_DIR)/runs
