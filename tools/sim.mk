@@ -25,6 +25,7 @@ KIT_SRAM_MODELS = $(foreach m,$(SRAM_MACROS),$(IHP_SRAM_DIR)/verilog/$(m).v) \
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault bench-tones handoff-sim
 .PHONY: handoff-trace handoff-trace-fault power-loads info-tones-fault info-period-fault log-events log-events-fault
+.PHONY: power-window-sim
 
 # Run bench $(1) on file list $(2) with options $(3) into log $(4).
 # The log is shown, and the run's exit status kept.
@@ -453,3 +454,37 @@ log-events-fault:
 	else \
 	  echo "$@: the block's runs were not rejected on both counts"; exit 1; \
 	fi
+
+# ================================================================
+# Workload runs for the power windows
+# ================================================================
+# The bench's workload run on the RTL with the event probe, and on the
+# netlist view with a dump of its top-level nets. The probe reads the
+# RTL by hierarchical name; the bench's seed is the sign-off's, so both
+# runs must end in the cycle of the sign-off's activity run.
+WINDOWS_SIM_DIR := $(SIM_DIR)/windows
+WINDOWS_OPTIONS  = +test=workload +case=workload$(CASE_SUFFIX) $(PERIOD_OPTION)
+
+# Run of file list $(1) as $(2) with options $(3). It must pass at the
+# level's tone count and period.
+define window_run
+$(SIM_COMMAND) -f $(WINDOWS_SIM_DIR)/$(1).f --top ttr_monitor_tb $(WINDOWS_OPTIONS) $(3) \
+  > $(WINDOWS_SIM_DIR)/$(2).log 2>&1 || { tail -20 $(WINDOWS_SIM_DIR)/$(2).log; exit 1; }
+grep -q '^BENCH PASS' $(WINDOWS_SIM_DIR)/$(2).log || { tail -20 $(WINDOWS_SIM_DIR)/$(2).log; exit 1; }
+@echo "$(2): $$(grep -h -E '^FIGURE cycles|checks passed' $(WINDOWS_SIM_DIR)/$(2).log | tr '\n' ' ')"
+@$(call case_tones,$(WINDOWS_SIM_DIR)/$(2).log,workload$(CASE_SUFFIX))
+@$(call bench_period,$(WINDOWS_SIM_DIR)/$(2).log,$(CORE_PERIOD))
+endef
+
+power-window-sim:
+	test -f $(HANDOFF_NETLIST) || { echo "$(HANDOFF_NETLIST) is missing: run the layout first"; exit 1; }
+	rm -rf $(WINDOWS_SIM_DIR)
+	mkdir -p $(WINDOWS_SIM_DIR)
+	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) tests/power/ttr_window_events.sv \
+	  > $(WINDOWS_SIM_DIR)/rtl.f
+	printf '%s\n' $(BENCH_FILES) $(HANDOFF_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) tests/power/ttr_window_dump.sv \
+	  > $(WINDOWS_SIM_DIR)/netlist.f
+	$(call window_run,rtl,events,+window_events=$(abspath $(WINDOWS_SIM_DIR))/events.txt)
+	$(call window_run,netlist,dump,-nospecify +window_vcd=$(abspath $(WINDOWS_SIM_DIR))/workload.vcd)
+	@cycles=$$(grep -h '^FIGURE cycles' $(WINDOWS_SIM_DIR)/events.log $(WINDOWS_SIM_DIR)/dump.log | sort -u | wc -l); \
+	test "$$cycles" = 1 || { echo "power-window-sim: the two runs end in different cycles"; exit 1; }
