@@ -89,15 +89,72 @@ cell, with a summary of the groups and cells left.
 1.3 Open points
 ---------------
 
+The following points are open in release 1.6, among them those of
+releases 1.3 to 1.5 that stand for their macros. None fails a sign-off
+check.
+
 - Revision 2's worst changed path has +0.559 ns of setup slack at the slow
   corner, through the FIFO's move term into the status gate's enable,
-  against +2.141 ns in release 1.3 (run 35).
+  against +2.141 ns in release 1.3. The FIFO place gates keep +0.93 ns
+  and more (run 35).
 - The directed check finds a byte's arrival from the traceback's bursts,
   256 cycles apart in its run. A changed cadence turns its attempts into
   misses, and the run then fails as never reached. It adds 22,196 cycles
   to the backpressure run (45,886 against 23,690).
-- The derivative and the speed grade keep revision 1's drop.
-- The open points of releases 1.3 to 1.5 stand for their macros.
+- The derivative and the speed grade keep revision 1's drop of a byte
+  that arrives as one leaves the full FIFO. The drop is counted and
+  documented.
+- Global routing of the block leaves 124 overflowed edges in 52 gcells
+  (``make overflow-map``), 95 of them in the pin ring east of
+  ``u_surv1``, all with free tracks, and detailed routing ends with no
+  violation. The block's layout is release 1.3's, so this stands.
+- Global routing of the derivative leaves one overflowed edge, one track
+  of Metal2 above the adjusted capacity with free tracks, in a cluster of
+  the mixer's adders (run 26). A trial without the survivor channels also
+  ended on one edge, none beside an SRAM, so the channels are not what
+  decides the derivative's route.
+- The worst hold slacks, +0.084 ns in the block, +0.083 ns in the
+  derivative and +0.062 ns in the speed grade at the fast corner, are
+  thin. They are what hold repair left with its margin of 0.1 ns.
+- The speed grade's worst setup slack is +0.163 ns. Its worst paths
+  launch from registers behind a clock gate, 0.1 to 0.25 ns later in the
+  tree than their capture registers. Useful skew was not applied, since
+  the flow met the period (run 30).
+- The speed grade's floorplan holds the cell density under each TopMetal1
+  strap to 40% at a placement density of 0.58. Either change alone left
+  overflow, and with the strap columns at the block's density of 0.62 the
+  placer pushed logic into the survivor channel and 175 edges overflowed
+  (run 31), so the route's margin there is narrow.
+- The speed grade uses 1.8% more energy per sample than the block at
+  140 MHz (335.8 pJ against 329.7 pJ), from its clock tree and repair
+  buffers.
+- Shared gates of the logger and decoder flags keep each flag's own hold
+  condition, so a mutant that forces such an enable to 1 changes no
+  register. One such mutant was drawn and proved equivalent.
+- The bench's sweep reaches the slave's REQUEST state only with
+  ``core_clk`` slowed to 60 ns for one pair of accesses, and places one
+  pulse in the middle of each ``fab_clk`` cycle.
+- The structural check excuses state bits 0 and 2, the read data and the
+  response error by argument (design review, section 6.1).
+- Two mutants of the full draw survive at all four levels
+  (``u_demod.mid7`` and the acknowledge synchronizer's first stage, never
+  reset), and the bench README argues that neither can change a port.
+- The symbol loop cannot follow a beacon faster than four samples per
+  symbol, the limit of ``SYM_FREQ``.
+- The kit's density rules were not run, because no macro carries metal
+  fill. The chip's fill step must cover them (integration notes,
+  section 7).
+- The block holds 41,622 logic cells, the speed grade 41,074 and the
+  derivative 44,921 against the estimate of about 31,000. Three tones is
+  the count nearest the estimate.
+- The speed grade's constraint copies are held by the project's own check
+  (``make derivative-check``), not by the lock. Its bench copy and die
+  goal (at most 2,380,000 um2, met at 2,378,588 um2) are locked since
+  release 1.6, the derivative's bench copy and four-tone cases since
+  release 1.5.
+- At 5 tones only the hand-off, overflow and short-dump runs are
+  simulated (``make bench-tones``), and no five-tone design was
+  synthesized.
 
 2. Release 1.5
 ==============
@@ -108,8 +165,8 @@ ports and its own outline, and keeps ``ttr_monitor`` and
 ``ttr_monitor_t4`` as releases 1.3 and 1.4 released them. The speed grade
 met 6.25 ns with the block's RTL synthesized for that period, so no unit
 is replaced and the RTL is unchanged. The signing run is run 33, a new
-clone built with ``make signoff`` into an empty build folder with the
-locked limits beside it, which signs off the three levels.
+clone of commit 5042626 built with ``make signoff`` into an empty build
+folder with the locked limits beside it, which signs off the three levels.
 
 2.1 Changes
 -----------
@@ -167,7 +224,14 @@ on the same build also gave SIGNOFF PASS on all three. The speed grade's
 final DEF equals that of run 32, which recorded its figures, and the
 integration notes give those that the chip needs (section 14). The
 hand-off case passed on each level's netlist view, at the speed grade in
-38,023 core cycles of 6.25 ns.
+38,023 core cycles of 6.25 ns. ``make handoff`` at each level on the same
+build gave one package of 32 files for each macro, whose manifests check
+(run 33's record).
+
+A new clone of commit 390aaea built both final DEFs of release 1.4 again
+byte for byte in this release with ``make final``. Its ``lock`` check was
+not run against release 1.5's lock, whose derivative limits gained the die
+goal and which that commit's copy therefore does not match.
 
 2.3 Open points
 ---------------
@@ -255,13 +319,15 @@ sets its own folder.
 ==============
 
 Release 1.3 is a new implementation of release 1.2's function that draws
-15.53 mW on the testbench's workload against 17.95 mW, with every target
-of the specification still met. It is a drop-in for release 1.2: the
-outline, every pin's layer and rectangle, the macro places, the power grid
-and its feed points are release 1.2's, and release 1.2's abstract view is
-rebuilt unchanged. Placement, clock trees and routing are new. The
-signing run is run 24, a new clone of commit c26e6d6 built with ``make
-signoff`` into an empty build folder with the locked limits beside it.
+15.53 mW on the testbench's workload against 17.95 mW (goal at most 16.1
+mW), from four changes measured in run 22, with every target of the
+specification still met. It is a drop-in for release 1.2: the outline,
+every pin's layer and rectangle, the macro places, the power grid and its
+feed points are release 1.2's, and release 1.2's abstract view
+(``views/ttr_monitor.lef``) is rebuilt unchanged. Placement, clock trees
+and routing are new. The signing run is run 24, a new clone of commit
+c26e6d6 built with ``make signoff`` into an empty build folder with the
+locked limits beside it.
 
 4.1 Changes
 -----------
@@ -299,6 +365,16 @@ and ``u_demod.increment_due``, and three registers load in other cycles
 than before or only after an operand moved, with every port's behaviour
 kept ("TT&R monitor clock gating changes").
 
+The new RTL is proved equal to release 1.2's with only ``scan_en`` held
+(``make power-equivalence``), with three changes taken back in the
+proof's copy. The carrier loop's shifted sum now loads once per loop
+period, and the tone-aid product and the symbol increment load only after
+an operand moved, behind two new flag registers. The testbench and the
+argument in "TT&R monitor clock gating changes" carry those three. The
+sign-off command's own comparison of the RTL with the netlist is bounded
+in time and leaves 468 of 18,024 compare points, multiplier outputs of the
+tone correlators, to 20,000 random cycles.
+
 4.2 Sign-off
 ------------
 
@@ -320,7 +396,67 @@ IR drop, worst rail      0.056%              0.090%
 cell area                779,818 um2         787,794 um2
 =======================  ==================  ==================
 
-4.3 Open points
+Releases 1.0 to 1.3 are commits 48ee621, 4ce6f8c, c46e356 and c26e6d6,
+signed off by runs 13, 17, 20 and 24. A sign-off of those commits now
+meets a lock that holds release 1.2's bench, so their ``lock`` check fails
+there. They were signed off by the runs named.
+
+4.3 Measured results
+--------------------
+
+The layout of release 1.3 is shown below.
+
+.. image:: ../runs/ttr_monitor_layout.png
+   :alt: Layout of ttr_monitor, release 1.3
+
+The block's targets against its measured results are given in the
+following table, from run 24 (commit c26e6d6), whose layout runs 23, 29,
+33 and 36 share. They are release 1.3's, which revision 2 replaces in the
+chip.
+
+===============================================  ==========================  ========================================  ================================================
+Target                                           Specification               Measured, release 1.3                     Source
+===============================================  ==========================  ========================================  ================================================
+Core clock, setup at slow 1.08 V 125 C, 5% OCV   7.14 ns, 0.2 ns             +0.370 ns worst (func), +5.698 ns         sign-off slack, run 24
+                                                 uncertainty                 (shift)
+Fabric clock                                     20 ns, 0.5 ns uncertainty   met, within the worst slack above         sign-off slack, run 24
+Hold, slow and fast corners, both modes          0.05 ns uncertainty         +0.084 ns worst (func and shift, fast),   sign-off slack and ``make worst-paths``, run 24
+                                                                             +0.306 ns slow, scan inputs +0.101 ns
+Insertion delay, every sink                      at most 2.7 ns              core 1.83 ns slow, 0.79 ns fast, fabric   ``make insertion-delay``, run 24
+                                                                             1.14 ns slow, SRAM clock pins 0.70 to
+                                                                             0.83 ns slow, 0.89 to 1.02 ns ahead of
+                                                                             the mean register
+Clock gating                                     throughout                  131 gates, 5,333 of 5,412 flops gated,    ``make clock-gating``, run 24
+                                                                             every free flop with a reason, 117 spare
+                                                                             flops apart
+Power                                            at most 16.1 mW (goal)      15.534 mW on the workload, 3.49 mW of it  sign-off power and goals, run 24
+                                                                             in the clock
+Sample input, west                               3.2 ns input delay          met                                       sign-off slack, run 24
+Stream and interrupt, east                       2.9 ns output delay         met                                       sign-off slack, run 24
+AHB-Lite, north                                  10 ns in, 9 ns out          met                                       sign-off slack, run 24
+Outline and pins                                 1.5:1 at 52% starting       core 1856.16 x 1239.84 um, die            sign-off goals and rebuilt,
+                                                 utilization, release 1.2's  2,373,740 um2 (goal at most 2,375,000),   ``make check-placed``, run 24
+                                                 footprint                   footprint and every pin equal to
+                                                                             release 1.2's
+Layers                                           signals Metal1-5, grid      as specified, nothing on TopMetal2        sign-off routing, run 24
+                                                 Metal5 and TopMetal1
+Static IR drop                                   3% per rail                 0.090% (1.08 mV) at 15.5 mW, fed at the   sign-off ir, run 24
+                                                                             chip's TopMetal2 crossings
+Scan                                             8 chains within 5%          677 / 676 flops (0.15%), all flush        ``make scan-shift``, run 24
+Size (estimate)                                  about 31,000 cells          41,622 logic cells at ``TONE_COUNT`` = 3  sign-off size, run 24
+Throughput                                       1 sample per cycle          1.0000                                    bench ``FIGURE samples_per_cycle``, run 24
+Hand-off simulation                              at most 50,000 cycles, bit  35,852 cycles, pass, on the RTL and both  bench ``handoff`` run and ``make handoff``,
+                                                 exact                       netlists (Verilator), 35,847 cycles on    run 24
+                                                                             the netlist view in the four-state
+                                                                             simulator
+DRC and LVS                                      clean                       0 markers (main and extra rules), LVS     sign-off, run 24
+                                                                             pass
+===============================================  ==========================  ========================================  ================================================
+
+The split of the power by class and unit, each change's saving and slack
+cost, and the worst paths are in the records of runs 21, 22 and 24.
+
+4.4 Open points
 ---------------
 
 Global routing leaves 124 overflowed edges in 52 gcells (one in release
