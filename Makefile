@@ -182,8 +182,8 @@ HANDOFF_DIR     ?= build/handoff$(BUILD_SUFFIX)
 HANDOFF_CASE    ?= handoff
 HANDOFF_EXTRA   ?=
 HANDOFF_SIM_TARGET ?= handoff-sim
-SIGNOFF_RECORD  ?= runs/36_release.rst
-SIGNOFF_EXCERPT ?= runs/36_signoff_excerpt.txt
+SIGNOFF_RECORD  ?= runs/38_release.rst
+SIGNOFF_EXCERPT ?= runs/38_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 

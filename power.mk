@@ -66,10 +66,13 @@ power-analysis-fault:
 # capacitance of the routed netlist's toggles (make power-window-sim),
 # and the sign-off command's power and IR checks compute the spans and
 # the first windows of that ranking on copies of the level's
-# configuration, at the typical corner and at the fast corner.
+# configuration, at the typical corner and at the fast corner. Every
+# window of the ten is computed at both corners, because the SRAMs'
+# access energy, which the ranking does not see, can put the highest
+# computed window anywhere among them (run 37).
 WINDOWS_DIR      := build/power_windows$(BUILD_SUFFIX)
-WINDOWS_TOP      ?= 5
-WINDOWS_FAST_TOP ?= 3
+WINDOWS_TOP      ?= 10
+WINDOWS_FAST_TOP ?= 10
 WINDOWS_JOBS     ?= 4
 WINDOWS_SPEF      = $(POWER_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 WINDOWS_RANKING   = python3 scripts/power_windows.py --spef $(WINDOWS_SPEF) \

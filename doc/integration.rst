@@ -31,8 +31,12 @@ rebuilt to the same final DEF, and release 1.5 keeps the derivative as
 release 1.4 released it. Release 1.6 replaces ``ttr_monitor`` by its
 revision 2, a metal-only change of release 1.3's layout with the same
 footprint and pins, which stores a stream byte that revision 1 dropped
-(section 15). Sections 1 to 12 describe ``ttr_monitor`` as release 1.3
-built it, and revision 2 keeps it except where section 15 says otherwise.
+(section 15). Release 1.7 changes no macro. It gives the power windows,
+the peak current of each rail and the IR drop in the highest window of
+the three macros that the chip takes (sections 5.1 and 6.1), and the
+count of the speed grade's hand-off checks (section 14.6). Sections 1 to
+12 describe ``ttr_monitor`` as release 1.3 built it, and revision 2 keeps
+it except where section 15 says otherwise.
 
 The block's figures come from the layout of commit ca36ae9 (final DEF md5
 8f7dc30b). Run 23 signed it off and recorded its figures, and run 24
@@ -345,33 +349,76 @@ the tree uses smaller buffers at its slew aim. The 21 added gates close
 the clock of register groups in the cycles in which they would only hold
 their value.
 
+5.1 Power windows and peak current
+----------------------------------
+
 The sign-off figure is an average that includes the long idle tail of the
-workload. Windows of it were computed on release 1.1's layout of run 16
-and were not computed again on release 1.2 or 1.3. Each window was
-computed by the sign-off command's own power and IR checks, on a copy of
-the configuration with ``power.from_ns`` and ``power.to_ns`` set to the
-window, so every figure of the following table comes from the same
-simulation, layout and corner.
+workload, so the chip sizes its grid and decoupling from the windows
+below. They were computed in run 37 on the routed layout and workload of
+each macro that the chip takes: revision 2 of ``ttr_monitor`` (section
+15), the derivative and the speed grade. Each figure comes from the
+sign-off command's own power and IR checks on a copy of the macro's
+configuration with ``power.from_ns`` and ``power.to_ns`` set to the span,
+and with ``power.corner`` set for the fast corner (fast_1p32V_m40C,
+1.32 V). The whole workload is the macro's sign-off figure.
 
-=================================  ===================  ==========  ==========  ==========  ============
-Window (release 1.1, run 16)       Span (us)            Total (mW)  Clock (mW)  SRAM (mW)   Current (mA)
-=================================  ===================  ==========  ==========  ==========  ============
-whole workload, sign-off figure    0 to 382.04          17.94       5.10        0.17        14.9
-samples streaming                  30.00 to 145.00      42.72       8.16        1.29        35.6
-around dump 40                     94.15 to 94.55       43.23       8.21        1.39        36.0
-between dumps 40 and 41            95.02 to 95.42       41.46       8.09        0.41        34.5
-host reading the logs              160.00 to 380.00     5.00        3.53        0.01        4.2
-=================================  ===================  ==========  ==========  ==========  ============
+The streaming span runs from the first sample to the last, and the
+host-reading span from one window after the last datapath event to the
+end of the workload, while the datapath clocks are gated off. The highest
+window was searched over the whole workload. ``make power-windows`` ranks
+every window of 56 core cycles, started every 7 cycles, by the switched
+capacitance of the routed netlist's toggles in the workload run (each
+net's extracted capacitance and its load pins), and the power check then
+computed the first ten windows of that ranking at the typical corner. The
+highest of them is the figure, and it was computed again at the fast
+corner. The current of each rail is the power over the corner's supply
+voltage, and it flows in VDD and back in VSS alike. The figures are given
+in the following table.
 
-While samples stream, release 1.1 drew 42.7 mW. Its highest window is the
-400 ns around a dump, at 43.2 mW, so the peak current of each rail is
-taken as release 1.1's 36.0 mA until the windows are computed on release
-1.3. This figure is an estimate in three ways. It is the mean over a
-window of 56 core cycles, so the current within a cycle, which peaks at
-the clock edges, is higher and was not computed. Only the five windows
-of the table were computed, and windows around other events (loop
-updates, tracebacks, log writes) were not searched. Glitch power is left
-out. The power at the slow and fast corners was not computed.
+==================================  ====================  ====================  ====================
+Figure (run 37)                     Revision 2            ``ttr_monitor_t4``    ``ttr_monitor_f160``
+==================================  ====================  ====================  ====================
+whole workload, typical             15.535 mW             15.916 mW             16.798 mW
+streaming span (us)                 21.13 to 150.44       22.57 to 151.88       20.53 to 133.72
+streaming, typical                  39.510 mW             44.256 mW             45.473 mW
+host reading span (us)              150.84 to 382.04      152.28 to 418.70      134.07 to 359.78
+host reading, typical               2.898 mW              2.823 mW              3.229 mW
+highest window (us)                 34.29 to 34.69        35.44 to 35.84        62.56 to 62.91
+highest window, typical             48.077 mW             50.320 mW             53.172 mW
+streaming, fast                     48.438 mW             54.249 mW             55.722 mW
+highest window, fast                59.427 mW             62.020 mW             65.567 mW
+current each rail, streaming fast   36.7 mA               41.1 mA               42.2 mA
+current each rail, highest typical  40.1 mA               41.9 mA               44.3 mA
+current each rail, highest fast     45.0 mA               47.0 mA               49.7 mA
+==================================  ====================  ====================  ====================
+
+The chip should size each macro's supply from the last row, the highest
+window's current at the fast corner: 45.0 mA for revision 2, 47.0 mA for
+the derivative and 49.7 mA for the speed grade. Every window of the top
+ten lies in the streaming span and holds a loop update and a Doppler log
+write, and most hold a dump, three or four power log writes and the start
+of a traceback. The host-reading span draws less than a tenth of the
+streaming power, two thirds or more of it in the clock.
+
+The ranking ordered the cells' power well, but not the total. Over the
+ten windows the power of the standard cells varies by less than 1.5%
+(40.30 to 40.66 mW in revision 2), while the SRAMs draw 3.8 to 7.6 mW, and
+the access energy of an SRAM is internal to the macro and is not seen as
+switched capacitance. The highest window was therefore ninth, seventh and
+seventh in the ranking of the three macros, and the rank correlation of
+the ranking with the computed total is -0.54, -0.64 and 0.04, against
+0.79, 0.44 and 0.77 with the cells' power alone. A window with more SRAM
+accesses than any of the ten may draw more than the figure, and that was
+not bounded.
+
+The figures stay estimates in four ways. Each is the mean over its
+window, at least 56 core cycles, so the current within a cycle, which
+peaks at the clock edges, is higher and was not computed. Glitch power is
+left out, because the workload runs without cell delays. The SRAM power
+rests on the kit's Liberty models of each corner, and the search may miss
+a window with more SRAM accesses, as said above. Release 1.1's windows of
+run 16 (42.7 mW streaming, 36.0 mA in its highest window) are
+superseded and are kept only in the release notes' history.
 
 6. Power grid
 =============
@@ -392,9 +439,9 @@ command's IR check computed the static drop of each rail with only these
 points as ideal supplies. The results of release 1.3 (run 23) are given
 in the following table with the release 1.1 figures on record. To show
 what a coarser chip grid does, the same check ran on release 1.1 with the
-feed points of a 200 um strap pitch (72 points on each net), and on the
-streaming window of section 5. These were not computed again on release
-1.2 or 1.3.
+feed points of a 200 um strap pitch (72 points on each net), and on its
+streaming window of run 16. These release 1.1 rows are history; the
+windows of the macros that the chip takes are in section 6.1.
 
 ==============================  ==========  ======================  ======================
 Power                           Pitch (um)  Worst drop, VDD         Worst drop, VSS
@@ -418,6 +465,34 @@ worst drop by 16% to 25%, and at 200 um it stayed below 0.12%, because
 the TopMetal1 straps carry the current along the block. The static drop limit of 3% on each rail is the
 block's own share. The chip's drop from its pads to the TopMetal2 straps
 adds to it, so the chip budget must leave room for both.
+
+6.1 IR drop at the highest window
+---------------------------------
+
+The static drop of each rail in the highest window of section 5.1 is
+given in the following table for the three macros that the chip takes,
+at the typical and the fast corner, each fed only at the chip's TopMetal2
+crossings of its own layout (168 points for VDD and 144 for VSS in
+revision 2 and the derivative, 170 and 145 in the speed grade). The figures come from
+the same runs of run 37 as the power, and each percentage is of that
+corner's supply. They are figures for the chip's budget. The limit of 3%
+on each rail is judged by each macro's sign-off on its whole workload, as
+configured, and is not changed by them.
+
+==============================  ==================  ==================  ==================
+Rail and corner (run 37)        Revision 2          ``ttr_monitor_t4``  ``ttr_monitor_f160``
+==============================  ==================  ==================  ==================
+VDD, typical, 1.2 V             1.59 mV (0.133%)    1.60 mV (0.133%)    1.63 mV (0.136%)
+VSS, typical, 1.2 V             0.73 mV (0.061%)    0.95 mV (0.079%)    0.87 mV (0.072%)
+VDD, fast, 1.32 V               1.76 mV (0.133%)    1.79 mV (0.136%)    1.82 mV (0.138%)
+VSS, fast, 1.32 V               0.79 mV (0.060%)    1.05 mV (0.080%)    0.97 mV (0.074%)
+==============================  ==================  ==================  ==================
+
+The drop depends on where the window's activity lies as much as on its
+power, so another window can give a higher drop at a lower power. The
+worst drop of any computed window was 1.81 mV (0.151%) on VDD at the
+typical corner and 1.95 mV (0.148%) at the fast corner. The chip's drop from its pads to the TopMetal2 straps adds to
+these.
 
 7. Fill
 =======
@@ -551,9 +626,12 @@ with the figure that bounds it.
   (run 23), 34% more than the estimate of about 31,000 cells. Placed,
   without fill, release 1.3 holds 52,698 cells of 787,794 um2 with the
   spares, against 51,291 cells of 779,818 um2 in release 1.2 (run 20).
-- The power windows and the peak current of section 5, and the IR drop
-  at a 200 um strap pitch and in the streaming window of section 6, are
-  release 1.1's figures and were not computed on release 1.3.
+- The highest window of section 5.1 is the highest of ten computed
+  windows, ranked by switched capacitance, which does not see the SRAMs'
+  access energy. A window with more SRAM accesses may draw more, and the
+  current within a cycle was not computed (run 37).
+- The IR drop at a 200 um strap pitch in section 6 is release 1.1's
+  figure and was not computed on a later layout.
 - The testbench's core reset sweep reaches the slave's REQUEST state only
   with ``core_clk`` slowed to 60 ns for one pair of accesses, and places
   one pulse in the middle of each ``fab_clk`` cycle at one clock phase.
@@ -752,7 +830,11 @@ combinational logic and 0.152 mW in the SRAMs. The split by unit from
 1.417 mW (8.7% to 9.1%) on the three-tone workload (53,508 cycles,
 382.0 us). The four-tone workload runs 10% longer, so the same work per
 tone gives a lower mean power: over its workload a correlator uses
-530 nJ in the derivative and 526 nJ in the block.
+530 nJ in the derivative and 526 nJ in the block. The derivative's power
+windows, peak current and IR drop in its highest window are given in
+sections 5.1 and 6.1 (run 37): 44.256 mW while samples stream, 50.320 mW
+in its highest window at the typical corner and 62.020 mW (47.0 mA on
+each rail) in that window at the fast corner.
 
 13.5 Views and hand-off
 -----------------------
@@ -873,7 +955,11 @@ typical corner: 3.880 mW in the clock, 7.980 mW in the registers,
 4.763 mW in combinational logic and 0.176 mW in the SRAMs. That is
 335.8 pJ per sample, against 329.7 pJ in the block at 140 MHz on the
 same samples (15.534 mW over 382.0 us). The split by unit is in run 32's
-record.
+record. Its power windows, peak current and IR drop in its highest window
+are given in sections 5.1 and 6.1 (run 37): 45.473 mW while samples
+stream, 53.172 mW in its highest window at the typical corner and
+65.567 mW (49.7 mA on each rail) in that window at the fast corner, the
+highest of the three macros, since its cycles are 12% shorter.
 
 14.6 Views and hand-off
 -----------------------
@@ -884,6 +970,50 @@ hand-off run on the netlist view at ``+period_ns=6.25``. The spare-cell
 groups follow section 12 in the speed grade's core, 117 groups. The
 timing views are written and checked as in section 1, one corner per
 session.
+
+The hand-off run makes 1,903 checks at the speed grade against 2,048 at
+the block and 2,071 at the derivative, and every output class of the
+case is still compared with the model. The bench drives the samples on
+``core_clk`` and serves the host on ``fab_clk``. Its host service reads
+STATUS whenever ``irq`` is high and at every fourth pass, with four
+checks for each read, and a pass without a transfer waits one
+``fab_clk`` cycle. At 6.25 ns the same samples pass in less time, so the
+service makes fewer idle passes and fewer STATUS reads. Up to the pause
+in the middle of the case the run takes about 19,100 core cycles at both
+periods, 136.0 us at 7.14 ns and 119.6 us at 6.25 ns, with 188 and 151
+STATUS reads. A byte, log word or dump word that matches the model adds
+no check of its own, so the 108 bytes, 234 Doppler log entries, 14 power
+log units and 14 dump sets of the case are compared at every level
+without changing the count. The checks of the hand-off run on the netlist
+view in the four-state simulator are given by class in the following
+table, from a recording copy of each level's bench that reproduced the
+recorded cycle and check counts exactly.
+
+==========================================  =========  ==========  ===========
+Class                                       Block      Derivative  Speed grade
+==========================================  =========  ==========  ===========
+Case and configuration                      138        148         138
+Decoded bytes, drop and slip counts         7          7           7
+Doppler log                                 709        709         709
+Power log                                   102        130         102
+Log drop total                              1          1           1
+Dump sets                                   226        282         226
+Carrier and tone corrections at the pause   15         18          15
+STATUS and ``irq`` during traffic           827        753         682
+STATUS clearing writes                      14         14          14
+Final STATUS, status history and pause      9          9           9
+Total                                       2,048      2,071       1,903
+STATUS reads during traffic                 201        183         165
+==========================================  =========  ==========  ===========
+
+Only the STATUS and ``irq`` checks during traffic differ between the
+block and the speed grade. With the core periods exchanged in Verilator,
+the block's bench gave 1,898 checks at 6.25 ns and the speed grade's
+gave 2,048 at 7.14 ns, so the count follows the period and not the
+level's files. The speed grade's bench copy differs from the block's only
+in its module name. The derivative reads more power log and dump words at
+four tones, so its service also has fewer idle passes. Verilator draws
+other random strobes and gives 2,048, 2,075 and 1,898 checks.
 
 15. Revision 2
 ==============
@@ -1040,6 +1170,6 @@ that existed before the change; the nine new nets are timed only in
 revision 2.
 
 Revision 2's test changes leave the workload run as it was, so its power
-figure is taken on release 1.3's workload. The power windows, peak
-current and IR figures of sections 5 and 6 that are release 1.1's were
-not computed on revision 2.
+figure is taken on release 1.3's workload. Its power windows, peak
+current and IR drop in the highest window are given in sections 5.1 and
+6.1 (run 37), on its own routed layout.

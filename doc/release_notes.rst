@@ -6,7 +6,64 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 changes no macro. The RTL, patches, constraints, flow
+settings and final DEFs of ``ttr_monitor`` (8f7dc30b), revision 2
+(bf8b8633), ``ttr_monitor_t4`` (45fc4551) and ``ttr_monitor_f160``
+(cdf5a1e7) are those of release 1.6, and ``make signoff`` now compares
+all four. The integration notes give the power windows, the peak current
+of each rail and the IR drop in the highest window of the three macros
+that the chip takes (run 37), and the count of the speed grade's
+hand-off checks by class. The signing run is run 38, a clean ``make
+signoff`` of commit f89c31f with the locked limits beside it.
+
+1.1 Changes
+-----------
+
+The changes against release 1.6 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Power windows              ``make power-window-sim`` and ``make
+                           power-windows`` rank windows of 56 core cycles by
+                           switched capacitance; ``make power-window-runs``
+                           computes spans and windows with the sign-off
+                           command's power and IR checks at two corners
+Integration notes          sections 5.1 and 6.1 replace release 1.1's windows
+                           of run 16; section 14.6 explains the speed grade's
+                           1,903 hand-off checks
+``make signoff``           revision 2's final DEF is compared with release
+                           1.6's; the ranking and its fault run at every level
+README                     one picture and one target table; level detail in
+                           the level READMEs, make targets in the build flow
+                           document
+=========================  ====================================================
+
+1.2 Sign-off
+------------
+
+Run 38 gave SIGNOFF PASS on the four levels with ``lock`` passing at
+each, every own check passing (the ranking's fault among them) and the
+four final DEFs equal to the released ones. ``signoff run --release`` on
+the same build gave SIGNOFF PASS on the levels listed in run 38's record.
+``make ci`` passed from a new clone of badae88 with an empty HOME on an
+otherwise idle machine in 16 min 53 s; the commits after it change no
+step of ``make ci``.
+
+1.3 Open points
+---------------
+
+- The ranking by switched capacitance does not see the SRAMs' access
+  energy, which decides the order among the top windows, so the highest
+  window is the highest of ten computed and a window with more SRAM
+  accesses may draw more (run 37).
+- The current within a cycle and glitch power were not computed.
+- The open points of release 1.6 (section 2.3) stand.
+
+2. Release 1.6
 ==============
 
 Release 1.6 replaces ``ttr_monitor`` by its revision 2, a metal-only
@@ -21,7 +78,7 @@ its abstract view. The signing run is run 36, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off the four levels.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.5 are given in the following table.
@@ -66,7 +123,7 @@ Released macros            ``ttr_monitor`` release 1.3, ``ttr_monitor_t4`` and
                            and cdf5a1e7)
 =========================  ====================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 36 gave SIGNOFF PASS on the four levels, with ``lock`` passing at
@@ -86,7 +143,7 @@ package for each macro (32 files, 33 at revision 2), whose manifests
 check, and revision 2's spare list gives the change that used each spare
 cell, with a summary of the groups and cells left.
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 The following points are open in release 1.6, among them those of
@@ -156,7 +213,7 @@ check.
   simulated (``make bench-tones``), and no five-tone design was
   synthesized.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 adds ``ttr_monitor_f160``, the monitor at three tones with the
@@ -168,7 +225,7 @@ is replaced and the RTL is unchanged. The signing run is run 33, a new
 clone of commit 5042626 built with ``make signoff`` into an empty build
 folder with the locked limits beside it, which signs off the three levels.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.4 are given in the following table.
@@ -213,7 +270,7 @@ Lock                       the derivative's die goal (at most 2,495,000 um2),
 ``ttr_monitor_t4``         final DEF (md5 8f7dc30b and 45fc4551)
 =========================  ====================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 33 gave SIGNOFF PASS on the three levels, with ``lock``, ``rebuilt``
@@ -233,7 +290,7 @@ byte for byte in this release with ``make final``. Its ``lock`` check was
 not run against release 1.5's lock, whose derivative limits gained the die
 goal and which that commit's copy therefore does not match.
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 - The speed grade's worst setup slack is +0.163 ns and its worst hold
@@ -245,7 +302,7 @@ goal and which that commit's copy therefore does not match.
   constraint copies are held by the project's own check, not by the lock.
 - The open points of releases 1.3 and 1.4 stand for their macros.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 adds ``ttr_monitor_t4``, the monitor with four ranging tones,
@@ -257,7 +314,7 @@ of runs 23 and 24. The signing run is run 29, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off both levels.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.3 are given in the following table.
@@ -290,7 +347,7 @@ Checks                     the placed-layout check holds the derived outline;
                            DEF (md5 8f7dc30b) are release 1.3's
 =========================  ====================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Run 29 gave SIGNOFF PASS on both levels, with ``lock``, ``rebuilt`` and
@@ -303,7 +360,7 @@ needs (section 13). Run 28, the first clean run, built the derivative in
 the block's flow folder, so its sign-off found no layout; the level now
 sets its own folder.
 
-3.3 Open points
+4.3 Open points
 ---------------
 
 - Global routing of the derivative leaves one edge of Metal2 one track
@@ -315,7 +372,7 @@ sets its own folder.
   project's own checks, not by the lock.
 - The open points of release 1.3 stand for both macros.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is a new implementation of release 1.2's function that draws
@@ -329,7 +386,7 @@ and routing are new. The signing run is run 24, a new clone of commit
 c26e6d6 built with ``make signoff`` into an empty build folder with the
 locked limits beside it.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.2 are given in the following table. Each
@@ -375,7 +432,7 @@ sign-off command's own comparison of the RTL with the netlist is bounded
 in time and leaves 468 of 18,024 compare points, multiplier outputs of the
 tone correlators, to 20,000 random cycles.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Run 24 gave SIGNOFF PASS with ``lock``, ``rebuilt`` and ``goals``
@@ -401,7 +458,7 @@ signed off by runs 13, 17, 20 and 24. A sign-off of those commits now
 meets a lock that holds release 1.2's bench, so their ``lock`` check fails
 there. They were signed off by the runs named.
 
-4.3 Measured results
+5.3 Measured results
 --------------------
 
 The layout of release 1.3 is shown below.
@@ -456,7 +513,7 @@ DRC and LVS                                      clean                       0 m
 The split of the power by class and unit, each change's saving and slack
 cost, and the worst paths are in the records of runs 21, 22 and 24.
 
-4.4 Open points
+5.4 Open points
 ---------------
 
 Global routing leaves 124 overflowed edges in 52 gcells (one in release
@@ -465,7 +522,7 @@ tracks, and detailed routing ends clean. The worst hold slack is +0.084 ns. The 
 points of release 1.2 stand, except the seed fault of release 1.1's frozen
 bench, which is no longer at the head of the project.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
@@ -478,7 +535,7 @@ signing run is run 20 of the table of runs, a new clone of commit 104c362
 built with ``make signoff`` into an empty build folder with the locked
 limits beside it, which signed off both levels.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against release 1.1 are given in the following table.
@@ -513,7 +570,7 @@ No register or port is added by the change. The RTL change adds one gate
 (the request's condition) and moves one flop's input, and the recoded
 state machine keeps its three bits.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Run 20 gave SIGNOFF PASS on both levels with the lock compared:
@@ -538,7 +595,7 @@ IR drop, worst rail                0.056%              0.056%
 placed cells                       50,095              51,291
 =================================  ==================  ==================
 
-5.3 Open points
+6.3 Open points
 ---------------
 
 The following points are open in release 1.2. None fails a check.
@@ -575,7 +632,7 @@ The following points are open in release 1.2. None fails a check.
 Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
 any later commit still gives its final DEF.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -585,7 +642,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -623,7 +680,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -647,7 +704,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-6.3 Open points
+7.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -671,7 +728,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -683,7 +740,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-7.1 Delivered
+8.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -707,7 +764,7 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -718,7 +775,7 @@ build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-7.3 Open points
+8.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

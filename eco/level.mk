@@ -37,7 +37,7 @@ LEVEL_CHECK_FAULTS := eco-faults
 # layout is release 1.3's, so nothing is placed.
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage,faults
 
-SIGNOFF_EXCERPT := runs/36_eco_signoff_excerpt.txt
+SIGNOFF_EXCERPT := runs/38_eco_signoff_excerpt.txt
 
 # The block and revision 2 share the design name, so the sign-off
 # command writes each into a folder named by its level.

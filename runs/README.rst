@@ -47,6 +47,7 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 29     390aaea   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``29_release.rst``
 33     5042626   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``33_release.rst``
 36     1c4319a   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``36_release.rst``
+38     f89c31f   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``38_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the four-tone derivative ``ttr_monitor_t4`` are given in the
@@ -62,6 +63,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 29     390aaea   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``29_release.rst``
 33     5042626   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``33_release.rst``
 36     1c4319a   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``36_release.rst``
+37     1c4319a   power windows  n/a         n/a       n/a         n/a       n/a        n/a             ``37_power_windows.rst``
+38     f89c31f   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``38_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the 160 MHz speed grade ``ttr_monitor_f160`` are given in the
@@ -75,6 +78,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 32     40ac4e7   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``32_f160_recorded.rst``
 33     5042626   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``33_release.rst``
 36     1c4319a   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``36_release.rst``
+37     1c4319a   power windows  n/a         n/a       n/a         n/a       n/a        n/a             ``37_power_windows.rst``
+38     f89c31f   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``38_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of revision 2 of ``ttr_monitor``, the level ``ttr_monitor_eco``,
@@ -88,6 +93,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 34     50f9c4c   ECO route      n/a         n/a       n/a         0         0 router   n/a             ``34_eco_change.rst``
 35     50f9c4c   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``35_eco_recorded.rst``
 36     1c4319a   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``36_release.rst``
+37     1c4319a   power windows  n/a         n/a       n/a         n/a       n/a        n/a             ``37_power_windows.rst``
+38     f89c31f   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``38_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis

@@ -43,29 +43,34 @@ is in [eco/README.rst](eco/README.rst), [t4/README.rst](t4/README.rst) and
 | Scan balance | 8 chains within 5% | 677 / 676 flops (run 35) | 736 / 735 flops (run 27) | 677 / 676 flops (run 32) |
 | Clock gating | throughout | 5,333 of 5,412 flops (run 24) | 5,803 of 5,883 flops (run 27) | 5,333 of 5,412 flops (run 32) |
 | Power, workload | no target | 15.535 mW (run 35) | 15.916 mW (run 27) | 16.798 mW (run 32) |
-| Peak current per rail, fast corner | no target | see integration notes, section 5 | see integration notes, section 5 | see integration notes, section 5 |
+| Peak current per rail, highest window, fast corner | no target | 45.0 mA, 59.4 mW (run 37) | 47.0 mA, 62.0 mW (run 37) | 49.7 mA, 65.6 mW (run 37) |
 | Size estimate | about 31,000 cells | 41,622 cells (run 24) | 44,921 cells (run 27) | 41,074 cells (run 32) |
 | Throughput | 1 sample per cycle | 1.0000 (run 35) | 1.0000 (run 27) | 1.0000 (run 32) |
-| Hand-off simulation | at most 50,000 cycles, bit exact | 35,847 cycles, 2,048 checks (run 36) | 37,947 cycles (run 29) | 37,959 cycles (run 32) |
+| Hand-off simulation | at most 50,000 cycles, bit exact | 35,847 cycles, 2,048 checks (run 36) | 37,947 cycles, 2,071 checks (run 36) | 38,023 cycles, 1,903 checks (run 36) |
 | DRC and LVS | clean | 0 markers, LVS pass (run 35) | 0 markers, LVS pass (run 27) | 0 markers, LVS pass (run 32) |
 | Metal-only change | base layers and every layer not needed unchanged | no cell added, removed, moved or resized, 21 nets rerouted (run 35) | not applicable | not applicable |
 
 ## Release and status
 
-Release 1.6 is the current release, commit 1c4319a, signed off by run 36.
-`make signoff` from a clean checkout of that commit, with the locked limits
-beside it, gave SIGNOFF PASS on `ttr_monitor`, `ttr_monitor_eco`,
-`ttr_monitor_t4` and `ttr_monitor_f160`, with `lock` passing at every level,
-`frozen` holding revision 2 to release 1.3's base layers and every own check
-passing at each level. The final DEFs of the block, the derivative and the
-speed grade equal those of releases 1.3, 1.4 and 1.5 (md5 8f7dc30b,
-45fc4551, cdf5a1e7). The release bars of the sign-off command (`--release`)
-on the same build also gave SIGNOFF PASS on all four, and `make handoff` at
-each level gave one package for each macro (32 files, 33 at revision 2 with
-its spare summary), whose manifests check.
+Release 1.7 is the current release, commit f89c31f, signed off by run 38.
+It changes no macro: the four final DEFs are release 1.6's. `make signoff`
+from a clean checkout of that commit, with the locked limits beside it,
+gave SIGNOFF PASS on `ttr_monitor`, `ttr_monitor_eco`, `ttr_monitor_t4`
+and `ttr_monitor_f160`, with `lock` passing at every level, `frozen`
+holding revision 2 to release 1.3's base layers, every own check passing
+at each level, and the final DEFs equal to the released ones (md5
+8f7dc30b, bf8b8633, 45fc4551, cdf5a1e7). The release bars
+(`signoff run --release`) are given per level in run 38's record. The
+power windows, peak current and IR drop in the highest window of the
+three macros that the chip takes are in the integration notes, sections
+5.1 and 6.1 (run 37), and the count of the speed grade's hand-off checks
+in section 14.6.
 
 The main open points are listed below. None of them fails a sign-off check.
 
+- The highest power window is the highest of ten computed; the ranking by
+  switched capacitance does not see the SRAMs' access energy, so a window
+  with more SRAM accesses may draw more (run 37).
 - Revision 2's worst changed path keeps +0.559 ns of setup slack at the slow
   corner, against +2.141 ns in release 1.3 (run 35).
 - The derivative and the speed grade keep revision 1's drop of a byte that
@@ -83,7 +88,7 @@ The main open points are listed below. None of them fails a sign-off check.
 - Every macro holds more logic cells than the estimate of about 31,000.
 
 The full list of open points is in the
-[release notes](doc/release_notes.rst), section 1.3, with the history of
+[release notes](doc/release_notes.rst), section 2.3, with the history of
 every release, and the table of runs with their records is in
 [runs/README.rst](runs/README.rst).
 
@@ -93,9 +98,10 @@ The test command is `make ci`, which checks the derived copies and the
 generated cases, and at each level runs the sign-off command's source
 checks, the flow through placement (synthesis at revision 2), the reset
 and equivalence checks and the early sign-off. `.ci/run` installs what it
-needs and calls it; from a new clone of 8a49412 with an empty HOME it
-passed in 21 min 45 s for the four levels, of which about the first 15
-minutes ran beside the speed grade's own checks and release bars of run 36.
+needs and calls it; from a new clone of badae88 with an empty HOME, on an
+otherwise idle machine, it passed in 16 min 53 s for the four levels, so
+no check was moved to `make signoff`. The later commits change no step of
+`make ci`.
 
 `make signoff` rebuilds the four macros from a clean checkout to GDS and
 runs the sign-off command and the project's own checks on each.
