@@ -32,3 +32,18 @@ failed the ranking on a dump cut half way ("FAIL the dump ends at
 88221.84 ns, the workload at 382044.17 ns" at the block). The ranking ran
 at every level on that level's own build. Revision 2's final DEF is now
 compared by make, as the other three are.
+
+``make handoff`` at each level on the same build, after commit 716b4c6
+added the integration notes of release 1.7, gave one package for each
+macro, whose manifests check with ``sha256sum -c``, as given in the
+following table. Each package holds one file more than in release 1.6,
+the build flow document.
+
+====================  =====  ===============  ======
+Level                 Files  Hand-off cycles  Checks
+====================  =====  ===============  ======
+``ttr_monitor``       33     35,847           2,048
+``ttr_monitor_eco``   34     35,847           2,048
+``ttr_monitor_t4``    33     37,947           2,071
+``ttr_monitor_f160``  33     38,023           1,903
+====================  =====  ===============  ======
