@@ -48,7 +48,8 @@ README                     one picture and one target table; level detail in
 Run 38 gave SIGNOFF PASS on the four levels with ``lock`` passing at
 each, every own check passing (the ranking's fault among them) and the
 four final DEFs equal to the released ones. ``signoff run --release`` on
-the same build gave SIGNOFF PASS on the levels listed in run 38's record.
+the same build gave SIGNOFF PASS on all four, and ``make handoff`` at
+each level gave one package per macro, whose manifests check.
 ``make ci`` passed from a new clone of badae88 with an empty HOME on an
 otherwise idle machine in 16 min 53 s; the commits after it change no
 step of ``make ci``.

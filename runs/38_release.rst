@@ -23,7 +23,7 @@ Level                 ``make signoff``                Final DEF md5 (released-de
 ``ttr_monitor``       SIGNOFF PASS, 32 passed         8f7dc30b, release 1.3's          SIGNOFF PASS
 ``ttr_monitor_eco``   SIGNOFF PASS, 33 passed         bf8b8633, release 1.6's          SIGNOFF PASS
 ``ttr_monitor_t4``    SIGNOFF PASS, 32 passed         45fc4551, release 1.4's          SIGNOFF PASS
-``ttr_monitor_f160``  SIGNOFF PASS, 32 passed         cdf5a1e7, release 1.5's          see below
+``ttr_monitor_f160``  SIGNOFF PASS, 32 passed         cdf5a1e7, release 1.5's          SIGNOFF PASS
 ====================  ==============================  ===============================  =================================
 
 Every own check passed at each level, and each own check's fault run
@@ -34,6 +34,7 @@ at every level on that level's own build. Revision 2's final DEF is now
 compared by make, as the other three are.
 
 ``make handoff`` at each level on the same build, after commit 716b4c6
+(the speed grade's again after its excerpt gained the ``--release`` lines)
 added the integration notes of release 1.7, gave one package for each
 macro, whose manifests check with ``sha256sum -c``, as given in the
 following table. Each package holds one file more than in release 1.6,

@@ -60,7 +60,9 @@ and `ttr_monitor_f160`, with `lock` passing at every level, `frozen`
 holding revision 2 to release 1.3's base layers, every own check passing
 at each level, and the final DEFs equal to the released ones (md5
 8f7dc30b, bf8b8633, 45fc4551, cdf5a1e7). The release bars
-(`signoff run --release`) are given per level in run 38's record. The
+(`signoff run --release`) on the same build also gave SIGNOFF PASS on all
+four, and `make handoff` at each level gave one package per macro whose
+manifest checks. The
 power windows, peak current and IR drop in the highest window of the
 three macros that the chip takes are in the integration notes, sections
 5.1 and 6.1 (run 37), and the count of the speed grade's hand-off checks
