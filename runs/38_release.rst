@@ -33,8 +33,8 @@ failed the ranking on a dump cut half way ("FAIL the dump ends at
 at every level on that level's own build. Revision 2's final DEF is now
 compared by make, as the other three are.
 
-``make handoff`` at each level on the same build, after commit 716b4c6
-(the speed grade's again after its excerpt gained the ``--release`` lines)
+``make handoff`` at each level on the same build, last at commit 0f7538d
+with release 1.7's documents and run 38's excerpts,
 added the integration notes of release 1.7, gave one package for each
 macro, whose manifests check with ``sha256sum -c``, as given in the
 following table. Each package holds one file more than in release 1.6,
