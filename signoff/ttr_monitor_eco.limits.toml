@@ -38,6 +38,21 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
 
+# test mode (test_mode 1, scan_en 0) runs on the functional clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["test"]
+period_ns = 7.14
+uncertainty_ns = [0.05, 0.2]
+optional = true
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["test"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.5]
+optional = true
+
 # drivers and loads, every port
 [[timing.port]]
 name = "*"
