@@ -75,7 +75,9 @@
       "+test=slip",
       "+test=sync_margin",
       "+test=host",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=carrier_state",
+      "+test=test_mode_fab_reset"
     ]
   },
   "spec": "doc/spec.rst",

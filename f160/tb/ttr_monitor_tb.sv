@@ -45,6 +45,10 @@ module ttr_monitor_tb;
     localparam logic [13:0] REG_IRQ_ENABLE        = 14'h010;
     localparam logic [13:0] REG_LOOP_LEN          = 14'h014;
     localparam logic [13:0] REG_DUMP_LOOPS        = 14'h018;
+    localparam logic [13:0] REG_CARRIER_K1        = 14'h020;
+    localparam logic [13:0] REG_CARRIER_K2        = 14'h024;
+    localparam logic [13:0] REG_CARRIER_K3        = 14'h028;
+    localparam logic [13:0] REG_CARRIER_SHIFT     = 14'h02C;
     localparam logic [13:0] REG_SYM_FREQ          = 14'h040;
     localparam logic [13:0] REG_SYNC_WINDOW       = 14'h054;
     localparam logic [13:0] REG_SYNC_THRESHOLD    = 14'h058;
@@ -2979,6 +2983,288 @@ module ttr_monitor_tb;
     endtask
 
     // ---------------------------------------------------------------
+    // Own samples and short sequences
+    // ---------------------------------------------------------------
+
+    // Core reset with the bus idle, entering the given mode while the
+    // core is held
+    task automatic restart_core(input bit test);
+        core_rst_n = 1'b0;
+        forget_core_state();
+        wait_fab(2);
+        test_mode = test;
+        scan_en   = 1'b0;
+        wait_fab(2);
+        release_core_reset();
+        wait_fab_edges_after_release(4);
+    endtask
+
+    task automatic write_setting(input logic [13:0] addr, input logic [31:0] value);
+        bus_write(addr, value);
+        reg_shadow[addr] = reg_stored(addr, value);
+    endtask
+
+    // The runs below drive random samples of their own and have no model
+    // result. The case only gives the tone count.
+    task automatic use_own_samples(input int count, input int period);
+        for (int i = 0; i < count; i++)
+            samples[i] = $urandom;
+        sample_count = count;
+        byte_count   = 0;
+        loop_len     = period;
+        dump_loops   = 1;
+        dump_period  = period;
+        log_reading  = 1'b0;
+        log_model_on = 1'b0;
+    endtask
+
+    task automatic send_settled(input int limit);
+        sample_limit = limit;
+        while (next_sample < sample_limit)
+            wait_core(1);
+        wait_core(200);
+    endtask
+
+    function automatic logic [31:0] count_word(input int dump, input int missed);
+        return {16'(missed), 16'(dump)};
+    endfunction
+
+    // Reads words first .. last of the dump set, returns the first
+    task automatic read_set_words(input int first, input int last, output logic [31:0] head);
+        for (int i = first; i <= last; i++)
+            u_host.set_entry(i - first, 1'b0, 14'(REG_DUMP_COUNT + 4 * i), '0);
+        u_host.run(last - first + 1);
+        for (int i = 0; i <= last - first; i++)
+            check(u_host.list_done[i] && !u_host.list_error[i],
+                  $sformatf("dump set read of 0x%04h failed", REG_DUMP_COUNT + 4 * (first + i)));
+        head = u_host.list_rdata[0];
+    endtask
+
+    // ---------------------------------------------------------------
+    // Run: carrier_state
+    // ---------------------------------------------------------------
+
+    localparam int STATE_LOOP = 48;
+
+    // Replays the samples from a core reset up to sample "last", then
+    // freezes and reads CARRIER_STATE_F and CARRIER_STATE_R.
+    task automatic freeze_after(input int last, output logic [31:0] frequency, output logic [31:0] rate);
+        restart_core(1'b0);
+        write_setting(REG_LOOP_LEN, STATE_LOOP);
+        write_setting(REG_DUMP_LOOPS, 1);
+        write_setting(REG_CARRIER_K1, 0);
+        write_setting(REG_CARRIER_K2, 3000);
+        write_setting(REG_CARRIER_K3, 7);
+        write_setting(REG_CARRIER_SHIFT, 0);
+
+        start_samples(STROBE_EVERY, last + 1);
+        while (next_sample <= last)
+            wait_core(1);
+        strobe_mode = STROBE_STOP;
+        bus_write(REG_CONTROL, 32'h1);
+        wait_core(100);
+        bus_read(REG_CARRIER_STATE_F, frequency);
+        bus_read(REG_CARRIER_STATE_R, rate);
+    endtask
+
+    function automatic string update_of(input logic [31:0] value, input logic [31:0] older,
+                                        input logic [31:0] newer);
+        if (value == older)
+            return "k-1";
+        if (value == newer)
+            return "k";
+        return "neither";
+    endfunction
+
+    // The pair must move as a whole. Without a loop model for random
+    // samples, the pairs long before and long after the update of loop
+    // period k are the references.
+    task automatic test_carrier_state();
+        int          updates [2] = '{4, 12};
+        logic [31:0] old_f;
+        logic [31:0] old_r;
+        logic [31:0] new_f;
+        logic [31:0] new_r;
+        logic [31:0] f;
+        logic [31:0] r;
+        int          k;
+        int          last;
+        string       outcome;
+
+        start_run();
+        cycle_limit = 200000;
+        use_own_samples(STATE_LOOP * 14, STATE_LOOP);
+
+        foreach (updates[u]) begin
+            k    = updates[u];
+            last = STATE_LOOP * k - 1;
+
+            // references
+            freeze_after(last + 1, old_f, old_r);
+            note($sformatf("carrier state k %0d D  1: F 0x%08h R 0x%08h", k, old_f, old_r));
+            freeze_after(last + 40, new_f, new_r);
+            note($sformatf("carrier state k %0d D 40: F 0x%08h R 0x%08h", k, new_f, new_r));
+            check(old_f != new_f && old_r != new_r,
+                  $sformatf("update %0d left F or R unchanged (F 0x%08h to 0x%08h, R 0x%08h to 0x%08h)",
+                            k, old_f, new_f, old_r, new_r));
+
+            // freeze points around the update
+            for (int d = 10; d <= 18; d++) begin
+                freeze_after(last + d, f, r);
+                if (f == old_f && r == old_r)
+                    outcome = "update k-1";
+                else if (f == new_f && r == new_r)
+                    outcome = "update k";
+                else
+                    outcome = $sformatf("mixed, F of %s, R of %s", update_of(f, old_f, new_f),
+                                        update_of(r, old_r, new_r));
+                note($sformatf("carrier state k %0d D %2d: F 0x%08h R 0x%08h, %s", k, d, f, r, outcome));
+                check((f == old_f && r == old_r) || (f == new_f && r == new_r),
+                      $sformatf("frozen %0d samples after loop period %0d: CARRIER_STATE_F 0x%08h and CARRIER_STATE_R 0x%08h are not one update's pair (%s)",
+                                d, k, f, r, outcome));
+            end
+        end
+    endtask
+
+    // ---------------------------------------------------------------
+    // Run: test_mode_fab_reset
+    // ---------------------------------------------------------------
+
+    localparam int      CUT_LOOP   = 38;
+    localparam int      CUT_SPAN   = 12;
+    localparam int      CUT_LEAD   = 30;
+    localparam realtime CUT_RISE   = 0.5;
+    localparam realtime CUT_LENGTH = 8.0;
+
+    // Plans the count-word read and the fabric reset that cuts it. The
+    // core samples the request at edge "sample" (S). The reset falls
+    // "fall_offset" after edge S+1 and rises just after the next fab_clk
+    // edge, which must lie between edges S+2 and S+3 with 1 ns to spare,
+    // so the core sees the reset at S+2 alone. Of the address edges that
+    // allow it, the one nearest to a reset of CUT_LENGTH is taken.
+    task automatic plan_cut(input realtime fall_offset, output realtime drive, output longint sample,
+                            output realtime fall, output realtime rise);
+        realtime address_edge;
+        realtime request_edge;
+        realtime sample_edge;
+        realtime candidate;
+        realtime target;
+        realtime best;
+        longint  edge_number;
+
+        drive  = -1.0;
+        best   = 1.0e9;
+        address_edge = fab_edge_after($realtime + 64 * core_period, 1);
+        for (int i = 0; i < 64; i++) begin
+            request_edge = address_edge + 4.0 * FAB_HALF;
+            edge_number  = core_edge_after(request_edge);
+            sample_edge  = (real'(edge_number) - 0.5) * core_period;
+            candidate    = request_edge + 2.0 * FAB_HALF + CUT_RISE;
+            target       = sample_edge + core_period + fall_offset + CUT_LENGTH;
+            if (sample_edge - request_edge >= 0.5 && request_edge - (sample_edge - core_period) >= 0.5
+                && candidate >= sample_edge + 2.0 * core_period + 1.0
+                && candidate <= sample_edge + 3.0 * core_period - 1.0
+                && (candidate - target) * (candidate - target) < best) begin
+                best   = (candidate - target) * (candidate - target);
+                drive  = address_edge - 2.0 * FAB_HALF + TICK_DELAY;
+                sample = edge_number;
+                fall   = sample_edge + core_period + fall_offset;
+                rise   = candidate;
+            end
+            address_edge += 2.0 * FAB_HALF;
+        end
+    endtask
+
+    // From a core reset: a set held over two dumps, so the missed count
+    // is 2, then the count-word read cut by a short fabric reset, and the
+    // restarted host's read after CUT_SPAN dump periods of samples. The
+    // strobe is high in every cycle, and the last sample of a loop period
+    // falls CUT_LEAD cycles before edge S, so no dump meets the cut read.
+    task automatic cut_read(input bit test, input realtime fall_offset);
+        string       mode;
+        logic [31:0] head;
+        logic [31:0] status;
+        realtime     drive;
+        realtime     fall;
+        realtime     rise;
+        longint      sample;
+        int          latest;
+
+        mode = test ? "test" : "func";
+        restart_core(test);
+        write_setting(REG_LOOP_LEN, CUT_LOOP);
+        write_setting(REG_DUMP_LOOPS, 1);
+
+        // set held over dumps 3 and 4
+        start_samples(STROBE_EVERY, 0);
+        send_settled(3 * CUT_LOOP - 2);
+        read_set_words(0, 0, head);
+        check(head === count_word(2, 0),
+              $sformatf("%s mode: DUMP_COUNT 0x%08h before the hold, expected 0x%08h", mode, head, count_word(2, 0)));
+        send_settled(5 * CUT_LOOP - 2);
+        read_set_words(1, set_length() - 1, head);
+
+        // cut read
+        check(fall_offset + 1.0 <= core_period, "fabric reset planned after core edge S+2");
+        plan_cut(fall_offset, drive, sample, fall, rise);
+        check(drive > $realtime, $sformatf("%s mode: no address edge places the fabric reset on S+2 alone", mode));
+        if (drive <= $realtime)
+            return;
+        gate_sample  = next_sample;
+        gate_cycle   = sample - CUT_LEAD - 1;
+        sample_limit = next_sample + CUT_SPAN * CUT_LOOP;
+        check(gate_cycle > core_cycle + 2, "samples planned to start in the past");
+
+        wait_until(drive);
+        u_host.set_entry(0, 1'b0, REG_DUMP_COUNT, '0);
+        access_cycle = -1;
+        fork
+            u_host.run(1);
+            begin
+                wait_until(fall);
+                fab_rst_n = 1'b0;
+                wait_until(rise);
+                fab_rst_n = 1'b1;
+            end
+        join
+        check(u_host.aborted && !u_host.list_done[0], $sformatf("%s mode: fabric reset did not cut the read", mode));
+        check(access_cycle == sample + 3,
+              $sformatf("%s mode: cut read performed in core cycle %0d, planned for %0d", mode, access_cycle, sample + 3));
+
+        // restarted host
+        bus_write(REG_STATUS, 1 << BIT_DUMP_READY);
+        while (next_sample < sample_limit)
+            wait_core(1);
+        wait_core(200);
+        gate_sample = -1;
+        check(stopped_exact() && core_cycle > sample + 2 + 400, "samples did not stop at an exact pause point");
+        latest = next_sample / CUT_LOOP;
+        bus_read(REG_STATUS, status);
+        read_set_words(0, 0, head);
+        note($sformatf("%s mode, fabric reset %0.1f ns to %0.1f ns after core edge S+1: STATUS 0x%02h, DUMP_COUNT 0x%08h, expected dump %0d, 2 missed",
+                       mode, fall - (real'(sample) + 0.5) * core_period, rise - (real'(sample) + 0.5) * core_period,
+                       status, head, latest));
+        check(status[BIT_DUMP_READY] === 1'b1,
+              $sformatf("%s mode: DUMP_READY not set by the %0d dumps after a fabric reset in a set read", mode, CUT_SPAN - 1));
+        check(head === count_word(latest, 2),
+              $sformatf("%s mode: DUMP_COUNT 0x%08h (dump %0d, %0d missed) after a fabric reset in a set read, expected dump %0d, 2 missed",
+                        mode, head, head[15:0], head[31:16], latest));
+        read_set_words(1, set_length() - 1, head);
+    endtask
+
+    task automatic test_test_mode_fab_reset();
+        realtime offsets [3] = '{2.0, 3.0, 4.0};
+
+        start_run();
+        cycle_limit = 200000;
+        use_own_samples(20 * CUT_LOOP, CUT_LOOP);
+        for (int mode = 0; mode < 2; mode++)
+            foreach (offsets[i])
+                cut_read(mode == 1, offsets[i]);
+        restart_core(1'b0);
+    endtask
+
+    // ---------------------------------------------------------------
     // Main
     // ---------------------------------------------------------------
 
@@ -2996,7 +3282,9 @@ module ttr_monitor_tb;
             case (test_name)
                 "handoff", "freeze", "host":  case_name = "handoff";
                 "workload", "backpressure":   case_name = "workload";
-                "core_reset", "fab_reset":    case_name = "short_dumps";
+                "core_reset", "fab_reset",
+                "carrier_state",
+                "test_mode_fab_reset":        case_name = "short_dumps";
                 default:                      case_name = test_name;
             endcase
         note($sformatf("run %s, case %s, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, case_name,
@@ -3004,19 +3292,21 @@ module ttr_monitor_tb;
         cycle_limit = 400000;
 
         case (test_name)
-            "workload":     test_workload();
-            "handoff":      test_handoff();
-            "core_reset":   test_core_reset();
-            "fab_reset":    test_fab_reset();
-            "log_overflow": test_log_overflow();
-            "backpressure": test_backpressure();
-            "freeze":       test_freeze();
-            "short_dumps":  test_short_dumps();
-            "slip":         test_slip();
-            "sync_margin":  test_sync_margin();
-            "host":         test_host();
-            "collisions":   test_collisions();
-            default:        check(1'b0, $sformatf("unknown run '%s'", test_name));
+            "workload":            test_workload();
+            "handoff":             test_handoff();
+            "core_reset":          test_core_reset();
+            "fab_reset":           test_fab_reset();
+            "log_overflow":        test_log_overflow();
+            "backpressure":        test_backpressure();
+            "freeze":              test_freeze();
+            "short_dumps":         test_short_dumps();
+            "slip":                test_slip();
+            "sync_margin":         test_sync_margin();
+            "host":                test_host();
+            "collisions":          test_collisions();
+            "carrier_state":       test_carrier_state();
+            "test_mode_fab_reset": test_test_mode_fab_reset();
+            default:               check(1'b0, $sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
     end
