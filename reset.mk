@@ -1,14 +1,24 @@
 # ---------------------------------------------------------------
-# reset.mk  Samplers of the core reset's fabric copy
+# reset.mk  Samplers of the resets copied across domains
 # ---------------------------------------------------------------
 
 STRUCTURE_DIR      = $(CI_DIR)/structure
 STRUCTURE_NETLIST ?= $(SYNTH_NETLIST)
 
+# The fabric copy of the core reset and the core copy of the fabric
+# reset, each checked on its own
+STRUCTURE_SYNCS := u_core_reset_fab_sync u_fab_reset_core_sync
+
 .PHONY: reset-structure reset-structure-fault
 
 STRUCTURE_ENV   = STRUCTURE_LEFS='$(CHECK_LEFS)' STRUCTURE_LIBS='$(CHECK_LIBS)' STRUCTURE_TOP=$(DESIGN)
 STRUCTURE_LINES = '^(reset net|cleared|gate|note|synchronizer|excused|masked|FAIL|reset structure:)'
+
+# Check $(1) on netlist option $(2) into log $(3)
+define structure_run
+$(STRUCTURE_ENV) STRUCTURE_SYNC=$(1) $(2) \
+  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(3) 2>&1
+endef
 
 # ================================================================
 # Check
@@ -16,43 +26,68 @@ STRUCTURE_LINES = '^(reset net|cleared|gate|note|synchronizer|excused|masked|FAI
 # The netlist is synthesized first where it is not up to date, so the
 # check also runs in an empty build folder. Given STRUCTURE_DEF (a routed
 # layout written as DEF), the layout is read in place of the netlist. A
-# run that stopped before its result shows the end of its log.
+# run that stopped before its result shows the end of its log. Every
+# reset is checked, even after one has failed.
 reset-structure: synth
 	@mkdir -p $(STRUCTURE_DIR)
-	$(STRUCTURE_ENV) $(if $(STRUCTURE_DEF),STRUCTURE_DEF=$(STRUCTURE_DEF),STRUCTURE_NETLIST=$(STRUCTURE_NETLIST)) \
-	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure.log 2>&1; \
-	status=$$?; \
-	grep -E $(STRUCTURE_LINES) $(STRUCTURE_DIR)/reset_structure.log; \
-	grep -q '^reset structure:' $(STRUCTURE_DIR)/reset_structure.log || tail -5 $(STRUCTURE_DIR)/reset_structure.log; \
+	status=0; \
+	for sync in $(STRUCTURE_SYNCS); do \
+	  log=$(STRUCTURE_DIR)/reset_structure_$$sync.log; \
+	  echo "reset structure of $$sync"; \
+	  $(call structure_run,$$sync,$(if $(STRUCTURE_DEF),STRUCTURE_DEF=$(STRUCTURE_DEF),STRUCTURE_NETLIST=$(STRUCTURE_NETLIST)),$$log) || status=1; \
+	  grep -E $(STRUCTURE_LINES) $$log; \
+	  grep -q '^reset structure:' $$log || { tail -5 $$log; status=1; }; \
+	done; \
 	exit $$status
 
 # ================================================================
-# Faulty input
+# Faulty inputs
 # ================================================================
 # The RTL with release 1.1's state codes and shared response decode
 # (tests/faults/state_codes.patch), synthesized by the flow's own
-# script, must fail on state bit 1.
-FAULT_RTL_DIR    := $(CI_DIR)/faults/state_codes
+# script, must fail on state bit 1 of the fabric copy of the core reset.
+# The RTL with release 1.7's shadow hold, cleared at once by the core
+# copy of the fabric reset (tests/faults/hold_fabric_reset_clear.patch),
+# must fail on the copy gate that the hold opens.
+FAULT_RTL_ROOT   := $(CI_DIR)/faults
 SOURCE_RTL_FILES := $(RTL_FILES)
-FAULT_RTL_FILES  := $(addprefix $(FAULT_RTL_DIR)/,$(RTL_FILES))
-FAULT_NETLIST    := $(FAULT_RTL_DIR)/$(DESIGN).v
 
-reset-structure-fault: RTL_FILES = $(FAULT_RTL_FILES)
+# Fault $(1): patch, synthesis into $(FAULT_RTL_ROOT)/$(1), check of
+# synchronizer $(2) into log $(3). The target sets RTL_FILES to the
+# patched copy.
+define structure_fault
+rm -rf $(FAULT_RTL_ROOT)/$(1)
+mkdir -p $(FAULT_RTL_ROOT)/$(1)
+cp --parents $(SOURCE_RTL_FILES) $(FAULT_RTL_ROOT)/$(1)/
+patch -p1 -s -d $(FAULT_RTL_ROOT)/$(1)/$(RTL_PATCH_ROOT) < tests/faults/$(1).patch
+$(call synth_command,$(FAULT_RTL_ROOT)/$(1)/$(DESIGN).v,$(FAULT_RTL_ROOT)/$(1)/$(DESIGN).rpt) \
+  > $(FAULT_RTL_ROOT)/$(1)/synth.log 2>&1
+@mkdir -p $(STRUCTURE_DIR)
+$(call structure_run,$(2),STRUCTURE_NETLIST=$(FAULT_RTL_ROOT)/$(1)/$(DESIGN).v,$(3)); \
+status=$$?; \
+grep -E '^(FAIL|reset structure:)' $(3); \
+test $$status -eq 1
+endef
+
+.PHONY: reset-structure-hold-fault
+
+reset-structure-fault: RTL_FILES = $(addprefix $(FAULT_RTL_ROOT)/state_codes/,$(SOURCE_RTL_FILES))
+reset-structure-hold-fault: RTL_FILES = $(addprefix $(FAULT_RTL_ROOT)/hold_fabric_reset_clear/,$(SOURCE_RTL_FILES))
 
 reset-structure-fault:
-	rm -rf $(FAULT_RTL_DIR)
-	mkdir -p $(FAULT_RTL_DIR)
-	cp --parents $(SOURCE_RTL_FILES) $(FAULT_RTL_DIR)/
-	patch -p1 -s -d $(FAULT_RTL_DIR)/$(RTL_PATCH_ROOT) < tests/faults/state_codes.patch
-	$(call synth_command,$(FAULT_NETLIST),$(FAULT_RTL_DIR)/$(DESIGN).rpt) > $(FAULT_RTL_DIR)/synth.log 2>&1
-	$(STRUCTURE_ENV) STRUCTURE_NETLIST=$(FAULT_NETLIST) \
-	  openroad -exit -no_init -threads 2 scripts/reset_structure.tcl > $(STRUCTURE_DIR)/reset_structure_fault.log 2>&1; \
-	status=$$?; \
-	grep -E '^(FAIL|reset structure:)' $(STRUCTURE_DIR)/reset_structure_fault.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL u_ahb_slave\.state\[1\] ' $(STRUCTURE_DIR)/reset_structure_fault.log; then \
+	$(call structure_fault,state_codes,u_core_reset_fab_sync,$(STRUCTURE_DIR)/reset_structure_fault.log)
+	@if grep -q '^FAIL u_ahb_slave\.state\[1\] ' $(STRUCTURE_DIR)/reset_structure_fault.log; then \
 	  echo "reset-structure-fault: release 1.1's state codes rejected on state bit 1, as it must"; \
 	else \
 	  echo "reset-structure-fault: release 1.1's state codes were not rejected on state bit 1"; exit 1; \
+	fi
+
+reset-structure-hold-fault:
+	$(call structure_fault,hold_fabric_reset_clear,u_fab_reset_core_sync,$(STRUCTURE_DIR)/reset_structure_hold_fault.log)
+	@if grep -q '^FAIL u_regs\.u_copy_gate' $(STRUCTURE_DIR)/reset_structure_hold_fault.log; then \
+	  echo "reset-structure-hold-fault: release 1.7's shadow hold rejected on the copy gate, as it must"; \
+	else \
+	  echo "reset-structure-hold-fault: release 1.7's shadow hold was not rejected on the copy gate"; exit 1; \
 	fi
 
 # ================================================================

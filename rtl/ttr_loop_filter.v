@@ -25,8 +25,9 @@ module ttr_loop_filter #(
 );
 
   // Error and gains are sampled in the update cycle. Correction and done
-  // follow 3 + RATE edges after it, and rate and frequency are loaded one
-  // and two edges before correction.
+  // follow 3 + RATE edges after it. The rate integrator is loaded one edge
+  // before frequency, and the rate output is a copy loaded with frequency,
+  // so both outputs always belong to one update.
 
   // The step flags run on sample_clk, the gated clock of the unit. Each
   // word has a gate of its own on clk, opened by the sample enable and
@@ -69,12 +70,15 @@ module ttr_loop_filter #(
   end
 
   // Rate integrator
-  reg frequency_step;
+  reg                frequency_step;
+  wire               frequency_clk;
+  wire signed [31:0] rate_term;
 
   generate
     if (RATE != 0) begin : g_rate
       reg signed [31:0] product_3;
       reg signed [31:0] rate_state;
+      reg signed [31:0] rate_copy;
       reg               rate_step;
       wire signed [33:0] rate_sum = {{2{rate_state[31]}}, rate_state} + {{2{product_3[31]}}, product_3};
       wire signed [31:0] rate_next = saturate(rate_sum);
@@ -113,7 +117,16 @@ module ttr_loop_filter #(
           rate_state <= rate_next;
       end
 
-      assign rate = rate_state;
+      // Copy for the outputs, loaded at the frequency edge
+      always @(posedge frequency_clk or negedge rst_n) begin
+        if (!rst_n)
+          rate_copy <= 32'sd0;
+        else
+          rate_copy <= rate_state;
+      end
+
+      assign rate_term = rate_state;
+      assign rate      = rate_copy;
     end else begin : g_no_rate
       always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n)
@@ -122,13 +135,14 @@ module ttr_loop_filter #(
           frequency_step <= update;
       end
 
-      assign rate = 32'sd0;
+      assign rate_term = 32'sd0;
+      assign rate      = 32'sd0;
     end
   endgenerate
 
   // Frequency integrator and correction
   reg                correction_step;
-  wire signed [33:0] frequency_sum  = {{2{frequency[31]}}, frequency} + {{2{product_2[31]}}, product_2} + {{2{rate[31]}}, rate};
+  wire signed [33:0] frequency_sum  = {{2{frequency[31]}}, frequency} + {{2{product_2[31]}}, product_2} + {{2{rate_term[31]}}, rate_term};
   wire signed [33:0] correction_sum = {{2{frequency[31]}}, frequency} + {{2{product_1[31]}}, product_1};
   wire signed [31:0] frequency_next  = saturate(frequency_sum);
   wire signed [31:0] correction_next = saturate(correction_sum);
@@ -145,7 +159,6 @@ module ttr_loop_filter #(
 
   assign correction_load = correction_step;
 
-  wire frequency_clk;
   wire correction_clk;
 
   ttr_clock_gate u_frequency_clock_gate (

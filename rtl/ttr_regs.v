@@ -9,7 +9,7 @@ module ttr_regs #(
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
-  input  wire                     fab_reset_n,
+  input  wire                     fab_reset_sync_n,
   input  wire                     scan_en,
 
   // Bridge access
@@ -432,9 +432,12 @@ module ttr_regs #(
   wire dump_copy   = dump_event & ~hold & ~count_read & ~last_read;
   wire dump_missed = dump_event & ~dump_copy;
 
-  // The hold also ends while the core sees the fabric in reset
-  always @(posedge clk or negedge fab_reset_n) begin
-    if (!fab_reset_n) begin
+  // The hold also ends while the core sees the fabric in reset, and a
+  // count-word read in those cycles does not hold the set.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else if (!fab_reset_sync_n) begin
       hold <= 1'b0;
     end else if (count_read) begin
       hold <= 1'b1;

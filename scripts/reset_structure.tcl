@@ -1,6 +1,19 @@
 # ---------------------------------------------------------------
-# reset_structure.tcl  Samplers of the fabric copy of the core reset
+# reset_structure.tcl  Samplers of a reset copied across domains
 # ---------------------------------------------------------------
+
+# STRUCTURE_SYNC names the reset synchronizer whose output is checked:
+# u_core_reset_fab_sync (the fabric copy of the core reset) or
+# u_fab_reset_core_sync (the core copy of the fabric reset).
+set sync_name [expr {[info exists ::env(STRUCTURE_SYNC)] ? $::env(STRUCTURE_SYNC) : "u_core_reset_fab_sync"}]
+set reset_labels {
+  u_core_reset_fab_sync core_reset_fab_n
+  u_fab_reset_core_sync fab_reset_core_n
+}
+if {![dict exists $reset_labels $sync_name]} {
+  puts "FAIL unknown reset synchronizer $sync_name"
+  exit 1
+}
 
 # ================================================================
 # Exceptions
@@ -10,7 +23,9 @@
 # entry. The pattern is matched against the register bit (instance
 # name less its cell suffix), and every source in its data cone must
 # match one of the entry's source patterns.
-set exceptions {
+set exceptions_by_sync {
+u_fab_reset_core_sync {}
+u_core_reset_fab_sync {
   {u_ahb_slave.ahb_hrdata\[*\]}  {u_bridge.fab_read_data}
     "loaded only at the first settling edge, and a clear inside that edge's setup window also reaches core_ready before the settle check three edges later, so the access ends with ERROR and HRDATA is never taken with OKAY"
   {u_ahb_slave.response_error}   {u_bridge.fab_error}
@@ -18,6 +33,8 @@ set exceptions {
   {u_ahb_slave.state\[[02]\]}    {u_bridge.request u_bridge.u_acknowledge_sync.stage1}
     "each decision on bridge_idle or bridge_done moves only this bit between two legal codes (REQUEST and WAIT in bit 0, WAIT and SETTLE in bit 2), so either resolved value is a legal next state"
 }
+}
+set exceptions [dict get $exceptions_by_sync $sync_name]
 
 set failures 0
 proc fail {message} {
@@ -285,21 +302,21 @@ if {![llength $storage]} {
 # ================================================================
 # Reset net
 # ================================================================
-# The fabric copy of the core reset is the output of the one logic cell
-# that takes both a stage of u_core_reset_fab_sync and the pin that
-# clears the stages, each through buffers alone.
+# The reset copy is the output of the one logic cell that takes both a
+# stage of the synchronizer and the net that clears the stages, each
+# through buffers alone.
 set sync_flops [lmap inst $storage {
-  if {![string match u_core_reset_fab_sync.* [plain [$inst getName]]]} continue
+  if {![string match $sync_name.* [plain [$inst getName]]]} continue
   set inst
 }]
 if {![llength $sync_flops]} {
-  puts "FAIL no flop of u_core_reset_fab_sync"
+  puts "FAIL no flop of $sync_name"
   exit 1
 }
 
 set pin_roots [lsort -unique [lmap inst $sync_flops {buffer_root [pin_net $inst RESET_B]}]]
 if {[llength $pin_roots] != 1 || [lindex $pin_roots 0] eq "NULL"} {
-  puts "FAIL stages of u_core_reset_fab_sync cleared from [llength $pin_roots] nets"
+  puts "FAIL stages of $sync_name cleared from [llength $pin_roots] nets"
   exit 1
 }
 set pin_root [lindex $pin_roots 0]
@@ -319,7 +336,7 @@ foreach inst $sync_flops {
   }
 }
 if {[dict size $candidates] != 1} {
-  puts "FAIL [dict size $candidates] cells take both the stage and the pin of u_core_reset_fab_sync"
+  puts "FAIL [dict size $candidates] cells take both the stage and the clear of $sync_name"
   exit 1
 }
 set reset_cell [lindex [dict keys $candidates] 0]
@@ -423,7 +440,7 @@ puts ""
 # up to the next storage cell. Only the data pin of a storage cell is
 # a sampler (D, or GATE of a clock gate): scan data and scan enable are
 # shift-mode paths, and clears are the cleared set.
-set reset_label core_reset_fab_n
+set reset_label [dict get $reset_labels $sync_name]
 set labels [dict create $reset_net [list $reset_label]]
 set source_nets [dict create $reset_net $reset_label]
 foreach inst [concat [dict keys $cleared] $sync_flops] {

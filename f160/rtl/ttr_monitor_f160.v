@@ -99,12 +99,28 @@ module ttr_monitor_f160 #(
   // acknowledge and the shadow hold need one reset each.
   wire fab_or_core_rst_n = fab_reset_seen_n & core_rst_n;
 
+  wire fab_reset_level_n;
+
   ttr_reset_sync u_fab_reset_core_sync (
     .clk         (core_clk),
     .reset_in_n  (fab_or_core_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (fab_reset_core_n),
-    .level_out_n ()
+    .level_out_n (fab_reset_level_n)
+  );
+
+  // The shadow hold sees the fabric reset through a synchronizer, so it
+  // moves only at core_clk edges while it opens gates of flops that this
+  // reset does not clear. The synchronized level is low from the fall of
+  // the pin to two edges after its rise, even in test mode, which covers
+  // an access that a short fabric reset cut.
+  wire fab_reset_sync_n;
+
+  ttr_sync u_fab_reset_hold_sync (
+    .clk      (core_clk),
+    .rst_n    (rst_n),
+    .data_in  (fab_reset_level_n),
+    .data_out (fab_reset_sync_n)
   );
 
   // ---------------------------------------------------------------
@@ -526,7 +542,7 @@ module ttr_monitor_f160 #(
   ) u_regs (
     .clk                    (core_clk),
     .rst_n                  (rst_n),
-    .fab_reset_n            (fab_reset_core_n),
+    .fab_reset_sync_n       (fab_reset_sync_n),
     .scan_en                (scan_en),
     .access                 (access),
     .address                (access_address),
