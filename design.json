@@ -75,9 +75,7 @@
       "+test=slip",
       "+test=sync_margin",
       "+test=host",
-      "+test=collisions",
-      "+test=carrier_state",
-      "+test=test_mode_fab_reset"
+      "+test=collisions"
     ]
   },
   "spec": "doc/spec.rst",

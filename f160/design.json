@@ -75,9 +75,7 @@
       "+test=slip +period_ns=6.25",
       "+test=sync_margin +period_ns=6.25",
       "+test=host +period_ns=6.25",
-      "+test=collisions +period_ns=6.25",
-      "+test=carrier_state +period_ns=6.25",
-      "+test=test_mode_fab_reset +period_ns=6.25"
+      "+test=collisions +period_ns=6.25"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,9 +75,7 @@
       "+test=slip +case=slip_t4",
       "+test=sync_margin +case=sync_margin_t4",
       "+test=host +case=handoff_t4",
-      "+test=collisions +case=collisions_t4",
-      "+test=carrier_state +case=short_dumps_t4",
-      "+test=test_mode_fab_reset +case=short_dumps_t4"
+      "+test=collisions +case=collisions_t4"
     ]
   },
   "spec": "doc/spec.rst",

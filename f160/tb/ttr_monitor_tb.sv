@@ -3295,10 +3295,16 @@ module ttr_monitor_tb;
             "workload":            test_workload();
             "handoff":             test_handoff();
             "core_reset":          test_core_reset();
-            "fab_reset":           test_fab_reset();
+            "fab_reset": begin
+                test_fab_reset();
+                test_test_mode_fab_reset();
+            end
             "log_overflow":        test_log_overflow();
             "backpressure":        test_backpressure();
-            "freeze":              test_freeze();
+            "freeze": begin
+                test_freeze();
+                test_carrier_state();
+            end
             "short_dumps":         test_short_dumps();
             "slip":                test_slip();
             "sync_margin":         test_sync_margin();
