@@ -99,7 +99,7 @@ synth:
 	  mkdir -p $(SYNTH_DIR) $(RESULTS_DIR) $(LOG_DIR) && \
 	  $(call synth_command,$(SYNTH_DIR)/$(DESIGN).v,$(SYNTH_DIR)/$(DESIGN).rpt) > $(SYNTH_DIR)/synth.log 2>&1 && \
 	  cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS_DIR)/1_2_yosys.v && \
-	  grep -v -E 'set_case_analysis.*scan_en|set_false_path -hold +-from \[get_ports scan_in\*\]' $(FUNC_SDC) \
+	  grep -v -E 'set_case_analysis.*(scan_en|test_mode)|set_false_path -hold +-from \[get_ports scan_in\*\]' $(FUNC_SDC) \
 	    > $(FLOW_ABS)/flow.sdc && \
 	  cat $(LAYOUT_SDC) >> $(FLOW_ABS)/flow.sdc && \
 	  cp $(FLOW_ABS)/flow.sdc $(RESULTS_DIR)/1_2_yosys.sdc && \

@@ -54,7 +54,7 @@ def copies(level):
         ('tests/faults/test_mode_reset.patch', '%s/tests/test_mode_reset.patch' % folder, 'patch'),
     ]
     if LEVELS[level]['constraints']:
-        for mode in ('func', 'shift', 'layout'):
+        for mode in ('func', 'shift', 'test', 'layout'):
             pairs.append(('constraints/ttr_monitor.%s.sdc' % mode,
                           '%s/constraints/ttr_monitor.%s.sdc' % (folder, mode), 'sdc'))
     return pairs

@@ -45,6 +45,50 @@ modes     = ["shift"]
 output_ns = [0.0, 10.0]
 
 # ================================================================
+# Test mode port budgets
+# ================================================================
+# Test mode runs on the functional clocks, so the data ports keep their
+# functional budgets. Each reset pin and the scan enable have the same
+# budget against both clocks, and the core reset's is short because it
+# reaches every core flop through the bypass.
+[[timing.port]]
+name     = "dc_*"
+modes    = ["test"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["test"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["test"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["test"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["test"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "fab_rst_n"
+modes    = ["test"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["test"]
+input_ns = [0.0, 2.0]
+
+# ================================================================
 # Memories
 # ================================================================
 # Survivor bits (u_surv0, u_surv1)
@@ -69,7 +113,7 @@ reason = "core reset pin, asynchronous; a reset synchronizer in each domain asse
 scheme = "reset"
 from   = ["fab_rst_q"]
 modes  = ["func"]
-reason = "fab_clk register of the AHB reset; it clears only the core reset synchronizer of the fabric reset"
+reason = "fab_clk register of the AHB reset; it clears only the core's reset synchronizer of the fabric reset, whose output clears only the bridge acknowledge and reaches the shadow hold through a two-flop synchronizer"
 
 # Bridge handshake
 [[crossing]]

@@ -22,6 +22,10 @@ sdc  = ["constraints/ttr_monitor.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ttr_monitor.shift.sdc"]
 
+[[mode]]
+name = "test"
+sdc  = ["constraints/ttr_monitor.test.sdc"]
+
 # ================================================================
 # Scan
 # ================================================================
@@ -53,10 +57,10 @@ built     = "build/flow/views/ttr_monitor.footprint.lef"
 # ================================================================
 # Faults
 # ================================================================
-# Each patch undoes the fix of one design review finding, C2, C4, C1
-# and R21 in turn, and the bench must fail on it. The last one undoes
-# R22, which no simulation shows, and the structural check must name
-# the state bit that the core reset can split.
+# Each patch undoes the fix of one design review finding, C2, C4, C1,
+# R21, R52 and R53 in turn, and the bench must fail on it. The last one
+# undoes R22, which no simulation shows, and the structural check must
+# name the state bit that the core reset can split.
 [[fault]]
 patch = "tests/faults/held_access_reset.patch"
 fails = "bench"
@@ -72,6 +76,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/test_mode_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carrier_state_pair.patch"
+fails = "bench"
+says  = "are not one update's pair"
+
+[[fault]]
+patch = "tests/faults/hold_fabric_reset_clear.patch"
+fails = "bench"
+says  = "test mode: DUMP_READY not set"
 
 [[fault]]
 patch   = "tests/faults/state_codes.patch"

@@ -22,6 +22,10 @@ sdc  = ["f160/constraints/ttr_monitor.func.sdc"]
 name = "shift"
 sdc  = ["f160/constraints/ttr_monitor.shift.sdc"]
 
+[[mode]]
+name = "test"
+sdc  = ["f160/constraints/ttr_monitor.test.sdc"]
+
 # ================================================================
 # Scan
 # ================================================================

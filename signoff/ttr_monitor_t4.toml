@@ -22,6 +22,10 @@ sdc  = ["constraints/ttr_monitor.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ttr_monitor.shift.sdc"]
 
+[[mode]]
+name = "test"
+sdc  = ["constraints/ttr_monitor.test.sdc"]
+
 # ================================================================
 # Scan
 # ================================================================
