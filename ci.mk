@@ -271,7 +271,7 @@ script-faults: placed-def
 	grep -q 'FAULT  .* is on no power net' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   MAX_ROUTING_LAYER is TopMetal2' $(CI_DIR)/faults/check_placed.log
 	grep -q 'MISS   die .* against the frozen' $(CI_DIR)/faults/check_placed.log
-	$(if $(CHECK_PIN_SHAPES),grep -q 'FAULT  pin ahb_haddr\[0\] at Metal2 899.420 ',grep -q 'MISS   dec_data\[0\] on the inside edge, east expected') \
+	$(if $(CHECK_PIN_SHAPES),grep -q 'FAULT  pin ahb_haddr\[0\] at Metal2 [0-9.]* 1[0-9.]* .*expected',grep -q 'MISS   dec_data\[0\] on the inside edge, east expected') \
 	  $(CI_DIR)/faults/check_placed.log
 	@echo "check_placed: damaged layout rejected"
 	SPARE_LEFS='$(CHECK_LEFS)' SPARE_BASE_DEF=$(PLACED_DEF) SPARE_EXTRA_FLOP=1 SPARE_DEF=$(CI_DIR)/faults/3_place_spares.def \

@@ -31,9 +31,9 @@ HANDOFF_SIM_TARGET := handoff-sim LEVEL=ttr_monitor_f160
 
 PICTURE := runs/ttr_monitor_f160_layout.png
 
-# The placed-layout check holds the derived outline, and the pins to
-# their regions only.
-CHECK_PIN_SHAPES :=
+# The placed-layout check holds the derived outline, and every pin at
+# its first release's place.
+CHECK_PIN_SHAPES := f160/flow/pin_shapes.tcl
 CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'
 
 # Own checks of this level only, with the SRAM clock advance of each

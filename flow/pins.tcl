@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------
-# pins.tcl  Signal pins at release 1.2's places
+# pins.tcl  Signal pins at a release's places
 # ---------------------------------------------------------------
-# Sourced ahead of pin placement. The chip takes this block as a
-# drop-in for release 1.2, so every signal pin keeps that release's
-# layer and rectangle, and the pin placer, whose result follows the
-# cell positions, is left only pins that this list lacks. Each pin is
-# fixed (FIRM), which the placer keeps.
+# Sourced ahead of pin placement. The chip takes each macro as a
+# drop-in for its first release, so every signal pin keeps that
+# release's layer and rectangle, and the pin placer, whose result
+# follows the cell positions, is left only pins that the list lacks.
+# Each pin is fixed (FIRM), which the placer keeps. PIN_SHAPES_TCL
+# names the list, the block's release 1.2 pins by default.
 
 # The flow sources this file inside a procedure, so the pin procedure
 # reads these as globals.
@@ -17,7 +18,7 @@ set ::placed_pins 0
 proc pin_shape {name layer_name x0 y0 x1 y1} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
-    utl::error FLW 21 "Pin $name of release 1.2 is not a port of this netlist."
+    utl::error FLW 21 "Pin $name of the pin list is not a port of this netlist."
   }
   set layer [$::tech findLayer $layer_name]
   foreach old [$bterm getBPins] {
@@ -31,7 +32,11 @@ proc pin_shape {name layer_name x0 y0 x1 y1} {
   incr ::placed_pins
 }
 
-source [file join [file dirname [info script]] pin_shapes.tcl]
+if {[info exists ::env(PIN_SHAPES_TCL)]} {
+  source $::env(PIN_SHAPES_TCL)
+} else {
+  source [file join [file dirname [info script]] pin_shapes.tcl]
+}
 
 # Every signal port must have its place
 foreach bterm [$::block getBTerms] {
@@ -39,7 +44,7 @@ foreach bterm [$::block getBTerms] {
     continue
   }
   if {[llength [$bterm getBPins]] == 0} {
-    utl::error FLW 22 "Port [$bterm getName] has no place in release 1.2."
+    utl::error FLW 22 "Port [$bterm getName] has no place in the pin list."
   }
 }
-puts "Signal pins placed at release 1.2's shapes: $::placed_pins"
+puts "Signal pins placed at the pin list's shapes: $::placed_pins"

@@ -30,9 +30,9 @@ HANDOFF_SIM_TARGET := handoff-sim LEVEL=ttr_monitor_t4
 # Layout picture and sign-off record of the derivative
 PICTURE         := runs/ttr_monitor_t4_layout.png
 
-# The placed-layout check holds the derived outline, and the pins to
-# their regions only.
-CHECK_PIN_SHAPES :=
+# The placed-layout check holds the derived outline, and every pin at
+# its first release's place.
+CHECK_PIN_SHAPES := t4/flow/pin_shapes.tcl
 CHECK_OUTLINE    := CHECK_RING='12.000 11.340' CHECK_UTILIZATION='51.5 52.0'
 
 # Own checks of this level only

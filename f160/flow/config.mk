@@ -30,7 +30,9 @@ export MACRO_PLACEMENT_TCL = $(F160_DIR)/../t4/flow/macros.tcl
 # ================================================================
 # Placement
 # ================================================================
-export PRE_IO_PLACEMENT_TCL = $(F160_DIR)/../t4/flow/pins.tcl
+# The speed grade keeps the pins of its first release (1.5).
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PIN_SHAPES_TCL       = $(F160_FLOW_DIR)/pin_shapes.tcl
 
 # The first layout's global route overflowed five Metal2 edges, four of
 # them under TopMetal1 straps, whose via stacks leave 7 of a cell

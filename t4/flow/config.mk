@@ -29,6 +29,7 @@ export MACRO_PLACEMENT_TCL = $(T4_FLOW_DIR)/macros.tcl
 # ================================================================
 # Placement
 # ================================================================
-# The derivative has no earlier footprint to match, so the pin placer
-# places the ports within regions by interface and edge.
-export PRE_IO_PLACEMENT_TCL = $(T4_FLOW_DIR)/pins.tcl
+# The derivative keeps the pins of its first release (1.4), whose pin
+# placer placed them within regions by interface and edge.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PIN_SHAPES_TCL       = $(T4_FLOW_DIR)/pin_shapes.tcl
