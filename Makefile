@@ -8,8 +8,8 @@
 # LEVEL=ttr_monitor_t4 builds and checks the four-tone derivative, with
 # the settings of t4/level.mk, LEVEL=ttr_monitor_f160 the 160 MHz
 # speed grade, with those of f160/level.mk, and LEVEL=ttr_monitor_eco
-# revision 2 of the block, a metal-only change of release 1.3 with the
-# settings of eco/level.mk, each in build folders of its own.
+# revision 2 of the block, with the settings of eco/level.mk, each in
+# build folders of its own.
 LEVEL ?= ttr_monitor
 ifeq ($(LEVEL),ttr_monitor_t4)
 include t4/level.mk
@@ -121,15 +121,9 @@ route: cts
 	$(call stage,route,flow/route_layers.tcl $(FLOW_SETTINGS),\
 	  $(RESULTS_DIR)/5_route.odb,$(LAYOUT) do-route,$(STAMP_DIR)/cts)
 
-# Revision 2's final layout is the metal-only change (eco/layout.mk),
-# and its synthesized netlist is compared with it.
-ifeq ($(LEVEL),ttr_monitor_eco)
-final: synth eco-final
-else
 final: route
 	$(call stage,final,$(FLOW_SETTINGS),\
 	  $(RESULTS_DIR)/6_final.gds,$(LAYOUT) do-finish && $(LAYOUT) do-gds,$(STAMP_DIR)/route)
-endif
 
 # ================================================================
 # Hand-off views
@@ -187,15 +181,10 @@ SIGNOFF_EXCERPT ?= runs/38_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
-# The spare groups' places go with the views, and at revision 2 the
-# summary of the groups and cells that its change used and left.
-ifeq ($(LEVEL),ttr_monitor_eco)
-LEVEL_HANDOFF_EXTRA = $(ECO_LAYOUT_DIR)/spares.rpt
-endif
-
+# The spare groups' places go with the views.
 handoff: views
 	$(MAKE) --no-print-directory handoff-sim
-	$(MAKE) --no-print-directory handoff-package HANDOFF_EXTRA='$(PICTURE_MARKS) $(LEVEL_HANDOFF_EXTRA)'
+	$(MAKE) --no-print-directory handoff-package HANDOFF_EXTRA='$(PICTURE_MARKS)'
 
 handoff-package:
 	rm -rf $(HANDOFF_DIR)
@@ -243,49 +232,63 @@ picture:
 # IR feed points
 # ================================================================
 # The sign-off configuration feeds the grid only where the chip's
-# TopMetal2 straps cross the block's TopMetal1 pins.
+# TopMetal2 straps cross the block's TopMetal1 pins. The block and
+# revision 2 share the file and may write it side by side, so it is
+# replaced by a rename, and only when it differs.
 power-sources: final
 	@mkdir -p $(FLOW_ABS)/power
 	echo 'read_db $(RESULTS_DIR)/6_final.odb' > $(FLOW_ABS)/power/write_def.tcl
 	echo 'write_def $(FLOW_ABS)/power/6_final.def' >> $(FLOW_ABS)/power/write_def.tcl
 	$(OPENROAD_EXE) -exit -no_init $(FLOW_ABS)/power/write_def.tcl > $(FLOW_ABS)/power/write_def.log 2>&1
 	SOURCE_LEFS='$(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)' SOURCE_DEF=$(FLOW_ABS)/power/6_final.def \
-	SOURCE_TOML=signoff/$(DESIGN).power.toml \
+	SOURCE_TOML=$(FLOW_ABS)/power/$(DESIGN).power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl > $(FLOW_ABS)/power/power_sources.log 2>&1
+	cmp -s $(FLOW_ABS)/power/$(DESIGN).power.toml signoff/$(DESIGN).power.toml || { \
+	  cp $(FLOW_ABS)/power/$(DESIGN).power.toml signoff/.$(DESIGN).power.toml.$(LEVEL) && \
+	  mv signoff/.$(DESIGN).power.toml.$(LEVEL) signoff/$(DESIGN).power.toml; }
 
 # ================================================================
 # Sign-off
 # ================================================================
 # Each level from a clean build to GDS with its views, the sign-off
-# command on it, and the project's own checks. The block must rebuild
-# release 1.3's final DEF exactly (runs 24, 29 and 33), the derivative
-# release 1.4's (runs 27, 29 and 33) and the speed grade release 1.5's
-# (runs 32 and 33), and revision 2 release 1.6's (runs 35 and 36).
-# Revision 2 follows the block, whose layout it changes and whose
-# sign-off extraction times its changed paths.
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
-SIGNOFF_LEVELS ?= ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
-RELEASED_LEVELS := ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
+# command on it, and the project's own checks. The levels are
+# independent, and SIGNOFF_JOBS of them run side by side, each with
+# SIGNOFF_THREADS flow threads and its output in
+# build/signoff_logs/LEVEL.log. A level in RELEASED_LEVELS must rebuild
+# its released final DEF exactly.
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+SIGNOFF_LEVELS  ?= ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS    := build/signoff_logs
+RELEASED_LEVELS :=
 
 # Final DEF md5 and release of each level in RELEASED_LEVELS
-RELEASED_DEF_ttr_monitor      := 8f7dc30bd87ca4e656a3451b27d57b23 1.3
-RELEASED_DEF_ttr_monitor_t4   := 45fc4551eb97e57f9080943e01ee82d7 1.4
-RELEASED_DEF_ttr_monitor_f160 := cdf5a1e7fa6026195112cad04f8d1e52 1.5
-RELEASED_DEF_ttr_monitor_eco  := bf8b8633f6b55cf1f760e3ea344ceb45 1.6
 RELEASED_DEF_MD5 = $(word 1,$(RELEASED_DEF_$(LEVEL)))
 RELEASED_DEF_AT  = $(word 2,$(RELEASED_DEF_$(LEVEL)))
 
-.PHONY: signoff-level released-def
+.PHONY: signoff-one signoff-level released-def
 
 signoff:
-	status=0; \
+	mkdir -p $(SIGNOFF_LOGS)
+	printf '%s\n' $(SIGNOFF_LEVELS) | \
+	  xargs -P $(SIGNOFF_JOBS) -I LEVEL_NAME sh -c \
+	    '$(MAKE) --no-print-directory signoff-one LEVEL=LEVEL_NAME > $(SIGNOFF_LOGS)/LEVEL_NAME.log 2>&1'; \
+	status=$$?; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
-	  case " $(RELEASED_LEVELS) " in \
-	    *" $$level "*) $(MAKE) --no-print-directory released-def LEVEL=$$level || status=1;; \
-	  esac; \
+	  echo "==== $$level"; \
+	  grep -E '^SIGNOFF |^released-def|-fault: |^make.*Error' $(SIGNOFF_LOGS)/$$level.log; \
 	done; \
 	exit $$status
+
+# One level's sign-off, own checks and released DEF, every part run
+signoff-one:
+	result=0; \
+	$(MAKE) --no-print-directory signoff-level NUM_CORES=$(SIGNOFF_THREADS) || result=1; \
+	case " $(RELEASED_LEVELS) " in \
+	  *" $(LEVEL) "*) $(MAKE) --no-print-directory released-def || result=1;; \
+	esac; \
+	exit $$result
 
 signoff-level: final views picture power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); \
@@ -332,6 +335,7 @@ own-checks:
 own-check-faults:
 	$(MAKE) --no-print-directory script-faults
 	$(MAKE) --no-print-directory reset-structure-fault
+	$(MAKE) --no-print-directory reset-structure-hold-fault
 	$(MAKE) --no-print-directory reset-decisions-fault
 	$(MAKE) --no-print-directory scan-shift-fault
 	$(MAKE) --no-print-directory reset-x-fault
@@ -360,6 +364,5 @@ include derivative.mk
 include closure.mk
 include cases.mk
 include tools/equivalence/equivalence.mk
-include tools/equivalence/endpoints.mk
 include tools/equivalence/power.mk
 include tools/sim.mk

@@ -8,8 +8,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage,faults
 CHECK_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF_FILE) $(SRAM_LEFS)
 CHECK_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 
-# The placed layout that the placed-layout check reads. The ECO level
-# has none of its own and reads its final layout.
+# The placed layout that the placed-layout check reads
 PLACED_STAGE ?= 3_place
 PLACED_DEF   := $(CI_DIR)/$(PLACED_STAGE).def
 
@@ -30,8 +29,9 @@ SYNTH_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 # the checks of the core reset's samplers on the netlist, the placed
 # layout's own checks, equivalence with the RTL and the early sign-off
 # of the constraints on the placed layout.
-# Revision 2 places nothing, so its source checks run beside the other
-# levels, into a log of their own that is shown at the end.
+# Revision 2 runs the block's flow settings, which the block's level
+# places, so only its source checks and early sign-off run, beside the
+# other levels, into a log of their own that is shown at the end.
 CI_LEVELS       ?= ttr_monitor ttr_monitor_t4 ttr_monitor_f160
 CI_SIDE_LEVELS  ?= ttr_monitor_eco
 CI_LEVEL_FAULTS ?=

@@ -2,12 +2,10 @@
 # eco.mk  Logic change on the block's routed layout
 # ---------------------------------------------------------------
 
-# A change after hand-off is made as an ECO on the routed database that
-# 'make final' builds (release 1.3's). The RTL and test changes are
-# patches in eco/, applied here to a copy, and the level
-# ttr_monitor_eco (eco/level.mk) synthesizes the copy and makes its
-# layout by a metal-only change (eco/layout.mk). eco/README.rst gives
-# the steps.
+# Revision 2's RTL and test changes are patches in eco/, applied here
+# to a copy, and the level ttr_monitor_eco (eco/level.mk) runs the
+# block's flow on the copy. eco/README.rst says which scripts of the
+# earlier metal-only change stand outside the build.
 ECO_DIR        := build/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
@@ -39,4 +37,3 @@ eco-source:
 	  rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR); \
 	fi
 
-include eco/layout.mk

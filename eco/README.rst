@@ -5,85 +5,51 @@
 ECO scripts
 ===========
 
-A logic change after hand-off is made on the routed layout that
-``make final`` builds at the block, which is release 1.3's (final DEF
-md5 8f7dc30b). The frozen RTL and flow are not edited. The change is
-made from the spare-cell groups that release 1.3 placed, so only metal
-and via masks change. Revision 2 of ``ttr_monitor`` is the level
-``ttr_monitor_eco`` (``make final LEVEL=ttr_monitor_eco``), with the
-settings of ``level.mk``.
-
-1. Steps
---------
-
-The steps of a change are given in the following table.
-
-=================  =======================================================
-Step               What it does
-=================  =======================================================
-patch              The RTL and test changes are ``eco/*.patch``
-                   (``patch -p1``), which ``make eco-source`` applies to a
-                   copy of ``rtl/``, ``tb/`` and ``tests/reset/`` in
-                   ``build/eco/src``.
-synthesis          ``make synth LEVEL=ttr_monitor_eco`` synthesizes the
-                   copy with the frozen script and settings.
-endpoints          ``make eco-endpoints LEVEL=ttr_monitor_eco`` compares
-                   the block's netlist with the copy's, registers paired
-                   by name, and requires the differing endpoints to be
-                   those of ``changed_endpoints.txt``.
-mapping            ``revision2_change.tcl`` gives, for each changed cone,
-                   the spare cells by role, their inputs and the load pins
-                   that move to their outputs, in the routed netlist's
-                   names. It is written by hand from the cones of the
-                   changed endpoints, and the equivalence checks prove it.
-spares and route   ``metal_only.tcl`` picks for each change the spare
-                   group nearest to the drivers and loads that it joins,
-                   makes the connections, and stops if any instance is
-                   added, removed, moved or resized. The touched nets lose
-                   their wiring. In a scratch copy every other net is made
-                   special with its shapes, so that the router neither
-                   moves nor crosses it, and the touched nets are routed on
-                   Metal1 to Metal3. ``splice_nets.py`` puts their wiring
-                   into the patched DEF after checking that every other
-                   line equals release 1.3's.
-final              The patched DEF becomes the flow's last database, and
-                   the flow's report and GDS steps write the final views.
-changed paths      ``make eco-paths LEVEL=ttr_monitor_eco`` times every
-                   path through a touched net and to a changed endpoint
-                   on release 1.3's and revision 2's layouts, each with
-                   its sign-off extraction, in both modes at both corners.
-=================  =======================================================
-
-2. Rules of a metal-only change
--------------------------------
-
-No cell is added, so the script has no repair of its own. A net that
-needs a buffer takes the group's spare buffer, and an antenna is
-repaired by a jump to a free higher layer at the gate or by a nearer
-group. The script fails when the router leaves a violation or when
-the antenna check finds one, and the change is then mapped again.
-Logic that a change leaves without loads stays in place.
-
-The spare list of the hand-off (``spares.csv`` beside the views) gives
-the change that used each spare cell, and ``spares.rpt`` in the level's
-``eco`` build folder the groups used and the cells left.
-
-3. Revision 2
--------------
-
 Revision 2 of ``ttr_monitor`` (``ID`` 0x54545202) stores a decoded byte
 that arrives in the cycle in which the consumer takes a byte from the full
-stream FIFO, which revision 1 dropped and counted (design review R46). It
-was made as a metal-only change of release 1.3's routed layout. Nine spare
-cells of groups 57 and 102 are joined, no cell is added, removed, moved or
-resized, and the 21 touched nets are routed again on Metal1 to Metal3 with
-every other wire held. The masks of Metal1, Via1, Metal2, Via2 and Metal3
-therefore change, and every other layer is release 1.3's (run 34). The
-footprint and pins are release 1.2's abstract view, which the chip keeps.
-The derivative and the speed grade stay at revision 1 with the documented
-drop.
+stream FIFO, which revision 1 drops and counts (design review R46). Its
+RTL and test changes are ``eco/revision2_rtl.patch`` and
+``eco/revision2_tests.patch`` (``patch -p1``), which ``make eco-source``
+applies to a copy of ``rtl/``, ``tb/`` and ``tests/reset/`` in
+``build/eco/src``. The level ``ttr_monitor_eco`` (``level.mk``) runs the
+block's flow, with the block's outline, pins and settings, on that copy
+(``make final LEVEL=ttr_monitor_eco``). The derivative and the speed grade
+stay at revision 1 with the documented drop.
 
-4. Revision 2's tests
+1. Earlier metal-only change
+----------------------------
+
+Releases 1.6 and 1.7 made revision 2 as a metal-only change of release
+1.3's routed layout: nine spare cells of groups 57 and 102 joined, no cell
+added, removed, moved or resized, and the 21 touched nets routed again on
+Metal1 to Metal3 with every other wire held (design review R47 and R51).
+The repairs of design review R52 to R54 add flops to units that every
+macro shares, which no spare group can give, so revision 2 is laid out
+afresh from release 1.8 on. The scripts of the metal-only change stay in
+the tree, outside the build and CI, and run at commit f89c31f (release
+1.7), where ``make final LEVEL=ttr_monitor_eco`` builds revision 2 by
+them. They are given in the following table.
+
+==========================================  ===========================================================
+File                                        Step
+==========================================  ===========================================================
+``layout.mk``                               make steps of the change on the block's final layout
+``revision2_change.tcl``                    spare cells by role, their inputs and the load pins that
+                                            move to their outputs, for each changed cone
+``metal_only.tcl``                          connections on the nearest spare group, route of the
+                                            touched nets on Metal1 to Metal3 with every other net held
+``splice_nets.py``                          wiring of the touched nets spliced into release 1.3's DEF
+``spare_list.py``                           spare list of the hand-off with the groups used and left
+``changed_endpoints.txt``                   endpoints that differ between revision 1's and revision
+                                            2's netlists
+``changed_paths.tcl``, ``changed_paths.py``  slack of every changed path before and after
+==========================================  ===========================================================
+
+The equivalence step of the changed endpoints (``endpoints.mk`` among the
+tools' make includes) and the mask comparison (``scripts/gds_layers.py``)
+belong to the same change.
+
+2. Revision 2's tests
 ---------------------
 
 ``revision2_tests.patch`` changes the expected ``ID`` of the testbench
@@ -99,7 +65,7 @@ requires the bench to fail on it with "FAIL stream full-and-take".
 The directed check reached the case 4 times, passes on revision 2 and
 fails on the copy with only the FIFO rule reverted.
 
-5. Measured results
+3. Measured results
 -------------------
 
 Revision 2's figures come from run 35 (commit 50f9c4c), which recorded
