@@ -136,9 +136,9 @@ final: route
 # resolved, because a port delay counted from the clock pin holds that
 # corner's clock arrival.
 VIEW_SDC       = $(VIEWS_DIR)/$(DESIGN).views.sdc
-VIEW_MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+VIEW_MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC) test:$(TEST_SDC)
 VIEW_CORNERS   = slow fast
-HANDOFF_SDCS   = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(mode).$(corner).sdc))
+HANDOFF_SDCS   = $(foreach mode,func shift test,$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(mode).$(corner).sdc))
 
 # VIEWS_AFTER is the stamp of the layout that the views are written from.
 VIEWS_AFTER ?= $(STAMP_DIR)/final
@@ -147,7 +147,7 @@ views: final
 	$(MAKE) --no-print-directory view-files
 
 view-files:
-	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl scripts/lef_footprint.py $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN).footprint.lef,\
+	$(call stage,views,flow/views.tcl flow/handoff_sdc.tcl scripts/lef_footprint.py $(FUNC_SDC) $(SHIFT_SDC) $(TEST_SDC) $(FLOW_SETTINGS),$(VIEWS_DIR)/$(DESIGN).footprint.lef,\
 	  mkdir -p $(VIEWS_DIR) && \
 	  grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC) && \
 	  for corner in $(VIEW_CORNERS); do \

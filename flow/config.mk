@@ -14,6 +14,7 @@ export PLATFORM        = ihp-sg13g2
 FLOW_DIR  ?= $(PROJECT_DIR)/build/flow
 FUNC_SDC  ?= $(PROJECT_DIR)/constraints/ttr_monitor.func.sdc
 SHIFT_SDC ?= $(PROJECT_DIR)/constraints/ttr_monitor.shift.sdc
+TEST_SDC  ?= $(PROJECT_DIR)/constraints/ttr_monitor.test.sdc
 LAYOUT_SDC = $(PROJECT_DIR)/constraints/ttr_monitor.layout.sdc
 
 # The layout reads a copy of the functional constraints without the

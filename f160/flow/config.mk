@@ -8,6 +8,7 @@ F160_DIR      := $(abspath $(F160_FLOW_DIR)/..)
 FLOW_DIR      ?= $(abspath $(F160_DIR)/..)/build/flow_f160
 FUNC_SDC      ?= $(F160_DIR)/constraints/ttr_monitor.func.sdc
 SHIFT_SDC     ?= $(F160_DIR)/constraints/ttr_monitor.shift.sdc
+TEST_SDC      ?= $(F160_DIR)/constraints/ttr_monitor.test.sdc
 include $(F160_FLOW_DIR)/../../flow/config.mk
 LAYOUT_SDC     = $(F160_DIR)/constraints/ttr_monitor.layout.sdc
 
