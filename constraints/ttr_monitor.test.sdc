@@ -25,11 +25,11 @@ set_timing_derate -late  1.05 -net_delay
 # ================================================================
 # Mode
 # ================================================================
-# Test mode holds test_mode high. Every reset synchronizer then passes
-# its reset pin straight through, so the tester clears and releases
-# both domains from core_rst_n and fab_rst_n. scan_en is low between
-# shifts, and is timed as an input (Scan enable below) rather than held,
-# so that its fall before a capture on the functional clocks is timed.
+# Test mode holds test_mode high and scan_en low. The flops take their
+# functional data inputs on the functional clocks, and every reset
+# synchronizer passes its reset pin straight through, so the tester
+# clears and releases both domains from core_rst_n and fab_rst_n.
+set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # ================================================================
@@ -98,19 +98,6 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks fab_clk]  -through $r
 set_false_path -hold                     -from [get_clocks fab_clk]  -through $reset_pins -to [get_clocks core_clk]
 
 # ================================================================
-# Scan enable
-# ================================================================
-# scan_en reaches the scan data select of every flop and the test
-# enable of every clock gate in both domains. It changes within the
-# budget of the fabric reset after the mean clock arrival of either
-# clock, so both data inputs of every scan flop are timed here.
-set scan_enable [get_ports scan_en]
-set_input_delay  {*}$core_outside -max 2.0            $scan_enable
-set_input_delay  {*}$core_outside -min 0.0            $scan_enable
-set_input_delay  {*}$fab_outside  -max 2.0 -add_delay $scan_enable
-set_input_delay  {*}$fab_outside  -min 0.0 -add_delay $scan_enable
-
-# ================================================================
 # Bridge crossings
 # ================================================================
 # Request, fabric to core. The first synchronizer stage takes it
@@ -147,9 +134,10 @@ set_false_path -hold                     -from $held_read -to $read_capture
 # ================================================================
 # Scan pins
 # ================================================================
-# The scan pins shift only at the tester clock (shift mode), and carry
-# nothing at the functional clocks. Each is bounded to one core period
-# without a hold check, once the scan swap has connected them.
+# The scan pins carry nothing in test mode, where scan_en = 0 deselects
+# every scan data input, and nothing reads the scan outputs. Each is
+# bounded to one core period without a hold check, once the scan swap
+# has connected them.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
 if {[llength $scan_flops]} {
   set_max_delay 7.14 -ignore_clock_latency -from [get_ports scan_in*]
@@ -159,8 +147,8 @@ if {[llength $scan_flops]} {
 }
 
 # The lockup latch after the fabric head of one chain drives only the
-# scan data input of a core flop, used in shift alone. That path
-# crosses from fab_clk to core_clk and is bounded like a crossing.
+# scan data input of a core flop, which scan_en = 0 deselects. That
+# path crosses from fab_clk to core_clk and is bounded like a crossing.
 set lockup [get_cells -quiet -filter "ref_name =~ sg13g2_dll*" *]
 if {[llength $lockup]} {
   set_max_delay 7.14 -ignore_clock_latency -from $lockup

@@ -48,9 +48,9 @@ output_ns = [0.0, 10.0]
 # Test mode port budgets
 # ================================================================
 # Test mode runs on the functional clocks, so the data ports keep their
-# functional budgets. Each reset pin and the scan enable have the same
-# budget against both clocks, and the core reset's is short because it
-# reaches every core flop through the bypass.
+# functional budgets. Each reset pin has the same budget against both
+# clocks, and the core reset's is short because it reaches every core
+# flop through the bypass.
 [[timing.port]]
 name     = "dc_*"
 modes    = ["test"]
@@ -80,11 +80,6 @@ input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name     = "fab_rst_n"
-modes    = ["test"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name     = "scan_en"
 modes    = ["test"]
 input_ns = [0.0, 2.0]
 
