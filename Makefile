@@ -325,6 +325,7 @@ own-checks:
 	$(MAKE) --no-print-directory view-timing
 	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory worst-paths
+	$(MAKE) --no-print-directory scan-enable-window
 	$(MAKE) --no-print-directory overflow-map
 	$(MAKE) --no-print-directory power-window-sim
 	$(MAKE) --no-print-directory power-windows
@@ -343,6 +344,7 @@ own-check-faults:
 	$(MAKE) --no-print-directory view-timing-fault
 	$(MAKE) --no-print-directory check-abstract-fault
 	$(MAKE) --no-print-directory worst-paths-faults
+	$(MAKE) --no-print-directory scan-enable-window-fault
 	$(MAKE) --no-print-directory overflow-map-faults
 	$(MAKE) --no-print-directory power-windows-fault
 	$(foreach check,$(LEVEL_CHECK_FAULTS),$(MAKE) --no-print-directory $(check) &&) true

@@ -229,6 +229,40 @@ worst-paths: routed-def
 	$(call worst_paths,func,fast,hold,$(FUNC_SDC),$(FAST_LIBS),$(FAST_SPEF))
 	$(call worst_paths,shift,fast,hold,$(SHIFT_SDC),$(FAST_LIBS),$(FAST_SPEF),scan_in*)
 
+# Scan enable window
+# scan_en is held in every sign-off mode, so the lead of its fall before
+# a capture and its delay after the last shift edge are timed on the
+# routed layout with test mode's constraints and scan_en free, on the
+# sign-off command's extraction of each corner.
+#   $(1) corner  $(2) check  $(3) Liberty  $(4) SPEF
+define scan_window
+WINDOW_LEFS='$(CHECK_LEFS)' WINDOW_LIBS='$(3)' WINDOW_DEF=$(ROUTED_DEF) WINDOW_SPEF=$(4) WINDOW_SDC=$(TEST_SDC) \
+WINDOW_CORNER=$(1) WINDOW_CHECK=$(2) \
+  openroad -exit -no_init scripts/scan_enable_window.tcl > $(CI_DIR)/scan_window_$(1)_$(2).log 2>&1; \
+status=$$?; \
+grep -E '^(WINDOW|FAIL|Error)' $(CI_DIR)/scan_window_$(1)_$(2).log; \
+test $$status -eq 0 && test $$(grep -c '^WINDOW' $(CI_DIR)/scan_window_$(1)_$(2).log) -eq 2
+endef
+
+.PHONY: scan-enable-window scan-enable-window-fault
+
+scan-enable-window: routed-def
+	$(call scan_window,slow,setup,$(CHECK_LIBS),$(SLOW_SPEF))
+	$(call scan_window,slow,hold,$(CHECK_LIBS),$(SLOW_SPEF))
+	$(call scan_window,fast,hold,$(FAST_LIBS),$(FAST_SPEF))
+
+# A layout read without its extraction gives no window.
+scan-enable-window-fault: routed-def
+	WINDOW_LEFS='$(CHECK_LEFS)' WINDOW_LIBS='$(CHECK_LIBS)' WINDOW_DEF=$(ROUTED_DEF) WINDOW_SPEF=$(CI_DIR)/missing.spef \
+	WINDOW_SDC=$(TEST_SDC) WINDOW_CORNER=slow WINDOW_CHECK=setup \
+	  openroad -exit -no_init scripts/scan_enable_window.tcl > $(CI_DIR)/scan_window_fault.log 2>&1; \
+	status=$$?; cat $(CI_DIR)/scan_window_fault.log | grep -E '^(WINDOW|FAIL)'; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL WINDOW_SPEF' $(CI_DIR)/scan_window_fault.log; then \
+	  echo "scan-enable-window-fault: no window without the extraction, as it must"; \
+	else \
+	  echo "scan-enable-window-fault: a window came without the extraction"; exit 1; \
+	fi
+
 # Overflow map
 # The guides hold the last global route, after repair, and give each
 # overflowed edge its layer, which the report leaves out.
