@@ -26,8 +26,11 @@ Level                 Macro                    Layout                CI         
 ====================  =======================  ====================  =================  ==================  ======================
 
 At ``LEVEL=ttr_monitor_eco``, ``make final`` applies the patches of
-``eco/`` to a copy, synthesizes it and makes the metal-only layout from
-the block's final DEF, as described in "ECO scripts", section 1.
+``eco/`` to a copy and runs the block's flow on it, as described in "ECO
+scripts". The layout's constraints are the functional ones with
+``scan_en`` and ``test_mode`` left free and the additions of
+``constraints/ttr_monitor.layout.sdc``, so that the shift paths and the
+test mode's reset paths are repaired too.
 
 2. Make targets
 ===============
@@ -43,8 +46,9 @@ Target                             What it does                                 
 ``make signoff``                   rebuilds and signs off the four macros, section 4           ``build/signoff``,
                                                                                                ``build/flow``
 ``make views``                     writes GDS, LEF, slow and fast Liberty, netlist, SPEF and,  ``build/flow/views``
-                                   for each mode and corner, an SDC with every value
-                                   resolved, and the footprint that the sign-off compares
+                                   for each mode (``func``, ``shift``, ``test``) and
+                                   corner, an SDC with every value resolved, and the
+                                   footprint that the sign-off compares
                                    with ``views/ttr_monitor.lef``
 ``make handoff``                   collects the package for the chip's top-level owner,        ``build/handoff``
                                    section 5
@@ -63,6 +67,12 @@ Target                             What it does                                 
 ``make power-analysis``            splits the power of one sign-off run, section 6             ``build/power``
 =================================  ==========================================================  ==============================
 
+``make power-equivalence`` holds for the RTL of releases 1.3 to 1.7. The
+repairs of design review R52 to R54 in release 1.8 change the function of
+the loop filter and the shadow hold, so the comparison now differs there
+and is made at commit f89c31f; neither ``make ci`` nor ``make signoff``
+runs it.
+
 3. Continuous integration
 =========================
 
@@ -79,11 +89,12 @@ copies            derivative, speed grade     the copies of the top, benches and
 cases             once                        the model's self-test at three and four tones, and every case folder
                                               written again with the generator and compared byte for byte
 source checks     every level                 the sign-off command's lock, design, bench, mutants and coverage, at the
-                                              block with the planted faults that undo five review fixes, at revision 2
+                                              block with the planted faults that undo seven review fixes, at revision 2
                                               on the patched copy with the fault that reverts the FIFO rule
 flow              every level                 the flow through placement, at revision 2 synthesis of the patched copy
-reset             every level                 the structural check of the core reset's samplers on the netlist, and
-                                              except at revision 2 the slave's decision proof
+reset             every level                 the structural check of the samplers of the core reset's fabric copy and
+                                              of the fabric reset's core copy on the netlist, and except at revision 2
+                                              the slave's decision proof
 layout            block, derivative, speed    the project's own layout checks, at the block the pins at release 1.2's
                   grade                       places, at the derivative and the speed grade the derived outline and
                                               its wider-ring fault
@@ -94,29 +105,33 @@ early sign-off    every level                 the constraints on the placed layo
 ================  ==========================  ========================================================================
 
 At the speed grade the bench, mutants and coverage run with the core
-clock at 6.25 ns. Revision 2's level runs beside the other levels, because
-its layout is made from the block's routed one and is not placed in CI.
-Adding that level moved no check of the other levels to ``make signoff``
-for time. Revision 2's layout, frozen check and own layout checks run
-only in ``make signoff``.
+clock at 6.25 ns. Revision 2's level runs beside the other levels with
+its source checks and the early sign-off of its synthesized netlist,
+because its flow settings are the block's, which the block's level
+places. Revision 2's layout and own layout checks run only in ``make
+signoff``.
 
 4. Sign-off
 ===========
 
 ``make signoff`` rebuilds the four macros from a clean checkout to GDS
-with their views, pictures and IR feed points, and runs the sign-off
-command on each. It checks that the final DEFs of the block, the
-derivative and the speed grade are those of releases 1.3, 1.4 and 1.5,
-and runs the project's own checks at each level. The own checks are given
-in the following table.
+with their views, pictures and IR feed points, runs the sign-off command
+on each in the modes ``func``, ``shift`` and ``test``, and runs the
+project's own checks at each level. The levels are independent and run
+``SIGNOFF_JOBS`` at a time (2 by default), each with ``SIGNOFF_THREADS``
+flow threads (4) and its output in ``build/signoff_logs/LEVEL.log``, and
+the summary lists each level's verdict. A level named in
+``RELEASED_LEVELS`` must also rebuild its released final DEF exactly
+(``make released-def``). The own checks are given in the following
+table.
 
 ============================  ============================================================  ========================
 Target                        Check                                                         Levels
 ============================  ============================================================  ========================
 ``make insertion-delay``      insertion delay with each SRAM pin's lead                     every level
 ``make equivalence-routed``   equivalence of the routed netlist with the RTL                every level
-``make reset-structure``      structural reset check on the synthesized and routed          every level
-                              netlists
+``make reset-structure``      structural check of both cross-domain reset copies on the     every level
+                              synthesized and routed netlists
 ``make reset-decisions``      decision proof                                                every level
 ``make check-placed``         placed-layout targets                                         every level
 ``make scan-shift``           scan shift                                                    every level
@@ -124,6 +139,8 @@ Target                        Check                                             
 ``make view-timing``          Liberty views against the routed layout                       every level
 ``make check-abstract``       abstract LEF                                                  every level
 ``make worst-paths``          worst paths                                                   every level
+``make scan-enable-window``   lead of ``scan_en``'s fall before a capture and its delay     every level
+                              after the last shift edge
 ``make overflow-map``         places of the global-route overflow                           every level
 ``make clock-gating``         clock gating report, which fails on a free register that has  every level
                               no reason to stay free
@@ -132,9 +149,6 @@ Target                        Check                                             
 ``make cases-check``          four-tone cases                                               derivative
 ``make log-events``           power-log events                                              derivative
 ``make sram-advance``         each SRAM clock pin's lead against its slacks                 speed grade
-``make eco-endpoints``        changed endpoints                                             revision 2
-``make eco-paths``            slack of every changed path before and after                  revision 2
-``make eco-masks``            masks that differ from release 1.3's                          revision 2
 ============================  ============================================================  ========================
 
 Each own check is shown rejecting its bad input.
@@ -150,8 +164,7 @@ following table.
 ========================  ========================================================================
 Item                      Content
 ========================  ========================================================================
-views                     the views of ``make views``, and the places of the spare cells, at
-                          revision 2 with the change that used each spare cell
+views                     the views of ``make views``, and the places of the spare cells
 simulation                the testbench's hand-off run on the netlist view, with its log, cycle
                           and check counts, case files and how to run it again
 sign-off                  the record and sign-off excerpt of the signing run
