@@ -69,9 +69,9 @@ Target                             What it does                                 
 
 ``make power-equivalence`` holds for the RTL of releases 1.3 to 1.7. The
 repairs of design review R52 to R54 in release 1.8 change the function of
-the loop filter and the shadow hold, so the comparison now differs there
-and is made at commit f89c31f; neither ``make ci`` nor ``make signoff``
-runs it.
+the loop filter and the shadow hold, which the comparison does not allow
+for, so it was not run at release 1.8 and is made at commit f89c31f.
+Neither ``make ci`` nor ``make signoff`` runs it.
 
 3. Continuous integration
 =========================
