@@ -100,7 +100,7 @@ stream from both revisions.
 registered once, so it follows STATUS by one core cycle. It falls at the
 first ``core_clk`` edge after the one at which the write that clears the
 last enabled bit takes effect (section 4), unless an event sets an enabled
-bit in that cycle.
+bit in the write's cycle.
 
 4. Host interface
 =================
@@ -136,8 +136,10 @@ in the first and high in the second. ERROR answers:
   gives the outcome for each cycle of an access, in functional and in test
   mode.
 
-Writes to read-only registers are ignored and answer OKAY. Reads of
-write-only bits return 0.
+An access answered with ERROR has no effect, so a count-word or last-word
+read answered with ERROR neither holds nor releases the shadow set. Writes
+to read-only registers are ignored and answer OKAY. Reads of write-only
+bits return 0.
 
 4.1 Address map
 ---------------
@@ -218,6 +220,11 @@ Tone registers for j at or above ``TONE_COUNT``, and every other offset in
 0x000-0xFFF not in the table, are absent and answer ERROR. ``LOG_ENTRIES``
 resets to ``256 | (floor(256 / TONE_COUNT) * TONE_COUNT) << 16``.
 
+``CARRIER_STATE_F`` and ``CARRIER_STATE_R`` change at the same ``core_clk``
+edge, so they always hold the words of one loop update. The TT&R monitor
+specification, section 4, gives that edge and the edges of the other
+events.
+
 ``ID`` reads 0x545452 in bits 31:8 on every macro, and its low byte gives
 the revision of the design. Apart from ``ID``, revision 2 differs from
 revision 1 only in the stream FIFO's rule for a byte that arrives while a
@@ -280,11 +287,14 @@ status event, clearing write of the same bit   the bit stays set, and ``irq`` st
 ``LOG_RELEASE`` write, logger update           the release takes effect at the first update after the write cycle, not at this one
 bank swap, release of the other bank           the release is applied before the update that it precedes is written
 dump, held shadow set                          the dump is missed and counted, the set is unchanged
-dump, count-word or last-word read             the dump falls within the hold and is missed
+dump, count-word or last-word read             the dump is missed and counted, whether or not the set is held, also while
+                                               the core sees the fabric in reset
 survivor port A write, port B read             never the same address, checked by an assertion in the wrapper
 decoded byte, full FIFO                        revision 2: stored if a byte is transferred in the byte's arrival cycle, otherwise
                                                dropped and counted; revision 1: dropped and counted (section 3)
 access in flight, core reset                   ERROR, or OKAY when the reset asserts in the access's last three cycles
 access in flight, fabric reset                 the bus is reset; a write whose request the core has sampled takes effect
-shadow set held, fabric reset                  the hold is released
+shadow set held, fabric reset                  the hold is released, and a count-word read that the reset cut or that the
+                                               core performs while it sees the fabric in reset does not hold the set
+                                               (TT&R monitor specification, section 5.2)
 =============================================  ======================================================================================

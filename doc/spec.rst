@@ -59,7 +59,10 @@ only exception to saturation.
 -----------------
 
 An accepted sample is one whose strobe ``dc_valid`` was high while the
-``FREEZE`` control bit was clear and the core was out of reset. Accepted
+``FREEZE`` control bit was clear and the core was out of reset. A strobe
+counts with ``FREEZE`` as it was in the cycle that its capturing edge ends,
+so the strobe captured at the edge at which a ``FREEZE`` write takes effect
+follows the old value. Accepted
 samples are numbered n = 0, 1, 2, ... from the end of a core reset. All
 datapath behaviour is defined per accepted sample, so the cycles between
 strobes change no result. Every register of the datapath advances only in a
@@ -152,19 +155,21 @@ at most 8 as the station's range calibration requires.
 3.8 Dump shadow set
 -------------------
 
-At dump m, unless the shadow set is held, every tone's AI and AQ are copied
-into one shadow set together with the dump index ``m mod 2^16``, and the
-``DUMP_READY`` status bit is set. While the set is held, the dump is not
-copied, ``DUMP_READY`` is not set, and the missed count increments
-(saturating at 65535).
+At dump m every tone's AI and AQ are copied into one shadow set together
+with the dump index ``m mod 2^16``, and the ``DUMP_READY`` status bit is set.
+A dump is missed instead while the set is held, and in the cycle of a read
+of the count word or of the last word, whether or not the set is held and
+also while the core sees the fabric in reset. A missed dump is not copied,
+does not set ``DUMP_READY``, and increments the missed count (saturating at
+65535).
 
 The host reads the count word first and the tone words after it. A read of
 the count word holds the set, and a read of the set's last word (tone
 ``TONE_COUNT - 1``, Q high word) releases it, so a read set never mixes two
-dumps. A dump in the same cycle as the count-word read, or in the same cycle
-as the last-word read, falls within the hold and is missed. The hold is also
-released whenever the core domain sees the fabric in reset, so a host
-restarted in the middle of a read set still receives later dumps.
+dumps. The hold is also released whenever the core domain sees the fabric
+in reset, and a count-word read performed then does not hold the set, so a
+host restarted in the middle of a read set still receives later dumps.
+Section 5.2 gives the edges.
 
 3.9 Carrier and tone power
 --------------------------
@@ -308,8 +313,8 @@ An update (or dump) that finds its current bank full is dropped whole, its
 drop count increments and its ``*_OVERFLOW`` status bit is set. The host
 reads a full bank and releases it by a write to ``LOG_RELEASE``. A release
 takes effect at the first update (or dump) after the cycle of the write, and
-before that update is written. Releasing a bank that is not full has no
-effect.
+before that update is written. A release of a bank that is not full in the
+cycle of the write has no effect, also when the bank fills in that cycle.
 
 A host read of a log SRAM that meets a logger write in the same cycle waits
 one cycle.
@@ -317,7 +322,7 @@ one cycle.
 3.14 Freeze
 -----------
 
-While ``FREEZE`` is set, samples are discarded before stage 1 and the whole
+While ``FREEZE`` is set, no sample is accepted (section 3.1) and the whole
 datapath holds its state, so the host can read a consistent snapshot. The
 Viterbi decoder, the loggers, the stream and the host interface go on.
 
@@ -347,6 +352,26 @@ Stage  Content
 6      broadcast copy, one per destination
 7      correlator, demodulator and PLL input registers
 =====  ==============================================================
+
+An event that the datapath closes with a sample (a dump, a loop update)
+becomes visible a fixed number of accepted samples later, since the
+datapath advances only with accepted samples, and it waits for them while
+no strobe comes. The following table gives that number for each event,
+counted after the last sample that the event closes. The event takes
+effect at the ``core_clk`` edge after the capture of the last sample
+counted, at any strobe pattern.
+
+===============================================================  =======
+Event                                                            Samples
+===============================================================  =======
+dump m copied into the shadow set, ``DUMP_READY`` set            9
+``CARRIER_STATE_F`` and ``CARRIER_STATE_R`` show update k        15
+Doppler log entry of update k written                            17
+``TONE_CORR_j`` shows CT(j, k)                                   30
+===============================================================  =======
+
+``irq`` follows ``STATUS`` one edge later (TT&R monitor interface
+specification, section 3).
 
 5. Clocks, resets and modes
 ===========================
@@ -379,7 +404,9 @@ shifts, and the block then runs on its functional clocks (test mode). The
 clears of both domains then follow ``core_rst_n`` directly, so the core
 leaves reset as soon as the pin rises. The AHB slave and the bridge request
 still take the second stage of the fabric synchronizer, so they see a core
-reset as in functional mode.
+reset as in functional mode. The reset pins and ``scan_en`` then have
+budgets against both clocks, which the sign-off mode ``test`` times (TT&R
+monitor integration notes, section 8).
 
 5.1 Core reset alone
 --------------------
@@ -394,8 +421,11 @@ completes no access until that level has been sampled. The bridge starts no
 request while the synchronizer's second stage is low. Every access answers
 ERROR while the fabric side sees the core in reset. The fabric side sees the
 core out of reset at the fourth rising edge of ``fab_clk`` after
-``core_rst_n`` rises, in both modes. An access that starts after that edge
-is accepted and completes normally.
+``core_rst_n`` rises, in both modes. An access whose address phase is
+sampled at that edge or later is accepted and completes normally. In the
+core, the capture at the third ``core_clk`` edge after ``core_rst_n``
+rises is the first that can be accepted, and in test mode the capture at
+the first edge.
 
 The outcome of an access that a core reset meets depends on the ``fab_clk``
 cycle of the access in which the reset asserts, as the following table
@@ -435,8 +465,21 @@ core sees stable values. The request of an access rises at the second
 core's synchronizer samples it at the next ``core_clk`` edge. A write whose
 request the core has sampled takes effect, because the capture then follows
 from the synchronizer alone. A write whose request has not risen when the
-fabric reset asserts has no effect. The core half holds its acknowledge low while it sees the fabric
-in reset, and releases a held dump shadow set. The datapath keeps running.
+fabric reset asserts has no effect. The datapath keeps running.
+
+The core sees the fabric in reset from the first ``fab_clk`` edge after
+``fab_rst_n`` falls until the second ``core_clk`` edge after the first
+``fab_clk`` edge after it rises. In test mode the clears take the pin
+itself, and the view ends at the second ``core_clk`` edge after the pin
+rises. The core half holds its acknowledge low while it sees the fabric in
+reset. The dump shadow set takes that view through a two-flop synchronizer,
+so that the hold changes only at ``core_clk`` edges: a held set is released
+at the third ``core_clk`` edge after the view begins (the fourth, when the
+view begins inside the setup window of an edge), and a count-word read
+performed at or before the second ``core_clk`` edge after the view ends
+does not hold the set. That covers every access whose request the core
+sampled before or during the reset, so no read that a fabric reset cuts
+leaves the set held, in either mode and for a pulse of any width.
 Because ``fab_rst_n`` is released synchronously, the first transfer in the
 cycle after it rises is accepted and completes normally.
 
@@ -793,9 +836,10 @@ crossing and reset paths                   ``set_max_delay`` of at most 6.25 ns
 =========================================  ===================================================
 
 The bridge's synchronizers see 3.2 core cycles to a fabric cycle,
-against 2.8 at 140 MHz. The handshake waits for each synchronized edge,
-so the ratio changes only the number of core cycles of an access, and
-the testbench's twelve runs pass at 6.25 ns.
+against 2.8 at 140 MHz. An access takes 10 to 11 ``fab_clk`` cycles from
+its address edge to its last edge, against 11 to 12 at 7.14 ns, because
+the core's part of the handshake is shorter. The testbench's runs pass at
+6.25 ns.
 
 13.2 Outline
 ------------
