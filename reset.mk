@@ -52,14 +52,16 @@ reset-structure: synth
 FAULT_RTL_ROOT   := $(CI_DIR)/faults
 SOURCE_RTL_FILES := $(RTL_FILES)
 
-# Fault $(1): patch, synthesis into $(FAULT_RTL_ROOT)/$(1), check of
-# synchronizer $(2) into log $(3). The target sets RTL_FILES to the
-# patched copy.
+# Fault $(1): patch $(4), synthesis into $(FAULT_RTL_ROOT)/$(1), check
+# of synchronizer $(2) into log $(3). The target sets RTL_FILES to the
+# patched copy. A derived level's patch of the top is its own copy.
+HOLD_FAULT_PATCH ?= tests/faults/hold_fabric_reset_clear.patch
+
 define structure_fault
 rm -rf $(FAULT_RTL_ROOT)/$(1)
 mkdir -p $(FAULT_RTL_ROOT)/$(1)
 cp --parents $(SOURCE_RTL_FILES) $(FAULT_RTL_ROOT)/$(1)/
-patch -p1 -s -d $(FAULT_RTL_ROOT)/$(1)/$(RTL_PATCH_ROOT) < tests/faults/$(1).patch
+patch -p1 -s -d $(FAULT_RTL_ROOT)/$(1)/$(RTL_PATCH_ROOT) < $(4)
 $(call synth_command,$(FAULT_RTL_ROOT)/$(1)/$(DESIGN).v,$(FAULT_RTL_ROOT)/$(1)/$(DESIGN).rpt) \
   > $(FAULT_RTL_ROOT)/$(1)/synth.log 2>&1
 @mkdir -p $(STRUCTURE_DIR)
@@ -75,7 +77,7 @@ reset-structure-fault: RTL_FILES = $(addprefix $(FAULT_RTL_ROOT)/state_codes/,$(
 reset-structure-hold-fault: RTL_FILES = $(addprefix $(FAULT_RTL_ROOT)/hold_fabric_reset_clear/,$(SOURCE_RTL_FILES))
 
 reset-structure-fault:
-	$(call structure_fault,state_codes,u_core_reset_fab_sync,$(STRUCTURE_DIR)/reset_structure_fault.log)
+	$(call structure_fault,state_codes,u_core_reset_fab_sync,$(STRUCTURE_DIR)/reset_structure_fault.log,tests/faults/state_codes.patch)
 	@if grep -q '^FAIL u_ahb_slave\.state\[1\] ' $(STRUCTURE_DIR)/reset_structure_fault.log; then \
 	  echo "reset-structure-fault: release 1.1's state codes rejected on state bit 1, as it must"; \
 	else \
@@ -83,7 +85,7 @@ reset-structure-fault:
 	fi
 
 reset-structure-hold-fault:
-	$(call structure_fault,hold_fabric_reset_clear,u_fab_reset_core_sync,$(STRUCTURE_DIR)/reset_structure_hold_fault.log)
+	$(call structure_fault,hold_fabric_reset_clear,u_fab_reset_core_sync,$(STRUCTURE_DIR)/reset_structure_hold_fault.log,$(HOLD_FAULT_PATCH))
 	@if grep -q '^FAIL u_regs\.u_copy_gate' $(STRUCTURE_DIR)/reset_structure_hold_fault.log; then \
 	  echo "reset-structure-hold-fault: release 1.7's shadow hold rejected on the copy gate, as it must"; \
 	else \

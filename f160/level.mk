@@ -26,6 +26,7 @@ BENCH_FILES    := f160/tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
 RESET_X_BENCH  := f160/tests/ttr_reset_x_tb.sv
 SCAN_BENCH     := f160/tests/ttr_scan_shift_tb.sv
 REPLAY_BENCH   := f160/tests/ttr_replay_tb.sv
+HOLD_FAULT_PATCH := f160/tests/hold_fabric_reset_clear.patch
 
 HANDOFF_SIM_TARGET := handoff-sim LEVEL=ttr_monitor_f160
 

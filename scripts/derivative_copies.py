@@ -52,6 +52,7 @@ def copies(level):
         ('tests/scan/ttr_scan_shift_tb.sv', '%s/tests/ttr_scan_shift_tb.sv' % folder, 'bench'),
         ('tests/trace/ttr_replay_tb.sv', '%s/tests/ttr_replay_tb.sv' % folder, 'bench'),
         ('tests/faults/test_mode_reset.patch', '%s/tests/test_mode_reset.patch' % folder, 'patch'),
+        ('tests/faults/hold_fabric_reset_clear.patch', '%s/tests/hold_fabric_reset_clear.patch' % folder, 'patch'),
     ]
     if LEVELS[level]['constraints']:
         for mode in ('func', 'shift', 'test', 'layout'):

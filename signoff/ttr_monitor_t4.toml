@@ -49,8 +49,8 @@ built     = "build/flow_t4/views/ttr_monitor_t4.footprint.lef"
 # Faults
 # ================================================================
 # The block's faults, on the units that the derivative shares with it.
-# Each patch undoes the fix of one design review finding, C2, C4, C1
-# and R21 in turn, and the bench must fail on it at four tones. The
+# Each patch undoes the fix of one design review finding, C2, C4, C1,
+# R21, R52 and R53 in turn, and the bench must fail on it at four tones. The
 # last one undoes R22, and the structural check on the derivative's
 # netlist must name the state bit that the core reset can split.
 [[fault]]
@@ -68,6 +68,16 @@ fails = "bench"
 [[fault]]
 patch = "t4/tests/test_mode_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carrier_state_pair.patch"
+fails = "bench"
+says  = "are not one update's pair"
+
+[[fault]]
+patch = "t4/tests/hold_fabric_reset_clear.patch"
+fails = "bench"
+says  = "test mode: DUMP_READY not set"
 
 [[fault]]
 patch   = "tests/faults/state_codes.patch"

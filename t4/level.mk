@@ -23,6 +23,7 @@ BENCH_FILES    := t4/tb/ttr_monitor_tb.sv tb/ttr_ahb_master.sv
 RESET_X_BENCH  := t4/tests/ttr_reset_x_tb.sv
 SCAN_BENCH     := t4/tests/ttr_scan_shift_tb.sv
 REPLAY_BENCH   := t4/tests/ttr_replay_tb.sv
+HOLD_FAULT_PATCH := t4/tests/hold_fabric_reset_clear.patch
 
 # The hand-off package says how to run its simulation again
 HANDOFF_SIM_TARGET := handoff-sim LEVEL=ttr_monitor_t4
