@@ -234,10 +234,10 @@ macro reads is given in the following table.
 ======================  ============  ========  ==============
 Macro                   Releases      Revision  ``ID``
 ======================  ============  ========  ==============
-``ttr_monitor``         1.6           2         0x54545202
+``ttr_monitor``         1.6 to 1.8    2         0x54545202
 ``ttr_monitor``         1.0 to 1.5    1         0x54545201
-``ttr_monitor_t4``      1.4 and 1.5   1         0x54545201
-``ttr_monitor_f160``    1.5           1         0x54545201
+``ttr_monitor_t4``      1.4 to 1.8    1         0x54545201
+``ttr_monitor_f160``    1.5 to 1.8    1         0x54545201
 ======================  ============  ========  ==============
 
 Software that depends on the stream's behaviour at a full FIFO reads the

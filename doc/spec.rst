@@ -974,59 +974,17 @@ holds for this layout.
 
 Revision 2 of ``ttr_monitor`` stores a byte that arrives while a byte is
 transferred from the full stream FIFO (section 3.12), and its ``ID`` reads
-0x54545202. It is made as a metal-only change on release 1.3's routed
-layout, so the chip keeps the macro's footprint, pins, base masks and
-every mask from Via3 up, and replaces only the views that follow the
-wiring. Its top module, GDS cell and LEF cell stay ``ttr_monitor``. The
-flow builds it as the level ``ttr_monitor_eco``. The derivative and the
+0x54545202. Its RTL is the block's with the change of
+``eco/revision2_rtl.patch`` applied to a copy, and its benches take the
+expected ``ID`` and a directed check of the FIFO rule from
+``eco/revision2_tests.patch``. The flow lays it out as the level
+``ttr_monitor_eco`` with the block's outline, pins, macro places, power
+grid and settings, so the chip keeps the macro's abstract view. Its top
+module, GDS cell and LEF cell stay ``ttr_monitor``. The derivative and the
 speed grade stay at revision 1.
 
-The RTL change is synthesized with the block's script and settings, and
-the netlist is compared with release 1.3's, registers paired by name. The
-endpoints whose function or clock-gate enable differs are given in the
-following table.
-
-==================================================  =====  ====================
-Endpoints                                           Count  Change
-==================================================  =====  ====================
-``u_stream_out`` place clock gates 0 to 14          15     FIFO rule
-``u_stream_out`` write gate                         1      FIFO rule
-``u_stream_out.stored[0]``                          1      FIFO rule
-``u_regs.status[5]`` (``STREAM_OVERFLOW``)          1      FIFO rule
-``u_regs`` status and drop-count clock gates        2      FIFO rule
-``u_bridge.held_read_data[0]`` and ``[1]``          2      ``ID`` low byte
-==================================================  =====  ====================
-
-Each changed cone is mapped by hand onto spare cells that release 1.3
-placed. The spare cells take existing nets of the routed netlist as
-inputs, and their outputs take over the load pins of the nets that they
-replace. The FIFO rule uses two inverters, a NAND2 and a MUX2. When a byte
-moves out, the push follows the byte event, and otherwise it keeps
-release 1.3's push. The drop is release 1.3's drop gated by no byte
-moving out. The ``ID`` change uses two inverters, a
-NAND2, a NOR2 and a MUX2 in the read decode of bits 0 and 1. Logic that
-the change leaves without loads stays in place. The equivalence checks
-prove the routed netlist against the patched RTL, so the mapping needs no
-other argument.
-
-The change keeps to the following rules.
-
-- No cell is added, removed, moved or resized. Only spare cells are
-  joined, each from the group nearest the drivers and loads that it
-  connects.
-- A net that needs a buffer takes its group's spare buffer.
-- An antenna violation is repaired by a jump to a free higher layer at
-  the gate, no higher than Metal3, or by mapping the change onto a nearer
-  group. The change fails rather than repair by any other means.
-- Only the touched nets are routed again. These are the nets that the
-  change creates, the nets of the spare pins that it joins or frees, and
-  the nets whose loads move. Every other net keeps its wiring, held with
-  its shapes while the touched nets are routed.
-- The touched nets are routed on Metal1 to Metal3, so only the masks of
-  Metal1, Via1, Metal2, Via2 and Metal3 change.
-
-The sign-off's ``[frozen]`` table compares revision 2 with release 1.3's
-final layout and keeps the ports, pins, pin order, outline, placement,
-base layers, clock tree and every layer from Via3 to TopMetal2. Its goals
-hold the cells added, removed, resized and moved at 0, and the rerouted
-nets at exactly the 21 touched nets.
+Releases 1.6 and 1.7 made revision 2 as a metal-only change of release
+1.3's routed layout, from nine spare cells of two groups. The repairs of
+release 1.8 add flops to units that every macro shares, which no spare
+group can give, so revision 2 is laid out afresh, and the scripts of the
+metal-only change stand outside the build ("ECO scripts", section 1).
