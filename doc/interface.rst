@@ -284,7 +284,9 @@ Requests that meet                             Outcome
 =============================================  ======================================================================================
 host read of a log SRAM, logger write          the logger writes first, the read waits one cycle and returns the entry as written
 status event, clearing write of the same bit   the bit stays set, and ``irq`` stays high while the bit is enabled
-``LOG_RELEASE`` write, logger update           the release takes effect at the first update after the write cycle, not at this one
+``LOG_RELEASE`` write, logger update           the release takes effect at the first update after the write cycle, not at this one; a
+                                               release of a bank that is not full in the write's cycle has no effect, also when the
+                                               bank fills in that cycle
 bank swap, release of the other bank           the release is applied before the update that it precedes is written
 dump, held shadow set                          the dump is missed and counted, the set is unchanged
 dump, count-word or last-word read             the dump is missed and counted, whether or not the set is held, also while
