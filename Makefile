@@ -176,8 +176,8 @@ HANDOFF_DIR     ?= build/handoff$(BUILD_SUFFIX)
 HANDOFF_CASE    ?= handoff
 HANDOFF_EXTRA   ?=
 HANDOFF_SIM_TARGET ?= handoff-sim
-SIGNOFF_RECORD  ?= runs/38_release.rst
-SIGNOFF_EXCERPT ?= runs/38_signoff_excerpt.txt
+SIGNOFF_RECORD  ?= runs/40_release.rst
+SIGNOFF_EXCERPT ?= runs/40_signoff_excerpt.txt
 HANDOFF_VIEWS    = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
                    $(HANDOFF_SDCS)
 
@@ -261,9 +261,14 @@ SIGNOFF_LEVELS  ?= ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
 SIGNOFF_JOBS    ?= 2
 SIGNOFF_THREADS ?= 4
 SIGNOFF_LOGS    := build/signoff_logs
-RELEASED_LEVELS :=
+RELEASED_LEVELS := ttr_monitor ttr_monitor_eco ttr_monitor_t4 ttr_monitor_f160
 
-# Final DEF md5 and release of each level in RELEASED_LEVELS
+# Final DEF md5 and release of each level in RELEASED_LEVELS, as run 40
+# rebuilt them from a clean checkout
+RELEASED_DEF_ttr_monitor      := 5040eb423a0808af65429cd177426c46 1.8
+RELEASED_DEF_ttr_monitor_eco  := 52ecb5238da248456a0739264e069fc3 1.8
+RELEASED_DEF_ttr_monitor_t4   := 8650a7a732c2633e39dd3aeeea5bc5d6 1.8
+RELEASED_DEF_ttr_monitor_f160 := 1f854ad743a9886e1862f1a792ed28fa 1.8
 RELEASED_DEF_MD5 = $(word 1,$(RELEASED_DEF_$(LEVEL)))
 RELEASED_DEF_AT  = $(word 2,$(RELEASED_DEF_$(LEVEL)))
 

@@ -32,7 +32,7 @@ LEVEL_CHECK_FAULTS :=
 # and faults, and the early sign-off on its synthesized netlist
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage,faults
 
-SIGNOFF_EXCERPT := runs/38_eco_signoff_excerpt.txt
+SIGNOFF_EXCERPT := runs/40_eco_signoff_excerpt.txt
 
 # The block and revision 2 share the design name, so the sign-off
 # command writes each into a folder named by its level.

@@ -48,4 +48,4 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_LEVEL_FAULTS   := outline-fault
 
 # Sign-off excerpt of the signing run in the hand-off package
-SIGNOFF_EXCERPT := runs/38_t4_signoff_excerpt.txt
+SIGNOFF_EXCERPT := runs/40_t4_signoff_excerpt.txt
