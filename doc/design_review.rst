@@ -441,17 +441,18 @@ them.
 Ref   Failing case                                               Severity  Fix or reason for none                                           Cover
 ====  =========================================================  ========  ===============================================================  ==============================================
 R52   with the strobe stopped 14 samples after a loop period,    moderate  the loop filter's rate output is a copy of the rate integrator   ``carrier_state`` (freeze at 1, 10 to 18 and
-      ``CARRIER_STATE_F`` holds freq(k-1) and                              loaded at the frequency edge, so both words change at one edge   40 samples after loop periods 4 and 12); the
-      ``CARRIER_STATE_R`` rate(k), and ``FREEZE`` keeps the mix           (specification, section 4)                                       fault ``carrier_state_pair`` fails it
+      CARRIER_STATE_F holds freq(k-1) and CARRIER_STATE_R                  loaded at the frequency edge, so both words change at one edge   40 samples after loop periods 4 and 12); the
+      rate(k), and FREEZE keeps the mix                                    (specification, section 4)                                       fault ``carrier_state_pair`` fails it
 R53   in test mode a fabric reset of one core cycle between the  serious   the hold takes the fabric reset through a two-flop synchronizer  ``test_mode_fab_reset`` (three reset phases,
       request's sampling and the count-word read leaves the set            of the stretched level of the core's fabric reset synchronizer,  test and functional mode); the fault
-      held, so no later dump sets ``DUMP_READY``                           which stays low until every cut access is performed              ``hold_fabric_reset_clear`` fails it
+      held, so no later dump sets DUMP_READY                               which stays low until every cut access is performed              ``hold_fabric_reset_clear`` fails it
 R54   the core copy of the fabric reset clears the hold at any   serious   the hold is cleared synchronously (R53), so the fabric reset     ``make reset-structure`` on the core copy of
-      phase of ``core_clk``, and the hold opens the copy gate of           reaches the copy, missed and status gates only through           the fabric reset, which fails on release 1.7's
-      256 shadow flops that this reset does not clear                      ``core_clk`` flops; the crossing's reason now says so            netlist on the hold's four samplers
+      phase of ``core_clk``, and the hold opens the copy gate              reaches the copy, missed and status gates only through           the fabric reset, which fails on release 1.7's
+      of 256 shadow flops that this reset does not clear                   ``core_clk`` flops; the crossing's reason now says so            netlist on the hold's four samplers
 R55   recovery and removal from the reset pins through the       moderate  a mode ``test`` (``test_mode`` 1, ``scan_en`` 0, functional      sign-off slack in mode ``test`` at every level;
       bypass of the reset synchronizers are timed in no mode,              clocks) gives each reset pin a budget against both clocks; the   the layout repairs those paths with
-      although the documents promise cycle-exact test mode                 layout frees ``test_mode`` and bounds those paths                ``test_mode`` free
+      although the documents promise cycle-exact test mode                 layout frees ``test_mode`` and bounds those paths; the fall of   ``test_mode`` free; ``make scan-enable-window``
+                                                                           ``scan_en`` gets a window from the routed layout
 ====  =========================================================  ========  ===============================================================  ==============================================
 
 In release 1.7, R53 was seen at the ports: after the cut read,

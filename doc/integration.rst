@@ -9,41 +9,27 @@ TT&R monitor integration notes
 ``ttr_monitor`` is a flat hard macro in IHP SG13G2 with a die of
 1,880.16 x 1,262.52 um and six SRAMs. Its core runs on ``core_clk`` at
 140 MHz and its AHB-Lite slave on ``fab_clk`` at 50 MHz, and the two
-clocks are asynchronous. The block has a functional mode (``func``) and a
-scan shift mode (``shift``). Signals use Metal1 to Metal5, the supply pins
-are TopMetal1 straps, and TopMetal2 belongs to the chip.
+clocks are asynchronous. The block has a functional mode (``func``), a
+scan shift mode (``shift``) and a test mode (``test``) on the functional
+clocks. Signals use Metal1 to Metal5, the supply pins are TopMetal1
+straps, and TopMetal2 belongs to the chip.
 
-This is release 1.3, a new implementation of release 1.2's function that
-draws less power. It keeps release 1.2's outline, signal pins, macro
-places, power grid and feed points, and its abstract view is unchanged,
-so it is a drop-in for release 1.2. The placement, the clock trees and
-the routing are new. The SRAM clock pins have a clock branch of their
-own (section 3), the clock tree aims at a slower slew, 21 more register
-groups are gated by their load conditions, and the spare-cell groups are
-placed by the flow (section 12). On the workload the block draws
-15.53 mW against 17.95 mW in release 1.2 (section 5).
+This is release 1.8. It repairs three defects of units that every macro
+shares, in the carrier state pair and in the dump shadow set's view of a
+fabric reset, and times test mode (design review R52 to R55). The chip
+takes three macros: revision 2 of ``ttr_monitor`` (section 15), the
+four-tone derivative ``ttr_monitor_t4`` (section 13) and the 160 MHz speed
+grade ``ttr_monitor_f160`` (section 14). Each was laid out again with its
+first release's outline, signal pins, macro places and power grid, so its
+abstract view is unchanged and it is a drop-in for the release before.
+Sections 1 to 12 describe ``ttr_monitor``, and revision 2 keeps it except
+where section 15 says otherwise.
 
-Release 1.4 adds the four-tone derivative ``ttr_monitor_t4``, a second
-hard macro with the same ports and its own outline (section 13), and
-release 1.5 the 160 MHz speed grade ``ttr_monitor_f160``, a third
-(section 14). Both keep ``ttr_monitor`` as release 1.3 released it,
-rebuilt to the same final DEF, and release 1.5 keeps the derivative as
-release 1.4 released it. Release 1.6 replaces ``ttr_monitor`` by its
-revision 2, a metal-only change of release 1.3's layout with the same
-footprint and pins, which stores a stream byte that revision 1 dropped
-(section 15). Release 1.7 changes no macro. It gives the power windows,
-the peak current of each rail and the IR drop in the highest window of
-the three macros that the chip takes (sections 5.1 and 6.1), and the
-count of the speed grade's hand-off checks (section 14.6). Sections 1 to
-12 describe ``ttr_monitor`` as release 1.3 built it, and revision 2 keeps
-it except where section 15 says otherwise.
-
-The block's figures come from the layout of commit ca36ae9 (final DEF md5
-8f7dc30b). Run 23 signed it off and recorded its figures, and run 24
-rebuilt commit c26e6d6 from a clean checkout to the same final DEF and
-ran the project's own checks on it. Each figure names its run. A few
-figures were not measured again on release 1.3, and these are marked as
-release 1.1's or 1.2's where they are given.
+Each figure names its run. Run 40, a clean ``make signoff`` of release
+1.8, measured the figures of the macros that this release delivers.
+Figures of earlier runs were measured on the layouts of releases 1.1 to
+1.7, which release 1.8 replaces, and are given as those releases'
+figures where no later run measured them again; section 10 lists them.
 
 1. Views
 ========
@@ -61,7 +47,7 @@ Liberty, slow corner     ``ttr_monitor_slow.lib``                      slow_1p08
 Liberty, fast corner     ``ttr_monitor_fast.lib``                      fast_1p32V_m40C, written in its own session
 Netlist                  ``ttr_monitor.v``                             final netlist with scan chains
 Parasitics               ``ttr_monitor.spef``                          extracted from the routed database
-Constraints              ``ttr_monitor.MODE.CORNER.sdc``               ``func`` and ``shift``, ``slow`` and ``fast``
+Constraints              ``ttr_monitor.MODE.CORNER.sdc``               ``func``, ``shift``, ``test``; ``slow``, ``fast``
 =======================  ============================================  ==========================================
 
 The Liberty views are written from a copy of the functional SDC without
@@ -201,7 +187,7 @@ Pin                     Dir  Edge   Layer      Position (um)        Budget (ns) 
 ``ahb_hrdata[31:0]``    out  north  Metal2     x 817.44 to 891.36   9.0           ``fab_clk``
 ``ahb_hreadyout``       out  north  Metal2     x 923.04             9.0           ``fab_clk``
 ``ahb_hresp``           out  north  Metal2     x 933.60             9.0           ``fab_clk``
-``scan_en``             in   south  Metal2     x 1059.36            static        none
+``scan_en``             in   south  Metal2     x 1059.36            section 9     none
 ``test_mode``           in   south  Metal2     x 926.88             static        none
 ``scan_in[7:0]``        in   south  Metal2     x 816.48 to 1061.28  10.0 (shift)  tester clock
 ``scan_out[7:0]``       out  south  Metal2     x 818.40 to 1063.20  10.0 (shift)  tester clock
@@ -209,10 +195,11 @@ Pin                     Dir  Edge   Layer      Position (um)        Budget (ns) 
 ``VSS``                 io   none   TopMetal1  24 straps            ground        none
 ======================  ===  =====  =========  ===================  ============  ============
 
-``core_rst_n`` has no budget. It is asynchronous, and its path to the
-reset synchronizers is bounded to 7.14 ns by ``set_max_delay``. In the
-functional mode ``scan_en`` and ``test_mode`` must be 0, and the scan
-pins are bounded to 7.14 ns in the same way, since nothing uses them.
+In the functional mode ``core_rst_n`` has no budget. It is asynchronous,
+and its path to the reset synchronizers is bounded to 7.14 ns by
+``set_max_delay``. ``scan_en`` and ``test_mode`` must then be 0, and the
+scan pins are bounded to 7.14 ns in the same way, since nothing uses
+them. Test mode gives both reset pins budgets of their own (section 8).
 In the shift mode the scan pins have a budget of 10 ns against the 40 ns
 tester clock, and the functional pins keep their functional budgets.
 Every input is driven by ``sg13g2_buf_2`` and every output sees 20 fF in
@@ -226,8 +213,9 @@ shift both must come from one tester clock in phase, at 25 MHz. The
 insertion delay of each clock, SRAM clock pins included, is at most 2.7 ns
 at the slow corner, to match the down-converter's and fabric's trees.
 The 131 clock gates (``sg13g2_slgcp_1``, 125 on ``core_clk`` and 6 on
-``fab_clk``) are part of the trees, not sinks. In run 24 they clock
-5,333 of the 5,412 flops, and every free flop has a recorded reason.
+``fab_clk``) are part of the trees, not sinks. In run 40 they clock
+5,365 of revision 2's 5,446 flops, and every free flop has a recorded
+reason. The figures of this section are revision 2's of run 40.
 
 The ``core_clk`` tree has two parts. The eight SRAM clock pins (port A
 and B of each survivor SRAM, port A of each log SRAM) are taken off the
@@ -235,31 +223,31 @@ register tree before it is built. A root buffer beside the ``core_clk``
 pin (``sram_clock_root``) drives them through a short branch of their
 own, so they are clocked ahead of the registers, and the register tree
 is balanced at its natural latency. The tree builder aims at 180 ps of
-slew at the slow corner. The sign-off command reads 109 ps at the
-typical corner in run 23, against the limit of 150 ps.
+slew at the slow corner. The sign-off command reads 117 ps at the
+typical corner, against the limit of 150 ps.
 
 ``make insertion-delay`` times the routed layout with its SPEF and the
 functional constraints, and measures the late arrival of every sink at
-the slow and at the fast corner. The results of run 24 are given in the
+the slow and at the fast corner. The results are given in the
 following table, in ns. The mean is taken over the register clock pins
 of ``core_clk``.
 
 =============  ======  =====  ===========  =============  ==========  ===============
 Clock          Corner  Sinks  Latest sink  Earliest sink  Mean        SRAM clock pins
 =============  ======  =====  ===========  =============  ==========  ===============
-``core_clk``   slow    5,243  1.833        0.704          1.719       0.704 to 0.829
-``core_clk``   fast    5,243  0.793        0.331          0.747       0.331 to 0.379
-``fab_clk``    slow    178    1.136        1.104          none        none
-``fab_clk``    fast    178    0.489        0.465          none        none
+``core_clk``   slow    5,277  1.960        0.707          1.837       0.707 to 0.719
+``core_clk``   fast    5,277  0.875        0.315          0.808       0.315 to 0.327
+``fab_clk``    slow    178    1.037        0.967          none        none
+``fab_clk``    fast    178    0.440        0.407          none        none
 =============  ======  =====  ===========  =============  ==========  ===============
 
-Every sink lies within 2.7 ns in run 24, the latest 0.87 ns below the
-limit. The latest ``fab_clk`` sink is the scan lockup latch at the slow
-corner and an AHB write-data register at the fast one. The 117 spare
-flops have their clock pins tied and are not sinks. The sign-off
-command's skew at the port registers in run 23 is 76 ps on ``core_clk``
-and 22 ps on ``fab_clk`` at the slow corner, against 500 and 600 ps
-allowed.
+Every sink lies within 2.7 ns, the latest 0.74 ns below the limit. The
+latest ``fab_clk`` sink is the scan lockup latch at both corners. The 117
+spare flops have their clock pins tied and are not sinks. The sign-off
+command's skew at the port registers in functional mode is 88 ps on
+``core_clk`` and 25 ps on ``fab_clk`` at the slow corner, against 500 and
+600 ps allowed. In mode ``test`` every core register is a port register
+of the reset pins, and their skew is 144 ps.
 
 The SRAM clock pins lead the registers on purpose. The SRAMs' address
 input needs up to 1.38 ns of hold at the slow corner, the lead covers
@@ -271,14 +259,14 @@ table, in ns.
 ======================  ==========  ==========
 SRAM clock pin          Slow        Fast
 ======================  ==========  ==========
-``u_surv0``, port A     0.898       0.376
-``u_surv0``, port B     0.897       0.376
-``u_surv1``, port A     0.896       0.375
-``u_surv1``, port B     0.896       0.376
-``u_dlog0``, port A     0.899       0.372
-``u_dlog1``, port A     1.015       0.415
-``u_plog0``, port A     0.890       0.368
-``u_plog1``, port A     0.915       0.380
+``u_surv0``, port A     1.118       0.480
+``u_surv0``, port B     1.118       0.480
+``u_surv1``, port A     1.120       0.482
+``u_surv1``, port B     1.120       0.482
+``u_dlog0``, port A     1.128       0.492
+``u_dlog1``, port A     1.131       0.484
+``u_plog0``, port A     1.125       0.491
+``u_plog1``, port A     1.128       0.483
 ======================  ==========  ==========
 
 Release 1.2 clocked the SRAM pins about 0.8 ns ahead of the register
@@ -519,11 +507,14 @@ Event                  Core domain (``core_clk``)                   Fabric domai
                        ``dec_valid`` is low and samples are         every access answers ERROR, and an access
                        ignored                                      in flight ends with ERROR
 ``core_rst_n`` rises   leaves reset at the second ``core_clk``      sees the core out of reset at the fourth
-                       edge, and samples are numbered from 0        ``fab_clk`` edge, and an access that starts
-                       again                                        after it completes normally
+                       edge; the capture at the third edge is the   ``fab_clk`` edge, and an access whose
+                       first that can be accepted (in test mode     address phase is sampled at that edge or
+                       the capture at the first), and samples are   later completes normally
+                       numbered from 0 again
 ``fab_rst_n`` falls    the bridge acknowledge is held low, a held   the AHB slave and the bridge request are
-                       dump shadow set is released, and the         cleared
-                       datapath keeps running
+                       dump shadow set is released at the third     cleared
+                       ``core_clk`` edge, and the datapath keeps
+                       running
 ``fab_rst_n`` rises    sees the fabric out of reset two             the first transfer in the cycle after the
                        ``core_clk`` edges after the next            rise is accepted
                        ``fab_clk`` edge
@@ -539,33 +530,54 @@ write whose request the core has already sampled when the fabric reset
 asserts still takes effect. The TT&R monitor interface specification,
 section 4, gives the exact edges of an access.
 
-In test mode (``test_mode`` 1) the reset synchronizers are bypassed for the
-clears, so each reset acts on the other domain without delay and the core
-leaves reset as soon as ``core_rst_n`` rises. The AHB slave and the bridge
-request still take the second stage of the fabric synchronizer, so the
-fabric side sees a core reset of any width as in functional mode, and sees
-the core out of reset at the fourth ``fab_clk`` edge after ``core_rst_n``
-rises. A core reset in test mode therefore needs no minimum width. In scan
+In test mode (``test_mode`` 1, ``scan_en`` 0, functional clocks) the reset
+synchronizers are bypassed for the clears, so each reset acts on both
+domains without delay and the core leaves reset as soon as ``core_rst_n``
+rises. The AHB slave and the bridge request still take the second stage of
+the fabric synchronizer, so the fabric side sees a core reset of any width
+as in functional mode, and sees the core out of reset at the fourth
+``fab_clk`` edge after ``core_rst_n`` rises. A core reset in test mode
+needs no minimum width. Its edges and those of ``fab_rst_n`` must lie
+within the budgets of the following table, counted like every port budget
+from the mean clock arrival at the registers. The sign-off mode ``test`` times them
+(``constraints/ttr_monitor.test.sdc``, and the views' ``test`` files) at
+every level, at 6.25 ns for the speed grade.
+
+================  ============  ==========================  ==========================
+Pin               Clock         Latest change (max)         Earliest change (min)
+================  ============  ==========================  ==========================
+``core_rst_n``    ``core_clk``  0.5 ns after                0.0 ns after
+``core_rst_n``    ``fab_clk``   0.5 ns after                0.0 ns after
+``fab_rst_n``     ``core_clk``  2.0 ns after                0.0 ns after
+``fab_rst_n``     ``fab_clk``   2.0 ns after                0.0 ns after
+================  ============  ==========================  ==========================
+
+The core reset's window is short because in test mode it reaches every
+core flop through the bypass and the reset tree, which take most of a
+core period. Each pin has the same budget against both clocks, because
+its paths into the other clock's flops are bounded as crossings to one
+core period with the budget and the clock's mean arrival counted in. The
+layout is repaired for these paths with ``test_mode`` left free. In scan
 shift both resets must be held high.
 
 9. Scan
 =======
 
 Every flop is a scan flop, stitched into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains of release 1.3, as traced
-in the routed netlist by ``make scan-shift`` in run 24, are given in the
-following table.
+``scan_in[i]`` to ``scan_out[i]``. The chains of revision 2, as traced in
+the routed netlist by ``make scan-shift`` in run 40, are given in the
+following table. The block at revision 1 has the same lengths.
 
 =======  ======  ============  =================================================
 Chain    Flops   Lockup latch  Content
 =======  ======  ============  =================================================
-0        677     1             the fabric-domain flops, then core flops
-1 to 3   677     0             core flops
-4 to 7   676     0             core flops
+0        681     1             the fabric-domain flops, then core flops
+1 to 5   681     0             core flops
+6 and 7  680     0             core flops
 =======  ======  ============  =================================================
 
-The chains hold all 5,412 flops of the logic, two more than in release
-1.2, and the longest holds 0.1% more than the shortest. The 117 spare flops (section 12) are on no chain.
+The chains hold all 5,446 flops of the logic, and the longest holds 0.1%
+more than the shortest. The 117 spare flops (section 12) are on no chain.
 In chain 0 the fabric-domain flops are followed by a lockup latch,
 transparent while ``fab_clk`` is low, and then by the core flops.
 No chain inverts, so ``scan_out[i]`` gives back the data shifted into
@@ -580,24 +592,57 @@ The tester applies the following shift protocol.
 - The scan inputs change and the scan outputs are strobed away from the
   rising edge, within the 10 ns budgets of section 2. The block's shift
   test changes the inputs and reads the outputs at the falling edge.
-- A full load or unload takes 677 shift cycles.
+- A full load or unload takes 681 shift cycles.
+- Before a capture ``scan_en`` falls within the window of the following
+  table, counted at the block's clock pins.
+
+Every sign-off mode holds ``scan_en``, so its fall is timed by ``make
+scan-enable-window`` on the routed layout, with test mode's constraints
+and ``scan_en`` free, each capture at its own clock's functional period.
+The windows of run 40 are given in the following table, in ns after the
+last shift edge (slow and fast corner) and before the capture edge (slow
+corner). A ``fab_clk`` capture allows the fall at any time after the last
+shift edge at every macro.
+
+====================  ====================  ======================  ======================
+Macro                 Clock                 After last shift edge   Before capture edge
+====================  ====================  ======================  ======================
+revision 2            ``core_clk``          0.873, 0.468            1.415
+revision 2            ``fab_clk``           0                       2.030
+``ttr_monitor_t4``    ``core_clk``          0.619, 0.349            1.460
+``ttr_monitor_t4``    ``fab_clk``           0                       2.292
+``ttr_monitor_f160``  ``core_clk``          0.628, 0.358            2.089
+``ttr_monitor_f160``  ``fab_clk``           0                       2.828
+====================  ====================  ======================  ======================
 
 ``scan_en`` is also the test enable of every clock gate, so every gate
-passes the clock during shift. In run 24 every chain passed the flush
-test on the routed netlist, the sequence 0011... of 681 or 680 bits at
+passes the clock during shift. In run 40 every chain passed the flush
+test on the routed netlist, the sequence 0011... of 685 or 684 bits at
 25 MHz.
 
 10. Known limitations
 =====================
 
-None of the following fails a check of run 23 or run 24. Each is given
-with the figure that bounds it.
+None of the following fails a check of run 40. Each is given with the
+figure that bounds it.
 
-- Two of the 30 mutants of the full set survive in run 23 (28 caught,
-  93%), and all 20 of the control set are caught. The survivors leave
-  out the reset of ``u_demod.mid7`` and of the first acknowledge
-  synchronizer flop. The bench README argues that neither can change a
-  port within the specification. The four-tone derivative
+- These figures were measured on the layouts of releases 1.1 to 1.7 and
+  not again on release 1.8's: the clock arrivals of section 1.1 and the
+  view differences of section 1.2 (run 24), the power split of section 5
+  (run 23), the power windows, peak current and IR drop in the highest
+  window of sections 5.1 and 6.1 (run 37), the IR rows of section 6
+  (runs 16, 17 and 23), the spare groups' reach of section 12 (run 23), and the figures of sections 13
+  and 14 that name runs 25 to 33.
+- ``scan_en`` is held in every sign-off mode, so the fall before a
+  capture is timed only by ``make scan-enable-window`` on the routed
+  layout, whose window section 9 gives (run 40).
+
+- One of the 30 mutants of the block's full draw survives in run 40 (29
+  caught, 96.7%, two others proved equivalent), and all 20 of the control
+  draw are caught. The survivor leaves out the reset of
+  ``u_demod.mid7``. Earlier draws also left the reset of the first
+  acknowledge synchronizer flop out (run 23). The bench README argues
+  that neither can change a port within the specification. The four-tone derivative
   ``ttr_monitor_t4``, with its twelve runs on the ``_t4`` cases, leaves
   the same two survivors of its full draw (28 of 30 caught) and catches
   all 20 of its control draw. Both flops lie in units that the
@@ -644,9 +689,11 @@ and collects in ``build/handoff`` the views of section 1, the places of
 the spare cells (``views/spares.csv``), the testbench's hand-off run on
 the netlist view with its log, case and a note on how to run it again,
 the record and sign-off excerpt of the signing run, the documents, and
-``MANIFEST.sha256`` with the checksum of every file. The packages of
-releases 1.1, 1.2 and 1.3 are built by ``make handoff`` at their
-commits, 4ce6f8c, c46e356 and c26e6d6. In release 1.4 (run 29) the block's
+``MANIFEST.sha256`` with the checksum of every file. On run 40's build
+the hand-off case passed on the netlist view of revision 2 in 35,847
+core cycles with 2,048 checks, as on the block at revision 1. The
+packages of releases 1.1, 1.2 and 1.3 are built by ``make handoff`` at
+their commits, 4ce6f8c, c46e356 and c26e6d6. In release 1.4 (run 29) the block's
 package again held 32 files and its hand-off case passed in 35,847 core
 cycles with 2,048 checks; section 13.5 gives the derivative's. For release 1.3 the sign-off command's runs of the
 hand-off case in Verilator, on the RTL and on both netlists, passed in
@@ -739,10 +786,9 @@ A metal-only change uses them on the routed database as follows.
   rerouted nets, and the timing and equivalence checks of the changed
   function.
 
-Revision 2 (section 15) was made in this way. It used 9 cells of groups
-57 and 102 and left the other 115 groups untouched, and section 15.2
-gives the cells left. Its spare list gives, for each cell, the change
-that used it.
+Releases 1.6 and 1.7 made revision 2 (section 15) in this way, with 9
+cells of groups 57 and 102. Release 1.8 lays revision 2 out afresh, so
+every group of every macro is unused.
 
 13. Four-tone derivative
 ========================
@@ -755,16 +801,21 @@ its views are built by ``make views LEVEL=ttr_monitor_t4`` into
 macros can stand in one library. The register map is the block's, with a
 fourth tone's registers and ``INFO`` reading 4 (interface description).
 The derivative's abstract view is ``views/ttr_monitor_t4.lef``, which its
-later releases must rebuild. The figures below come from run 27, whose
-final DEF run 29 rebuilt, unless another run is named.
+later releases must rebuild. The figures below come from release 1.4's
+layout of run 27, unless another run is named. Release 1.8's layout of
+run 40 keeps its outline, pins, SRAM places and power grid, and its
+figures are in the derivative's README: setup +0.291 ns, hold +0.077 ns,
+core insertion 1.85 ns, 16.037 mW on its workload, IR drop 0.144%.
 
 13.1 Outline and pins
 ---------------------
 
 The die is 1,929.12 x 1,292.76 um (2,493,889 um2) and the core
 (12.00, 11.34) to (1917.12, 1281.42) um. The pins are on the block's
-edges and layers but not at its places, since the pin placer places them
-within the regions of the following table.
+edges and layers but not at its places. Release 1.4's pin placer placed
+them within the regions of the following table, and every later release
+keeps each pin at release 1.4's layer and rectangle
+(``t4/flow/pin_shapes.tcl``), so the abstract view stays the same.
 
 ==========  ===========================================  ======================  ========
 Edge        Ports                                        Pins within (um)        Layer
@@ -859,8 +910,11 @@ block's, and ``INFO`` reads 3 tones. Its views are built by ``make views
 LEVEL=ttr_monitor_f160`` into ``build/flow_f160/views`` under the cell
 name ``ttr_monitor_f160``, so the three macros can stand in one library.
 Its abstract view is ``views/ttr_monitor_f160.lef``, which its later
-releases must rebuild. The figures below come from run 32, whose final
-DEF run 33 rebuilt, unless another run is named.
+releases must rebuild. The figures below come from release 1.5's layout
+of run 32, unless another run is named. Release 1.8's layout of run 40
+keeps its outline, pins, SRAM places and power grid, and its figures are
+in the speed grade's README: setup +0.038 ns, hold +0.075 ns, core
+insertion 1.99 ns, 17.399 mW on its workload, IR drop 0.070%.
 
 14.1 What the chip provides at 160 MHz
 --------------------------------------
@@ -881,17 +935,20 @@ Ports                      Outside the macro     Inside the macro at 6.25 ns
 =========================  ====================  =====================================
 
 The fabric clock stays at 50 MHz, so the bridge takes 3.2 core cycles to
-a fabric cycle, against 2.8 at 140 MHz. An access then takes more core
-cycles but the same fabric cycles, and the host sees the block's wait
-states. The speed grade's SDC for each mode and corner is in its views.
+a fabric cycle, against 2.8 at 140 MHz. An access takes 10 to 11
+``fab_clk`` cycles from its address edge to its last edge, against 11 to
+12 at 7.14 ns, because the core's part of the handshake is shorter, and
+the host sees the block's wait states. The speed grade's SDC for each mode and corner is in its views.
 
 14.2 Outline and pins
 ---------------------
 
 The die is 1,884.00 x 1,262.52 um (2,378,588 um2) and the core
 (12.00, 11.34) to (1872.00, 1251.18) um, 3.84 um wider than the block's.
-The pins are on the block's edges and layers, placed within the regions
-of the following table, not at the block's places.
+The pins are on the block's edges and layers, not at the block's places.
+Release 1.5's pin placer placed them within the regions of the following
+table, and every later release keeps each pin at release 1.5's layer and
+rectangle (``f160/flow/pin_shapes.tcl``).
 
 ==========  ===========================================  ======================  ========
 Edge        Ports                                        Pins within (um)        Layer
@@ -1018,73 +1075,40 @@ other random strobes and gives 2,048, 2,075 and 1,898 checks.
 15. Revision 2
 ==============
 
-Release 1.6 replaces ``ttr_monitor`` by its revision 2, a metal-only
-change of release 1.3's routed layout (TT&R monitor block specification,
-section 14). A decoded byte that arrives in the cycle in which a byte is
-transferred from the full stream FIFO is stored, where revision 1 dropped
-and counted it, and ``ID`` reads 0x54545202 (TT&R monitor interface
-specification, sections 3 and 5). No other behaviour changes. The
-derivative and the speed grade stay at revision 1 and read 0x54545201.
-The figures below come from the layout of run 34 and the sign-off of run
-35, unless another run is named.
+Revision 2 of ``ttr_monitor`` stores a decoded byte that arrives in the
+cycle in which a byte is transferred from the full stream FIFO, where
+revision 1 drops and counts it, and ``ID`` reads 0x54545202 (TT&R monitor
+interface specification, sections 3 and 5). No other behaviour differs
+from the block's. The derivative and the speed grade stay at revision 1
+and read 0x54545201. Releases 1.6 and 1.7 made revision 2 as a metal-only
+change of release 1.3's layout. Release 1.8 lays it out afresh from its
+RTL with the block's flow and settings, since the repairs of design
+review R52 to R54 add flops that no spare group can give. The figures
+below come from run 40.
 
 15.1 What changes for the chip
 ------------------------------
 
 The top module, the GDS cell and the LEF cell stay ``ttr_monitor``. The
 outline, the signal pins with their layers and rectangles, the macro
-places, the power grid and the feed points are release 1.3's, so the
-chip keeps the abstract view ``views/ttr_monitor.lef`` and the macro's
-place. The sign-off command compares revision 2's footprint with that
-view. Its views are built by ``make views LEVEL=ttr_monitor_eco`` into
-``build/flow_eco/views``, and the chip replaces them as given in the
-following table.
+places, the power grid and the feed points are release 1.2's, as in every
+release of the block, so the chip keeps the abstract view
+``views/ttr_monitor.lef`` and the macro's place. The sign-off command
+compares revision 2's footprint with that view. Its views are built by
+``make views LEVEL=ttr_monitor_eco`` into ``build/flow_eco/views``, and
+the chip replaces them as given in the following table.
 
 =======================  ============================================  ==========================================
 View                     File in ``build/flow_eco/views``              Change for the chip
 =======================  ============================================  ==========================================
-GDS                      ``ttr_monitor.gds``                           replaced
-Netlist                  ``ttr_monitor.v``                             replaced, 9 spare cells joined
+GDS                      ``ttr_monitor.gds``                           replaced, every mask
+Netlist                  ``ttr_monitor.v``                             replaced
 Liberty, slow corner     ``ttr_monitor_slow.lib``                      replaced
 Liberty, fast corner     ``ttr_monitor_fast.lib``                      replaced
 Parasitics               ``ttr_monitor.spef``                          replaced
-Constraints              ``ttr_monitor.MODE.CORNER.sdc``               unchanged in content
+Constraints              ``ttr_monitor.MODE.CORNER.sdc``               replaced, with the new mode ``test``
 LEF                      ``ttr_monitor.lef``                           none, the committed abstract stays
 =======================  ============================================  ==========================================
-
-Release 1.3's GDS and revision 2's were compared layer by layer
-(``scripts/gds_layers.py``). The masks that change and those that stay
-are given in the following table.
-
-==================================================================  ==========
-Layers                                                              Mask
-==================================================================  ==========
-Metal1, Via1, Metal2, Via2, Metal3                                  changed
-every layer below Metal1 (the base layers)                          unchanged
-Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2  unchanged
-==================================================================  ==========
-
-The sign-off command's frozen check compares revision 2's final layout
-with release 1.3's final DEF, and passed on the ports, pins, pin order,
-outline, placement, base layers, clock tree and the layers Via3 to
-TopMetal2. Its figures are given in the following table.
-
-==================  ==========  ==========
-Figure              Revision 2  Goal
-==================  ==========  ==========
-cells_added         0           0
-cells_removed       0           0
-cells_resized       0           0
-cells_moved         0           0
-nets_rerouted       21          21
-==================  ==========  ==========
-
-The 21 rerouted nets are the touched nets, 9 of them new. The sign-off
-command's equivalence check proved revision 2's routed netlist equal to
-the synthesized netlist of the changed RTL (5,412 registers), and the
-project's own equivalence check proved it equal to the changed RTL. The
-22 endpoints whose function changed are listed in the specification,
-section 14.
 
 A consumer that keeps ``dec_ready`` high whenever ``dec_valid`` is high
 sees the same stream from both revisions. A consumer that lets the FIFO
@@ -1095,81 +1119,26 @@ depends on this reads the revision from ``ID[7:0]``.
 15.2 Spare cells
 ----------------
 
-Revision 2 used 9 of the 936 logic spares, in 2 of the 117 groups, and
-left the other 115 groups untouched. The cells used are given in the
-following table.
-
-=====  ===================================  ===================================================  ===================
-Group  Place                                Cells used                                           Change
-=====  ===================================  ===================================================  ===================
-102    beside the stream FIFO               ``inv0``, ``inv1``, ``nand2``, ``mux2``              FIFO rule
-57     beside the register file's read      ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``mux2``    ``ID`` low byte
-       decode
-=====  ===================================  ===================================================  ===================
-
-In both groups the cells that the change left keep their inputs on the
-group's tie net, and the ``tiehi`` output stays free. The logic spares
-left for later changes are given in the following table by cell type.
-
-=====================  ======  ======
-Cell                   Left    Placed
-=====================  ======  ======
-``sg13g2_a21o_1``      117     117
-``sg13g2_buf_1``       117     117
-``sg13g2_inv_1``       230     234
-``sg13g2_mux2_1``      115     117
-``sg13g2_nand2_1``     115     117
-``sg13g2_nor2_1``      116     117
-``sg13g2_sdfrbp_1``    117     117
-total                  927     936
-=====================  ======  ======
+Revision 2's layout places the 117 spare groups of section 12 as the
+block's does, and uses none of them.
 
 15.3 Timing, power and IR drop
 ------------------------------
 
 The main figures of revision 2 are given in the following table beside
-release 1.3's of run 23.
+those of the block at revision 1, both of run 40.
 
-=========================  ==================  ====================================================
-Figure                     Release 1.3         Revision 2
-=========================  ==================  ====================================================
-setup, func slow           +0.370 ns           +0.370 ns
-hold, worst (fast)         +0.084 ns           +0.084 ns
-core insertion, slow       1.833 ns            1.833 ns
-power, workload            15.534 mW           15.535 mW
-IR drop, VDD               0.090% (1.08 mV)    0.090% (1.08 mV)
-IR drop, VSS               0.053% (0.63 mV)    0.053% (0.63 mV)
-=========================  ==================  ====================================================
-
-``make eco-paths LEVEL=ttr_monitor_eco`` times every path through a
-touched net and to a changed endpoint on release 1.3's layout and on
-revision 2's, each with its own sign-off extraction of the corner. The
-worst slack of those paths is given in the following table, in ns.
-
-==============  =====  ===========  ==========
-View            Check  Release 1.3  Revision 2
-==============  =====  ===========  ==========
-func, slow      setup       +1.079      +0.559
-func, slow      hold        +0.619      +0.749
-func, fast      setup       +3.072      +2.759
-func, fast      hold        +0.216      +0.254
-shift, slow     setup      +33.939     +33.419
-shift, slow     hold        +0.619      +0.749
-shift, fast     setup      +35.932     +35.619
-shift, fast     hold        +0.216      +0.254
-==============  =====  ===========  ==========
-
-The worst setup path through a changed net now runs through the FIFO's
-move term (``_00796_``), which revision 2 brings into the drop and push
-terms, to the enable of the status register's clock gate
-(``u_regs.u_status_gate``) at +0.559 ns, against +2.141 ns before. The
-FIFO place gates' enables take the same term and keep +0.93 to +1.29 ns,
-against +2.14 to +2.68 ns before. Setup in shift mode is against the
-40 ns tester clock. The release 1.3 column holds the nets and endpoints
-that existed before the change; the nine new nets are timed only in
-revision 2.
+=========================  ==================  ==================
+Figure                     Revision 1          Revision 2
+=========================  ==================  ==================
+setup, func slow           +0.607 ns           +0.628 ns
+hold, worst (fast)         +0.061 ns           +0.071 ns
+power, workload            15.702 mW           15.791 mW
+IR drop, VDD               0.089% (1.07 mV)    0.084% (1.00 mV)
+=========================  ==================  ==================
 
 Revision 2's test changes leave the workload run as it was, so its power
-figure is taken on release 1.3's workload. Its power windows, peak
-current and IR drop in the highest window are given in sections 5.1 and
-6.1 (run 37), on its own routed layout.
+figure is taken on the block's workload. Its power windows, peak current
+and IR drop in the highest window in sections 5.1 and 6.1 are those of
+run 37, on release 1.7's layout of revision 2, and were not computed
+again on release 1.8's.

@@ -6,7 +6,97 @@
 TT&R monitor release notes
 ======================================
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 repairs three defects of units that every macro shares and
+times test mode (design review R52 to R55), and lays the four levels out
+again. ``CARRIER_STATE_F`` and ``CARRIER_STATE_R`` now change at one
+edge and always hold one loop update. The dump shadow set sees a fabric
+reset through a synchronizer, so its hold changes only at ``core_clk``
+edges, and a short fabric reset in test mode that cuts a count-word read
+no longer leaves the set held. Test mode is the sign-off mode ``test``
+at every level, with budgets for the reset pins against both clocks.
+Revision 2 of ``ttr_monitor`` is laid out afresh instead of by a
+metal-only change. Every macro keeps its first release's outline, pins,
+macro places and power grid, so each abstract view is unchanged. The
+signing run is run 40, a clean ``make signoff`` of commit 5300ae7 with
+the locked limits beside it.
+
+1.1 Changes
+-----------
+
+The changes against release 1.7 are given in the following table.
+
+=========================  ====================================================
+Item                       Change
+=========================  ====================================================
+Loop filter                the rate output is a copy of the rate integrator,
+                           loaded with the frequency (R52)
+Shadow hold                reset by the core reset, cleared synchronously
+                           through a two-flop synchronizer of the core's fabric
+                           reset level (R53, R54)
+Testbench                  ``carrier_state`` and ``test_mode_fab_reset``, run
+                           as the last parts of ``freeze`` and ``fab_reset``
+Faults                     ``carrier_state_pair`` and ``hold_fabric_reset_clear``
+                           for the bench at every level, and the structural
+                           check of the fabric reset's core copy with its fault
+Constraints                mode ``test`` (``constraints/ttr_monitor.test.sdc``)
+                           in every level's sign-off and views; the layout
+                           leaves ``test_mode`` free and bounds the reset pins'
+                           paths through the bypass
+Scan enable                ``make scan-enable-window`` gives the window of
+                           ``scan_en``'s fall before a capture
+Layouts                    every level laid out again; the derivative's and the
+                           speed grade's pins fixed at releases 1.4's and 1.5's
+                           places; revision 2 by the block's flow
+``make signoff``           levels side by side, two at a time
+Documents                  the specification, interface and integration notes
+                           state the repaired behaviour and the points that a
+                           reader had to guess (event edges, reset edges,
+                           meeting requests, the speed grade's access length)
+=========================  ====================================================
+
+1.2 Sign-off
+------------
+
+Run 40 gave SIGNOFF PASS on ``ttr_monitor``, ``ttr_monitor_eco``,
+``ttr_monitor_t4`` and ``ttr_monitor_f160``, 32 checks passed at each with
+``lock`` and ``record`` among them, every own check passing, and each own
+check's fault rejecting its bad input. Its final DEFs equal run 39's
+(5040eb42, 52ecb523, 8650a7a7, 1f854ad7), and ``make signoff`` now
+compares them. On release 1.7's RTL the new runs failed as the findings
+state, and the structural check failed on release 1.7's netlist on the
+hold's four samplers (run 39). ``make handoff-sim`` passed at each level
+on run 40's build with the cycle and check counts of release 1.7.
+``signoff run --release`` was not run on this build.
+
+1.3 Open points
+---------------
+
+- The speed grade's setup slack fell from +0.163 to +0.038 ns and its
+  power rose by 3.6% to 17.399 mW, and its global route ends with 567
+  overflowed edges in 109 gcells where release 1.5's had none; detailed
+  routing is clean. The cause was not analysed (run 40).
+- The derivative's setup slack fell from +0.598 to +0.291 ns (run 40).
+- The power windows, the peak current of each rail and the IR drop in the
+  highest window are release 1.7's (run 37), not computed on release
+  1.8's layouts.
+- ``scan_en`` is held in every sign-off mode. Timed in mode ``test`` as an
+  input, it failed on fabric-domain scan selects (run 39), so the window of
+  its fall comes from ``make scan-enable-window`` alone.
+- The core reset's test-mode budget is 0.5 ns after the mean clock
+  arrival against both clocks.
+- The edges of spec section 4's event table were measured once on the
+  repaired RTL by a probe bench, which the project does not keep; the
+  ``carrier_state`` run holds the carrier state words' edge.
+- ``make power-equivalence`` was not run at release 1.8.
+- The hold's view of a fabric reset now begins at the third ``core_clk``
+  edge, so a dump in the two cycles before is still missed and counted.
+- The open points of release 1.7 (section 2.3) stand, except those on
+  revision 2's metal-only change.
+
+2. Release 1.7
 ==============
 
 Release 1.7 changes no macro. The RTL, patches, constraints, flow
@@ -19,7 +109,7 @@ that the chip takes (run 37), and the count of the speed grade's
 hand-off checks by class. The signing run is run 38, a clean ``make
 signoff`` of commit f89c31f with the locked limits beside it.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.6 are given in the following table.
@@ -42,7 +132,7 @@ README                     one picture and one target table; level detail in
                            document
 =========================  ====================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 38 gave SIGNOFF PASS on the four levels with ``lock`` passing at
@@ -54,7 +144,7 @@ each level gave one package per macro, whose manifests check.
 otherwise idle machine in 16 min 53 s; the commits after it change no
 step of ``make ci``.
 
-1.3 Open points
+2.3 Open points
 ---------------
 
 - The ranking by switched capacitance does not see the SRAMs' access
@@ -62,9 +152,9 @@ step of ``make ci``.
   window is the highest of ten computed and a window with more SRAM
   accesses may draw more (run 37).
 - The current within a cycle and glitch power were not computed.
-- The open points of release 1.6 (section 2.3) stand.
+- The open points of release 1.6 (section 3.3) stand.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 replaces ``ttr_monitor`` by its revision 2, a metal-only
@@ -79,7 +169,7 @@ its abstract view. The signing run is run 36, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off the four levels.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.5 are given in the following table.
@@ -124,7 +214,7 @@ Released macros            ``ttr_monitor`` release 1.3, ``ttr_monitor_t4`` and
                            and cdf5a1e7)
 =========================  ====================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 36 gave SIGNOFF PASS on the four levels, with ``lock`` passing at
@@ -144,7 +234,7 @@ package for each macro (32 files, 33 at revision 2), whose manifests
 check, and revision 2's spare list gives the change that used each spare
 cell, with a summary of the groups and cells left.
 
-2.3 Open points
+3.3 Open points
 ---------------
 
 The following points are open in release 1.6, among them those of
@@ -214,7 +304,7 @@ check.
   simulated (``make bench-tones``), and no five-tone design was
   synthesized.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 adds ``ttr_monitor_f160``, the monitor at three tones with the
@@ -226,7 +316,7 @@ is replaced and the RTL is unchanged. The signing run is run 33, a new
 clone of commit 5042626 built with ``make signoff`` into an empty build
 folder with the locked limits beside it, which signs off the three levels.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.4 are given in the following table.
@@ -271,7 +361,7 @@ Lock                       the derivative's die goal (at most 2,495,000 um2),
 ``ttr_monitor_t4``         final DEF (md5 8f7dc30b and 45fc4551)
 =========================  ====================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Run 33 gave SIGNOFF PASS on the three levels, with ``lock``, ``rebuilt``
@@ -291,7 +381,7 @@ byte for byte in this release with ``make final``. Its ``lock`` check was
 not run against release 1.5's lock, whose derivative limits gained the die
 goal and which that commit's copy therefore does not match.
 
-3.3 Open points
+4.3 Open points
 ---------------
 
 - The speed grade's worst setup slack is +0.163 ns and its worst hold
@@ -303,7 +393,7 @@ goal and which that commit's copy therefore does not match.
   constraint copies are held by the project's own check, not by the lock.
 - The open points of releases 1.3 and 1.4 stand for their macros.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 adds ``ttr_monitor_t4``, the monitor with four ranging tones,
@@ -315,7 +405,7 @@ of runs 23 and 24. The signing run is run 29, a new clone built with
 ``make signoff`` into an empty build folder with the locked limits
 beside it, which signs off both levels.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.3 are given in the following table.
@@ -348,7 +438,7 @@ Checks                     the placed-layout check holds the derived outline;
                            DEF (md5 8f7dc30b) are release 1.3's
 =========================  ====================================================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Run 29 gave SIGNOFF PASS on both levels, with ``lock``, ``rebuilt`` and
@@ -361,7 +451,7 @@ needs (section 13). Run 28, the first clean run, built the derivative in
 the block's flow folder, so its sign-off found no layout; the level now
 sets its own folder.
 
-4.3 Open points
+5.3 Open points
 ---------------
 
 - Global routing of the derivative leaves one edge of Metal2 one track
@@ -373,7 +463,7 @@ sets its own folder.
   project's own checks, not by the lock.
 - The open points of release 1.3 stand for both macros.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is a new implementation of release 1.2's function that draws
@@ -387,7 +477,7 @@ and routing are new. The signing run is run 24, a new clone of commit
 c26e6d6 built with ``make signoff`` into an empty build folder with the
 locked limits beside it.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against release 1.2 are given in the following table. Each
@@ -433,7 +523,7 @@ sign-off command's own comparison of the RTL with the netlist is bounded
 in time and leaves 468 of 18,024 compare points, multiplier outputs of the
 tone correlators, to 20,000 random cycles.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Run 24 gave SIGNOFF PASS with ``lock``, ``rebuilt`` and ``goals``
@@ -459,7 +549,7 @@ signed off by runs 13, 17, 20 and 24. A sign-off of those commits now
 meets a lock that holds release 1.2's bench, so their ``lock`` check fails
 there. They were signed off by the runs named.
 
-5.3 Measured results
+6.3 Measured results
 --------------------
 
 The layout of release 1.3 is shown below.
@@ -514,7 +604,7 @@ DRC and LVS                                      clean                       0 m
 The split of the power by class and unit, each change's saving and slack
 cost, and the worst paths are in the records of runs 21, 22 and 24.
 
-5.4 Open points
+6.4 Open points
 ---------------
 
 Global routing leaves 124 overflowed edges in 52 gcells (one in release
@@ -523,7 +613,7 @@ tracks, and detailed routing ends clean. The worst hold slack is +0.084 ns. The 
 points of release 1.2 stand, except the seed fault of release 1.1's frozen
 bench, which is no longer at the head of the project.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 fixes how the AHB slave sees a core reset, as a block is fixed
@@ -536,7 +626,7 @@ signing run is run 20 of the table of runs, a new clone of commit 104c362
 built with ``make signoff`` into an empty build folder with the locked
 limits beside it, which signed off both levels.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes against release 1.1 are given in the following table.
@@ -571,7 +661,7 @@ No register or port is added by the change. The RTL change adds one gate
 (the request's condition) and moves one flop's input, and the recoded
 state machine keeps its three bits.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Run 20 gave SIGNOFF PASS on both levels with the lock compared:
@@ -596,7 +686,7 @@ IR drop, worst rail                0.056%              0.056%
 placed cells                       50,095              51,291
 =================================  ==================  ==================
 
-6.3 Open points
+7.3 Open points
 ---------------
 
 The following points are open in release 1.2. None fails a check.
@@ -633,7 +723,7 @@ The following points are open in release 1.2. None fails a check.
 Release 1.1 stays buildable from commit 4ce6f8c, and ``make final`` at
 any later commit still gives its final DEF.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 with the same
@@ -643,7 +733,7 @@ run is run 17 of the table of runs, a new clone of that commit built with
 ``make signoff`` into an empty build folder with the locked limits beside
 it.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes against release 1.0 are given in the following table.
@@ -681,7 +771,7 @@ logic, so that outline held the gated netlist at 50.0%, two points under
 the specification's 52%. The derivation is in the specification, section
 7.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -705,7 +795,7 @@ Run 15 had signed off the first layout of release 1.1 at commit f7ae8b8,
 with the SRAM clock advance of 1.0 ns (setup +0.184 ns, 18.53 mW). Its
 record stays in the table of runs.
 
-7.3 Open points
+8.3 Open points
 ---------------
 
 The following points are open in release 1.1. None fails a check.
@@ -729,7 +819,7 @@ The following points are open in release 1.1. None fails a check.
 - At 4 and 5 tones only three bench runs are made, and only the 3-tone
   block is laid out.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 delivers ``ttr_monitor`` at ``TONE_COUNT`` = 3 as a flat hard
@@ -741,7 +831,7 @@ of run 17). The signing run is run 13 of the table of runs, a new clone of
 that commit built with ``make signoff`` into an empty build folder with
 the locked limits of that release beside it.
 
-8.1 Delivered
+9.1 Delivered
 -------------
 
 The chip's top-level owner receives the items of the following table,
@@ -765,7 +855,7 @@ Documents                  specification, interface, integration notes,
                            design review and these notes
 =========================  ====================================================
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The signing run gave SIGNOFF PASS with the lock compared and the kit's
@@ -776,7 +866,7 @@ build (``signoff run ... --release``), also gave SIGNOFF PASS. The run
 record of run 13 gives the figures, and the integration notes those that
 the top level needs.
 
-8.3 Open points
+9.3 Open points
 ---------------
 
 The following points are open in this release. None fails a check.

@@ -42,7 +42,7 @@ File                                        Step
 ``spare_list.py``                           spare list of the hand-off with the groups used and left
 ``changed_endpoints.txt``                   endpoints that differ between revision 1's and revision
                                             2's netlists
-``changed_paths.tcl``, ``changed_paths.py``  slack of every changed path before and after
+``changed_paths.tcl`` and ``.py``           slack of every changed path before and after
 ==========================================  ===========================================================
 
 The equivalence step of the changed endpoints (``endpoints.mk`` among the
@@ -68,35 +68,31 @@ fails on the copy with only the FIFO rule reverted.
 3. Measured results
 -------------------
 
-Revision 2's figures come from run 35 (commit 50f9c4c), which recorded
-them, and run 36 met them again. Its targets against its measured results
-are given in the following table.
+Revision 2's figures come from run 40, a clean ``make signoff`` of
+release 1.8, which rebuilt the final DEF of run 39 (md5 52ecb523). Its
+targets against its measured results are given in the following table.
 
 ===============================================  ==========================  ========================================  ========================================
 Target                                           Specification               Measured, revision 2                      Source
 ===============================================  ==========================  ========================================  ========================================
-Core clock, setup at slow 1.08 V 125 C, 5% OCV   7.14 ns, 0.2 ns             +0.370 ns worst (func), +5.698 ns         sign-off slack and ``make eco-paths``,
-                                                 uncertainty                 (shift), +0.559 ns on the changed paths   run 35
-                                                                             against +1.079 ns before
-Hold, slow and fast corners, both modes          0.05 ns uncertainty         +0.084 ns worst (fast), +0.254 ns on the  sign-off slack and ``make eco-paths``,
-                                                                             changed paths against +0.216 ns before    run 35
-Insertion delay, every sink                      at most 2.7 ns              core 1.83 ns slow, fabric 1.14 ns slow,   ``make insertion-delay``, run 35
-                                                                             SRAM clock pins 0.70 to 0.83 ns
-Metal-only change                                base layers and every       0 cells added, removed, resized or        sign-off frozen and goals (run 35),
-                                                 layer not needed unchanged  moved, 21 nets rerouted (all touched),    ``make eco-masks`` (run 34)
-                                                                             masks of Metal1, Via1, Metal2, Via2 and
-                                                                             Metal3 changed
-Equivalence                                      routed netlist equal to     5,412 registers proved against the        sign-off equiv and
-                                                 the changed RTL             patched copy's netlist, and the own       ``make equivalence-routed``, run 35
-                                                                             proof against the patched RTL
-Power                                            no target at revision 2     15.535 mW on the workload                 sign-off power, run 35
-                                                 (16.1 mW goal of
-                                                 release 1.3)
-Static IR drop                                   3% per rail                 0.090% (1.08 mV)                          sign-off ir, run 35
-Outline, pins, layers, scan, gating, throughput  as release 1.3              release 1.2's footprint rebuilt, 8        sign-off rebuilt, ``make scan-shift``
-                                                                             chains of 677 / 676 flops (flush),        and bench, run 35
-                                                                             1.0000 sample per cycle
-Hand-off simulation                              at most 50,000 cycles, bit  35,847 cycles, 2,048 checks, pass, on     ``make handoff LEVEL=ttr_monitor_eco``,
-                                                 exact                       revision 2's netlist view                 run 36
-DRC and LVS                                      clean                       0 markers, LVS pass                       sign-off, run 35
+Core clock, setup at slow 1.08 V 125 C, 5% OCV   7.14 ns, 0.2 ns             +0.628 ns worst (func and test),          sign-off slack, run 40
+                                                 uncertainty                 +6.019 ns (shift)
+Hold, slow and fast corners, every mode          0.05 ns uncertainty         +0.071 ns worst (fast)                    sign-off slack, run 40
+Test mode resets                                 budgets of the integration  recovery and removal met in mode          sign-off slack, run 40
+                                                 notes, section 8            ``test``
+Insertion delay, every sink                      at most 2.7 ns              core 1.96 ns slow, fabric 1.04 ns slow,   ``make insertion-delay``, run 40
+                                                                             SRAM clock pins 0.71 to 0.72 ns
+Equivalence                                      routed netlist equal to     proved against the patched copy's RTL     sign-off equiv and
+                                                 the RTL                     and netlist                               ``make equivalence-routed``, run 40
+Power                                            at most 16.1 mW, release    15.791 mW on the workload                 sign-off power, run 40
+                                                 1.3's goal
+Static IR drop                                   3% per rail                 0.084% (1.00 mV)                          sign-off ir, run 40
+Outline, pins, layers, scan, gating, throughput  as the block                release 1.2's footprint rebuilt, 8        sign-off rebuilt, ``make scan-shift``,
+                                                                             chains of 681 / 680 flops, 5,365 of       ``make clock-gating`` and bench, run 40
+                                                                             5,446 flops behind 131 gates, 1.0000
+                                                                             sample per cycle
+DRC and LVS                                      clean                       0 markers, LVS pass                       sign-off, run 40
 ===============================================  ==========================  ========================================  ========================================
+
+Global routing left 42 overflowed edges in 23 gcells, and detailed
+routing ended with no violation.

@@ -48,6 +48,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 33     5042626   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``33_release.rst``
 36     1c4319a   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``36_release.rst``
 38     f89c31f   sign-off pass  +0.370      0         +0.084      124       0          787,794         ``38_release.rst``
+39     5300ae7   timing, power  +0.607      0         +0.061      6         not run    785,789         ``39_repairs_trials.rst``
+40     5300ae7   sign-off pass  +0.607      0         +0.061      6         0          785,789         ``40_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the four-tone derivative ``ttr_monitor_t4`` are given in the
@@ -65,6 +67,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 36     1c4319a   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``36_release.rst``
 37     1c4319a   power windows  n/a         n/a       n/a         n/a       n/a        n/a             ``37_power_windows.rst``
 38     f89c31f   sign-off pass  +0.598      0         +0.083      1         0          846,341         ``38_release.rst``
+39     5300ae7   timing, power  +0.291      0         +0.077      13        not run    844,950         ``39_repairs_trials.rst``
+40     5300ae7   sign-off pass  +0.291      0         +0.077      13        0          844,950         ``40_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of the 160 MHz speed grade ``ttr_monitor_f160`` are given in the
@@ -80,12 +84,15 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 36     1c4319a   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``36_release.rst``
 37     1c4319a   power windows  n/a         n/a       n/a         n/a       n/a        n/a             ``37_power_windows.rst``
 38     f89c31f   sign-off pass  +0.163      0         +0.062      0         0          781,150         ``38_release.rst``
+39     5300ae7   timing, power  +0.038      0         +0.075      567       not run    783,440         ``39_repairs_trials.rst``
+40     5300ae7   sign-off pass  +0.038      0         +0.075      567       0          783,440         ``40_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 The runs of revision 2 of ``ttr_monitor``, the level ``ttr_monitor_eco``,
-are given in the following table, with the same columns. Overflow is that
-of the global route of the touched nets, and area includes the spare
-cells, as the block's does.
+are given in the following table, with the same columns. Up to run 38
+overflow is that of the global route of the touched nets of the
+metal-only change, and from run 39 that of the whole layout. Area
+includes the spare cells, as the block's does.
 
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC        Area (um2)      Record
@@ -95,6 +102,8 @@ Run    Commit    Stage          WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC 
 36     1c4319a   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``36_release.rst``
 37     1c4319a   power windows  n/a         n/a       n/a         n/a       n/a        n/a             ``37_power_windows.rst``
 38     f89c31f   sign-off pass  +0.370      0         +0.084      0 (ECO)   0          787,794         ``38_release.rst``
+39     5300ae7   timing, power  +0.628      0         +0.071      42        not run    787,021         ``39_repairs_trials.rst``
+40     5300ae7   sign-off pass  +0.628      0         +0.071      42        0          787,021         ``40_release.rst``
 =====  ========  =============  ==========  ========  ==========  ========  =========  ==============  ==========================================
 
 Run 01 was synthesized at ``TONE_COUNT`` = 4 and its slack is the synthesis
@@ -168,28 +177,31 @@ its layout in the working build folder and recorded its figures, and run
 36 rebuilt the four macros from a new clone with the locked limits beside
 them.
 
+Run 39 covers the repairs of release 1.8 (design review R52 to R55), the
+test mode's constraints and the trial layouts of the four levels, whose
+figures it recorded with the groups bench, size, placement, routing,
+power and timing. Run 40 rebuilt the four levels from a new clone with
+the locked limits beside them, to the same final DEFs, and signed them
+off.
+
 2. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of run 23 for ``ttr_monitor``,
-written by the sign-off command with ``--record``, since release 1.3's
-new layout moved power, setup slack and area by more than 2%. Run 24 met
-them again, and later runs are held to them within 2%. The rows of ``ttr_monitor_t4``
-are those of run 27, which runs 29 and 33 met again, and the rows of
-``ttr_monitor_f160`` those of run 32. The rows of
-``ttr_monitor_eco`` are those of run 19; that level retired with release
-1.3 and no configuration reads them. Earlier figures are in the git
-history of the file.
+``signoff.csv`` holds the main figures of the four levels as run 39
+recorded them with ``--record`` on release 1.8's layouts, since the new
+layouts and the mode ``test`` moved slack, power and the counts of
+exceptions and timed endpoints by more than 2%. Run 40 rebuilt the same
+final DEFs from a clean checkout, and later runs are held to these
+figures within 2%. Earlier figures are in the git history of the file.
 
 3. Pictures
 ===========
 
-``ttr_monitor_layout.png`` is the final layout of release 1.3 (runs 23,
-24, 28, 29 and 33), drawn by ``make picture`` with the spare groups marked in
-yellow, and ``ttr_monitor_t4_layout.png`` the final layout of the
-derivative (runs 27, 29 and 33), drawn by ``make picture
-LEVEL=ttr_monitor_t4``, and ``ttr_monitor_f160_layout.png`` that of the
-speed grade (runs 32 and 33).
+``ttr_monitor_layout.png``, ``ttr_monitor_eco_layout.png``,
+``ttr_monitor_t4_layout.png`` and ``ttr_monitor_f160_layout.png`` are the
+final layouts of release 1.8 (runs 39 and 40) of the block at revision 1,
+revision 2, the derivative and the speed grade, each drawn by ``make
+picture`` at its level with the spare groups marked in yellow.
 ``ttr_monitor_1_1_layout.png`` is the final layout of release 1.1, and
 ``ttr_monitor_placed.png`` the placed layout of run 14, which runs 16 and
 17 share.
