@@ -91,6 +91,8 @@ on run 40's build with the cycle and check counts of release 1.7.
   repaired RTL by a probe bench, which the project does not keep; the
   ``carrier_state`` run holds the carrier state words' edge.
 - ``make power-equivalence`` was not run at release 1.8.
+- ``make ci`` took 20 min 14 s from a new clone of 5cdc065 on an otherwise
+  idle machine, 14 s above its aim of 20 minutes.
 - The hold's view of a fabric reset now begins at the third ``core_clk``
   edge, so a dump in the two cycles before is still missed and counted.
 - The open points of release 1.7 (section 2.3) stand, except those on
