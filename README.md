@@ -134,7 +134,7 @@ and is never committed.
 | `doc/` | specification, interface, design review, integration notes, release notes and build flow |
 | `runs/` | table of runs, run records, layout picture, recorded figures |
 | `tools/` | tool include, synthesis script, simulator and equivalence jobs |
-| `eco/` | revision 2's patches, and the scripts of its earlier metal-only change ([eco/README.rst](eco/README.rst)) |
+| `eco/` | revision 2's patches, and the scripts of its earlier metal-only change, outside the build, which run at commit f89c31f ([eco/README.rst](eco/README.rst)) |
 | `t4/` | the derivative's top, bench copies, pins and flow settings ([t4/README.rst](t4/README.rst)) |
 | `f160/` | the speed grade's top, bench and constraint copies, pins and flow settings ([f160/README.rst](f160/README.rst)) |
 | `views/` | the chip's views of the macros: release 1.2's abstract footprint of the block, release 1.4's of the derivative, release 1.5's of the speed grade |
