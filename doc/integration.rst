@@ -691,7 +691,8 @@ the netlist view with its log, case and a note on how to run it again,
 the record and sign-off excerpt of the signing run, the documents, and
 ``MANIFEST.sha256`` with the checksum of every file. On run 40's build
 the hand-off case passed on the netlist view of revision 2 in 35,847
-core cycles with 2,048 checks, as on the block at revision 1. The
+core cycles with 2,048 checks, as on the block at revision 1, and each
+macro's package held 35 files. The
 packages of releases 1.1, 1.2 and 1.3 are built by ``make handoff`` at
 their commits, 4ce6f8c, c46e356 and c26e6d6. In release 1.4 (run 29) the block's
 package again held 32 files and its hand-off case passed in 35,847 core

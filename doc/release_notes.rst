@@ -68,8 +68,10 @@ check's fault rejecting its bad input. Its final DEFs equal run 39's
 compares them. On release 1.7's RTL the new runs failed as the findings
 state, and the structural check failed on release 1.7's netlist on the
 hold's four samplers (run 39). ``make handoff-sim`` passed at each level
-on run 40's build with the cycle and check counts of release 1.7.
-``signoff run --release`` was not run on this build.
+on run 40's build with the cycle and check counts of release 1.7, and
+``make handoff`` at each level at commit 99f5138 gave one package of 35
+files per macro, whose manifests check. ``signoff run --release`` was
+not run on this build.
 
 1.3 Open points
 ---------------

@@ -66,4 +66,9 @@ layouts; the cause of the overflow was not analysed in this run.
 case on the netlist view in the four-state simulator: 35,847 cycles and
 2,048 checks at the block and at revision 2, 37,947 and 2,071 at the
 derivative, 38,023 and 1,903 at the speed grade, each ending with
-``BENCH PASS``.
+``BENCH PASS``. ``make handoff`` at each level on the same build, at
+commit 99f5138 with release 1.8's documents and run 40's record and
+excerpts, gave one package per macro of 35 files (the views now with
+the mode ``test``'s two constraint files), whose manifests check with
+``sha256sum -c``. Revision 2's layout was built again there, since its
+level settings changed, to the same final DEF (52ecb523).
