@@ -513,8 +513,8 @@ Event                  Core domain (``core_clk``)                   Fabric domai
                        numbered from 0 again
 ``fab_rst_n`` falls    the bridge acknowledge is held low, a held   the AHB slave and the bridge request are
                        dump shadow set is released at the third     cleared
-                       ``core_clk`` edge, and the datapath keeps
-                       running
+                       ``core_clk`` edge after the core sees the
+                       reset, and the datapath keeps running
 ``fab_rst_n`` rises    sees the fabric out of reset two             the first transfer in the cycle after the
                        ``core_clk`` edges after the next            rise is accepted
                        ``fab_clk`` edge
@@ -936,10 +936,10 @@ Ports                      Outside the macro     Inside the macro at 6.25 ns
 =========================  ====================  =====================================
 
 The fabric clock stays at 50 MHz, so the bridge takes 3.2 core cycles to
-a fabric cycle, against 2.8 at 140 MHz. An access takes 10 to 11
+a fabric cycle, against 2.8 at 140 MHz. An access takes 10 to 12
 ``fab_clk`` cycles from its address edge to its last edge, against 11 to
-12 at 7.14 ns, because the core's part of the handshake is shorter, and
-the host sees the block's wait states. The speed grade's SDC for each mode and corner is in its views.
+12 at 7.14 ns, because the core's part of the handshake is shorter. The
+speed grade's SDC for each mode and corner is in its views.
 
 14.2 Outline and pins
 ---------------------

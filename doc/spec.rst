@@ -836,7 +836,7 @@ crossing and reset paths                   ``set_max_delay`` of at most 6.25 ns
 =========================================  ===================================================
 
 The bridge's synchronizers see 3.2 core cycles to a fabric cycle,
-against 2.8 at 140 MHz. An access takes 10 to 11 ``fab_clk`` cycles from
+against 2.8 at 140 MHz. An access takes 10 to 12 ``fab_clk`` cycles from
 its address edge to its last edge, against 11 to 12 at 7.14 ns, because
 the core's part of the handshake is shorter. The testbench's runs pass at
 6.25 ns.
